@@ -1,0 +1,393 @@
+Thetford-ECR interface
+======================
+
+This note gives what is seen at the ports and registers of ``ecr_top`` and of the hardened partition ``ecr_partition``. It is the reference for the testbenches and the reference model (``tb/ecr_ref_pkg.sv``). Where two requests can meet on one address or resource, the outcome is stated, or it is stated that the order is free.
+
+Top-level ports
+---------------
+
+All ports are active high unless the name ends in ``_n``. Ingress, egress and the release output are on ``core_clk``, the AHB-Lite port is on ``fabric_clk`` and the JTAG port on ``jtag_tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - Core clock (1.0 GHz) and its asynchronous active-low reset
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - in
+     - 1
+     - Fabric clock (500 MHz) and its reset
+   * - ``ingN_tvalid``, ``ingN_tready``
+     - in, out
+     - 1
+     - Ingress port N (0 to 3) handshake; ``tready`` comes from a register
+   * - ``ingN_tdata``
+     - in
+     - 128
+     - Shard data, byte 0 in bits 7:0
+   * - ``ingN_tuser``
+     - in
+     - 14
+     - ``{stripe[5:0], shard[3:0], offset[3:0]}``
+   * - ``ingN_tlast``
+     - in
+     - 1
+     - Last beat of the shard
+   * - ``ing_release_valid``
+     - out
+     - 1
+     - One-cycle pulse: the stripe named is IDLE and its ID may be reused
+   * - ``ing_release_stripe``
+     - out
+     - 6
+     - Released stripe ID
+   * - ``egr_tvalid``, ``egr_tready``
+     - out, in
+     - 1
+     - Egress handshake
+   * - ``egr_tdata``
+     - out
+     - 256
+     - Two parity lines of one line number
+   * - ``egr_tkeep``
+     - out
+     - 32
+     - Byte enables; a parity that the code does not have is marked absent
+   * - ``egr_tuser``
+     - out
+     - 11
+     - ``{stripe[5:0], offset[3:0], pair}``
+   * - ``egr_tlast``
+     - out
+     - 1
+     - Last beat of the stripe
+   * - ``ahb_hsel`` .. ``ahb_hresp``
+     - 
+     - 
+     - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in; ``hreadyout``, ``hrdata[31:0]``, ``hresp`` out
+   * - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - in
+     - 1
+     - IEEE 1149.1 test access port
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - Test data out, changes on the falling edge of ``jtag_tck``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Scan shift enable; test mode (reset and clock-gate control from scan)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - Scan chains: chains 0 to 7 pass every partition, chains 8 to 11 are in the spine only
+
+Data flow
+---------
+
+A stripe has ``k`` data shards (1 to 12) and ``m`` parity shards (1 to 4), set in the ``CODE`` register. A shard is up to 16 beats of 16 bytes, sent on one ingress port in offset order with ``tlast`` on the last beat. Missing offsets count as zero. For every line ``(stripe, offset)`` the unit computes, byte by byte,
+
+``parity[p][byte] = XOR over shards s < k of gf_mul(coef[s][p], data[s][offset][byte])``
+
+in GF(2^8) with the polynomial 0x11D. The parity of each line is stored in the partition that owns the line number ``line = 16 * stripe + offset``: partition ``line mod 6`` at address ``line div 6``. Partitions are numbered west to east (``u_part0`` to ``u_part5``).
+
+The nominal rate of 64 bytes a cycle is for the even-spread order: four ports send shards of stripes with k = 12 and m = 4, port N starting its first beat N cycles after port 0, and every port then sends a beat every cycle. The current lines of the four ports then fall on four different partitions. Under any other order, beats for the same partition in the same cycle are served one a cycle and the rate falls (see Arbitration).
+
+Ingress
+~~~~~~~
+
+Each port has a two-entry skid buffer, so ``tready`` is a register output and may stay high in a cycle in which the buffer fills. ``tready`` is low while the core domain is in reset, for 8 cycles after the core reset ends, while ``CONTROL.enable`` is 0, and while MBIST owns the unit (see Test). A beat is accepted on a rising edge of ``core_clk`` with ``tvalid`` and ``tready`` high.
+
+Each accepted beat is judged at the head of its port's buffer, in the order it was accepted. The first beat of a shard (the first beat on the port after reset or after a beat with ``tlast``) decides, for the whole shard, whether it is written or dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - The shard is dropped if
+     - Error flag bit
+   * - 1
+     - stripe is 48 to 63
+     - 0 ``STRIPE_RANGE``
+   * - 2
+     - the stripe is COMPLETE or DRAINING
+     - 1 ``STRIPE_CLOSED``
+   * - 3
+     - shard is k or above
+     - 2 ``SHARD_RANGE``
+   * - 4
+     - the shard is already done in this stripe
+     - 3 ``SHARD_DONE``
+   * - 5
+     - another port is carrying the same stripe and shard
+     - 4 ``SHARD_BUSY``
+
+The port keeps the stripe and shard of a first beat, and the decision, until ``tlast``. Every beat of a dropped shard is dropped, counted in ``DROP_COUNT`` and flags the first rule that applied. A port that is dropping a shard does not count as carrying it. A beat after the first whose stripe or shard differs from what the port keeps is dropped and flags bit 5 ``TAG_MISMATCH``, and the port keeps its record. A dropped beat leaves the buffer in the cycle it is judged and never waits for a partition.
+
+A written shard's first beat opens its stripe if the stripe is IDLE. Stripes opened in one cycle enter the release queue in port order. The shard is done when its ``tlast`` beat is steered to its partition. The stripe is COMPLETE when shards 0 to k-1 are done.
+
+Arbitration
+~~~~~~~~~~~
+
+In each cycle every partition takes at most one lane word. Among the ports whose head beats own lines of the same partition, the winner is chosen round-robin per partition. A port that loses keeps its beat and tries again in the next cycle. The drain scheduler uses only partitions that no port uses in that cycle, except that after 8 cycles in which it had a read waiting and found no free partition, it wins over the ports for one cycle. Two ports that write the same line in the same cycle cannot both be steered, so writes to one line are applied in the order they are steered. Because XOR is commutative, the order of writes from different shards to one line is free and does not change the parity.
+
+Latency from acceptance to the SRAM write is 4 cycles for ``u_part2`` and ``u_part3``, 5 for ``u_part1`` and ``u_part4``, and 6 for ``u_part0`` and ``u_part5``, without contention.
+
+Drain and egress
+~~~~~~~~~~~~~~~~
+
+Stripes drain in the order they were opened. The drain of the queue's head starts when it is COMPLETE, and the next stripe's drain starts once every read of the previous stripe is issued and the next is COMPLETE. A drain read of a line is issued at most every second cycle, and only when the egress buffer (16 beats) has room for its beats counting every read in flight. A drain read returns the line and clears it in its partition. A line that no written beat reached reads as zero. Lines of a stripe leave in issue order, which is free.
+
+Each line leaves as ``ceil(m / 2)`` beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pair``
+     - ``tdata[127:0]``
+     - ``tdata[255:128]``
+     - ``tkeep``
+   * - 0
+     - parity 0
+     - parity 1
+     - ``32'hFFFFFFFF``, or ``32'h0000FFFF`` when m = 1
+   * - 1
+     - parity 2
+     - parity 3
+     - ``32'hFFFFFFFF``, or ``32'h0000FFFF`` when m = 3
+
+``egr_tlast`` is set on the last beat of the stripe. Beats hold while ``egr_tready`` is low, with ``tdata``, ``tkeep``, ``tuser`` and ``tlast`` stable. Egress back-pressure never reaches the partitions.
+
+When the last beat of a stripe enters the egress buffer, the stripe becomes IDLE, ``ing_release_valid`` pulses for one cycle with its ID, and ``RELEASE_COUNT`` increments. At most one stripe is released a cycle. A first beat for that stripe accepted after the release pulse opens it again. A first beat judged before the pulse is dropped under rule 2.
+
+Registers
+---------
+
+The AHB-Lite slave takes 32-bit accesses (``hsize = 2``) at word addresses. Any other size, an unmapped address, or a write to a read-only register gets an ERROR response. Registers marked *core* are in the core domain and are reached through a clock crossing, so such an access adds wait states. While the core domain is in reset, or while the fabric side has not yet seen it leave reset, every access to a *core* register gets an ERROR response and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - fabric
+     - RO
+     - 0x0EC7_0100
+     - design code and version
+   * - 0x004
+     - ``STATUS``
+     - fabric
+     - RO
+     - 0x0000_0001
+     - bit 0 ``core_in_reset``
+   * - 0x008
+     - ``CONTROL``
+     - core
+     - RW
+     - 0
+     - bit 0 ``enable``: ingress accepts beats
+   * - 0x00C
+     - ``CODE``
+     - core
+     - RW
+     - 0x0000_040C
+     - bits 3:0 ``k`` (1 to 12), bits 10:8 ``m`` (1 to 4)
+   * - 0x010
+     - ``TRACKER``
+     - core
+     - RO
+     - 0
+     - bits 5:0 stripes not IDLE, bits 13:8 queue head stripe, bit 16 queue not empty, bit 17 ingress closed for MBIST
+   * - 0x014
+     - ``RELEASE_COUNT``
+     - core
+     - RO
+     - 0
+     - stripes released since reset, wraps
+   * - 0x018
+     - ``ERROR_FLAGS``
+     - core
+     - RW1C
+     - 0
+     - bits 5:0 drop causes as in the table above
+   * - 0x01C
+     - ``DROP_COUNT``
+     - core
+     - RW
+     - 0
+     - bits 15:0 dropped beats, saturating; any write clears it
+   * - 0x100 + 4s
+     - ``COEF[s]``, s = 0 to 11
+     - core
+     - RW
+     - see below
+     - byte p holds the coefficient of shard s for parity p
+
+A write to ``CODE`` or ``COEF`` is checked and applied in the same core cycle. It gets an ERROR response and changes nothing if, in that cycle, any stripe is not IDLE or any port's head beat is being judged, or if it sets k outside 1 to 12 or m outside 1 to 4. Software clears ``CONTROL.enable`` and waits for ``TRACKER`` to read zero stripes before it changes the code.
+
+The coefficient of shard s for parity p resets to alpha^(s * p), with alpha = 0x02 in GF(2^8) mod 0x11D, so parity 0 is the plain XOR of the data shards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - ``COEF[s]`` reset
+   * - 0 .. 3
+     - 0x01010101, 0x08040201, 0x40100401, 0x3A400801
+   * - 4 .. 7
+     - 0xCD1D1001, 0x26742001, 0x2DCD4001, 0x75138001
+   * - 8 .. 11
+     - 0x8F4C1D01, 0x0C2D3A01, 0x60B47401, 0x27EAE801
+
+Test access
+-----------
+
+The TAP is an IEEE 1149.1 state machine with a 4-bit instruction register, reset by ``jtag_trst_n`` and by five cycles of ``jtag_tms`` high. The IR captures ``4'b0001``. Unlisted codes select BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x1
+     - ``IDCODE`` (selected after reset)
+     - 32 bits, 0x1EC7_0001
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 1 bit. Update-DR with 1 requests a start. Capture-DR loads 1 while MBIST runs
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 58 bits, captured at Capture-DR, shifted out bit 0 first
+   * - 0xF
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+``MBIST_STATUS`` bits: 0 ``done``, 1 ``pass``, 2 ``refused``, 3 ``busy``, 9:4 ``first_fail`` (the lowest failing macro), 57:10 ``fail_map``. Macro number ``8 * partition + bank``, where bank b holds bits ``64 * (b mod 2)`` upward of parity ``b div 2``.
+
+A start request closes ingress and waits until every ingress buffer and lane is empty. If any stripe is then OPEN, the start is refused: ``refused`` and ``done`` are set, ``pass`` is 0 and ingress reopens. Otherwise it waits until every stripe is IDLE, then runs March C- on all 48 macros in parallel. When every engine has finished, ``done``, ``pass`` and the fail map are set and ingress reopens. The contents of the macros are lost, which is harmless because every line is unwritten after a drain. A start request while MBIST runs is ignored. A new start clears the previous result.
+
+Resets
+------
+
+Each reset port is asserted asynchronously and leaves reset synchronously in its own domain, two clock edges after it rises. Each resets only its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``core_rst_n``
+     - 16 ns
+     - Every stripe IDLE, release queue and buffers empty, every line unwritten, ``CONTROL``, ``CODE``, ``COEF``, ``ERROR_FLAGS`` and ``DROP_COUNT`` to reset values, MBIST aborted and its status cleared. ``ingN_tready`` and ``egr_tvalid`` are low from the first core edge of reset. An AHB access to a core register that is in progress ends with ERROR
+   * - ``fabric_rst_n``
+     - 16 ns
+     - AHB slave idle, ``hreadyout`` high. A core register write whose request has already crossed completes in the core, a read's data is discarded. No core state changes
+   * - ``jtag_trst_n``
+     - 20 ns
+     - TAP in Test-Logic-Reset with ``IDCODE`` selected. A running MBIST continues and its result stays readable
+
+The core minimum covers the two-stage synchronizer, the control chain to the outermost partition (4 registers) and the fabric side's two-stage view of the core reset (3 fabric cycles, 6 ns), with margin. The fabric minimum covers its synchronizer and the core side's two-stage view of it. ``jtag_trst_n`` clears the TAP asynchronously and its minimum is one TCK period.
+
+After ``core_rst_n`` rises, ingress stays closed for 8 cycles and then until software sets ``CONTROL.enable``. An AHB access that starts in the first fabric cycle after ``STATUS.core_in_reset`` reads 0 is served normally.
+
+Partition ports
+---------------
+
+``ecr_partition`` has every input registered at its boundary and every output driven by a register. Slot 0 of a lane or status bus belongs to the partition that receives it. A west partition is the same design mirrored, so "inner" is the edge toward the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     - Core clock
+   * - ``ctl_in_reset``, ``ctl_in_mbist``
+     - in
+     - 1
+     - inner
+     - Synchronous reset and MBIST run level from the inner neighbour or the spine
+   * - ``ctl_out_reset``, ``ctl_out_mbist``
+     - out
+     - 1
+     - outer
+     - The same, one register later
+   * - ``lane_in_valid``, ``lane_in_read``
+     - in
+     - 3
+     - inner
+     - Slot valid; 1 for a drain read, 0 for a write
+   * - ``lane_in_addr``
+     - in
+     - 21
+     - inner
+     - Slot i in bits 7i+6:7i, line address 0 to 127
+   * - ``lane_in_data``
+     - in
+     - 384
+     - inner
+     - Slot i in bits 128i+127:128i; for a read, bits 15:0 hold the drain tag
+   * - ``lane_in_coef``
+     - in
+     - 96
+     - inner
+     - Slot i in bits 32i+31:32i, byte p the coefficient for parity p
+   * - ``lane_out_*``
+     - out
+     - 2 slots
+     - outer
+     - Input slots 1 and 2 as slots 0 and 1
+   * - ``drain_in_valid``, ``drain_in_pair``, ``drain_in_tag[15:0]``, ``drain_in_data[255:0]``
+     - in
+     - 
+     - outer
+     - Drain beats from the outer neighbour
+   * - ``drain_out_*``
+     - out
+     - 
+     - inner
+     - The partition's own drain beat, or else the registered ``drain_in`` beat
+   * - ``status_in_done``, ``status_in_fail``
+     - in
+     - 2, 16
+     - outer
+     - MBIST status slots of the outer partitions
+   * - ``status_out_done``, ``status_out_fail``
+     - out
+     - 3, 24
+     - inner
+     - Own status in slot 0, ``status_in`` slots 0 and 1 as slots 1 and 2
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - south
+     - Scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - inner, outer
+     - Even chains enter at the inner edge and leave at the outer, odd chains the other way
+
+A write lane word taken at edge Eh is multiplied by its four coefficients and the read address goes to the macros at Eh+1. At Eh+2 the write data is the product XOR the stored line (zero for an unwritten line, the previous write's data when the previous lane word hit the same address). A drain read of address a follows the same path and, instead of writing, sends the line on ``drain_out`` as two beats on consecutive cycles (``pair`` 0 then 1, with its tag), starting at Eh+3, and marks the line unwritten. The spine never sends a read whose beats would meet another beat on a drain bus.
+
+``ctl_in_mbist`` high hands the macro pins to the March C- engine, which starts on its rising edge. ``status_out_done`` slot 0 rises when it finishes and stays high while ``ctl_in_mbist`` is high. ``status_out_fail`` slot 0 bit b is set if bank b failed.

@@ -1,0 +1,24 @@
+# Parity partition, hardened six times under ecr_top
+kind = "block"
+kit = "asap7"
+cells = 50000                  # ceiling: twice the planned 25,000
+
+[limits]
+ir_drop_pct = 0.6              # share of 2.4% at the workload, which is 3% at 1.25 times it
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# CORE CLOCK
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.03]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
