@@ -1,0 +1,203 @@
+Thetford-ECR implementation plan
+================================
+
+Thetford-ECR is the erasure-coding receive unit of a 400G storage-offload NIC. Payload handlers deliver data shards on four 128-bit AXI4-Stream ports. The unit multiplies every beat by the Reed-Solomon coefficients of its shard and accumulates the products into parity lines held in SRAM. Finished stripes leave in order on one 256-bit AXI4-Stream port to the host DMA. The unit is built in ASAP7 at 1.0 GHz, as six identical hardened parity partitions around a center spine, about 168,000 cells and 48 SRAMs as placed.
+
+Ports, registers, the drop rules and the reset behaviour are given in ``interface.rst``. This note covers the structure, the pipeline, clocking, floorplan, power and test, and derives the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Contents
+   * - top
+     - ``ecr_top``
+     - 1
+     - 18,000 own cells
+     - ingress buffers, distributor, stripe tracker, drain scheduler, egress buffer, registers, AHB bridge, TAP and MBIST controller
+   * - partition
+     - ``ecr_partition``
+     - ``u_part0`` .. ``u_part5``
+     - 25,000 each
+     - lane and drain feedthrough, GF array, read-modify-write, eight SRAMs, March C- engine
+
+The SRAM is the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port, all pins on the left edge on M4, 8.36 x 33.6 um), wrapped in ``ecr_sram_128x64``. Its shipped Verilog model has other ports than its LEF and Liberty, so we use our own model (``tb/model/fakeregfile_128x64.sv``). Clock gates (``ecr_clock_gate``), synchronizers (``ecr_sync``, ``ecr_reset_sync``) and lockup latches (``ecr_lockup``) are wrappers around kit cells or plain flops.
+
+Data flow
+---------
+
+A line is the 16-byte slice at one offset of one stripe, ``line = 16 * stripe + offset`` (0 to 767). Partition ``line mod 6`` owns it at address ``line div 6`` (0 to 127). Consecutive beats of a shard therefore visit consecutive partitions, and every stripe is spread over all six. One address holds the four 128-bit parity lines of one line number across the partition's eight 64-bit macros (512 bits). Bank b holds bytes ``8 * (b mod 2)`` to ``8 * (b mod 2) + 7`` of parity ``b div 2``.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - What
+   * - E0
+     - spine, port register
+     - beat accepted into a two-entry skid buffer
+   * - E1
+     - spine, lane register
+     - tag checks, owner and coefficient lookup, round-robin per partition, crossbar onto six lanes
+   * - E2 .. E4
+     - partitions 1 to 3 hops out
+     - boundary lane registers, one hop a cycle
+   * - Eh+1
+     - partition
+     - 512 product bits registered, read address at the macros
+   * - Eh+2
+     - partition
+     - read data, forwarding mux, XOR, write data at the macros
+
+The nearest partitions write at E4 and the farthest at E6. The requirement allows 8 cycles, so two cycles are held in reserve for timing fixes in the spine or the partition. Using one needs a run record.
+
+The read-modify-write loop closes in one cycle. At the slow corner the budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 1000
+   * - setup uncertainty (3%)
+     - -30
+   * - macro clock to read data, 218 ps plus 10% for its typical-only view
+     - -240
+   * - write-data setup at the macro (Liberty)
+     - about -30
+   * - left for forwarding mux, XOR, first-write select, MBIST mux and wire, with 5% OCV
+     - about 650
+
+The selects (forward, line valid, MBIST) are registered one cycle ahead, so the loop is three gate levels plus wire. The 512 read and write bits sit next to their macros' pin channels.
+
+GF array
+~~~~~~~~
+
+The array has ``COLUMNS`` byte columns, each one byte of the beat times four coefficients in GF(2^8) with the polynomial 0x11D. With 16 columns one column is one byte lane of a 16-byte beat, and a partition takes one lane word a cycle, which is the rate of its macros. More columns add no rate, and fewer would need a byte packer and a line assembler, so we keep ``COLUMNS = 16``. The first synthesis of the partition gives its cell count (``runs/``), and any change of the planned size is recorded there.
+
+Throughput
+~~~~~~~~~~
+
+Four ports of 16 bytes give 64 bytes a cycle when every port is steered every cycle. That needs their current lines on four different partitions. In the even-spread order (k = 12, m = 4, port N starting N beats after port 0) the four lines are consecutive, hence on four partitions, and the two partitions left over take drain reads. One stripe brings 192 beats, which take 48 cycles on four ports, and drains as 16 reads, one every second cycle, which is 32 cycles. Drains therefore keep up with completions with a third to spare. With independent random shard order, ports collide on a partition and the rate is below 64. The testbench reports that figure beside the even-spread one.
+
+Drain and egress
+~~~~~~~~~~~~~~~~
+
+The drain scheduler issues a read as a lane word into a partition that no port uses in that cycle. A read to a partition h hops out returns after about 2h cycles plus a fixed delay, so the scheduler books each read's two beats on its side's drain bus and never issues one whose beats would collide. Reads are issued only against free egress-buffer entries, counting reads in flight, so ``egr_tready`` never stalls the partitions. The buffer holds 16 beats, which covers the longest round trip at one read every two cycles (reads to the farthest partitions return in about 10 cycles).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - func, mbist
+     - shift, capture
+     - Reset port
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - ``core_rst_n``
+   * - ``fabric_clk``
+     - 2.0 ns, asynchronous to core
+     - 10 ns, in phase with ``core_clk``
+     - ``fabric_rst_n``
+   * - ``jtag_tck``
+     - 20 ns, asynchronous to both
+     - 20 ns
+     - ``jtag_trst_n``
+
+Crossings are few and narrow. The AHB bridge carries a register request from the fabric to the core domain with a toggle handshake and held data, and the response back the same way. Each domain's reset state crosses through a two-stage synchronizer, so the other side can abort its handshake. The TAP requests an MBIST start by a toggle into the core domain, and reads a status that is stable while it is captured.
+
+Every reset port asserts asynchronously and is synchronized once at the top in its own domain. ASAP7 scan flops have no reset pin, so all logic but the TAP is reset synchronously from the synchronized signal. The core reset reaches the partitions through the control chain, one register a hop, so a partition enters and leaves reset two to four cycles after the spine. Ingress stays closed for 8 cycles after core reset, so every partition is out of reset before a lane word arrives.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it must clear
+     - Minimum
+   * - ``core_rst_n``
+     - 2 synchronizer stages, 1 spine reset register, 3 partition hops, then one edge for the partitions' synchronous reset (7 core cycles); the fabric side's two-stage view of the core reset (3 fabric cycles, 6 ns)
+     - 16 ns
+   * - ``fabric_rst_n``
+     - 2 synchronizer stages (2 fabric cycles, 4 ns) and the core side's view of the fabric reset (3 core cycles)
+     - 16 ns
+   * - ``jtag_trst_n``
+     - the TAP's flops, reset asynchronously
+     - one TCK period, 20 ns
+
+Floorplan
+---------
+
+The unit is a strip wedged between the receive packet pipeline (north) and the host DMA engine (south). The six partitions sit in one row with the shared logic in a center spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+   * - west margin
+     - 2
+   * - P0, P1, P2 with two 8 um channels
+     - 3 x 84 + 16 = 268
+   * - gaps to the spine
+     - 2 + 2
+   * - spine
+     - 50
+   * - P3, P4, P5 with two 8 um channels
+     - 268
+   * - east-end column (AHB, TAP, MBIST controller, test pins)
+     - 20
+   * - total
+     - 610 to 614
+
+The height is 118 um of partition, an 8 um corridor along the south edge and margins, about 128 um, so the strip is about 4.8 to 1. The channels between partitions hold only the scan lockup latches. The corridor carries the clock trunk, resets, scan enable, chain ends and the AHB-to-core crossing.
+
+Partition
+~~~~~~~~~
+
+Four macros sit along the north edge and four along the south, mirrored in pairs so that two macros share one pin channel of about 10 um. The GF array and the read-modify-write logic fill the middle band, with each macro's 64 bits next to its channel. Lane and drain registers sit on the inner side. The three partitions west of the spine are placed mirrored (MY), so every partition's inner edge faces the spine.
+
+The partition's area follows from the starting utilization of 53%. Eight macros take 8 x 8.36 x 33.6 = 2,247 um2. At 84 x 118 um (9,912 um2) the standard cells may take 0.53 x 9,912 - 2,247 = 2,996 um2. The flow derives the width from the synthesized area at that utilization and keeps the height.
+
+Layers and pins
+~~~~~~~~~~~~~~~
+
+Partitions route M1 to M6. The top routes up to M7, which runs north-south only, so a wide east-west bus cannot cross a partition at the top. That is why lanes and drains pass through the partitions. About 590 ingress pins sit on the spine's 50 um north edge on M5 and M7, egress pins on its south edge, and the AHB, JTAG, scan and fabric clock pins at the east end. ``core_clk`` enters at the spine's south centre.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock root is at the spine's south edge. A balanced trunk in the corridor feeds each partition's clock pin at the middle of its south edge. Inside a partition the tree starts at that pin, and the SRAM clock pins hang on the register tree, so macro and flop arrivals stay close and hold buffers stay few in the pin channels.
+
+Power
+-----
+
+M8 and M9 carry power only, with bumps at a 50 um pitch alternating VDD and VSS over the whole strip. The requirement is 3% static drop per rail at 1.25 times the full-rate workload. Static drop is linear in current, so that is 2.4% at the workload itself. We share it as 0.6% inside a partition and 1.8% from the bumps to the partition pins.
+
+In the full-rate workload every partition does a read-modify-write each cycle. Each SRAM is counted at 3 mW (an estimate from the requirement, since the kit's view is typical-only and abstract). The kit's view charges 1.345 pJ a clock edge on each of its two clock pins, about 5.4 mW at 1 GHz, so the power and drop analysis reads a copy of the view made at run time with its internal energy scaled by 3 / 5.38. A partition then draws about 24 mW in SRAMs and about 16 mW in logic, some 40 mW on 0.01 mm2, or 4 W/mm2.
+
+At that density the grid is sized from a solved mesh, not taken stock. M8 and M9 straps are at most 2 um wide, so one feed point a bump is too weak. Each bump feeds every M9 strap under its pad (about 16 to 20 um), and those points are the analysis sources. The top's drop analysis gives each partition instance the power of the partition's own workload run (a read-modify-write every cycle), and uses the top's throughput run only for the top's own logic. The top's own run alone could not reach the required workload, since four ports give at most four read-modify-writes a cycle over six partitions.
+
+Test
+----
+
+The TAP (IEEE 1149.1, 4-bit IR) provides BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS. Its flops run on ``jtag_tck`` with ``jtag_trst_n`` and are the only flops off scan. Each partition has a March C- engine for its eight macros, and the top's controller starts all six together, so all 48 macros are tested in parallel. A start first closes ingress and lets the ports and lanes empty. An OPEN stripe can only complete through the ports, so in that case the start is refused rather than waiting.
+
+Each partition has eight scan chains stitched by location. Even chains run from the inner edge to the outer, odd chains the other way. Each of the top's chains 0 to 7 passes one chain of every partition and a spine segment, west to east or east to west, with a lockup latch at every hop between partitions, in the channels and inside the spine next to P2 and P3. The top's remaining flops form chains 8 to 11, sized for balance within 5%. A hop between clock domains also takes a lockup latch, and no hop inside a partition exceeds 40 um.
