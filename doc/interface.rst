@@ -282,7 +282,7 @@ A start request closes ingress and waits until every ingress buffer and lane is 
 Resets
 ------
 
-Each reset port is asserted asynchronously and leaves reset synchronously in its own domain, two clock edges after it rises. Each resets only its own domain.
+Each reset port may change at any time relative to its clock. It passes a two-stage synchronizer in its own domain, so the domain enters reset two clock edges after the port falls and leaves it two edges after the port rises. ``jtag_trst_n`` alone acts at once on the TAP, which must see it fall. Each reset acts only on its own domain.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,7 @@ Each reset port is asserted asynchronously and leaves reset synchronously in its
      - What it does alone
    * - ``core_rst_n``
      - 16 ns
-     - Every stripe IDLE, release queue and buffers empty, every line unwritten, ``CONTROL``, ``CODE``, ``COEF``, ``ERROR_FLAGS`` and ``DROP_COUNT`` to reset values, MBIST aborted and its status cleared. ``ingN_tready`` and ``egr_tvalid`` are low from the first core edge of reset. An AHB access to a core register that is in progress ends with ERROR
+     - Every stripe IDLE, release queue and buffers empty, every line unwritten, ``CONTROL``, ``CODE``, ``COEF``, ``ERROR_FLAGS`` and ``DROP_COUNT`` to reset values, MBIST aborted and its status cleared. ``ingN_tready`` and ``egr_tvalid`` are low from the third core edge after ``core_rst_n`` falls (two synchronizer stages and the port register) until the reset has ended. An AHB access to a core register that is in progress ends with ERROR
    * - ``fabric_rst_n``
      - 16 ns
      - AHB slave idle, ``hreadyout`` high. A core register write whose request has already crossed completes in the core, a read's data is discarded. No core state changes
