@@ -137,7 +137,7 @@ Arbitration
 
 In each cycle every partition takes at most one lane word. Among the ports whose head beats own lines of the same partition, the winner is chosen round-robin per partition. A port that loses keeps its beat and tries again in the next cycle. The drain scheduler uses only partitions that no port uses in that cycle, except that after 8 cycles in which it had a read waiting and found no free partition, it wins over the ports for one cycle. Two ports that write the same line in the same cycle cannot both be steered, so writes to one line are applied in the order they are steered. Because XOR is commutative, the order of writes from different shards to one line is free and does not change the parity.
 
-Latency from acceptance to the SRAM write is 4 cycles for ``u_part2`` and ``u_part3``, 5 for ``u_part1`` and ``u_part4``, and 6 for ``u_part0`` and ``u_part5``, without contention.
+Latency from acceptance to the SRAM write is 5 cycles for ``u_part2`` and ``u_part3``, 6 for ``u_part1`` and ``u_part4``, and 7 for ``u_part0`` and ``u_part5``, without contention. At most one stripe opens a cycle: a port whose first beat would open a second stripe in the same cycle waits one cycle. When two ports judge the first beat of the same shard in one cycle, the lower-numbered port carries it and the other's shard is dropped under rule 5.
 
 Drain and egress
 ~~~~~~~~~~~~~~~~

@@ -47,9 +47,12 @@ Pipeline
      - spine, port register
      - beat accepted into a two-entry skid buffer
    * - E1
+     - spine, judged register
+     - drop rules and stripe bookkeeping on each port's head beat, owner and coefficient lookup
+   * - E2
      - spine, lane register
-     - tag checks, owner and coefficient lookup, round-robin per partition, crossbar onto six lanes
-   * - E2 .. E4
+     - round-robin per partition among the ports and the drain scheduler, crossbar onto six lanes
+   * - E3 .. E5
      - partitions 1 to 3 hops out
      - boundary lane registers, one hop a cycle
    * - Eh+1
@@ -59,7 +62,7 @@ Pipeline
      - partition
      - read data, forwarding mux, XOR, write data at the macros
 
-The nearest partitions write at E4 and the farthest at E6. The requirement allows 8 cycles, so two cycles are held in reserve for timing fixes in the spine or the partition. Using one needs a run record.
+The nearest partitions write at E5 and the farthest at E7. The requirement allows 8 cycles. The plan held two spare cycles for timing fixes, and the spine uses one of them: judging the head beat and arbitrating in one cycle left no margin at 1.0 GHz, so the judged beat is registered per port before arbitration (run record ``runs/spine_stage.rst``). One spare cycle is left.
 
 The read-modify-write loop closes in one cycle. At the slow corner the budget is:
 

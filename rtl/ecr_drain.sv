@@ -1,0 +1,203 @@
+// Drain scheduler issuing parity line reads into free partitions.
+module ecr_drain (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic [2:0]          code_m,
+  input  logic                next_ready,
+  input  logic [5:0]          next_stripe,
+  output logic                drain_start,
+  input  logic [5:0]          port_use,
+  output logic [5:0]          drain_grant,
+  output logic [6:0]          drain_addr,
+  output logic [15:0]         drain_tag,
+  input  logic [4:0]          egress_read,
+  output logic [4:0]          egress_alloc,
+  output logic                issue_valid,
+  output logic [3:0]          issue_index,
+  output logic                issue_pair,
+  output logic [5:0]          issue_stripe,
+  output logic [3:0]          issue_offset,
+  output logic                issue_last,
+  output logic [1:0]          issue_half
+);
+
+  // PARTITION GEOMETRY
+  // Hop count from the spine for u_part0 .. u_part5, and the side bus.
+  localparam logic [5:0][1:0] HOPS = {2'd3, 2'd2, 2'd1, 2'd1, 2'd2, 2'd3};
+
+  // STRIPE SETUP
+  logic                active;
+  logic                setup;
+  logic [5:0]          stripe;
+  logic [6:0]          base_addr;
+  logic [2:0]          base_owner;
+  logic [15:0][5:0]    owner;
+  logic [15:0]         remaining;
+
+  assign drain_start = next_ready & ~active & ~setup;
+
+  always_comb begin
+    logic [3:0] third;
+    logic [1:0] rest;
+    third = 4'(stripe / 6'd3);
+    rest = 2'(stripe % 6'd3);
+    case (rest)
+      2'd1:    begin base_addr = 7'(8 * third + 2); base_owner = 3'd4; end
+      2'd2:    begin base_addr = 7'(8 * third + 5); base_owner = 3'd2; end
+      default: begin base_addr = 7'(8 * third); base_owner = 3'd0; end
+    endcase
+  end
+
+  // LINE ADDRESSES
+  logic [15:0][6:0]    line_addr;
+
+  always_comb begin
+    for (int o = 0; o < 16; o++) begin
+      logic [4:0] sum;
+      sum = {2'd0, base_owner} + 5'(o);
+      line_addr[o] = base_addr + 7'(sum / 5'd6);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup) begin
+      for (int o = 0; o < 16; o++) begin
+        logic [4:0] sum;
+        sum = {2'd0, base_owner} + 5'(o);
+        owner[o] <= 6'b000001 << (sum % 5'd6);
+      end
+    end
+  end
+
+  // ISSUE CONDITIONS
+  logic                cooldown;
+  logic [3:0]          wait_count;
+  logic                force_read;
+  logic [10:0]         slots;
+  logic [5:0]          arrival_free;
+  logic [5:0]          usable;
+  logic [4:0]          used;
+  logic                two_beats;
+  logic                room;
+  logic                can_issue;
+
+  assign two_beats = code_m > 3'd2;
+  assign used = egress_alloc - egress_read;
+  assign room = two_beats ? (used <= 5'd14) : (used <= 5'd15);
+  assign can_issue = active & ~cooldown & room;
+  assign force_read = wait_count[3];
+
+  // A read into hop h writes the egress buffer 2h+3 and 2h+4 edges after
+  // the lane register. Both sides share one arrival slot a cycle, so the
+  // buffer has a single write port and the drain buses never collide.
+  always_comb begin
+    for (int d = 0; d < 6; d++) begin
+      int unsigned first_slot;
+      first_slot = 2 * int'(HOPS[d]) + 3;
+      arrival_free[d] = ~slots[first_slot] & ~slots[first_slot + 1];
+      usable[d] = arrival_free[d] & (force_read | ~port_use[d]);
+    end
+  end
+
+  // LINE PICK
+  logic [15:0]         candidate;
+  logic [15:0]         pick;
+  logic                issue;
+
+  always_comb begin
+    logic found;
+    for (int o = 0; o < 16; o++) begin
+      candidate[o] = remaining[o] & (|(owner[o] & usable));
+    end
+    pick = '0;
+    found = 1'b0;
+    for (int o = 0; o < 16; o++) begin
+      if (candidate[o] & ~found) begin
+        pick[o] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    issue = can_issue & found;
+  end
+
+  // READ WORD
+  always_comb begin
+    drain_grant = '0;
+    drain_addr = '0;
+    issue_offset = '0;
+    for (int o = 0; o < 16; o++) begin
+      if (pick[o]) begin
+        drain_grant = drain_grant | owner[o];
+        drain_addr = drain_addr | line_addr[o];
+        issue_offset = issue_offset | 4'(o);
+      end
+    end
+    drain_grant = issue ? drain_grant : 6'd0;
+  end
+
+  assign issue_valid = issue;
+  assign issue_index = egress_alloc[3:0];
+  assign issue_pair = two_beats;
+  assign issue_stripe = stripe;
+  assign issue_last = (remaining & ~pick) == 16'd0;
+  assign issue_half = {code_m == 3'd3, code_m == 3'd1};
+  assign drain_tag = {11'd0, two_beats, egress_alloc[3:0]};
+
+  // ARRIVAL SLOTS
+  logic [10:0]         claim;
+
+  always_comb begin
+    claim = '0;
+    for (int d = 0; d < 6; d++) begin
+      int unsigned first_slot;
+      first_slot = 2 * int'(HOPS[d]) + 3;
+      if (drain_grant[d]) begin
+        claim[first_slot] = 1'b1;
+        claim[first_slot + 1] = 1'b1;
+      end
+    end
+  end
+
+  // SCHEDULER STATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      setup <= 1'b0;
+      cooldown <= 1'b0;
+      wait_count <= '0;
+      remaining <= '0;
+      slots <= '0;
+      egress_alloc <= '0;
+    end else begin
+      setup <= drain_start;
+      cooldown <= issue;
+      slots <= (slots | claim) >> 1;
+
+      if (setup) begin
+        active <= 1'b1;
+        remaining <= '1;
+      end else if (issue) begin
+        remaining <= remaining & ~pick;
+        active <= ~issue_last;
+      end
+
+      // Starvation guard: the ninth blocked cycle wins over the ports.
+      if (issue | ~active) begin
+        wait_count <= '0;
+      end else if (can_issue & ~force_read) begin
+        wait_count <= wait_count + 4'd1;
+      end
+
+      if (issue) begin
+        egress_alloc <= egress_alloc + (two_beats ? 5'd2 : 5'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      stripe <= next_stripe;
+    end
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+// Egress buffer of 16 beats, filled out of order and sent in issue order.
+module ecr_egress (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                issue_valid,
+  input  logic [3:0]          issue_index,
+  input  logic                issue_pair,
+  input  logic [5:0]          issue_stripe,
+  input  logic [3:0]          issue_offset,
+  input  logic                issue_last,
+  input  logic [1:0]          issue_half,
+  input  logic [4:0]          alloc_pointer,
+  output logic [4:0]          read_pointer,
+  input  logic                west_valid,
+  input  logic                west_pair,
+  input  logic [4:0]          west_tag,
+  input  logic [255:0]        west_data,
+  input  logic                east_valid,
+  input  logic                east_pair,
+  input  logic [4:0]          east_tag,
+  input  logic [255:0]        east_data,
+  output logic                egr_tvalid,
+  input  logic                egr_tready,
+  output logic [255:0]        egr_tdata,
+  output logic [31:0]         egr_tkeep,
+  output logic [10:0]         egr_tuser,
+  output logic                egr_tlast,
+  output logic                release_valid,
+  output logic [5:0]          release_stripe
+);
+
+  // ENTRIES
+  logic [15:0][255:0]  data;
+  logic [15:0]         written;
+  logic [15:0][5:0]    meta_stripe;
+  logic [15:0][3:0]    meta_offset;
+  logic [15:0]         meta_pair;
+  logic [15:0]         meta_last;
+  logic [15:0]         meta_half;
+  logic [4:0]          commit_pointer;
+
+  // ARRIVAL WRITE
+  // The scheduler gives both drain buses one arrival slot a cycle, so a
+  // single write port serves them. The tag holds the reserved entry and
+  // whether the second beat is kept.
+  logic                arrive_pair;
+  logic [4:0]          arrive_tag;
+  logic [255:0]        arrive_data;
+  logic                arrive_keep;
+  logic [3:0]          arrive_index;
+
+  assign arrive_pair = west_valid ? west_pair : east_pair;
+  assign arrive_tag = west_valid ? west_tag : east_tag;
+  assign arrive_data = west_valid ? west_data : east_data;
+  assign arrive_keep = (west_valid | east_valid) & (~arrive_pair | arrive_tag[4]);
+  assign arrive_index = arrive_tag[3:0] + {3'd0, arrive_pair};
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (arrive_keep & (arrive_index == 4'(e))) begin
+        data[e] <= arrive_data;
+      end
+    end
+  end
+
+  // ISSUE METADATA
+  logic [3:0]          second_index;
+
+  assign second_index = issue_index + 4'd1;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (issue_valid & (issue_index == 4'(e))) begin
+        meta_stripe[e] <= issue_stripe;
+        meta_offset[e] <= issue_offset;
+        meta_pair[e] <= 1'b0;
+        meta_last[e] <= issue_last & ~issue_pair;
+        meta_half[e] <= issue_half[0];
+      end else if (issue_valid & issue_pair & (second_index == 4'(e))) begin
+        meta_stripe[e] <= issue_stripe;
+        meta_offset[e] <= issue_offset;
+        meta_pair[e] <= 1'b1;
+        meta_last[e] <= issue_last;
+        meta_half[e] <= issue_half[1];
+      end
+    end
+  end
+
+  // COMMIT AND RELEASE
+  // Beats are committed in issue order, one a cycle, so a stripe is
+  // released only when every beat of it is in the buffer.
+  logic                commit_step;
+  logic                load;
+
+  assign commit_step = (commit_pointer != alloc_pointer) & written[commit_pointer[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written <= '0;
+      commit_pointer <= '0;
+      read_pointer <= '0;
+      release_valid <= 1'b0;
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        if (arrive_keep & (arrive_index == 4'(e))) begin
+          written[e] <= 1'b1;
+        end else if (load & (read_pointer[3:0] == 4'(e))) begin
+          written[e] <= 1'b0;
+        end
+      end
+      if (commit_step) begin
+        commit_pointer <= commit_pointer + 5'd1;
+      end
+      if (load) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+      release_valid <= commit_step & meta_last[commit_pointer[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_step) begin
+      release_stripe <= meta_stripe[commit_pointer[3:0]];
+    end
+  end
+
+  // PORT REGISTER
+  // A committed beat moves to the port register, which frees its entry.
+  logic                port_half;
+
+  assign load = (read_pointer != commit_pointer) & (~egr_tvalid | egr_tready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egr_tvalid <= 1'b0;
+    end else if (~egr_tvalid | egr_tready) begin
+      egr_tvalid <= read_pointer != commit_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      egr_tdata <= data[read_pointer[3:0]];
+      egr_tuser <= {meta_stripe[read_pointer[3:0]], meta_offset[read_pointer[3:0]], meta_pair[read_pointer[3:0]]};
+      egr_tlast <= meta_last[read_pointer[3:0]];
+      port_half <= meta_half[read_pointer[3:0]];
+    end
+  end
+
+  assign egr_tkeep = port_half ? 32'h0000FFFF : 32'hFFFFFFFF;
+
+endmodule

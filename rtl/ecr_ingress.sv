@@ -1,0 +1,79 @@
+// Ingress port register with a two-entry skid buffer.
+module ecr_ingress (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         open_gate,
+  input  logic         tvalid,
+  output logic         tready,
+  input  logic [127:0] tdata,
+  input  logic [13:0]  tuser,
+  input  logic         tlast,
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  output logic [13:0]  head_user,
+  output logic         head_last,
+  input  logic         head_pop
+);
+
+  // STORAGE
+  logic         spare_valid;
+  logic [127:0] spare_data;
+  logic [13:0]  spare_user;
+  logic         spare_last;
+
+  logic         accept;
+  logic         pop;
+  logic [1:0]   count;
+  logic [1:0]   count_next;
+  logic         head_from_spare;
+  logic         head_from_port;
+  logic         spare_load;
+
+  // OCCUPANCY
+  assign accept = tvalid & tready;
+  assign pop = head_pop & head_valid;
+  assign count = {1'b0, head_valid} + {1'b0, spare_valid};
+  assign count_next = count + {1'b0, accept} - {1'b0, pop};
+
+  // LOAD SELECTS
+  // The buffer is never full while tready is high, so a pop and a
+  // beat into a full buffer cannot meet.
+  assign head_from_spare = pop & spare_valid;
+  assign head_from_port = accept & (~head_valid | (pop & ~spare_valid));
+  assign spare_load = accept & head_valid & ~pop;
+
+  // VALID AND READY
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      tready <= 1'b0;
+    end else begin
+      head_valid <= count_next != 2'd0;
+      spare_valid <= count_next == 2'd2;
+      tready <= open_gate & (count_next != 2'd2);
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (head_from_spare) begin
+      head_data <= spare_data;
+      head_user <= spare_user;
+      head_last <= spare_last;
+    end else if (head_from_port) begin
+      head_data <= tdata;
+      head_user <= tuser;
+      head_last <= tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_data <= tdata;
+      spare_user <= tuser;
+      spare_last <= tlast;
+    end
+  end
+
+endmodule
