@@ -1,0 +1,41 @@
+include = "signoff/ecr_partition.limits.toml"
+design = "designs/ecr_partition.json"
+patience = 3
+
+[files]
+synth = "build/flow/ecr_partition/1_synth.v"
+def = "build/flow/ecr_partition/6_final.def"
+gds = "build/flow/ecr_partition/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ecr_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ecr_partition.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/ecr_partition.capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/ecr_partition.mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/model/fakeregfile_128x64.sv"]
+lib = { typical = "build/views/fakeregfile_128x64_3mw.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_rate_start_ns"
+to_ns = "full_rate_end_ns"
