@@ -39,3 +39,17 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_rate_start_ns"
 to_ns = "full_rate_end_ns"
+
+# HOP BUDGETS
+# The partition's ports are timed against its neighbours' registers: the sender keeps
+# 45% of the period inside, the receiver 50% (derived in flow/sdc/ecr_partition.tcl).
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,2 @@
+set timing_mode capture
+source [file join [file dirname [info script]] ecr_top.tcl]
