@@ -2,6 +2,7 @@
 module ecr_distributor (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
   input  logic [3:0]          head_valid,
   input  logic [3:0][127:0]   head_data,
   input  logic [3:0][13:0]    head_user,
@@ -9,7 +10,8 @@ module ecr_distributor (
   output logic [3:0]          head_pop,
   input  logic [3:0]          code_k,
   input  logic [11:0][31:0]   coef,
-  input  logic [47:0][1:0]    stripe_state,
+  input  logic [47:0]         stripe_idle,
+  input  logic [47:0]         stripe_closed,
   input  logic [47:0][11:0]   shard_done,
   output logic                open_valid,
   output logic [5:0]          open_stripe,
@@ -20,6 +22,7 @@ module ecr_distributor (
   output logic [3:0][5:0]     drop_cause,
   output logic [5:0]          port_use,
   input  logic [5:0]          drain_grant,
+  input  logic [5:0]          force_grant,
   input  logic [6:0]          drain_addr,
   input  logic [15:0]         drain_tag,
   output logic [5:0]          lane_valid,
@@ -29,9 +32,6 @@ module ecr_distributor (
   output logic [5:0][31:0]    lane_coef,
   output logic                busy
 );
-
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] OPEN = 2'd1;
 
   // PORT RECORDS
   logic [3:0]          carry_active;
@@ -48,22 +48,14 @@ module ecr_distributor (
   logic [3:0]          judged_last;
   logic [3:0][9:0]     judged_tag;
 
-  // LOOKUP TABLES
-  // Padded to the full 6-bit stripe and 4-bit shard range so that an
-  // out-of-range tag reads zero instead of an undefined entry.
-  logic [63:0][1:0]    state_table;
-  logic [63:0][15:0]   done_table;
+  // COEFFICIENTS AND K
+  // Padded to the full 4-bit shard range so that an out-of-range tag
+  // reads zero instead of an undefined entry.
   logic [15:0][31:0]   coef_table;
   logic [15:0]         k_mask;
 
   always_comb begin
-    state_table = '0;
-    done_table = '0;
     coef_table = '0;
-    for (int s = 0; s < 48; s++) begin
-      state_table[s] = stripe_state[s];
-      done_table[s][11:0] = shard_done[s];
-    end
     for (int s = 0; s < 12; s++) begin
       coef_table[s] = coef[s];
     end
@@ -78,8 +70,8 @@ module ecr_distributor (
   logic [3:0][3:0]     head_shard;
   logic [3:0][3:0]     head_offset;
   logic [3:0]          first;
-  logic [3:0][1:0]     head_state;
-  logic [3:0][15:0]    head_row;
+  logic [3:0][47:0]    stripe_hot;
+  logic [3:0][11:0]    shard_hot;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -88,8 +80,32 @@ module ecr_distributor (
       head_shard[q] = head_user[q][7:4];
       head_offset[q] = head_user[q][3:0];
       first[q] = ~carry_active[q];
-      head_state[q] = state_table[head_stripe[q]];
-      head_row[q] = done_table[head_stripe[q]];
+      for (int s = 0; s < 48; s++) begin
+        stripe_hot[q][s] = head_stripe[q] == 6'(s);
+      end
+      for (int b = 0; b < 12; b++) begin
+        shard_hot[q][b] = head_shard[q] == 4'(b);
+      end
+    end
+  end
+
+  // STRIPE LOOKUPS
+  // Stripes 48 to 63 match no one-hot bit and read zero here. The range
+  // rule comes first and drops them, so no other rule sees that zero.
+  logic [3:0]          head_idle;
+  logic [3:0]          head_closed;
+  logic [3:0]          head_done;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      head_idle[q] = 1'b0;
+      head_closed[q] = 1'b0;
+      head_done[q] = 1'b0;
+      for (int s = 0; s < 48; s++) begin
+        head_idle[q] = head_idle[q] | (stripe_hot[q][s] & stripe_idle[s]);
+        head_closed[q] = head_closed[q] | (stripe_hot[q][s] & stripe_closed[s]);
+        head_done[q] = head_done[q] | (stripe_hot[q][s] & (|(shard_done[s] & shard_hot[q])));
+      end
     end
   end
 
@@ -126,7 +142,6 @@ module ecr_distributor (
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      held[q] = 1'b0;
       other_busy[q] = 1'b0;
       own_pending[q] = judged_valid[q] & judged_last[q] & (judged_tag[q] == head_tag[q]);
       for (int p = 0; p < 4; p++) begin
@@ -147,25 +162,16 @@ module ecr_distributor (
   // DROP RULES
   logic [3:0]          drop;
   logic [3:0][5:0]     cause;
-  logic [3:0]          fire;
-  logic [3:0]          write_fire;
-  logic [3:0]          opening;
-  logic [3:0]          open_blocked;
 
   always_comb begin
-    opening = '0;
     for (int q = 0; q < 4; q++) begin
       logic range_fault;
-      logic closed;
       logic shard_fault;
       logic shard_done_now;
       logic shard_busy;
-      logic all_done;
-      all_done = &(head_row[q] | ~k_mask);
       range_fault = head_stripe[q][5:4] == 2'b11;
-      closed = head_state[q][1] | ((head_state[q] == OPEN) & all_done);
       shard_fault = ~k_mask[head_shard[q]];
-      shard_done_now = head_row[q][head_shard[q]] | own_pending[q];
+      shard_done_now = head_done[q] | own_pending[q];
       shard_busy = other_busy[q];
       for (int p = 0; p < q; p++) begin
         if (claim[p] & (head_tag[p] == head_tag[q])) begin
@@ -184,7 +190,7 @@ module ecr_distributor (
       end else begin
         if (range_fault) begin
           cause[q][0] = 1'b1;
-        end else if (closed) begin
+        end else if (head_closed[q]) begin
           cause[q][1] = 1'b1;
         end else if (shard_fault) begin
           cause[q][2] = 1'b1;
@@ -195,19 +201,47 @@ module ecr_distributor (
         end
         drop[q] = |cause[q];
       end
+    end
+  end
 
-      // One stripe opens a cycle. A port whose first beat would open a
-      // second stripe waits a cycle, so the queue has one write port.
+  // STRIPE OPENS
+  // One stripe opens a cycle, so the queue has one write port. The lowest
+  // port with an opening beat leads, and a port whose first beat would open
+  // another stripe waits a cycle. Ports opening the leader's stripe in the
+  // same cycle enqueue it once.
+  logic [3:0]          open_ready;
+  logic [3:0]          open_lead;
+  logic [3:0]          open_blocked;
+  logic [3:0]          fire;
+  logic [3:0]          write_fire;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      open_ready[q] = head_valid[q] & first[q] & ~drop[q] & slot_free[q] & head_idle[q];
+    end
+    for (int q = 0; q < 4; q++) begin
+      open_lead[q] = open_ready[q];
       open_blocked[q] = 1'b0;
       for (int p = 0; p < q; p++) begin
-        if (opening[p] & (head_stripe[p] != head_stripe[q])) begin
+        open_lead[q] = open_lead[q] & ~open_ready[p];
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < q; p++) begin
+        if (open_lead[p] & (head_stripe[p] != head_stripe[q])) begin
           open_blocked[q] = 1'b1;
         end
       end
-      opening[q] = head_valid[q] & first[q] & ~drop[q] & slot_free[q] & (head_state[q] == IDLE) & ~open_blocked[q];
-
-      fire[q] = head_valid[q] & (drop[q] | (slot_free[q] & ~(open_blocked[q] & first[q] & (head_state[q] == IDLE))));
+      fire[q] = head_valid[q] & (drop[q] | (slot_free[q] & ~(open_blocked[q] & first[q] & head_idle[q])));
       write_fire[q] = fire[q] & ~drop[q];
+    end
+
+    open_valid = |open_ready;
+    open_stripe = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (open_lead[q]) begin
+        open_stripe = open_stripe | head_stripe[q];
+      end
     end
   end
 
@@ -218,18 +252,6 @@ module ecr_distributor (
     for (int q = 0; q < 4; q++) begin
       drop_valid[q] = fire[q] & drop[q];
       drop_cause[q] = cause[q];
-    end
-  end
-
-  // STRIPE OPENS
-  // Ports opening the same stripe in one cycle enqueue it once.
-  always_comb begin
-    open_valid = |opening;
-    open_stripe = '0;
-    for (int q = 3; q >= 0; q--) begin
-      if (opening[q]) begin
-        open_stripe = head_stripe[q];
-      end
     end
   end
 
@@ -280,7 +302,7 @@ module ecr_distributor (
         logic [1:0] index;
         index = last_winner[d] + 2'(i);
         if (request[d][index] & ~found) begin
-          port_grant[d][index] = ~drain_grant[d];
+          port_grant[d][index] = ~force_grant[d];
           found = 1'b1;
         end
       end
@@ -326,16 +348,26 @@ module ecr_distributor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (write_fire[q]) begin
-        judged_owner[q] <= place_owner[q];
-        judged_addr[q] <= place_addr[q];
-        judged_data[q] <= head_data[q];
-        judged_coef[q] <= coef_table[head_shard[q]];
-        judged_last[q] <= head_last[q];
-        judged_tag[q] <= head_tag[q];
-      end
+  // A free slot loads whatever the head holds, on its own gated clock.
+  // Without a write the valid bit stays low, so the fields need not wait
+  // for the late write_fire.
+  for (genvar q = 0; q < 4; q++) begin : g_judged
+    logic judged_clk;
+
+    ecr_clock_gate u_gate (
+      .CLK  (clk),
+      .ENA  (slot_free[q]),
+      .SE   (scan_en),
+      .GCLK (judged_clk)
+    );
+
+    always_ff @(posedge judged_clk) begin
+      judged_owner[q] <= place_owner[q];
+      judged_addr[q] <= place_addr[q];
+      judged_data[q] <= head_data[q];
+      judged_coef[q] <= coef_table[head_shard[q]];
+      judged_last[q] <= head_last[q];
+      judged_tag[q] <= head_tag[q];
     end
   end
 

@@ -8,9 +8,10 @@ module ecr_drain (
   output logic                drain_start,
   input  logic [5:0]          port_use,
   output logic [5:0]          drain_grant,
+  output logic [5:0]          force_grant,
   output logic [6:0]          drain_addr,
   output logic [15:0]         drain_tag,
-  input  logic [4:0]          egress_read,
+  input  logic                egress_step,
   output logic [4:0]          egress_alloc,
   output logic                issue_valid,
   output logic [3:0]          issue_index,
@@ -77,13 +78,15 @@ module ecr_drain (
   logic [5:0]          arrival_free;
   logic [5:0]          usable;
   logic [4:0]          used;
+  logic [4:0]          used_next;
+  logic                room_one;
+  logic                room_two;
   logic                two_beats;
   logic                room;
   logic                can_issue;
 
   assign two_beats = code_m > 3'd2;
-  assign used = egress_alloc - egress_read;
-  assign room = two_beats ? (used <= 5'd14) : (used <= 5'd15);
+  assign room = two_beats ? room_two : room_one;
   assign can_issue = active & ~cooldown & room;
   assign force_read = wait_count[3];
 
@@ -118,6 +121,25 @@ module ecr_drain (
       end
     end
     issue = can_issue & found;
+  end
+
+  // FORCED PICK
+  // The same pick as above while the starvation guard holds, built from
+  // registers alone. The ports' grants are masked with it, so they never
+  // wait for the pick that itself waits for port_use.
+  always_comb begin
+    logic found;
+    logic [15:0] forced;
+    force_grant = '0;
+    found = 1'b0;
+    for (int o = 0; o < 16; o++) begin
+      forced[o] = remaining[o] & (|(owner[o] & arrival_free));
+      if (forced[o] & ~found) begin
+        force_grant = owner[o];
+        found = 1'b1;
+      end
+    end
+    force_grant = (force_read & can_issue) ? force_grant : 6'd0;
   end
 
   // READ WORD
@@ -155,6 +177,23 @@ module ecr_drain (
         claim[first_slot] = 1'b1;
         claim[first_slot + 1] = 1'b1;
       end
+    end
+  end
+
+  // EGRESS ROOM
+  // Entries reserved and not yet sent, counted here and compared a cycle
+  // ahead, so the forced pick does not wait for a subtraction.
+  assign used_next = used + (issue ? (two_beats ? 5'd2 : 5'd1) : 5'd0) - {4'd0, egress_step};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used <= '0;
+      room_one <= 1'b1;
+      room_two <= 1'b1;
+    end else begin
+      used <= used_next;
+      room_one <= used_next <= 5'd15;
+      room_two <= used_next <= 5'd14;
     end
   end
 

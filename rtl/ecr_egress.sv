@@ -2,6 +2,7 @@
 module ecr_egress (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
   input  logic                issue_valid,
   input  logic [3:0]          issue_index,
   input  logic                issue_pair,
@@ -10,7 +11,7 @@ module ecr_egress (
   input  logic                issue_last,
   input  logic [1:0]          issue_half,
   input  logic [4:0]          alloc_pointer,
-  output logic [4:0]          read_pointer,
+  output logic                read_step,
   input  logic                west_valid,
   input  logic                west_pair,
   input  logic [4:0]          west_tag,
@@ -38,28 +39,43 @@ module ecr_egress (
   logic [15:0]         meta_last;
   logic [15:0]         meta_half;
   logic [4:0]          commit_pointer;
+  logic [4:0]          read_pointer;
 
   // ARRIVAL WRITE
   // The scheduler gives both drain buses one arrival slot a cycle, so a
   // single write port serves them. The tag holds the reserved entry and
   // whether the second beat is kept.
-  logic                arrive_pair;
-  logic [4:0]          arrive_tag;
+  // Each side decodes its own entry, so the wide data select is off the
+  // path to the clock gates.
   logic [255:0]        arrive_data;
-  logic                arrive_keep;
-  logic [3:0]          arrive_index;
+  logic                west_keep;
+  logic                east_keep;
+  logic [3:0]          west_index;
+  logic [3:0]          east_index;
 
-  assign arrive_pair = west_valid ? west_pair : east_pair;
-  assign arrive_tag = west_valid ? west_tag : east_tag;
   assign arrive_data = west_valid ? west_data : east_data;
-  assign arrive_keep = (west_valid | east_valid) & (~arrive_pair | arrive_tag[4]);
-  assign arrive_index = arrive_tag[3:0] + {3'd0, arrive_pair};
+  assign west_keep = west_valid & (~west_pair | west_tag[4]);
+  assign east_keep = ~west_valid & east_valid & (~east_pair | east_tag[4]);
+  assign west_index = west_tag[3:0] + {3'd0, west_pair};
+  assign east_index = east_tag[3:0] + {3'd0, east_pair};
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 16; e++) begin
-      if (arrive_keep & (arrive_index == 4'(e))) begin
-        data[e] <= arrive_data;
-      end
+  // ENTRY CLOCK GATES
+  // Each entry has its own gated clock, so its 256 flops need no hold mux.
+  logic [15:0]         arrive_hit;
+  logic [15:0]         entry_clk;
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    assign arrive_hit[e] = (west_keep & (west_index == 4'(e))) | (east_keep & (east_index == 4'(e)));
+
+    ecr_clock_gate u_gate (
+      .CLK  (clk),
+      .ENA  (arrive_hit[e]),
+      .SE   (scan_en),
+      .GCLK (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      data[e] <= arrive_data;
     end
   end
 
@@ -102,7 +118,7 @@ module ecr_egress (
       release_valid <= 1'b0;
     end else begin
       for (int e = 0; e < 16; e++) begin
-        if (arrive_keep & (arrive_index == 4'(e))) begin
+        if (arrive_hit[e]) begin
           written[e] <= 1'b1;
         end else if (load & (read_pointer[3:0] == 4'(e))) begin
           written[e] <= 1'b0;
@@ -129,6 +145,7 @@ module ecr_egress (
   logic                port_half;
 
   assign load = (read_pointer != commit_pointer) & (~egr_tvalid | egr_tready);
+  assign read_step = load;
 
   always_ff @(posedge clk) begin
     if (reset) begin

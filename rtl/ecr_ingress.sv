@@ -2,6 +2,7 @@
 module ecr_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         open_gate,
   input  logic         tvalid,
   output logic         tready,
@@ -17,7 +18,6 @@ module ecr_ingress (
 
   // STORAGE
   logic         spare_valid;
-  logic [127:0] spare_data;
   logic [13:0]  spare_user;
   logic         spare_last;
 
@@ -43,26 +43,31 @@ module ecr_ingress (
   assign spare_load = accept & head_valid & ~pop;
 
   // VALID AND READY
+  logic         write_slot;
+  logic         read_slot;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       tready <= 1'b0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
       head_valid <= count_next != 2'd0;
       spare_valid <= count_next == 2'd2;
       tready <= open_gate & (count_next != 2'd2);
+      write_slot <= write_slot ^ accept;
+      read_slot <= read_slot ^ pop;
     end
   end
 
-  // DATA
+  // TAGS
   always_ff @(posedge clk) begin
     if (head_from_spare) begin
-      head_data <= spare_data;
       head_user <= spare_user;
       head_last <= spare_last;
     end else if (head_from_port) begin
-      head_data <= tdata;
       head_user <= tuser;
       head_last <= tlast;
     end
@@ -70,10 +75,31 @@ module ecr_ingress (
 
   always_ff @(posedge clk) begin
     if (spare_load) begin
-      spare_data <= tdata;
       spare_user <= tuser;
       spare_last <= tlast;
     end
   end
+
+  // DATA SLOTS
+  // The data stays in the slot it was written to and the head is selected
+  // by read_slot, so the late pop reaches only the tag registers above.
+  logic [1:0][127:0] slot_data;
+
+  for (genvar e = 0; e < 2; e++) begin : g_slot
+    logic slot_clk;
+
+    ecr_clock_gate u_gate (
+      .CLK  (clk),
+      .ENA  (accept & (write_slot == 1'(e))),
+      .SE   (scan_en),
+      .GCLK (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data[e] <= tdata;
+    end
+  end
+
+  assign head_data = slot_data[read_slot];
 
 endmodule

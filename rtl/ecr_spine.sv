@@ -2,6 +2,7 @@
 module ecr_spine (
   input  logic                core_clk,
   input  logic                core_reset,
+  input  logic                scan_en,
   input  logic [3:0]          ing_tvalid,
   output logic [3:0]          ing_tready,
   input  logic [3:0][127:0]   ing_tdata,
@@ -99,6 +100,7 @@ module ecr_spine (
     ecr_ingress u_ingress (
       .clk        (core_clk),
       .reset      (core_reset),
+      .scan_en    (scan_en),
       .open_gate  (open_gate),
       .tvalid     (ing_tvalid[n]),
       .tready     (ing_tready[n]),
@@ -117,7 +119,8 @@ module ecr_spine (
   logic [3:0]          code_k;
   logic [2:0]          code_m;
   logic [11:0][31:0]   coef;
-  logic [47:0][1:0]    stripe_state;
+  logic [47:0]         stripe_idle;
+  logic [47:0]         stripe_closed;
   logic [47:0][11:0]   shard_done;
   logic                open_valid;
   logic [5:0]          open_stripe;
@@ -128,6 +131,7 @@ module ecr_spine (
   logic [3:0][5:0]     drop_cause;
   logic [5:0]          port_use;
   logic [5:0]          drain_grant;
+  logic [5:0]          force_grant;
   logic [6:0]          drain_addr;
   logic [15:0]         drain_tag;
   logic [5:0]          lane_valid;
@@ -138,34 +142,37 @@ module ecr_spine (
   logic                lanes_busy;
 
   ecr_distributor u_distributor (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .head_user    (head_user),
-    .head_last    (head_last),
-    .head_pop     (head_pop),
-    .code_k       (code_k),
-    .coef         (coef),
-    .stripe_state (stripe_state),
-    .shard_done   (shard_done),
-    .open_valid   (open_valid),
-    .open_stripe  (open_stripe),
-    .done_valid   (done_valid),
-    .done_stripe  (done_stripe),
-    .done_shard   (done_shard),
-    .drop_valid   (drop_valid),
-    .drop_cause   (drop_cause),
-    .port_use     (port_use),
-    .drain_grant  (drain_grant),
-    .drain_addr   (drain_addr),
-    .drain_tag    (drain_tag),
-    .lane_valid   (lane_valid),
-    .lane_read    (lane_read),
-    .lane_addr    (lane_addr),
-    .lane_data    (lane_data),
-    .lane_coef    (lane_coef),
-    .busy         (lanes_busy)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_user     (head_user),
+    .head_last     (head_last),
+    .head_pop      (head_pop),
+    .code_k        (code_k),
+    .coef          (coef),
+    .stripe_idle   (stripe_idle),
+    .stripe_closed (stripe_closed),
+    .shard_done    (shard_done),
+    .open_valid    (open_valid),
+    .open_stripe   (open_stripe),
+    .done_valid    (done_valid),
+    .done_stripe   (done_stripe),
+    .done_shard    (done_shard),
+    .drop_valid    (drop_valid),
+    .drop_cause    (drop_cause),
+    .port_use      (port_use),
+    .drain_grant   (drain_grant),
+    .force_grant   (force_grant),
+    .drain_addr    (drain_addr),
+    .drain_tag     (drain_tag),
+    .lane_valid    (lane_valid),
+    .lane_read     (lane_read),
+    .lane_addr     (lane_addr),
+    .lane_data     (lane_data),
+    .lane_coef     (lane_coef),
+    .busy          (lanes_busy)
   );
 
   // LANE BUSES
@@ -204,7 +211,8 @@ module ecr_spine (
     .drain_start    (drain_start),
     .release_valid  (release_valid),
     .release_stripe (release_stripe),
-    .stripe_state   (stripe_state),
+    .stripe_idle    (stripe_idle),
+    .stripe_closed  (stripe_closed),
     .shard_done     (shard_done),
     .next_ready     (next_ready),
     .next_stripe    (next_stripe),
@@ -214,7 +222,7 @@ module ecr_spine (
   );
 
   // DRAIN SCHEDULER
-  logic [4:0]          egress_read;
+  logic                egress_step;
   logic [4:0]          egress_alloc;
   logic                issue_valid;
   logic [3:0]          issue_index;
@@ -233,9 +241,10 @@ module ecr_spine (
     .drain_start  (drain_start),
     .port_use     (port_use),
     .drain_grant  (drain_grant),
+    .force_grant  (force_grant),
     .drain_addr   (drain_addr),
     .drain_tag    (drain_tag),
-    .egress_read  (egress_read),
+    .egress_step  (egress_step),
     .egress_alloc (egress_alloc),
     .issue_valid  (issue_valid),
     .issue_index  (issue_index),
@@ -250,6 +259,7 @@ module ecr_spine (
   ecr_egress u_egress (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_index     (issue_index),
     .issue_pair      (issue_pair),
@@ -258,7 +268,7 @@ module ecr_spine (
     .issue_last      (issue_last),
     .issue_half      (issue_half),
     .alloc_pointer   (egress_alloc),
-    .read_pointer    (egress_read),
+    .read_step       (egress_step),
     .west_valid      (west_drain_valid),
     .west_pair       (west_drain_pair),
     .west_tag        (west_drain_tag[4:0]),

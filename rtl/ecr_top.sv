@@ -165,6 +165,7 @@ module ecr_top (
   ecr_spine u_spine (
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .scan_en            (scan_en),
     .ing_tvalid         ({ing3_tvalid, ing2_tvalid, ing1_tvalid, ing0_tvalid}),
     .ing_tready         ({ing3_tready, ing2_tready, ing1_tready, ing0_tready}),
     .ing_tdata          ({ing3_tdata, ing2_tdata, ing1_tdata, ing0_tdata}),

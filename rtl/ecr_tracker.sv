@@ -11,7 +11,8 @@ module ecr_tracker (
   input  logic                drain_start,
   input  logic                release_valid,
   input  logic [5:0]          release_stripe,
-  output logic [47:0][1:0]    stripe_state,
+  output logic [47:0]         stripe_idle,
+  output logic [47:0]         stripe_closed,
   output logic [47:0][11:0]   shard_done,
   output logic                next_ready,
   output logic [5:0]          next_stripe,
@@ -34,17 +35,44 @@ module ecr_tracker (
     return sum[5:0];
   endfunction
 
+  // OPEN EVENTS
+  // An open is applied here a cycle after the judge decides it, which keeps
+  // the queue and the stripe states off the judge's path. The outputs
+  // below add the waiting open back in, so every reader sees it at once.
+  logic                opened;
+  logic [5:0]          opened_stripe;
+  logic [47:0]         open_hot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      opened <= 1'b0;
+    end else begin
+      opened <= open_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opened_stripe <= open_stripe;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 48; s++) begin
+      open_hot[s] = opened & (opened_stripe == 6'(s));
+    end
+  end
+
   // QUEUE STORAGE
   logic [47:0][5:0]    queue;
   logic [5:0]          head_pointer;
   logic [5:0]          drain_pointer;
   logic [5:0]          tail_pointer;
   logic [5:0]          pending_count;
+  logic [5:0]          stripe_count;
 
   // ENQUEUE
   always_ff @(posedge clk) begin
-    if (open_valid) begin
-      queue[tail_pointer] <= open_stripe;
+    if (opened) begin
+      queue[tail_pointer] <= opened_stripe;
     end
   end
 
@@ -55,9 +83,9 @@ module ecr_tracker (
       drain_pointer <= '0;
       tail_pointer <= '0;
       pending_count <= '0;
-      busy_count <= '0;
+      stripe_count <= '0;
     end else begin
-      if (open_valid) begin
+      if (opened) begin
         tail_pointer <= wrap_add(tail_pointer, 3'd1);
       end
       if (drain_start) begin
@@ -66,15 +94,39 @@ module ecr_tracker (
       if (release_valid) begin
         head_pointer <= wrap_add(head_pointer, 3'd1);
       end
-      pending_count <= pending_count + {5'd0, open_valid} - {5'd0, drain_start};
-      busy_count <= busy_count + {5'd0, open_valid} - {5'd0, release_valid};
+      pending_count <= pending_count + {5'd0, opened} - {5'd0, drain_start};
+      stripe_count <= stripe_count + {5'd0, opened} - {5'd0, release_valid};
     end
   end
 
   // DRAIN CANDIDATE
-  assign next_stripe = queue[drain_pointer];
-  assign next_ready = (pending_count != 6'd0) & (stripe_state[next_stripe] == COMPLETE);
-  assign head_stripe = queue[head_pointer];
+  // The stripe at the drain pointer is kept in registers, in binary and
+  // one-hot, so that the drain start needs no read of the queue.
+  logic [47:0]         next_hot;
+  logic [47:0]         complete;
+  logic [5:0]          after_pointer;
+  logic [5:0]          after_stripe;
+  logic                follow;
+
+  assign after_pointer = wrap_add(drain_pointer, 3'd1);
+  assign after_stripe = queue[after_pointer];
+  assign follow = drain_start ? (pending_count == 6'd1) : (pending_count == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (opened & follow) begin
+      next_stripe <= opened_stripe;
+      next_hot <= open_hot;
+    end else if (drain_start) begin
+      next_stripe <= after_stripe;
+      for (int s = 0; s < 48; s++) begin
+        next_hot[s] <= after_stripe == 6'(s);
+      end
+    end
+  end
+
+  assign next_ready = (pending_count != 6'd0) & (|(next_hot & complete));
+  assign head_stripe = (opened & (head_pointer == tail_pointer)) ? opened_stripe : queue[head_pointer];
+  assign busy_count = stripe_count + {5'd0, opened};
 
   // DONE MASKS
   always_ff @(posedge clk) begin
@@ -92,11 +144,19 @@ module ecr_tracker (
   end
 
   // STRIPE STATES
+  logic [47:0][1:0]    stripe_state;
   logic [11:0]         k_mask;
+  logic [47:0]         all_done;
 
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       k_mask[b] = 4'(b) < code_k;
+    end
+    for (int s = 0; s < 48; s++) begin
+      all_done[s] = &(shard_done[s] | ~k_mask);
+      complete[s] = stripe_state[s] == COMPLETE;
+      stripe_idle[s] = (stripe_state[s] == IDLE) & ~open_hot[s];
+      stripe_closed[s] = stripe_state[s][1] | ((stripe_state[s] == OPEN) & all_done[s]);
     end
   end
 
@@ -107,17 +167,17 @@ module ecr_tracker (
       end else begin
         case (stripe_state[s])
           IDLE: begin
-            if (open_valid & (open_stripe == 6'(s))) begin
+            if (open_hot[s]) begin
               stripe_state[s] <= OPEN;
             end
           end
           OPEN: begin
-            if (&(shard_done[s] | ~k_mask)) begin
+            if (all_done[s]) begin
               stripe_state[s] <= COMPLETE;
             end
           end
           COMPLETE: begin
-            if (drain_start & (next_stripe == 6'(s))) begin
+            if (drain_start & next_hot[s]) begin
               stripe_state[s] <= DRAINING;
             end
           end
@@ -133,7 +193,7 @@ module ecr_tracker (
 
   // STATUS
   always_comb begin
-    open_any = 1'b0;
+    open_any = opened;
     for (int s = 0; s < 48; s++) begin
       open_any = open_any | (stripe_state[s] == OPEN);
     end
