@@ -1,0 +1,14 @@
+# COMMANDS
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+
+# synthesis: the script reads the exported variables
+synthesize = $(SYNTH_TOOL) tools/synth.tcl
+
+# layout: one script, with the pinned thread count
+layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1)
+
+# equivalence: NETLIST STAGES FOLDER, with the design's exported settings
+prove_equal = tools/equivalence.sh
+
+tool_versions = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; poppy --version; eqcheck --version
