@@ -1,0 +1,181 @@
+# COMMON
+export THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/flow
+
+include tools/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+ifeq ($(DESIGN),)
+
+# LEVELS
+STAGES := synth floorplan scan pdn place abstract picture equiv check-placed early bench clean
+
+.PHONY: all ci ci-flow model versions $(addsuffix -partition,$(STAGES)) $(addsuffix -top,$(STAGES))
+
+all: abstract-partition picture-partition place-top picture-top
+
+ci-flow: place-partition
+
+# The top is not placed in CI, so its early check reads its netlist.
+ci: bench-partition bench-top ci-flow equiv-partition check-placed-partition early-partition early-top
+
+model:
+	$(MAKE) -C models
+
+versions:
+	@$(tool_versions)
+
+$(addsuffix -partition,$(STAGES)):
+	$(MAKE) DESIGN=ecr_partition $(@:-partition=)
+
+# The top places the partition by its views.
+$(addsuffix -top,$(filter-out clean,$(STAGES))): abstract-partition
+	$(MAKE) DESIGN=ecr_top $(@:-top=)
+
+clean-top:
+	$(MAKE) DESIGN=ecr_top clean
+
+else
+
+include flow/$(DESIGN).mk
+
+# PLATFORM
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export LIB_FILES := $(strip $(call corner_libs,SS) $(MACRO_LIBS))
+export PLACE_SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# Scan flops are swapped in after the floorplan, and DFFHQx4 has no scan twin.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# DESIGN
+export DESIGN
+export RTL_FILES ?= $(or $(shell scripts/design_files designs/$(DESIGN).json),$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE ?= flow/sdc/$(DESIGN).func.sdc
+export SDC_READ_DIR := /opt/signoff
+SDC_INCLUDES := $(wildcard flow/sdc/$(DESIGN).tcl)
+export RESULTS_DIR := $(BUILD)/$(DESIGN)
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export LOG_DIR := $(RESULTS_DIR)/logs
+export SCRIPTS_DIR := flow/scripts
+export SYNTH_LIBS := $(LIB_FILES)
+export SYNTH_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+export SYNTH_SDC := $(SDC_FILE)
+
+R := $(RESULTS_DIR)
+settings = $(foreach name,$(1),$(name)=$($(name)))
+run_layout = mkdir -p $(REPORTS_DIR) $(LOG_DIR); \
+  $(call layout,$(1)) > $(LOG_DIR)/$(2).log 2>&1 || (tail -30 $(LOG_DIR)/$(2).log; exit 1)
+
+# STAGE INPUTS
+synth_inputs := tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(SDC_INCLUDES) $(SYNTH_LIBS)
+synth_settings := VT_FLAVOURS DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES RTL_INCLUDE_DIRS THREADS
+
+layout_scripts := flow/scripts/load.tcl $(SDC_FILE) $(SDC_INCLUDES) $(LIB_FILES) $(SC_LEFS) $(MACRO_LEFS)
+layout_settings := VT_FLAVOURS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
+
+floorplan_inputs := $(R)/1_synth.v flow/scripts/floorplan.tcl $(MACRO_PLACEMENT_TCL) $(PIN_PLACEMENT_TCL) $(layout_scripts)
+floorplan_settings := $(layout_settings) $(FLOORPLAN_SETTINGS) TAP_DISTANCE MACRO_ROW_HALO
+
+scan_inputs := $(R)/2_floorplan.odb flow/scripts/scan_swap.tcl $(layout_scripts)
+scan_settings := $(layout_settings) SCAN_ENABLE_PORT SCAN_EXCLUDE
+
+pdn_inputs := $(R)/3_scan.odb flow/scripts/pdn.tcl $(PDN_TCL) $(PDN_SOURCES_TCL) $(layout_scripts)
+pdn_settings := $(layout_settings) $(PDN_SETTINGS)
+
+place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(SCAN_STITCH_TCL) \
+  $(SCAN_PARTITION_REPORT) $(layout_scripts)
+place_settings := $(layout_settings) UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN \
+  SCAN_STITCH_TCL SCAN_LOCKUP_CELL $(SCAN_STITCH_SETTINGS)
+
+VIEW_CORNERS := SS TT FF
+abstract_inputs := $(R)/5_place.odb flow/scripts/abstract.tcl $(layout_scripts) \
+  $(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner)))
+abstract_settings := $(layout_settings) VIEW_CORNERS
+
+# STAGES
+.PHONY: synth floorplan scan pdn place abstract picture equiv check-placed early bench clean
+
+synth: $(R)/1_synth.v
+floorplan: $(R)/2_floorplan.odb
+scan: $(R)/3_scan.odb
+pdn: $(R)/4_pdn.odb
+place: $(R)/5_place.odb
+abstract: $(R)/views/$(DESIGN).lef
+picture: $(R)/5_place.png
+
+$(R)/%.inputs: FORCE
+	@scripts/stamp $@ "$(call settings,$($*_settings))" $($*_inputs)
+
+# Each stage's hash is taken once the stage before it is up to date.
+$(R)/floorplan.inputs: $(R)/1_synth.v
+$(R)/scan.inputs: $(R)/2_floorplan.odb
+$(R)/pdn.inputs: $(R)/3_scan.odb
+$(R)/place.inputs: $(R)/4_pdn.odb
+$(R)/abstract.inputs: $(R)/5_place.odb
+
+$(R)/1_synth.v: $(R)/synth.inputs
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(synthesize) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack)' $(REPORTS_DIR)/synth_results.rpt | sed 's/^/$(DESIGN) synthesis: /'
+
+$(R)/2_floorplan.odb: $(R)/floorplan.inputs
+	$(call run_layout,flow/scripts/floorplan.tcl,2_floorplan)
+
+$(R)/3_scan.odb: $(R)/scan.inputs
+	$(call run_layout,flow/scripts/scan_swap.tcl,3_scan)
+
+$(R)/4_pdn.odb: $(R)/pdn.inputs
+	$(call run_layout,flow/scripts/pdn.tcl,4_pdn)
+
+$(R)/5_place.odb: $(R)/place.inputs
+	$(call run_layout,flow/scripts/place.tcl,5_place)
+	@cat $(REPORTS_DIR)/place_summary.rpt
+
+# Physical view and one timing view a corner, each corner in a session of its own.
+$(R)/views/$(DESIGN).lef: $(R)/abstract.inputs
+	@$(foreach corner,$(VIEW_CORNERS),echo "$(DESIGN) view $(corner)"; \
+	  (export LEF_CORNER=SS VIEW_CORNER=$(corner) LIB_FILES="$(call corner_libs,$(corner)) $(MACRO_LIBS)"; \
+	  $(call run_layout,flow/scripts/abstract.tcl,6_abstract_$(corner))) || exit 1;)
+
+# CHECKS
+# The placed netlist, scan chains and all, is proved equal to the RTL.
+EQUIV_NETLIST ?= $(R)/5_place.v
+equiv: $(R)/5_place.odb
+	$(prove_equal) $(EQUIV_NETLIST) $(R)/synth_stages $(R)/equivalence
+
+# The placed-design check holds the layout and these settings to the floorplan
+# and scan targets. The early sign-off run judges constraints and taps.
+check-placed: $(R)/5_place.odb
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(R)/5_place.def CHECK_SETTINGS=flow/$(DESIGN).mk CHECK_LEFS="$(MACRO_LEFS)" \
+	  CHECK_PARTITION_CHAIN=$(CHECK_PARTITION_CHAIN) timeout 600 openroad -exit -no_init -no_splash scripts/check_placed.tcl
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+# OpenROAD draws the picture from the DEF, without a display.
+$(R)/5_place.png: $(R)/5_place.odb flow/scripts/picture.tcl
+	PICTURE_DEF=$(R)/5_place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  timeout 300 openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(LOG_DIR)/5_place_picture.log 2>&1 \
+	  && test -f $@ || (tail -20 $(LOG_DIR)/5_place_picture.log; exit 1)
+
+clean:
+	rm -rf $(RESULTS_DIR)
+
+endif

@@ -1,0 +1,73 @@
+PARTITION_VIEWS := $(BUILD)/ecr_partition
+
+# SYNTHESIS
+export VT_FLAVOURS := R L
+export SYNTH_EFFORT := medium
+export SYNTH_BLACKBOXES := ecr_partition
+export RTL_INCLUDE_DIRS := rtl
+export MACRO_LEFS := $(PARTITION_VIEWS)/views/ecr_partition.lef
+export MACRO_LIBS := $(PARTITION_VIEWS)/views/ecr_partition_SS.lib
+
+# FLOORPLAN
+# The strip's size is fixed. The spine takes what the partitions, channels and
+# the east column leave.
+export DIE_WIDTH := 614
+export DIE_HEIGHT := 128
+export CORE_MARGIN := 0
+export MACRO_PLACEMENT_TCL := flow/scripts/top_macros.tcl
+export PIN_PLACEMENT_TCL := flow/scripts/top_pins.tcl
+export PARTITION_MASTER := ecr_partition
+export WEST_MARGIN := 2
+export PARTITION_CHANNEL := 8
+export SPINE_GAP := 2
+export EAST_COLUMN := 20
+export SOUTH_CORRIDOR := 8
+export MACRO_ROW_HALO := 1
+export TAP_DISTANCE := 25
+FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN PARTITION_MASTER WEST_MARGIN \
+  PARTITION_CHANNEL SPINE_GAP EAST_COLUMN SOUTH_CORRIDOR
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export MIN_CLOCK_ROUTING_LAYER := M4
+
+# SCAN
+# The TAP's flops are the only ones off scan.
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_CHAINS := 12
+export SCAN_EXCLUDE := u_test_access.u_tap.*
+export SCAN_COLUMN := 3
+export SCAN_STITCH_TCL := flow/scripts/top_scan.tcl
+export SCAN_THROUGH_CHAINS := 8
+export SCAN_MAIN_CLOCK := core_clk
+export SCAN_LOCKUP_CELL := DLLx1_ASAP7_75t_R
+export SCAN_PARTITION_REPORT := $(PARTITION_VIEWS)/reports/scan_chains.rpt
+SCAN_STITCH_SETTINGS := SCAN_THROUGH_CHAINS SCAN_MAIN_CLOCK
+
+# POWER GRID
+export PDN_TCL := flow/scripts/top_pdn.tcl
+export PDN_SOURCES_TCL := flow/scripts/top_bumps.tcl
+export BUMP_PITCH := 50
+export BUMP_PAD := 16
+export BUMP_LAYER := M9
+PDN_SETTINGS := BUMP_PITCH BUMP_PAD BUMP_LAYER
+
+# PLACEMENT
+# The scan inputs reach the partitions' scan pins only through the mission
+# modes' false paths, which sign-off counts as excepted endpoints.
+export UNCONSTRAINED_ENDPOINTS := report
+export PLACE_DENSITY := 0.55
+export SETUP_MARGIN := 0
+
+# PICTURE
+export PICTURE_WIDTH := 1000
+
+# CHECKS
+export LEVEL := top
+export EQUIV_CLOCKS := core_clk fabric_clk jtag_tck
+export EQUIV_CONSTANTS := scan_en: 0
+export EQUIV_REMOVED_PORTS := scan_out
+export EQUIV_BUDGET := 900
+EARLY_INPUT = $(RESULTS_DIR)/1_synth.v
+CHECK_PARTITION_CHAIN = $(shell sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' $(SCAN_PARTITION_REPORT) | sort -n | tail -1)

@@ -1,0 +1,20 @@
+# DESIGN
+# One corner's libraries are loaded in each session, because a view written with
+# several loaded takes the slow corner's clock-to-output at every corner.
+set ::env(SDC_FOR_VIEWS) 1
+set load_db $::env(RESULTS_DIR)/5_place.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+
+estimate_parasitics -placement
+
+# PHYSICAL VIEW
+# Every routing layer that the partition uses is closed over its whole area,
+# since the partition's own wires are not yet drawn.
+file mkdir $results/views
+if {$::env(VIEW_CORNER) eq $::env(LEF_CORNER)} {
+  write_abstract_lef -bloat_occupied_layers $results/views/$::env(DESIGN).lef
+}
+
+# TIMING VIEW
+set view_name $::env(DESIGN)_$::env(VIEW_CORNER)
+write_timing_model -library_name $view_name -cell_name $::env(DESIGN) $results/views/$view_name.lib

@@ -1,0 +1,123 @@
+set load_db $::env(RESULTS_DIR)/4_pdn.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# CONSTRAINTS
+# Placement stops on an unclocked register or a loop, and on an unconstrained
+# endpoint where the level's setting says so. At the top, the scan inputs reach
+# the partitions' scan pins only through the mission modes' false paths.
+if {![check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]} {
+  error "placement: the constraints leave registers unclocked or loops uncut"
+}
+set endpoints_timed [check_setup -verbose -unconstrained_endpoints]
+if {!$endpoints_timed && $::env(UNCONSTRAINED_ENDPOINTS) eq "error"} {
+  error "placement: the constraints leave endpoints untimed"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source $::env(SCAN_STITCH_TCL)
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+# The legalizer takes a partial blockage for a hard one over the row-end taps
+# in the pin channels, so the channels' blockages are lifted while cells are
+# legalized and put back for the later steps.
+set channel_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend channel_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+  odb::dbBlockage_destroy $blockage
+}
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# The incremental placement moves registers by tens of microns, so the chains
+# are ordered again on the legal places.
+source $::env(SCAN_STITCH_TCL)
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# The channel fences hold only the lockup latches. Repair buffers join the
+# fence of the cell that they drive from, so they are taken out of it and moved
+# just below it before the last legalization.
+foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} {
+    continue
+  }
+  foreach inst [$region getRegionInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SCAN_LOCKUP_CELL)} {
+      $region removeInst $inst
+    }
+  }
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$inst getRegion] eq "NULL" && [[$inst getMaster] getType] eq "CORE"
+          && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]
+          && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+        $inst setLocation [$cell xMin] [expr {[$box yMin] - [$cell dy] - $dbu}]
+      }
+    }
+  }
+}
+detailed_placement
+check_placement
+global_connect
+foreach area $channel_blockages {
+  lassign $area x1 y1 x2 y2 density
+  [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setMaxDensity $density
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/place_setup.rpt
+report_design_area > $reports/place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+set cell_count 0
+set cell_area 0.0
+set used_area 0.0
+set threshold_counts [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set used_area [expr {$used_area + $area}]
+  if {[$master isBlock] || [string match "TAPCELL*" [$master getName]]} {
+    continue
+  }
+  incr cell_count
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> threshold]} {
+    dict incr threshold_counts $threshold
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+lassign [report_scan_chains $reports/scan_chains.rpt] - - longest_hop
+
+set summary [open $reports/place_summary.rpt w]
+puts $summary [format "%s placed: %d cells, %.1f um2 of cells, core %.1f um2" \
+  $::env(DESIGN) $cell_count $cell_area $core_area]
+puts $summary [format "%s placed: utilization %.1f%% (cells, taps and macros over the core)" \
+  $::env(DESIGN) [expr {100.0 * $used_area / $core_area}]]
+puts $summary [format "%s placed: setup WNS %.1f ps, TNS %.1f ps (slow corner)" \
+  $::env(DESIGN) [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $summary [format "%s placed: SLVT %.1f%% of cells (RVT %d, LVT %d, SLVT %d)" $::env(DESIGN) \
+  [expr {100.0 * [dict get $threshold_counts SL] / $cell_count}] \
+  [dict get $threshold_counts R] [dict get $threshold_counts L] [dict get $threshold_counts SL]]
+set shortest [tcl::mathfunc::min {*}$scan_lengths]
+set longest [tcl::mathfunc::max {*}$scan_lengths]
+puts $summary [format "%s placed: %d scan chains of %d to %d flops (longest %.1f%% over shortest), longest hop %.1f um" \
+  $::env(DESIGN) [llength $scan_lengths] $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] $longest_hop]
+if {!$endpoints_timed} {
+  puts $summary "$::env(DESIGN) placed: unconstrained endpoints, listed in the placement log"
+}
+close $summary
+
+write_db $results/5_place.odb
+write_def $results/5_place.def
+write_verilog $results/5_place.v
