@@ -128,7 +128,7 @@ Each accepted beat is judged at the head of its port's buffer, in the order it w
      - another port is carrying the same stripe and shard
      - 4 ``SHARD_BUSY``
 
-The port keeps the stripe and shard of a first beat, and the decision, until ``tlast``. Every beat of a dropped shard is dropped, counted in ``DROP_COUNT`` and flags the first rule that applied. A port that is dropping a shard does not count as carrying it. A beat after the first whose stripe or shard differs from what the port keeps is dropped and flags bit 5 ``TAG_MISMATCH``, and the port keeps its record. A dropped beat leaves the buffer in the cycle it is judged and never waits for a partition.
+The port keeps the stripe and shard of a first beat, and the decision, until ``tlast``. Every beat of a dropped shard is dropped, counted in ``DROP_COUNT`` and flags the first rule that applied. A port that is dropping a shard does not count as carrying it. A beat after the first whose stripe or shard differs from what the port keeps is dropped and flags bit 5 ``TAG_MISMATCH``, and the port keeps its record. If that beat carries ``tlast``, it also ends the port's record, and the shard it carried is not marked done. A dropped beat leaves the buffer in the cycle it is judged and never waits for a partition.
 
 A written shard's first beat opens its stripe if the stripe is IDLE. Stripes opened in one cycle enter the release queue in port order. The shard is done when its ``tlast`` beat is steered to its partition. The stripe is COMPLETE when shards 0 to k-1 are done.
 
