@@ -5,6 +5,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/flow
 
 include tools/flow.mk
+include tools/sim.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -12,11 +13,11 @@ include tools/flow.mk
 ifeq ($(DESIGN),)
 
 # LEVELS
-STAGES := synth floorplan scan pdn place abstract picture equiv check-placed early bench clean
+STAGES := synth floorplan scan pdn place cts groute route gds abstract picture equiv check-placed early bench signoff clean
 
 .PHONY: all ci ci-flow model versions $(addsuffix -partition,$(STAGES)) $(addsuffix -top,$(STAGES))
 
-all: abstract-partition picture-partition place-top picture-top
+all: abstract-partition picture-partition gds-top picture-top
 
 ci-flow: place-partition
 
@@ -32,8 +33,9 @@ versions:
 $(addsuffix -partition,$(STAGES)):
 	$(MAKE) DESIGN=ecr_partition $(@:-partition=)
 
-# The top places the partition by its views.
-$(addsuffix -top,$(filter-out clean,$(STAGES))): abstract-partition
+# The top places the routed partition by its views, and its layout takes in
+# the partition's.
+$(addsuffix -top,$(filter-out clean,$(STAGES))): abstract-partition gds-partition
 	$(MAKE) DESIGN=ecr_top $(@:-top=)
 
 clean-top:
@@ -55,6 +57,9 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS), \
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export LIB_FILES := $(strip $(call corner_libs,SS) $(MACRO_LIBS))
+export FAST_LIB_FILES := $(strip $(call corner_libs,FF) $(MACRO_LIBS_FAST))
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 
@@ -96,26 +101,44 @@ scan_settings := $(layout_settings) SCAN_ENABLE_PORT SCAN_EXCLUDE
 pdn_inputs := $(R)/3_scan.odb flow/scripts/pdn.tcl $(PDN_TCL) $(PDN_SOURCES_TCL) $(layout_scripts)
 pdn_settings := $(layout_settings) $(PDN_SETTINGS)
 
-place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(SCAN_STITCH_TCL) \
-  $(SCAN_PARTITION_REPORT) $(layout_scripts)
+place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/fences.tcl flow/scripts/scan_chains.tcl \
+  $(SCAN_STITCH_TCL) $(SCAN_PARTITION_REPORT) $(layout_scripts)
 place_settings := $(layout_settings) UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN \
   SCAN_STITCH_TCL SCAN_LOCKUP_CELL $(SCAN_STITCH_SETTINGS)
 
+repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT
+cts_inputs := $(R)/5_place.odb flow/scripts/cts.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
+cts_settings := $(layout_settings) $(repair_settings) CLOCK_WIRE_LAYER MACRO_CLOCK_PINS CTS_BUFFERS CTS_ROOT_BUFFER \
+  CTS_MAX_SKEW CTS_MAX_SINK_SLEW
+
+groute_inputs := $(R)/6_cts.odb flow/scripts/global_route.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
+groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT
+
+route_inputs := $(R)/7_groute.odb flow/scripts/route.tcl $(layout_scripts) $(FAST_LIB_FILES)
+route_settings := $(layout_settings) FILL_CELLS
+
+gds_inputs := $(R)/8_final.def flow/scripts/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(BLOCK_GDS)
+gds_settings := GDS_ALLOW_EMPTY
+
 VIEW_CORNERS := SS TT FF
-abstract_inputs := $(R)/5_place.odb flow/scripts/abstract.tcl $(layout_scripts) \
+abstract_inputs := $(R)/8_final.odb flow/scripts/abstract.tcl $(layout_scripts) \
   $(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner)))
 abstract_settings := $(layout_settings) VIEW_CORNERS
 
 # STAGES
-.PHONY: synth floorplan scan pdn place abstract picture equiv check-placed early bench clean
+.PHONY: synth floorplan scan pdn place cts groute route gds abstract picture equiv check-placed early bench signoff clean
 
 synth: $(R)/1_synth.v
 floorplan: $(R)/2_floorplan.odb
 scan: $(R)/3_scan.odb
 pdn: $(R)/4_pdn.odb
 place: $(R)/5_place.odb
+cts: $(R)/6_cts.odb
+groute: $(R)/7_groute.odb
+route: $(R)/8_final.odb
+gds: $(R)/8_final.gds
 abstract: $(R)/views/$(DESIGN).lef
-picture: $(R)/5_place.png
+picture: $(R)/5_place.png $(R)/8_final.png
 
 $(R)/%.inputs: FORCE
 	@scripts/stamp $@ "$(call settings,$($*_settings))" $($*_inputs)
@@ -125,7 +148,11 @@ $(R)/floorplan.inputs: $(R)/1_synth.v
 $(R)/scan.inputs: $(R)/2_floorplan.odb
 $(R)/pdn.inputs: $(R)/3_scan.odb
 $(R)/place.inputs: $(R)/4_pdn.odb
-$(R)/abstract.inputs: $(R)/5_place.odb
+$(R)/cts.inputs: $(R)/5_place.odb
+$(R)/groute.inputs: $(R)/6_cts.odb
+$(R)/route.inputs: $(R)/7_groute.odb
+$(R)/gds.inputs: $(R)/8_final.odb
+$(R)/abstract.inputs: $(R)/8_final.odb
 
 $(R)/1_synth.v: $(R)/synth.inputs
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
@@ -144,6 +171,24 @@ $(R)/4_pdn.odb: $(R)/pdn.inputs
 $(R)/5_place.odb: $(R)/place.inputs
 	$(call run_layout,flow/scripts/place.tcl,5_place)
 	@cat $(REPORTS_DIR)/place_summary.rpt
+
+$(R)/6_cts.odb: $(R)/cts.inputs
+	$(call run_layout,flow/scripts/cts.tcl,6_cts)
+	@cat $(REPORTS_DIR)/cts_summary.rpt
+
+$(R)/7_groute.odb: $(R)/groute.inputs
+	$(call run_layout,flow/scripts/global_route.tcl,7_groute)
+	@cat $(REPORTS_DIR)/groute_summary.rpt
+
+$(R)/8_final.odb: $(R)/route.inputs
+	$(call run_layout,flow/scripts/route.tcl,8_route)
+	@cat $(REPORTS_DIR)/route_summary.rpt
+
+# KLayout merges the cells' layouts into the routed DEF.
+$(R)/8_final.gds: $(R)/gds.inputs
+	GDS_DEF=$(R)/8_final.def GDS_OUT=$@ GDS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(BLOCK_GDS)" \
+	  timeout 900 klayout -zz -r flow/scripts/gds.py > $(LOG_DIR)/8_gds.log 2>&1 || (tail -20 $(LOG_DIR)/8_gds.log; exit 1)
 
 # Physical view and one timing view a corner, each corner in a session of its own.
 $(R)/views/$(DESIGN).lef: $(R)/abstract.inputs
@@ -169,11 +214,15 @@ early: $(EARLY_INPUT)
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
-# OpenROAD draws the picture from the DEF, without a display.
-$(R)/5_place.png: $(R)/5_place.odb flow/scripts/picture.tcl
-	PICTURE_DEF=$(R)/5_place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  timeout 300 openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(LOG_DIR)/5_place_picture.log 2>&1 \
-	  && test -f $@ || (tail -20 $(LOG_DIR)/5_place_picture.log; exit 1)
+# OpenROAD draws the pictures from the DEF, without a display.
+$(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
+	PICTURE_DEF=$(R)/$*.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  timeout 300 openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(LOG_DIR)/$*_picture.log 2>&1 \
+	  && test -f $@ || (tail -20 $(LOG_DIR)/$*_picture.log; exit 1)
+
+# One whole sign-off run of the level, in its own folder.
+signoff: $(R)/8_final.gds
+	timeout 5400 signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(RESULTS_DIR)
