@@ -1,0 +1,73 @@
+# FLAT TIMING
+# Both levels' netlists and parasitics, timed as one design, one corner a session.
+FLAT_TOOL ?= $(LAYOUT_TOOL)
+FLAT_THREADS ?= 3
+FLAT_BUILD ?= build/flat
+FLAT_FLOW ?= $(or $(BUILD),build/flow)
+FLAT_SIGNOFF ?= build/signoff
+FLAT_STAGE ?= 8_final
+FLAT_TOP ?= ecr_top
+FLAT_BLOCK ?= ecr_partition
+FLAT_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5
+FLAT_MODES ?= func shift capture mbist
+FLAT_CORNERS ?= SS FF
+
+# Paths may name $(mode) and $(corner), which each session fills in.
+FLAT_TOP_NETLIST ?= $(FLAT_FLOW)/$(FLAT_TOP)/$(FLAT_STAGE).v
+FLAT_BLOCK_NETLIST ?= $(FLAT_FLOW)/$(FLAT_BLOCK)/$(FLAT_STAGE).v
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/$(FLAT_TOP)/parasitics/$(corner).spef
+FLAT_BLOCK_SPEF ?= $(FLAT_SIGNOFF)/$(FLAT_BLOCK)/parasitics/$(corner).spef
+FLAT_SDC ?= flow/sdc/$(FLAT_TOP).$(mode).sdc
+
+# Ideal wires (NO_SPEF=1) or ideal clocks (FLAT_CLOCK_TREE=0) are for placed netlists only.
+NO_SPEF ?= 0
+FLAT_CLOCK_TREE ?= 1
+FLAT_UNANNOTATED ?= 10
+FLAT_PHYSICAL_CELLS ?= TAPCELL_* FILLER* DECAP*
+
+# LIBRARIES
+FLAT_LIB_DIR ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/lib/NLDM
+FLAT_VT_FLAVOURS ?= R L
+flat_libs = $(foreach vt,$(FLAT_VT_FLAVOURS), \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+# The register file has a typical view only, derated as in the block's constraints.
+FLAT_MACRO_LIBS ?= $(FLAT_LIB_DIR)/fakeregfile_128x64.lib
+FLAT_TYPICAL_CELLS ?= fakeregfile_128x64
+FLAT_TYPICAL_DERATE ?= 0.90 1.10
+
+# SESSION
+# One mode at one corner; its log keeps all, and its result line is printed.
+define flat_session
+log=$(FLAT_BUILD)/logs/$(1).$(2).log; \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+  FLAT_LIBS="$(strip $(call flat_libs,$(2)) $(FLAT_MACRO_LIBS))" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_SDC=$(FLAT_SDC) \
+  NO_SPEF=$(NO_SPEF) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_UNANNOTATED=$(FLAT_UNANNOTATED) \
+  FLAT_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" FLAT_TYPICAL_CELLS="$(FLAT_TYPICAL_CELLS)" \
+  FLAT_TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" FLAT_REPORTS=$(FLAT_BUILD)/reports \
+  timeout 1800 $(FLAT_TOOL) -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
+status=$$?; runs=$$((runs + 1)); \
+grep -E '^flat $(1) $(2): ' $$log || echo "flat $(1) $(2): FAIL no result, exit $$status (see $$log)"; \
+if [ $$status -ne 0 ] || ! grep -qE '^flat $(1) $(2): .*: PASS$$' $$log; then failed=$$((failed + 1)); fi;
+endef
+
+.PHONY: flat-timing flat-cases
+
+flat-timing:
+	@rm -rf $(FLAT_BUILD)/logs $(FLAT_BUILD)/reports
+	@mkdir -p $(FLAT_BUILD)/logs $(FLAT_BUILD)/reports
+	@runs=0; failed=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),$(corner)))) \
+	note=$$([ "$(NO_SPEF)" = 1 ] || [ "$(FLAT_CLOCK_TREE)" = 0 ] && echo ", not signoff"); \
+	if [ $$failed -eq 0 ]; then echo "flat timing: $$runs runs passed$$note: PASS"; \
+	else echo "flat timing: $$failed of $$runs runs failed$$note: FAIL"; exit 1; fi
+
+# BAD INPUTS
+flat-cases:
+	FLAT_TOOL="$(FLAT_TOOL)" FLAT_THREADS=$(FLAT_THREADS) FLAT_LIB_DIR=$(FLAT_LIB_DIR) tests/cases/flat/run.sh
