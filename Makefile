@@ -6,6 +6,7 @@ BUILD ?= build/flow
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/flat.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE

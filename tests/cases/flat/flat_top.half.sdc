@@ -1,0 +1,4 @@
+set period 250
+set hold_uncertainty 8
+set propagated 1
+source [file join [file dirname [info script]] flat_top.tcl]

@@ -1,0 +1,4 @@
+set period 500
+set hold_uncertainty 150
+set propagated 1
+source [file join [file dirname [info script]] flat_top.tcl]

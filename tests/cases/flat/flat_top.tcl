@@ -1,0 +1,19 @@
+set_units -time ps -capacitance fF
+
+# CLOCK
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
+if {$propagated && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# PORTS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports din]
+set_input_delay -clock core_clk 40 [get_ports din]
+set_output_delay -clock core_clk 0 [get_ports dout]
+set_load 5 [get_ports dout]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -1,0 +1,26 @@
+module flat_top (clk, din, dout);
+ input clk;
+ input din;
+ output dout;
+ wire hop0;
+ wire hop1;
+ wire hop2;
+ wire hop3;
+ wire hop4;
+ wire hop5;
+ wire hop6;
+ wire q_in;
+ wire q_out;
+ wire d_out_reg;
+ DFFHQNx1_ASAP7_75t_R r_in (.CLK(clk), .D(din), .QN(q_in));
+ INVx1_ASAP7_75t_R i_in (.A(q_in), .Y(hop0));
+ flat_block u_part0 (.core_clk(clk), .d_in(hop0), .d_out(hop1));
+ flat_block u_part1 (.core_clk(clk), .d_in(hop1), .d_out(hop2));
+ flat_block u_part2 (.core_clk(clk), .d_in(hop2), .d_out(hop3));
+ flat_block u_part3 (.core_clk(clk), .d_in(hop3), .d_out(hop4));
+ flat_block u_part4 (.core_clk(clk), .d_in(hop4), .d_out(hop5));
+ flat_block u_part5 (.core_clk(clk), .d_in(hop5), .d_out(hop6));
+ BUFx2_ASAP7_75t_R b_out (.A(hop6), .Y(d_out_reg));
+ DFFHQNx1_ASAP7_75t_R r_out (.CLK(clk), .D(d_out_reg), .QN(q_out));
+ INVx1_ASAP7_75t_R i_out (.A(q_out), .Y(dout));
+endmodule
