@@ -22,6 +22,8 @@
       "+test=drain",
       "+test=mbist",
       "+test=mbist_defect +sram_defect=5",
+      "+test=mbist_defect +sram_defect=3 +sram_defect_kind=stuck0",
+      "+test=mbist_defect +sram_defect=6 +sram_defect_kind=alias",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -388,6 +388,6 @@ Partition ports
      - inner, outer
      - Even chains enter at the inner edge and leave at the outer, odd chains the other way
 
-A write lane word taken at edge Eh is multiplied by its four coefficients and the read address goes to the macros at Eh+1. At Eh+2 the write data is the product XOR the stored line. The stored line is the previous write's data when the previous lane word wrote the same address, zero when the line is unwritten (the line-valid bit is read in the write cycle, so it already holds the previous word's update, and a write right after a drain read of its line starts from zero), and otherwise the macro's read data. A drain read of address a follows the same path and, instead of writing, sends the line on ``drain_out`` as two beats on consecutive cycles (``pair`` 0 then 1, with its tag), starting at Eh+3, and marks the line unwritten. The spine never sends a read whose beats would meet another beat on a drain bus.
+A write lane word taken at edge Eh is multiplied by its four coefficients and the read address goes to the macros at Eh+1. At Eh+2 the write data is the product XOR the stored line. The stored line is the previous write's data when the previous lane word wrote the same address, zero when the line is unwritten (the line-valid bit is read in the write cycle, so it already holds the previous word's update, and a write right after a drain read of its line starts from zero), and otherwise the macro's read data. A drain read of address a follows the same path and, instead of writing, sends the line on ``drain_out`` as two beats on consecutive cycles (``pair`` 0 then 1, with its tag), starting at Eh+3, and marks the line unwritten. The spine never sends a read whose beats would meet another beat on a drain bus. Outside reset, ``drain_out_pair``, ``drain_out_tag`` and ``drain_out_data`` hold their last values while ``drain_out_valid`` is low.
 
 ``ctl_in_mbist`` high hands the macro pins to the March C- engine, which starts on its rising edge. ``status_out_done`` slot 0 rises when it finishes and stays high while ``ctl_in_mbist`` is high. ``status_out_fail`` slot 0 bit b is set if bank b failed.

@@ -170,6 +170,13 @@ module ecr_partition_tb;
   logic [7:0] fail_seen;
   longint lane_words = 0;
 
+  // drain outputs at the last judged edge
+  bit           drain_seen = 1'b0;
+  bit           drain_hold = 1'b0;     // the partition was out of reset before this edge
+  logic         last_drain_pair;
+  logic [15:0]  last_drain_tag;
+  logic [255:0] last_drain_data;
+
   function automatic bit own_busy(input longint edge_number);
     return own_valid[edge_number % 8];
   endfunction
@@ -202,6 +209,7 @@ module ecr_partition_tb;
 
     if (ctl_in_reset && !last_reset)
       quiet_until = cycle + 5;
+    drain_hold = !last_reset;
     last_reset = ctl_in_reset;
 
     if (ctl_in_reset) begin
@@ -273,6 +281,16 @@ module ecr_partition_tb;
         end
       end
       own_valid[cycle % 8] = 1'b0;
+
+      // drain outputs hold while no beat is sent
+      if (drain_hold && drain_seen && drain_out_valid === 1'b0
+          && (drain_out_pair !== last_drain_pair || drain_out_tag !== last_drain_tag || drain_out_data !== last_drain_data))
+        fail($sformatf("drain_out moved with valid low: pair %b tag %h, before pair %b tag %h (or data differs)",
+             drain_out_pair, drain_out_tag, last_drain_pair, last_drain_tag));
+      last_drain_pair = drain_out_pair;
+      last_drain_tag = drain_out_tag;
+      last_drain_data = drain_out_data;
+      drain_seen = 1'b1;
 
       // own MBIST status
       if (cycle >= quiet_until) begin

@@ -11,10 +11,14 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
-  localparam logic [6:0] DEFECT_WORD = 7'd37;
+  localparam logic [6:0]  DEFECT_WORD = 7'd37;
+  localparam logic [6:0]  ALIAS_WORD = 7'd101;
+  localparam logic [63:0] DEFECT_BIT = 64'h0000_0000_0000_2000;
 
   logic [63:0] memory [128];
   logic [63:0] stuck_one;
+  logic [63:0] stuck_zero;
+  logic        alias_write;
 
   // DEFECT INJECTION
   // Macro number 8 * partition + bank, taken from the instance path (u_partP, u_bankB).
@@ -31,12 +35,27 @@ module fakeregfile_128x64 (
 
   initial begin
     int defect;
+    string kind;
     string path;
     path = $sformatf("%m");
     stuck_one = '0;
+    stuck_zero = '0;
+    alias_write = 1'b0;
+    if (!$value$plusargs("sram_defect_kind=%s", kind)) begin
+      kind = "stuck1";
+    end
+    if (kind != "stuck1" && kind != "stuck0" && kind != "alias") begin
+      $display("BENCH FAIL: unknown +sram_defect_kind=%s", kind);
+      $fatal(1, "unknown defect kind");
+    end
     if ($value$plusargs("sram_defect=%d", defect)) begin
       if (defect == 8 * digit_after(path, "u_part") + digit_after(path, "u_bank")) begin
-        stuck_one = 64'h0000_0000_0000_2000;  // bit 13 of word 37 reads as 1
+        case (kind)
+          "stuck1": stuck_one = DEFECT_BIT;   // bit 13 of word 37 reads as 1
+          "stuck0": stuck_zero = DEFECT_BIT;  // bit 13 of word 37 reads as 0
+          "alias":  alias_write = 1'b1;       // a write to word 37 also lands in word 101
+          default:  ;
+        endcase
       end
     end
   end
@@ -44,7 +63,11 @@ module fakeregfile_128x64 (
   // READ, OLD DATA ON A SAME-EDGE WRITE
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in] | ((raddr_in == DEFECT_WORD) ? stuck_one : 64'h0);
+      if (raddr_in == DEFECT_WORD) begin
+        rdata_out <= (memory[raddr_in] | stuck_one) & ~stuck_zero;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
     end
   end
 
@@ -52,6 +75,9 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (alias_write && waddr_in == DEFECT_WORD) begin
+        memory[ALIAS_WORD] <= (memory[ALIAS_WORD] & ~wmask_in) | (wdata_in & wmask_in);
+      end
     end
   end
 
