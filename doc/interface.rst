@@ -130,14 +130,14 @@ Each accepted beat is judged at the head of its port's buffer, in the order it w
 
 The port keeps the stripe and shard of a first beat, and the decision, until ``tlast``. Every beat of a dropped shard is dropped, counted in ``DROP_COUNT`` and flags the first rule that applied. A port that is dropping a shard does not count as carrying it. A beat after the first whose stripe or shard differs from what the port keeps is dropped and flags bit 5 ``TAG_MISMATCH``, and the port keeps its record. If that beat carries ``tlast``, it also ends the port's record, and the shard it carried is not marked done. A dropped beat leaves the buffer in the cycle it is judged and never waits for a partition.
 
-A written shard's first beat opens its stripe if the stripe is IDLE. Stripes opened in one cycle enter the release queue in port order. The shard is done when its ``tlast`` beat is steered to its partition. The stripe is COMPLETE when shards 0 to k-1 are done.
+A written shard's first beat opens its stripe if the stripe is IDLE, and the stripe enters the release queue. The shard is done when its ``tlast`` beat is steered to its partition. The stripe is COMPLETE when shards 0 to k-1 are done.
 
 Arbitration
 ~~~~~~~~~~~
 
 In each cycle every partition takes at most one lane word. Among the ports whose head beats own lines of the same partition, the winner is chosen round-robin per partition. A port that loses keeps its beat and tries again in the next cycle. The drain scheduler uses only partitions that no port uses in that cycle, except that after 8 cycles in which it had a read waiting and found no free partition, it wins over the ports for one cycle. Two ports that write the same line in the same cycle cannot both be steered, so writes to one line are applied in the order they are steered. Because XOR is commutative, the order of writes from different shards to one line is free and does not change the parity.
 
-Latency from acceptance to the SRAM write is 5 cycles for ``u_part2`` and ``u_part3``, 6 for ``u_part1`` and ``u_part4``, and 7 for ``u_part0`` and ``u_part5``, without contention. At most one stripe opens a cycle: a port whose first beat would open a second stripe in the same cycle waits one cycle. When two ports judge the first beat of the same shard in one cycle, the lower-numbered port carries it and the other's shard is dropped under rule 5.
+Latency from acceptance to the SRAM write is 5 cycles for ``u_part2`` and ``u_part3``, 6 for ``u_part1`` and ``u_part4``, and 7 for ``u_part0`` and ``u_part5``, without contention. At most one stripe opens a cycle. When first beats on several ports would open stripes in the same cycle, the one that opens is chosen round-robin among those ports, and the others wait a cycle. When two ports judge the first beat of the same shard in one cycle, the lower-numbered port carries it and the other's shard is dropped under rule 5.
 
 Drain and egress
 ~~~~~~~~~~~~~~~~

@@ -205,30 +205,40 @@ module ecr_distributor (
   end
 
   // STRIPE OPENS
-  // One stripe opens a cycle, so the queue has one write port. The lowest
-  // port with an opening beat leads, and a port whose first beat would open
-  // another stripe waits a cycle. Ports opening the leader's stripe in the
-  // same cycle enqueue it once.
+  // One stripe opens a cycle, so the queue has one write port. The lead
+  // rotates among the ports with an opening beat, starting after the last
+  // lead, so a port that opens a stripe every cycle cannot starve the
+  // others. A port whose first beat would open another stripe waits a
+  // cycle. Ports opening the leader's stripe in the same cycle enqueue it
+  // once.
+  logic [1:0]          open_last;
+  logic [3:0][3:0]     open_ahead;
   logic [3:0]          open_ready;
   logic [3:0]          open_lead;
   logic [3:0]          open_blocked;
   logic [3:0]          fire;
   logic [3:0]          write_fire;
 
+  // Port p is ahead of port q when it comes first after the last lead.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        open_ahead[q][p] = (2'(p) - open_last - 2'd1) < (2'(q) - open_last - 2'd1);
+      end
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       open_ready[q] = head_valid[q] & first[q] & ~drop[q] & slot_free[q] & head_idle[q];
     end
     for (int q = 0; q < 4; q++) begin
-      open_lead[q] = open_ready[q];
-      open_blocked[q] = 1'b0;
-      for (int p = 0; p < q; p++) begin
-        open_lead[q] = open_lead[q] & ~open_ready[p];
-      end
+      open_lead[q] = open_ready[q] & ~(|(open_ready & open_ahead[q]));
     end
     for (int q = 0; q < 4; q++) begin
-      for (int p = 0; p < q; p++) begin
-        if (open_lead[p] & (head_stripe[p] != head_stripe[q])) begin
+      open_blocked[q] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (open_ahead[q][p] & open_lead[p] & (head_stripe[p] != head_stripe[q])) begin
           open_blocked[q] = 1'b1;
         end
       end
@@ -241,6 +251,19 @@ module ecr_distributor (
     for (int q = 0; q < 4; q++) begin
       if (open_lead[q]) begin
         open_stripe = open_stripe | head_stripe[q];
+      end
+    end
+  end
+
+  // Port 0 leads first after reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_last <= 2'd3;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (open_lead[q]) begin
+          open_last <= 2'(q);
+        end
       end
     end
   end

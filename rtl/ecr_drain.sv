@@ -84,6 +84,7 @@ module ecr_drain (
   logic                two_beats;
   logic                room;
   logic                can_issue;
+  logic                waiting;
 
   assign two_beats = code_m > 3'd2;
   assign room = two_beats ? room_two : room_one;
@@ -103,44 +104,91 @@ module ecr_drain (
   end
 
   // LINE PICK
+  // Lines go out from the outermost partitions inward, highest offset first
+  // within a hop. A read one hop further in than the previous one cannot
+  // follow it on the next cadence, because their arrival slots overlap.
+  // Leaving the inner lines to the end also keeps the last lines of a stripe
+  // off partitions that the even-spread order holds for several cycles
+  // around a shard boundary, where the guard would take port cycles.
+  function automatic logic [15:0] highest(input logic [15:0] lines);
+    logic found;
+    highest = '0;
+    found = 1'b0;
+    for (int o = 15; o >= 0; o--) begin
+      if (lines[o] & ~found) begin
+        highest[o] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] outward(input logic [15:0] lines, input logic [15:0] far, input logic [15:0] middle);
+    if (|(lines & far)) begin
+      outward = highest(lines & far);
+    end else if (|(lines & middle)) begin
+      outward = highest(lines & middle);
+    end else begin
+      outward = highest(lines);
+    end
+  endfunction
+
+  logic [15:0]         far;           // three hops out
+  logic [15:0]         middle;        // two hops out
   logic [15:0]         candidate;
   logic [15:0]         pick;
   logic                issue;
 
   always_comb begin
-    logic found;
     for (int o = 0; o < 16; o++) begin
+      far[o] = owner[o][0] | owner[o][5];
+      middle[o] = owner[o][1] | owner[o][4];
       candidate[o] = remaining[o] & (|(owner[o] & usable));
     end
-    pick = '0;
-    found = 1'b0;
-    for (int o = 0; o < 16; o++) begin
-      if (candidate[o] & ~found) begin
-        pick[o] = 1'b1;
-        found = 1'b1;
-      end
-    end
-    issue = can_issue & found;
+    pick = outward(candidate, far, middle);
+    issue = can_issue & (|candidate);
   end
 
   // FORCED PICK
-  // The same pick as above while the starvation guard holds, built from
-  // registers alone. The ports' grants are masked with it, so they never
-  // wait for the pick that itself waits for port_use.
+  // The same pick as above while the starvation guard holds, chosen a cycle
+  // ahead and registered. The guard only holds after a cycle without an
+  // issue, so the arrival slots are then the current ones shifted by one and
+  // the remaining lines are unchanged. The ports' grants are masked with it,
+  // so they never wait for a pick.
+  logic [15:0]         forced;
+  logic [15:0]         forced_next;
+  logic [15:0]         forced_pick;
+  logic [10:0]         slots_shifted;
+  logic [5:0]          arrival_next;
+  logic [5:0]          forced_owner;
+  logic [5:0]          forced_grant;
+
+  assign slots_shifted = slots >> 1;
+
   always_comb begin
-    logic found;
-    logic [15:0] forced;
-    force_grant = '0;
-    found = 1'b0;
+    for (int d = 0; d < 6; d++) begin
+      int unsigned first_slot;
+      first_slot = 2 * int'(HOPS[d]) + 3;
+      arrival_next[d] = ~slots_shifted[first_slot] & ~slots_shifted[first_slot + 1];
+    end
     for (int o = 0; o < 16; o++) begin
       forced[o] = remaining[o] & (|(owner[o] & arrival_free));
-      if (forced[o] & ~found) begin
-        force_grant = owner[o];
-        found = 1'b1;
+      forced_next[o] = remaining[o] & (|(owner[o] & arrival_next));
+    end
+    forced_pick = outward(forced_next, far, middle);
+    forced_owner = '0;
+    for (int o = 0; o < 16; o++) begin
+      if (forced_pick[o]) begin
+        forced_owner = forced_owner | owner[o];
       end
     end
-    force_grant = (force_read & can_issue) ? force_grant : 6'd0;
   end
+
+  always_ff @(posedge clk) begin
+    forced_grant <= forced_owner;
+  end
+
+  assign waiting = can_issue & (|forced);
+  assign force_grant = (force_read & can_issue) ? forced_grant : 6'd0;
 
   // READ WORD
   always_comb begin
@@ -161,7 +209,9 @@ module ecr_drain (
   assign issue_index = egress_alloc[3:0];
   assign issue_pair = two_beats;
   assign issue_stripe = stripe;
-  assign issue_last = (remaining & ~pick) == 16'd0;
+  // The pick is one of the remaining lines, so it is the last exactly when
+  // one line remains. This keeps the pick off the path to the state.
+  assign issue_last = (remaining != 16'd0) & ((remaining & (remaining - 16'd1)) == 16'd0);
   assign issue_half = {code_m == 3'd3, code_m == 3'd1};
   assign drain_tag = {11'd0, two_beats, egress_alloc[3:0]};
 
@@ -221,9 +271,11 @@ module ecr_drain (
       end
 
       // Starvation guard: the ninth blocked cycle wins over the ports.
+      // Only a cycle with a line whose arrival slot is free counts, because
+      // in any other cycle the read could not go even into a free partition.
       if (issue | ~active) begin
         wait_count <= '0;
-      end else if (can_issue & ~force_read) begin
+      end else if (waiting & ~force_read) begin
         wait_count <= wait_count + 4'd1;
       end
 
