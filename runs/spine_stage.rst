@@ -11,7 +11,7 @@ With that stage in, the spine still missed by 121 ps in synthesis (34,427 cells)
 
 Fixes, all without a further cycle:
 
-- The drain computes a copy of its pick from registers alone, used only while its starvation guard is active, so port grants no longer wait for the pick.
+- The drain computes a copy of its pick from registers alone, used only while its starvation guard is active, so port grants no longer wait for the pick. (Since ``drain_guard``, that forced pick is chosen a cycle ahead and held in a register.)
 - The egress room is kept as a counter with registered flags.
 - The stripe open is applied in the tracker one cycle later, and every reader of the tracker's state adds the pending open back, so nothing outside sees the delay.
 - The tracker holds the stripe at the drain pointer in registers, which removes two chained 48-to-1 lookups.
