@@ -104,7 +104,7 @@ pdn_settings := $(layout_settings) $(PDN_SETTINGS)
 
 place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/fences.tcl flow/scripts/scan_chains.tcl \
   $(SCAN_STITCH_TCL) $(SCAN_PARTITION_REPORT) $(layout_scripts)
-place_settings := $(layout_settings) UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN \
+place_settings := $(layout_settings) UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN TIE_GAP SCAN_CHAINS SCAN_COLUMN \
   SCAN_STITCH_TCL SCAN_LOCKUP_CELL $(SCAN_STITCH_SETTINGS)
 
 repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT
@@ -122,9 +122,9 @@ gds_inputs := $(R)/8_final.def flow/scripts/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $
 gds_settings := GDS_ALLOW_EMPTY
 
 VIEW_CORNERS := SS TT FF
-abstract_inputs := $(R)/8_final.odb flow/scripts/abstract.tcl $(layout_scripts) \
+abstract_inputs := $(R)/8_final.odb flow/scripts/abstract.tcl flow/scripts/open_pins.tcl $(layout_scripts) \
   $(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner)))
-abstract_settings := $(layout_settings) VIEW_CORNERS
+abstract_settings := $(layout_settings) VIEW_CORNERS VIEW_PIN_OPENING
 
 # STAGES
 .PHONY: synth floorplan scan pdn place cts groute route gds abstract picture equiv check-placed early bench signoff clean
@@ -187,8 +187,8 @@ $(R)/8_final.odb: $(R)/route.inputs
 
 # KLayout merges the cells' layouts into the routed DEF.
 $(R)/8_final.gds: $(R)/gds.inputs
-	GDS_DEF=$(R)/8_final.def GDS_OUT=$@ GDS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
-	  GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(BLOCK_GDS)" \
+	GDS_DEF=$(R)/8_final.def GDS_OUT=$@ GDS_LEFS="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" \
+	  GDS_CELLS="$(abspath $(CELL_GDS))" GDS_BLOCKS="$(abspath $(BLOCK_GDS))" \
 	  timeout 900 klayout -zz -r flow/scripts/gds.py > $(LOG_DIR)/8_gds.log 2>&1 || (tail -20 $(LOG_DIR)/8_gds.log; exit 1)
 
 # Physical view and one timing view a corner, each corner in a session of its own.
@@ -196,6 +196,7 @@ $(R)/views/$(DESIGN).lef: $(R)/abstract.inputs
 	@$(foreach corner,$(VIEW_CORNERS),echo "$(DESIGN) view $(corner)"; \
 	  (export LEF_CORNER=SS VIEW_CORNER=$(corner) LIB_FILES="$(call corner_libs,$(corner)) $(MACRO_LIBS)"; \
 	  $(call run_layout,flow/scripts/abstract.tcl,6_abstract_$(corner))) || exit 1;)
+	tclsh flow/scripts/open_pins.tcl $@ $(VIEW_PIN_OPENING)
 
 # CHECKS
 # The placed netlist, scan chains and all, is proved equal to the RTL.

@@ -15,11 +15,11 @@ Views
      - Partition
      - Top
    * - netlist
-     - ``build/flow/ecr_partition/6_final.v``
-     - ``build/flow/ecr_top/6_final.v``
+     - ``build/flow/ecr_partition/8_final.v``
+     - ``build/flow/ecr_top/8_final.v``
    * - layout
-     - ``6_final.def``, ``6_final.gds``
-     - ``6_final.def``, ``6_final.gds`` (partitions merged)
+     - ``8_final.def``, ``8_final.gds``
+     - ``8_final.def``, ``8_final.gds`` (partitions merged)
    * - abstract
      - ``views/ecr_partition.lef``
      - ``views/ecr_top.lef``

@@ -5,6 +5,7 @@ export SYNTH_BLACKBOXES :=
 export RTL_INCLUDE_DIRS := rtl
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export MACRO_LIBS_FAST := $(MACRO_LIBS)
 
 # FLOORPLAN
 export CORE_UTILIZATION := 53
@@ -20,9 +21,11 @@ export PIN_EDGE_MARGIN := 1
 export PIN_STEP_M4 := 3
 export PIN_STEP_M6 := 3
 export PIN_STEP_SOUTH := 40
+export PIN_STRAP_CLEARANCE := 0.25
 export TAP_DISTANCE := 25
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN SRAM_MASTER MACRO_CHANNEL \
-  MACRO_CHANNEL_DENSITY PIN_EDGE_MARGIN PIN_STEP_M4 PIN_STEP_M6 PIN_STEP_SOUTH
+  MACRO_CHANNEL_DENSITY PIN_EDGE_MARGIN PIN_STEP_M4 PIN_STEP_M6 PIN_STEP_SOUTH PIN_STRAP_CLEARANCE \
+  STRAP_PITCH STRAP_OFFSET
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER := M2
@@ -38,13 +41,42 @@ export SCAN_STITCH_TCL := flow/scripts/partition_scan.tcl
 export SCAN_LOCKUP_CELL := DLLx1_ASAP7_75t_R
 
 # POWER GRID
+# M3 and M6 straps of each net every STRAP_PITCH, the two nets half a pitch apart.
 export PDN_TCL := flow/scripts/partition_pdn.tcl
 export PDN_SOURCES_TCL :=
+export STRAP_PITCH := 5.4
+export STRAP_OFFSET := 1.35
+PDN_SETTINGS := STRAP_PITCH STRAP_OFFSET
 
 # PLACEMENT
 export UNCONSTRAINED_ENDPOINTS := error
 export PLACE_DENSITY := 0.62
 export SETUP_MARGIN := 0
+export TIE_GAP := 0.5
+
+# CLOCK TREE
+# Registers on port paths must lie within 30 ps of the mean arrival, so the
+# tree's skew is bounded there.
+export CLOCK_WIRE_LAYER := M5
+export MACRO_CLOCK_PINS := rclk wclk
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SINK_SLEW := 50
+export HOLD_MARGIN := 10
+
+# ROUTING
+export ROUTING_ADJUSTMENT := 0.25
+export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# LAYOUT
+# The kit ships no layout of the register file.
+export GDS_ALLOW_EMPTY := fakeregfile.*
+BLOCK_GDS :=
+
+# VIEWS
+# Room left open in the closed layers around each pin on the south edge.
+export VIEW_PIN_OPENING := 0.25
 
 # PICTURE
 export PICTURE_WIDTH := 400

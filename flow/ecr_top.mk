@@ -7,6 +7,7 @@ export SYNTH_BLACKBOXES := ecr_partition
 export RTL_INCLUDE_DIRS := rtl
 export MACRO_LEFS := $(PARTITION_VIEWS)/views/ecr_partition.lef
 export MACRO_LIBS := $(PARTITION_VIEWS)/views/ecr_partition_SS.lib
+export MACRO_LIBS_FAST := $(PARTITION_VIEWS)/views/ecr_partition_FF.lib
 
 # FLOORPLAN
 # The strip's size is fixed. The spine takes what the partitions, channels and
@@ -17,15 +18,23 @@ export CORE_MARGIN := 0
 export MACRO_PLACEMENT_TCL := flow/scripts/top_macros.tcl
 export PIN_PLACEMENT_TCL := flow/scripts/top_pins.tcl
 export PARTITION_MASTER := ecr_partition
-export WEST_MARGIN := 2
+# The west margin holds the ties of the west partition's outer inputs, one
+# beside each pin.
+export WEST_MARGIN := 5
 export PARTITION_CHANNEL := 8
 export SPINE_GAP := 2
 export EAST_COLUMN := 20
-export SOUTH_CORRIDOR := 8
+# The partitions stand flush with the north edge: a strip above them would be
+# too thin to route along, and the placer fills it with cells whose wires then
+# overflow it. The corridor takes what is left of the height.
+export SOUTH_CORRIDOR := 10.1
+export PIN_STRAP_CLEARANCE := 0.25
+export M7_PIN_STRAP_CLEARANCE := 0.4
 export MACRO_ROW_HALO := 1
 export TAP_DISTANCE := 25
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN PARTITION_MASTER WEST_MARGIN \
-  PARTITION_CHANNEL SPINE_GAP EAST_COLUMN SOUTH_CORRIDOR
+  PARTITION_CHANNEL SPINE_GAP EAST_COLUMN SOUTH_CORRIDOR PIN_STRAP_CLEARANCE M7_PIN_STRAP_CLEARANCE \
+  STRAP_PITCH STRAP_OFFSET M7_STRAP_PITCH M7_STRAP_OFFSET
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER := M2
@@ -48,10 +57,18 @@ SCAN_STITCH_SETTINGS := SCAN_THROUGH_CHAINS SCAN_MAIN_CLOCK
 # POWER GRID
 export PDN_TCL := flow/scripts/top_pdn.tcl
 export PDN_SOURCES_TCL := flow/scripts/top_bumps.tcl
+# M3 and M6 straps repeat the partition's, M7 straps join the partitions'
+# M6 pins to M8.
+# The offset puts the channels' M6 straps on the partitions' own, whose pins
+# keep clear of them (partition row at 10.176 um).
+export STRAP_PITCH := 5.4
+export STRAP_OFFSET := 0.726
+export M7_STRAP_PITCH := 10.8
+export M7_STRAP_OFFSET := 5.4
 export BUMP_PITCH := 50
 export BUMP_PAD := 16
 export BUMP_LAYER := M9
-PDN_SETTINGS := BUMP_PITCH BUMP_PAD BUMP_LAYER
+PDN_SETTINGS := BUMP_PITCH BUMP_PAD BUMP_LAYER STRAP_PITCH STRAP_OFFSET M7_STRAP_PITCH M7_STRAP_OFFSET
 
 # PLACEMENT
 # The scan inputs reach the partitions' scan pins only through the mission
@@ -59,6 +76,27 @@ PDN_SETTINGS := BUMP_PITCH BUMP_PAD BUMP_LAYER
 export UNCONSTRAINED_ENDPOINTS := report
 export PLACE_DENSITY := 0.55
 export SETUP_MARGIN := 0
+export TIE_GAP := 0.5
+
+# CLOCK TREE
+# Registers on port paths must lie within 30 ps of the mean arrival, so the
+# tree's skew is bounded there.
+export CLOCK_WIRE_LAYER := M5
+export MACRO_CLOCK_PINS := 
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SINK_SLEW := 50
+export HOLD_MARGIN := 10
+
+# ROUTING
+export ROUTING_ADJUSTMENT := 0.25
+export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# LAYOUT
+# The partition's layout holds the register files, which the kit ships without one.
+export GDS_ALLOW_EMPTY := fakeregfile.*
+BLOCK_GDS := $(PARTITION_VIEWS)/8_final.gds
 
 # PICTURE
 export PICTURE_WIDTH := 1000

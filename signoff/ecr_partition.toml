@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/ecr_partition/1_synth.v"
-def = "build/flow/ecr_partition/6_final.def"
-gds = "build/flow/ecr_partition/6_final.gds"
+def = "build/flow/ecr_partition/8_final.def"
+gds = "build/flow/ecr_partition/8_final.gds"
 
 [[mode]]
 name = "func"

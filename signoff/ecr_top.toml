@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/ecr_top/1_synth.v"
-def = "build/flow/ecr_top/6_final.def"
-gds = "build/flow/ecr_top/6_final.gds"
+def = "build/flow/ecr_top/8_final.def"
+gds = "build/flow/ecr_top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,7 +32,7 @@ lib = { typical = "build/views/fakeregfile_128x64_3mw.lib" }
 [[macro]]
 name = "ecr_partition"
 lef = "build/flow/ecr_partition/views/ecr_partition.lef"
-gds = "build/flow/ecr_partition/6_final.gds"
+gds = "build/flow/ecr_partition/8_final.gds"
 lib = { slow = "build/flow/ecr_partition/views/ecr_partition_SS.lib", typical = "build/flow/ecr_partition/views/ecr_partition_TT.lib", fast = "build/flow/ecr_partition/views/ecr_partition_FF.lib" }
 report = "build/signoff/ecr_partition/report.json"
 

@@ -2,14 +2,15 @@
 # One corner's libraries are loaded in each session, because a view written with
 # several loaded takes the slow corner's clock-to-output at every corner.
 set ::env(SDC_FOR_VIEWS) 1
-set load_db $::env(RESULTS_DIR)/5_place.odb
+set ::clock_tree_built 1
+set load_db $::env(RESULTS_DIR)/8_final.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # PHYSICAL VIEW
-# Every routing layer that the partition uses is closed over its whole area,
-# since the partition's own wires are not yet drawn.
+# The top crosses a partition on M7 alone, so every layer that the partition
+# uses is closed over its whole area.
 file mkdir $results/views
 if {$::env(VIEW_CORNER) eq $::env(LEF_CORNER)} {
   write_abstract_lef -bloat_occupied_layers $results/views/$::env(DESIGN).lef

@@ -25,9 +25,12 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-# Puts a macro's signal pins on the M4 tracks.
+# Puts a macro's signal pins on the M4 tracks, and their column halfway
+# between two M5 tracks. A column that lies on an M5 track gets a via stack on
+# every pin, and the stacks of neighbouring pins break M5 spacing. The macro
+# moves toward its pin channel, by whole sites, to find that place.
 proc snap_macro {name x y orientation} {
-  global block dbu
+  global block dbu site_width
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
@@ -43,9 +46,29 @@ proc snap_macro {name x y orientation} {
       set nearest $track
     }
   }
-  set shift [expr {($nearest - $pin_y) / double($dbu)}]
+  set shift_y [expr {($nearest - $pin_y) / double($dbu)}]
+
+  set pin_x [[$iterm getBBox] xCenter]
+  set macro_box [$inst getBBox]
+  set toward [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+  set m5_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set m5_first [lindex $m5_grid 0]
+  set m5_pitch [expr {[lindex $m5_grid 1] - $m5_first}]
+  set site [expr {round($site_width * $dbu)}]
+  set tolerance [expr {max(1, ($site % $m5_pitch) / 2)}]
+  set steps 0
+  while {$steps < 16} {
+    set offset [expr {($pin_x + $toward * $steps * $site - $m5_first) % $m5_pitch}]
+    if {abs($offset - $m5_pitch / 2) <= $tolerance} {
+      break
+    }
+    incr steps
+  }
+  set shift_x [expr {$toward * $steps * $site_width}]
+
   $inst setPlacementStatus PLACED
-  place_macro -macro_name $name -location [list $x [expr {$y + $shift}]] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list [expr {$x + $shift_x}] [expr {$y + $shift_y}]] \
+    -orientation $orientation -exact
 }
 
 # MACRO ROWS

@@ -62,6 +62,17 @@ foreach slot {0 1 2} {
 # macros stand flush with the outer edge and block M4.
 set edge_margin $::env(PIN_EDGE_MARGIN)
 set macro_band [expr {$macro_height + $edge_margin}]
+# M6 sites stay clear of the supply straps, which run to the edges on that
+# layer every half pitch.
+proc under_strap {y} {
+  set half_pitch [expr {$::env(STRAP_PITCH) / 2.0}]
+  set offset [expr {fmod($y - $::env(STRAP_OFFSET), $half_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $half_pitch}]
+  }
+  return [expr {min($offset, $half_pitch - $offset) < $::env(PIN_STRAP_CLEARANCE)}]
+}
+
 set sites {}
 foreach {layer_name step low high} [list \
     M6 $::env(PIN_STEP_M6) $edge_margin [expr {$core_top - $edge_margin}] \
@@ -71,7 +82,7 @@ foreach {layer_name step low high} [list \
   set count 0
   foreach track $track_grid {
     set y [expr {$track / double($dbu)}]
-    if {$y >= $low && $y <= $high && $count % $step == 0} {
+    if {$y >= $low && $y <= $high && $count % $step == 0 && !($layer_name eq "M6" && [under_strap $y])} {
       lappend sites [list $y $layer_name]
     }
     incr count

@@ -13,6 +13,10 @@ if {!$endpoints_timed && $::env(UNCONSTRAINED_ENDPOINTS) eq "error"} {
   error "placement: the constraints leave endpoints untimed"
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own at the pin.
+buffer_ports
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $::env(SCAN_STITCH_TCL)
@@ -31,6 +35,89 @@ foreach blockage [$block getBlockages] {
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
+
+# TIES AT BLOCK PINS
+# A constant into a block's edge pin is tied beside that pin and in line with
+# it, so that the narrow margin along a block carries no wire lengthwise.
+# Channel fences take no ties, so the pins of one block that face a channel
+# and take the same constant share one tie, which stands under the channel in
+# the corridor. Its one net rises through the channel along the pins, where a
+# tie for each pin would need a track for each.
+set tie_gap [expr {round($::env(TIE_GAP) * $dbu)}]
+set fences {}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] eq "EXCLUSIVE"} {
+    lappend fences {*}[$region getBoundaries]
+  }
+}
+set fenced_ties [dict create]
+foreach inst [$block getInsts] {
+  if {![string match "TIE*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [[lindex $loads 0] getBBox]
+  set block_box [[[lindex $loads 0] getInst] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set y [expr {[$pin_box yCenter] - [[$inst getMaster] getHeight] / 2}]
+  if {[$pin_box xCenter] - [$block_box xMin] < $tie_gap} {
+    set x [expr {[$block_box xMin] - $tie_gap - $width}]
+  } elseif {[$block_box xMax] - [$pin_box xCenter] < $tie_gap} {
+    set x [expr {[$block_box xMax] + $tie_gap}]
+  } else {
+    continue
+  }
+  set fenced 0
+  foreach box $fences {
+    if {$x + $width > [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend fenced_ties [list $box [[[lindex $loads 0] getInst] getName] [[$inst getMaster] getName]] \
+        [list $inst [lindex $loads 0]]
+      set fenced 1
+    }
+  }
+  if {!$fenced} {
+    $inst setLocation $x $y
+  }
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set shared 0
+dict for {group ties} $fenced_ties {
+  set box [lindex $group 0]
+  lassign [lindex $ties 0] kept kept_load
+  set kept_net [$kept_load getNet]
+  foreach tie [lrange $ties 1 end] {
+    lassign $tie inst load
+    set old_net [$load getNet]
+    $load disconnect
+    $load connect $kept_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+    incr shared
+  }
+  $kept setLocation [expr {([$box xMin] + [$box xMax] - [[$kept getMaster] getWidth]) / 2}] \
+    [expr {[$box yMin] - $row_height}]
+}
+puts "placement: [dict size $fenced_ties] ties serve the block pins along the channels, $shared removed"
+source $::env(SCRIPTS_DIR)/fences.tcl
+clear_fences
 detailed_placement
 
 # The incremental placement moves registers by tens of microns, so the chains
@@ -41,29 +128,7 @@ source $::env(SCAN_STITCH_TCL)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# The channel fences hold only the lockup latches. Repair buffers join the
-# fence of the cell that they drive from, so they are taken out of it and moved
-# just below it before the last legalization.
-foreach region [$block getRegions] {
-  if {[$region getRegionType] ne "EXCLUSIVE"} {
-    continue
-  }
-  foreach inst [$region getRegionInsts] {
-    if {[[$inst getMaster] getName] ne $::env(SCAN_LOCKUP_CELL)} {
-      $region removeInst $inst
-    }
-  }
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      set cell [$inst getBBox]
-      if {[$inst getRegion] eq "NULL" && [[$inst getMaster] getType] eq "CORE"
-          && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]
-          && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
-        $inst setLocation [$cell xMin] [expr {[$box yMin] - [$cell dy] - $dbu}]
-      }
-    }
-  }
-}
+clear_fences
 detailed_placement
 check_placement
 global_connect

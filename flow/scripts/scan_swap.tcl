@@ -52,9 +52,13 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $scan_inst
+  }
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }

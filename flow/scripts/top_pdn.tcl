@@ -8,9 +8,9 @@
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.162 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M3 -width 0.162 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
