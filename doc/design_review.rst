@@ -22,7 +22,7 @@ Testbench runs are named as in ``designs/ecr_top.json`` (top) and ``designs/ecr_
    * - R2
      - Drains fall behind completions when a whole stripe drains from one busy partition.
      - high
-     - Lines spread over all six partitions. Reads go into partitions that no port uses, one every second cycle, and the scheduler moves on once a stripe's reads are issued. After 8 cycles of waiting it wins one cycle.
+     - Lines spread over all six partitions. Reads go into partitions that no port uses, the two drain buses have their own write ports into the egress buffer, and the scheduler moves on once a stripe's reads are issued. After 8 cycles of waiting it wins one cycle.
      - top ``test=workload`` (at least 20 stripes, egress rate figure), ``test=starve``
    * - R3
      - Completion seen late lets the next use of a stripe ID in, and holding a beat for a COMPLETE stripe deadlocks in-order release.

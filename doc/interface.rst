@@ -142,7 +142,7 @@ Latency from acceptance to the SRAM write is 5 cycles for ``u_part2`` and ``u_pa
 Drain and egress
 ~~~~~~~~~~~~~~~~
 
-Stripes drain in the order they were opened. The drain of the queue's head starts when it is COMPLETE, and the next stripe's drain starts once every read of the previous stripe is issued and the next is COMPLETE. A drain read of a line is issued at most every second cycle, and only when the egress buffer (16 beats) has room for its beats counting every read in flight. A drain read returns the line and clears it in its partition. A line that no written beat reached reads as zero. Lines of a stripe leave in issue order, which is free.
+Stripes drain in the order they were opened. The drain of the queue's head starts when it is COMPLETE, and the next stripe's drain starts once every read of the previous stripe is issued and the next is COMPLETE. A drain read of a line can be issued in any cycle, but only when the egress buffer (16 beats) has room for its beats counting every read in flight, and only when its beats meet no other beat on its side's drain bus. The first read of a stripe can follow the last read of the previous stripe in the next cycle. A drain read returns the line and clears it in its partition. A line that no written beat reached reads as zero. Lines of a stripe leave in issue order, which is free.
 
 Each line leaves as ``ceil(m / 2)`` beats:
 

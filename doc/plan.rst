@@ -92,12 +92,12 @@ The array has ``COLUMNS`` byte columns, each one byte of the beat times four coe
 Throughput
 ~~~~~~~~~~
 
-Four ports of 16 bytes give 64 bytes a cycle when every port is steered every cycle. That needs their current lines on four different partitions. In the even-spread order (k = 12, m = 4, port N starting N beats after port 0) the four lines are consecutive, hence on four partitions, and the two partitions left over take drain reads. One stripe brings 192 beats, which take 48 cycles on four ports, and drains as 16 reads, one every second cycle, which is 32 cycles. Drains therefore keep up with completions with a third to spare. With independent random shard order, ports collide on a partition and the rate is below 64. The testbench reports that figure beside the even-spread one.
+Four ports of 16 bytes give 64 bytes a cycle when every port is steered every cycle. That needs their current lines on four different partitions. In the even-spread order (k = 12, m = 4, port N starting N beats after port 0) the four lines are consecutive, hence on four partitions, and the two partitions left over take drain reads. One stripe brings 192 beats, which take 48 cycles on four ports, and drains as 16 reads of two beats each. The egress port sends one beat a cycle, so a stripe needs at least 32 cycles of egress, and reads may go out in consecutive cycles. Drains therefore keep up with completions with a third to spare. A first drain design, with one read every second cycle and one arrival slot shared by the two drain buses, needed about 52 cycles a stripe and ran out of stripe IDs after about 300 stripes (``runs/drain_rate.rst``). With independent random shard order, ports collide on a partition and the rate is below 64. The testbench reports that figure beside the even-spread one.
 
 Drain and egress
 ~~~~~~~~~~~~~~~~
 
-The drain scheduler issues a read as a lane word into a partition that no port uses in that cycle. A read to a partition h hops out returns after about 2h cycles plus a fixed delay, so the scheduler books each read's two beats on its side's drain bus and never issues one whose beats would collide. Reads are issued only against free egress-buffer entries, counting reads in flight, so ``egr_tready`` never stalls the partitions. The buffer holds 16 beats, which covers the longest round trip at one read every two cycles (reads to the farthest partitions return in about 10 cycles).
+The drain scheduler issues a read as a lane word into a partition that no port uses in that cycle. A read to a partition h hops out returns after about 2h cycles plus a fixed delay, so the scheduler books each read's two beats on its side's drain bus and never issues one whose beats would collide. Reads are issued only against free egress-buffer entries, counting reads in flight, so ``egr_tready`` never stalls the partitions. The egress buffer has one write port for each drain bus, so the two buses never compete for an arrival slot. The buffer holds 16 beats. A read to the farthest partitions holds its two entries for about 12 cycles, so the egress rate of one beat a cycle needs about 12 of them.
 
 Clocks
 ------

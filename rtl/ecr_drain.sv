@@ -23,29 +23,45 @@ module ecr_drain (
 );
 
   // PARTITION GEOMETRY
-  // Hop count from the spine for u_part0 .. u_part5, and the side bus.
+  // Hop count from the spine for u_part0 .. u_part5. The first three are
+  // on the west drain bus, the others on the east one.
   localparam logic [5:0][1:0] HOPS = {2'd3, 2'd2, 2'd1, 2'd1, 2'd2, 2'd3};
 
-  // STRIPE SETUP
+  // STRIPE HANDOVER
+  // The next COMPLETE stripe is taken from the tracker while the current
+  // one drains, so its first read can follow the current one's last read
+  // in the next cycle.
   logic                active;
-  logic                setup;
+  logic                queued;
+  logic [5:0]          queued_stripe;
   logic [5:0]          stripe;
-  logic [6:0]          base_addr;
-  logic [2:0]          base_owner;
   logic [15:0][5:0]    owner;
   logic [15:0]         remaining;
+  logic                advance;
 
-  assign drain_start = next_ready & ~active & ~setup;
+  assign drain_start = next_ready & ~queued;
+
+  // Line 16s+o is split as s = 3t+r, so 16s = 48t + 16r and the first
+  // owner and base address come from small constant tables.
+  function automatic logic [2:0] first_owner(input logic [5:0] id);
+    case (2'(id % 6'd3))
+      2'd1:    first_owner = 3'd4;
+      2'd2:    first_owner = 3'd2;
+      default: first_owner = 3'd0;
+    endcase
+  endfunction
+
+  logic [6:0]          base_addr;
+  logic [2:0]          base_owner;
 
   always_comb begin
     logic [3:0] third;
-    logic [1:0] rest;
     third = 4'(stripe / 6'd3);
-    rest = 2'(stripe % 6'd3);
-    case (rest)
-      2'd1:    begin base_addr = 7'(8 * third + 2); base_owner = 3'd4; end
-      2'd2:    begin base_addr = 7'(8 * third + 5); base_owner = 3'd2; end
-      default: begin base_addr = 7'(8 * third); base_owner = 3'd0; end
+    base_owner = first_owner(stripe);
+    case (base_owner)
+      3'd4:    base_addr = 7'(8 * third + 2);
+      3'd2:    base_addr = 7'(8 * third + 5);
+      default: base_addr = 7'(8 * third);
     endcase
   end
 
@@ -61,20 +77,20 @@ module ecr_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (advance) begin
       for (int o = 0; o < 16; o++) begin
         logic [4:0] sum;
-        sum = {2'd0, base_owner} + 5'(o);
+        sum = {2'd0, first_owner(queued_stripe)} + 5'(o);
         owner[o] <= 6'b000001 << (sum % 5'd6);
       end
     end
   end
 
   // ISSUE CONDITIONS
-  logic                cooldown;
   logic [3:0]          wait_count;
   logic                force_read;
-  logic [10:0]         slots;
+  logic [10:0]         west_slots;
+  logic [10:0]         east_slots;
   logic [5:0]          arrival_free;
   logic [5:0]          usable;
   logic [4:0]          used;
@@ -88,16 +104,18 @@ module ecr_drain (
 
   assign two_beats = code_m > 3'd2;
   assign room = two_beats ? room_two : room_one;
-  assign can_issue = active & ~cooldown & room;
+  assign can_issue = active & room;
   assign force_read = wait_count[3];
 
   // A read into hop h writes the egress buffer 2h+3 and 2h+4 edges after
-  // the lane register. Both sides share one arrival slot a cycle, so the
-  // buffer has a single write port and the drain buses never collide.
+  // the lane register. Each side's drain bus has its own write port, so
+  // only reads on one side can collide.
   always_comb begin
     for (int d = 0; d < 6; d++) begin
       int unsigned first_slot;
+      logic [10:0] slots;
       first_slot = 2 * int'(HOPS[d]) + 3;
+      slots = (d < 3) ? west_slots : east_slots;
       arrival_free[d] = ~slots[first_slot] & ~slots[first_slot + 1];
       usable[d] = arrival_free[d] & (force_read | ~port_use[d]);
     end
@@ -105,11 +123,11 @@ module ecr_drain (
 
   // LINE PICK
   // Lines go out from the outermost partitions inward, highest offset first
-  // within a hop. A read one hop further in than the previous one cannot
-  // follow it on the next cadence, because their arrival slots overlap.
-  // Leaving the inner lines to the end also keeps the last lines of a stripe
-  // off partitions that the even-spread order holds for several cycles
-  // around a shard boundary, where the guard would take port cycles.
+  // within a hop. A read one hop further in than the previous one on its
+  // side cannot follow it for two cycles, because their arrival slots
+  // overlap. Leaving the inner lines to the end also keeps the last lines
+  // of a stripe off partitions that the even-spread order holds for several
+  // cycles around a shard boundary, where the guard would take port cycles.
   function automatic logic [15:0] highest(input logic [15:0] lines);
     logic found;
     highest = '0;
@@ -157,17 +175,16 @@ module ecr_drain (
   logic [15:0]         forced;
   logic [15:0]         forced_next;
   logic [15:0]         forced_pick;
-  logic [10:0]         slots_shifted;
   logic [5:0]          arrival_next;
   logic [5:0]          forced_owner;
   logic [5:0]          forced_grant;
 
-  assign slots_shifted = slots >> 1;
-
   always_comb begin
     for (int d = 0; d < 6; d++) begin
       int unsigned first_slot;
+      logic [10:0] slots_shifted;
       first_slot = 2 * int'(HOPS[d]) + 3;
+      slots_shifted = ((d < 3) ? west_slots : east_slots) >> 1;
       arrival_next[d] = ~slots_shifted[first_slot] & ~slots_shifted[first_slot + 1];
     end
     for (int o = 0; o < 16; o++) begin
@@ -216,16 +233,22 @@ module ecr_drain (
   assign drain_tag = {11'd0, two_beats, egress_alloc[3:0]};
 
   // ARRIVAL SLOTS
-  logic [10:0]         claim;
+  logic [10:0]         west_claim;
+  logic [10:0]         east_claim;
 
   always_comb begin
-    claim = '0;
+    west_claim = '0;
+    east_claim = '0;
     for (int d = 0; d < 6; d++) begin
       int unsigned first_slot;
       first_slot = 2 * int'(HOPS[d]) + 3;
-      if (drain_grant[d]) begin
-        claim[first_slot] = 1'b1;
-        claim[first_slot + 1] = 1'b1;
+      if (drain_grant[d] & (d < 3)) begin
+        west_claim[first_slot] = 1'b1;
+        west_claim[first_slot + 1] = 1'b1;
+      end
+      if (drain_grant[d] & (d >= 3)) begin
+        east_claim[first_slot] = 1'b1;
+        east_claim[first_slot + 1] = 1'b1;
       end
     end
   end
@@ -248,21 +271,28 @@ module ecr_drain (
   end
 
   // SCHEDULER STATE
+  assign advance = queued & (~active | (issue & issue_last));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
-      setup <= 1'b0;
-      cooldown <= 1'b0;
+      queued <= 1'b0;
       wait_count <= '0;
       remaining <= '0;
-      slots <= '0;
+      west_slots <= '0;
+      east_slots <= '0;
       egress_alloc <= '0;
     end else begin
-      setup <= drain_start;
-      cooldown <= issue;
-      slots <= (slots | claim) >> 1;
+      west_slots <= (west_slots | west_claim) >> 1;
+      east_slots <= (east_slots | east_claim) >> 1;
 
-      if (setup) begin
+      if (drain_start) begin
+        queued <= 1'b1;
+      end else if (advance) begin
+        queued <= 1'b0;
+      end
+
+      if (advance) begin
         active <= 1'b1;
         remaining <= '1;
       end else if (issue) begin
@@ -287,7 +317,10 @@ module ecr_drain (
 
   always_ff @(posedge clk) begin
     if (drain_start) begin
-      stripe <= next_stripe;
+      queued_stripe <= next_stripe;
+    end
+    if (advance) begin
+      stripe <= queued_stripe;
     end
   end
 

@@ -42,30 +42,30 @@ module ecr_egress (
   logic [4:0]          read_pointer;
 
   // ARRIVAL WRITE
-  // The scheduler gives both drain buses one arrival slot a cycle, so a
-  // single write port serves them. The tag holds the reserved entry and
-  // whether the second beat is kept.
-  // Each side decodes its own entry, so the wide data select is off the
-  // path to the clock gates.
-  logic [255:0]        arrive_data;
+  // Each drain bus has its own write port, and the scheduler never gives
+  // two reads the same entry, so both sides can arrive in one cycle. The
+  // tag holds the reserved entry and whether the second beat is kept.
   logic                west_keep;
   logic                east_keep;
   logic [3:0]          west_index;
   logic [3:0]          east_index;
 
-  assign arrive_data = west_valid ? west_data : east_data;
   assign west_keep = west_valid & (~west_pair | west_tag[4]);
-  assign east_keep = ~west_valid & east_valid & (~east_pair | east_tag[4]);
+  assign east_keep = east_valid & (~east_pair | east_tag[4]);
   assign west_index = west_tag[3:0] + {3'd0, west_pair};
   assign east_index = east_tag[3:0] + {3'd0, east_pair};
 
   // ENTRY CLOCK GATES
   // Each entry has its own gated clock, so its 256 flops need no hold mux.
+  logic [15:0]         west_hit;
+  logic [15:0]         east_hit;
   logic [15:0]         arrive_hit;
   logic [15:0]         entry_clk;
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
-    assign arrive_hit[e] = (west_keep & (west_index == 4'(e))) | (east_keep & (east_index == 4'(e)));
+    assign west_hit[e] = west_keep & (west_index == 4'(e));
+    assign east_hit[e] = east_keep & (east_index == 4'(e));
+    assign arrive_hit[e] = west_hit[e] | east_hit[e];
 
     ecr_clock_gate u_gate (
       .CLK  (clk),
@@ -75,7 +75,7 @@ module ecr_egress (
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      data[e] <= arrive_data;
+      data[e] <= west_hit[e] ? west_data : east_data;
     end
   end
 
@@ -159,8 +159,17 @@ module ecr_egress (
     if (load) begin
       egr_tdata <= data[read_pointer[3:0]];
       egr_tuser <= {meta_stripe[read_pointer[3:0]], meta_offset[read_pointer[3:0]], meta_pair[read_pointer[3:0]]};
-      egr_tlast <= meta_last[read_pointer[3:0]];
       port_half <= meta_half[read_pointer[3:0]];
+    end
+  end
+
+  // Reset, because tlast is a control output and must be known before the
+  // first beat.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egr_tlast <= 1'b0;
+    end else if (load) begin
+      egr_tlast <= meta_last[read_pointer[3:0]];
     end
   end
 
