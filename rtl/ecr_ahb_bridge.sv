@@ -31,6 +31,7 @@ module ecr_ahb_bridge (
 
   typedef enum logic [2:0] {
     BUS_IDLE,
+    BUS_DECODE,
     BUS_LOAD,
     BUS_WAIT,
     BUS_ERROR,
@@ -62,21 +63,36 @@ module ecr_ahb_bridge (
   logic        held_error;
   logic [31:0] held_rdata;
 
+  // ADDRESS PHASE
+  // The address phase is registered and decoded in the first data phase
+  // cycle, one wait state, because the pins sit at the east end, far from
+  // the response registers.
+  logic        transfer;
+  logic        phase_write;
+  logic        phase_legal;
+  logic [11:2] phase_addr;
+
+  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
+
+  always_ff @(posedge fabric_clk) begin
+    if (transfer) begin
+      phase_write <= ahb_hwrite;
+      phase_legal <= (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
+      phase_addr <= ahb_haddr[11:2];
+    end
+  end
+
   // ADDRESS DECODE
-  logic transfer;
-  logic legal_size;
   logic is_id;
   logic is_status;
   logic is_control;
   logic is_coef;
   logic is_core;
 
-  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
-  assign legal_size = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
-  assign is_id = ahb_haddr[11:2] == 10'h000;
-  assign is_status = ahb_haddr[11:2] == 10'h001;
-  assign is_control = (ahb_haddr[11:5] == 7'h00) & (ahb_haddr[4:3] != 2'b00);
-  assign is_coef = (ahb_haddr[11:8] == 4'h1) & (ahb_haddr[7:6] == 2'b00) & (ahb_haddr[5:2] < 4'd12);
+  assign is_id = phase_addr == 10'h000;
+  assign is_status = phase_addr == 10'h001;
+  assign is_control = (phase_addr[11:5] == 7'h00) & (phase_addr[4:3] != 2'b00);
+  assign is_coef = (phase_addr[11:8] == 4'h1) & (phase_addr[7:6] == 2'b00) & (phase_addr[5:2] < 4'd12);
   assign is_core = is_control | is_coef;
 
   // FABRIC SIDE
@@ -116,22 +132,28 @@ module ecr_ahb_bridge (
           ahb_hresp <= 1'b0;
           bus_state <= BUS_IDLE;
           if (transfer) begin
-            if (!legal_size) begin
-              ahb_hreadyout <= 1'b0;
-              ahb_hresp <= 1'b1;
-              bus_state <= BUS_ERROR;
-            end else if (is_id && !ahb_hwrite) begin
-              ahb_hrdata <= ID_VALUE;
-            end else if (is_status && !ahb_hwrite) begin
-              ahb_hrdata <= {31'b0, ~core_ready};
-            end else if (is_core && core_ready) begin
-              ahb_hreadyout <= 1'b0;
-              bus_state <= BUS_LOAD;
-            end else begin
-              ahb_hreadyout <= 1'b0;
-              ahb_hresp <= 1'b1;
-              bus_state <= BUS_ERROR;
-            end
+            ahb_hreadyout <= 1'b0;
+            bus_state <= BUS_DECODE;
+          end
+        end
+
+        BUS_DECODE: begin
+          if (!phase_legal) begin
+            ahb_hresp <= 1'b1;
+            bus_state <= BUS_ERROR;
+          end else if (is_id && !phase_write) begin
+            ahb_hrdata <= ID_VALUE;
+            ahb_hreadyout <= 1'b1;
+            bus_state <= BUS_IDLE;
+          end else if (is_status && !phase_write) begin
+            ahb_hrdata <= {31'b0, ~core_ready};
+            ahb_hreadyout <= 1'b1;
+            bus_state <= BUS_IDLE;
+          end else if (is_core && core_ready) begin
+            bus_state <= BUS_LOAD;
+          end else begin
+            ahb_hresp <= 1'b1;
+            bus_state <= BUS_ERROR;
           end
         end
 
@@ -179,9 +201,9 @@ module ecr_ahb_bridge (
 
   // HELD REQUEST
   always_ff @(posedge fabric_clk) begin
-    if (transfer && is_core) begin
-      held_write <= ahb_hwrite;
-      held_addr <= ahb_haddr[11:2];
+    if (bus_state == BUS_DECODE && is_core) begin
+      held_write <= phase_write;
+      held_addr <= phase_addr;
     end
 
     if (bus_state == BUS_LOAD && !acknowledge_seen) begin
