@@ -291,6 +291,7 @@ package ecr_ref_pkg;
         end
       end else if (carry_stripe[port] != id || carry_shard[port] != shard) begin
         count_drop(TAG_MISMATCH);
+        if (last) carrying[port] = 0;
         return TAG_MISMATCH;
       end
 

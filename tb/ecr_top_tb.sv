@@ -141,10 +141,12 @@ module ecr_top_tb;
   longint accepted [PORTS];
   longint first_accept [PORTS];
   longint last_accept [PORTS];
+  longint shard_start [PORTS];                  // cycle of the port's latest first beat
   int accepted_in_cycle [longint];
   int egress_bytes_in_cycle [longint];
   longint tready_high [PORTS];
   int refused_for [PORTS];
+  int refused_most [PORTS];                     // longest refusal since the bench last cleared it
   bit mbist_window = 1'b0;
   longint closed_streak = 0;
   longint closed_streak_most = 0;
@@ -252,9 +254,11 @@ module ecr_top_tb;
   end
 
   // AHB slave outputs while the fabric domain is in reset
+  // The slave's registers see the reset through the two synchronizer stages, so hreadyout is high
+  // from the third fabric edge after the port falls.
   always @(negedge fabric_clk) begin
     fabric_cycle++;
-    if (!fabric_rst_n && fabric_reset_edges >= 1 && ahb_hreadyout !== 1'b1)
+    if (!fabric_rst_n && fabric_reset_edges >= 3 && ahb_hreadyout !== 1'b1)
       fail("hreadyout is not high while the fabric domain is in reset");
   end
 
@@ -298,7 +302,8 @@ module ecr_top_tb;
         egress_hold_pending = 1'b0;
         core_reset_seen = 1'b1;
       end
-      if (core_reset_edges >= 1) begin
+      // Two synchronizer stages and the port register, so the outputs are low from the third edge
+      if (core_reset_edges >= 3) begin
         core_reset_acted = 1'b1;
         if (ing_tready !== 4'b0000) fail($sformatf("ingress tready %b in core reset", ing_tready));
         if (egr_tvalid !== 1'b0) fail("egr_tvalid high in core reset");
@@ -389,10 +394,12 @@ module ecr_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       drive_port(p, 1'b1);
       refused_for[p] = (ing_tvalid[p] && ing_tready[p] !== 1'b1 && enable_on && !mbist_window && core_out_edges > 40) ? refused_for[p] + 1 : 0;
+      if (refused_for[p] > refused_most[p]) refused_most[p] = refused_for[p];
       if (refused_for[p] == INGRESS_WAIT_MOST)
         fail($sformatf("port %0d has offered a beat for %0d cycles without tready", p, INGRESS_WAIT_MOST));
       if (ing_tvalid[p] && ing_tready[p] === 1'b1) begin
         accept_pending[p] = 1'b1;
+        if (!model.carrying[p]) shard_start[p] = core_cycle;
         rule = model.accept(p, ing_tuser[p], ing_tlast[p], ing_tdata[p], core_cycle);
         if (core_cycle >= trace_from && core_cycle <= trace_to)
           $display("trace %0d: port %0d takes stripe %0d shard %0d offset %0d last %0d, judged %0d", core_cycle, p,
@@ -1058,20 +1065,34 @@ module ecr_top_tb;
     wait_quiet(1000);
     expect_drops(6'b001000, 21);
 
-    // Same shard on two ports: one a few cycles behind, one in the same cycle with the same data
+    // Same shard on two ports: one a few cycles behind, one judged in the same cycle with other data
     push_shard(1, 7, 2, 0, LINES, 0, 2);
     push_shard(2, 7, 2, 0, LINES, 6, 0);
-    for (int offset = 0; offset < LINES; offset++) begin
-      beat = make_beat(8, 0, offset, offset == LINES - 1, 0);
-      push_beat(0, beat);
-      push_beat(3, beat);
-    end
+    push_shard(0, 8, 0, 0, LINES, 0, 0);
+    push_shard(3, 8, 0, 0, LINES, 0, 0);
     wait_ports_empty(500);
     core_cycles(20);
+    check(shard_start[0] == shard_start[3], "ports 0 and 3 did not take their first beats in one cycle");
+
+    // Three ports at once, and port 1 carries the shard
+    for (int p = 1; p < PORTS; p++) push_shard(p, 14, 9, 0, LINES, 0, 0);
+    wait_ports_empty(500);
+    core_cycles(20);
+    check(shard_start[1] == shard_start[2] && shard_start[1] == shard_start[3],
+          "ports 1 to 3 did not take their first beats in one cycle");
+
+    // A higher port one cycle ahead keeps the shard
+    push_shard(3, 15, 6, 0, LINES, 0, 0);
+    push_shard(0, 15, 6, 0, LINES, 1, 0);
+    wait_ports_empty(500);
+    core_cycles(20);
+    check(shard_start[3] + 1 == shard_start[0], "port 3 did not take its first beat one cycle before port 0");
     push_stripe(7, 16'h0004, 12);
     push_stripe(8, 16'h0001, 12);
-    wait_quiet(1500);
-    expect_drops(6'b010000, 32);
+    push_stripe(14, 16'h0200, 12);
+    push_stripe(15, 16'h0040, 12);
+    wait_quiet(3000);
+    expect_drops(6'b010000, 80);
 
     // COMPLETE stripe waiting behind an OPEN one
     push_shard(0, 20, 0, 0, LINES, 0, 0);
@@ -1126,6 +1147,20 @@ module ecr_top_tb;
     push_stripe(10, 16'h0010, 12);
     wait_quiet(1500);
     expect_drops(6'b100000, 2);
+
+    // A mismatched beat with tlast ends the record, and the shard it cut short is not done
+    push_shard(1, 13, 2, 0, 8, 0, 0, 1'b0);
+    push_beat(1, make_beat(13, 3, 8, 1'b1, 0));
+    push_shard(1, 13, 3, 0, LINES, 0, 0);
+    wait_ports_empty(500);
+    core_cycles(20);
+    push_stripe(13, 16'h000C, 12);
+    wait_ports_empty(500);
+    core_cycles(60);
+    expect_register(ADDR_TRACKER, 32'h0001_0D01, 32'h0001_3F3F);
+    push_shard(3, 13, 2, 8, 8, 0, 0);
+    wait_quiet(1500);
+    expect_drops(6'b100000, 1);
 
     // Duplicate that starts while the stripe drains and ends after it is IDLE
     egress_mode = 1;
@@ -1725,56 +1760,98 @@ module ecr_top_tb;
     $display("MBIST status %h: first_fail %0d", status, status[9:4]);
   endtask
 
+  // Round-robin among four ports gives each a lane word every fourth cycle
+  localparam int SHARED_WAIT_MOST = 8;
+
   // Ports hold partitions 0 to 3 every cycle while a COMPLETE stripe waits to drain
   task automatic test_starve();
     int port_ids [PORTS][$];
     int used [STRIPES];
     int first_offset;
     int id;
+    int released_before;
     longint complete_cycle;
     longint drained;
+    longint drained_most;
     longint hog_end;
+    real rate;
+    real rate_least;
     int bound;
     startup();
     enable_ingress();
     core_cycles(4);
 
-    // Filler stripes whose lines all sit in the port's own partition
-    foreach (used[i]) used[i] = 0;
-    for (int p = 0; p < PORTS; p++)
-      for (int s = 1; s < STRIPES && port_ids[p].size() < 7; s++)
-        if (!used[s] && ((p - 4 * s) % 6 + 6) % 6 <= 3) begin
-          used[s] = 1;
-          port_ids[p].push_back(s);
-        end
-
-    // Stripe 0: twelve single-beat shards, then the fillers right behind them
-    for (int p = 0; p < PORTS; p++)
-      for (int j = 0; j < 3; j++) push_shard(p, 0, p + 4 * j, 0, 1, 0, 0);
-    for (int p = 0; p < PORTS; p++)
-      foreach (port_ids[p][n]) begin
-        id = port_ids[p][n];
-        first_offset = ((p - 4 * id) % 6 + 6) % 6;
-        for (int s = 0; s < SHARDS; s++)
-          for (int b = 0; b < 3; b++)
-            push_beat(p, make_beat(id, s, first_offset + 6 * b, b == 2, 0));
-      end
-
-    while (model.stripe[0].state != CLOSED) core_cycles(1);
-    complete_cycle = core_cycle;
-    while (model.release_of[0] == 0 && core_cycle < complete_cycle + 2000) core_cycles(1);
-    drained = core_cycle - complete_cycle;
-    wait_ports_empty(3000);
-    hog_end = core_cycle;
-
     // Each of 16 reads waits at most 1 cadence cycle, 8 guard cycles and the cycle it wins,
     // plus the path from the last read to the egress buffer.
     bound = 16 * 10 + 24;
-    $display("FIGURE starve_drain_cycles %0d", drained);
-    $display("FIGURE starve_ingress_bytes_per_cycle %0.3f", rate_between(complete_cycle, hog_end, 1'b0));
-    check(model.release_of[0] > 0 && drained <= bound, $sformatf("stripe 0 took %0d cycles to drain, bound %0d", drained, bound));
-    check(release_cycle[0] < hog_end, "the ports stopped before stripe 0 drained, so the guard was not exercised");
-    wait_quiet(8000);
+    drained_most = 0;
+    rate_least = 64.0;
+
+    // Stripes 0, 1 and 2 place their first line in partitions 0, 4 and 2, so between them
+    // the guard forces a read at every offset that can fall in a hogged partition.
+    for (int target = 0; target < 3; target++) begin
+      // Filler stripes whose lines all sit in the port's own partition
+      foreach (used[i]) used[i] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        port_ids[p].delete();
+        for (int s = 3; s < STRIPES && port_ids[p].size() < 7; s++)
+          if (!used[s] && ((p - 4 * s) % 6 + 6) % 6 <= 3) begin
+            used[s] = 1;
+            port_ids[p].push_back(s);
+          end
+      end
+
+      // Twelve single-beat shards, then the fillers right behind them
+      released_before = model.release_of[target];
+      for (int p = 0; p < PORTS; p++)
+        for (int j = 0; j < 3; j++) push_shard(p, target, p + 4 * j, 0, 1, 0, 0);
+      for (int p = 0; p < PORTS; p++)
+        foreach (port_ids[p][n]) begin
+          id = port_ids[p][n];
+          first_offset = ((p - 4 * id) % 6 + 6) % 6;
+          for (int s = 0; s < SHARDS; s++)
+            for (int b = 0; b < 3; b++)
+              push_beat(p, make_beat(id, s, first_offset + 6 * b, b == 2, 0));
+        end
+
+      while (model.stripe[target].state != CLOSED) core_cycles(1);
+      complete_cycle = core_cycle;
+      while (model.release_of[target] == released_before && core_cycle < complete_cycle + 2000) core_cycles(1);
+      drained = core_cycle - complete_cycle;
+      wait_ports_empty(3000);
+      hog_end = core_cycle;
+      rate = rate_between(complete_cycle, hog_end, 1'b0);
+      if (drained > drained_most) drained_most = drained;
+      if (rate < rate_least) rate_least = rate;
+      $display("starve: stripe %0d drained in %0d cycles, ingress %0.3f bytes per cycle", target, drained, rate);
+      check(model.release_of[target] > released_before && drained <= bound,
+            $sformatf("stripe %0d took %0d cycles to drain, bound %0d", target, drained, bound));
+      check(release_cycle[target] < hog_end,
+            $sformatf("the ports stopped before stripe %0d drained, so the guard was not exercised", target));
+      wait_quiet(8000);
+    end
+    $display("FIGURE starve_drain_cycles %0d", drained_most);
+    $display("FIGURE starve_ingress_bytes_per_cycle %0.3f", rate_least);
+    expect_counters();
+
+    // Four ports on one partition take turns
+    for (int d = 0; d < 6; d++) begin
+      for (int p = 0; p < PORTS; p++) refused_most[p] = 0;
+      for (int n = 0; n < 3; n++) begin
+        id = 40 + n;
+        first_offset = ((d - 16 * id) % 6 + 6) % 6;
+        for (int s = 0; s < SHARDS; s++)
+          for (int offset = first_offset; offset < LINES; offset += 6)
+            push_beat(s % PORTS, make_beat(id, s, offset, offset + 6 >= LINES, 0));
+      end
+      wait_ports_empty(1000);
+      for (int p = 0; p < PORTS; p++)
+        check(refused_most[p] <= SHARED_WAIT_MOST, $sformatf("port %0d waited %0d cycles for partition %0d, bound %0d",
+                                                             p, refused_most[p], d, SHARED_WAIT_MOST));
+      $display("partition %0d shared by four ports: longest wait %0d %0d %0d %0d", d, refused_most[0], refused_most[1],
+               refused_most[2], refused_most[3]);
+      wait_quiet(2000);
+    end
     expect_counters();
   endtask
 
@@ -1800,6 +1877,38 @@ module ecr_top_tb;
         push_beat(p, make_beat(id, p % 2, 15 - n, 1'b1, (n == 0) ? 0 : 40));
       end
     wait_quiet(3000);
+
+    // Every ID used again right after its release, alone, so that no other release can mask a stuck state
+    ahb_write(ADDR_CODE, 32'h0000_0101);
+    for (int i = 0; i < STRIPES; i++) begin
+      beat_t once;
+      beat_t again;
+      once = make_beat(i, 0, i % LINES, 1'b1, 0);
+      if (i > 0) begin
+        once.wait_id = i - 1;
+        once.wait_count = model.release_of[i - 1] + 2;
+      end
+      push_beat(0, once);
+      again = make_beat(i, 0, (i + 5) % LINES, 1'b1, 0);
+      again.wait_id = i;
+      again.wait_count = model.release_of[i] + 1;
+      push_beat(0, again);
+    end
+    wait_quiet(8000);
+    expect_counters();
+
+    // Each shard completes each stripe once, sent after the other eleven are done
+    ahb_write(ADDR_CODE, 32'h0000_010C);
+    for (int round = 0; round < SHARDS; round++) begin
+      for (int i = 0; i < STRIPES; i++)
+        for (int shard = 0; shard < SHARDS; shard++)
+          if (shard != (i + round) % SHARDS) push_shard(shard % PORTS, i, shard, (i + shard) % LINES, 1, 0, 0);
+      wait_ports_empty(2000);
+      core_cycles(20);
+      expect_register(ADDR_TRACKER, 32'h0001_0030, 32'h0001_003F);
+      for (int i = 0; i < STRIPES; i++) push_shard(i % PORTS, i, (i + round) % SHARDS, (i + round) % LINES, 1, 0, 0);
+      wait_quiet(6000);
+    end
     ahb_write(ADDR_CODE, CODE_RESET);
     expect_counters();
   endtask
@@ -1830,8 +1939,10 @@ module ecr_top_tb;
       accepted[p] = 0;
       first_accept[p] = 0;
       last_accept[p] = 0;
+      shard_start[p] = 0;
       tready_high[p] = 0;
       refused_for[p] = 0;
+      refused_most[p] = 0;
     end
     foreach (release_cycle[i]) release_cycle[i] = 0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
