@@ -104,16 +104,16 @@ pdn_settings := $(layout_settings) $(PDN_SETTINGS)
 
 place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/fences.tcl flow/scripts/scan_chains.tcl \
   $(SCAN_STITCH_TCL) $(SCAN_PARTITION_REPORT) $(layout_scripts)
-place_settings := $(layout_settings) UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN TIE_GAP SCAN_CHAINS SCAN_COLUMN \
+place_settings := $(layout_settings) UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN TIE_GAP TIE_GROUP PORT_BUFFER SCAN_CHAINS SCAN_COLUMN \
   SCAN_STITCH_TCL SCAN_LOCKUP_CELL $(SCAN_STITCH_SETTINGS)
 
 repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT
 cts_inputs := $(R)/5_place.odb flow/scripts/cts.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
-cts_settings := $(layout_settings) $(repair_settings) CLOCK_WIRE_LAYER MACRO_CLOCK_PINS CTS_BUFFERS CTS_ROOT_BUFFER \
+cts_settings := $(layout_settings) $(repair_settings) CLOCK_WIRE_LAYER MACRO_CLOCK_PINS MACRO_CHANNEL CTS_BUFFERS CTS_ROOT_BUFFER \
   CTS_MAX_SKEW CTS_MAX_SINK_SLEW
 
 groute_inputs := $(R)/6_cts.odb flow/scripts/global_route.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
-groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT
+groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT TIE_NET_LAYERS
 
 route_inputs := $(R)/7_groute.odb flow/scripts/route.tcl $(layout_scripts) $(FAST_LIB_FILES)
 route_settings := $(layout_settings) FILL_CELLS
@@ -214,7 +214,7 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(DESIGN).bench
 
 # OpenROAD draws the pictures from the DEF, without a display.
 $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl

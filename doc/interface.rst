@@ -169,7 +169,7 @@ When the last beat of a stripe enters the egress buffer, the stripe becomes IDLE
 Registers
 ---------
 
-The AHB-Lite slave takes 32-bit accesses (``hsize = 2``) at word addresses. Any other size, an unmapped address, or a write to a read-only register gets an ERROR response. Every access has at least one wait state, since the address phase is registered and decoded in the first data-phase cycle. Registers marked *core* are in the core domain and are reached through a clock crossing, so such an access adds more wait states. While the core domain is in reset, or while the fabric side has not yet seen it leave reset, every access to a *core* register gets an ERROR response and changes nothing.
+The AHB-Lite slave takes 32-bit accesses (``hsize = 2``) at word addresses. Any other size, an unmapped address, or a write to a read-only register gets an ERROR response. Every access has at least one wait state, since the address phase is registered and decoded in the first data-phase cycle. ``ID``, ``STATUS``, unmapped addresses, writes to read-only fabric registers and illegal sizes are answered by the fabric side alone, with exactly that one wait state (an OKAY read, or the first cycle of an ERROR response, in the second data-phase cycle). Registers marked *core* are in the core domain and are reached through a clock crossing, so such an access adds more wait states. While the core domain is in reset, or while the fabric side has not yet seen it leave reset, every access to a *core* register gets an ERROR response and changes nothing.
 
 .. list-table::
    :header-rows: 1
