@@ -47,6 +47,18 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] (a transfer is requested) is read"
 
+[[allow]]
+what = "constant_output"
+names = ["egr_tkeep[0]", "egr_tkeep[1]", "egr_tkeep[2]", "egr_tkeep[3]", "egr_tkeep[4]", "egr_tkeep[5]", "egr_tkeep[6]", "egr_tkeep[7]", "egr_tkeep[8]", "egr_tkeep[9]", "egr_tkeep[10]", "egr_tkeep[11]", "egr_tkeep[12]", "egr_tkeep[13]", "egr_tkeep[14]", "egr_tkeep[15]"]
+reason = "parity 0 is present in every code (m is at least 1), so the low half of every egress beat is always kept"
+
+# The spine segment of chains 0 to 7 is stitched between the latches on either side of
+# it after placement, so the latch after the segment takes the last spine flop in place
+# of the latch before it. Both drive only scan paths, which functional mode does not read.
+[[retimed]]
+registers = ["g_chain[0].u_lockup_3.u_cell", "g_chain[1].u_lockup_3.u_cell", "g_chain[2].u_lockup_3.u_cell", "g_chain[3].u_lockup_3.u_cell", "g_chain[4].u_lockup_3.u_cell", "g_chain[5].u_lockup_3.u_cell", "g_chain[6].u_lockup_3.u_cell", "g_chain[7].u_lockup_3.u_cell"]
+reason = "scan stitching puts the spine segment ahead of the lockup latch that follows it; the latch feeds only a partition's scan input"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -54,6 +66,18 @@ stage = "layout"
 reason = "the spine's scan segments and top-only chains are stitched by location after placement"
 
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan inputs are read only while scan_en is high, which functional and MBIST modes hold low"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_bridge.phase_addr"]
+to = ["scan_out"]
+reason = "chain 11 ends on fabric-clock flops behind a lockup latch, and scan_out is read by the tester only in shift mode, where both clocks are one tester clock"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
@@ -83,12 +107,13 @@ reason = "request and response words are held from before the level that announc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test_access.start_request", "u_test_access.status_hold"]
+from = ["u_test_access.u_tap.start_request", "u_test_access.u_tap.status_hold"]
 reason = "MBIST start request and status hold levels from the TAP"
 
 [[crossing]]
 scheme = "other"
-from = ["u_test_access.status_view"]
+from = ["u_test_access.u_mbist_ctrl.status_view"]
+to = ["u_test_access.u_tap.data_shift"]
 reason = "the core stops updating the MBIST status while it sees the TAP's hold, and the TAP captures it at least one TCK period after raising the hold"
 
 [power]
