@@ -53,6 +53,8 @@ export UNCONSTRAINED_ENDPOINTS := error
 export PLACE_DENSITY := 0.62
 export SETUP_MARGIN := 0
 export TIE_GAP := 0.5
+export TIE_GROUP := 24
+export PORT_BUFFER := BUFx3_ASAP7_75t_L
 
 # CLOCK TREE
 # Registers on port paths must lie within 30 ps of the mean arrival, so the
@@ -67,6 +69,8 @@ export HOLD_MARGIN := 10
 
 # ROUTING
 export ROUTING_ADJUSTMENT := 0.25
+# The partition's ties sit beside the macros' pins.
+export TIE_NET_LAYERS :=
 export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # LAYOUT

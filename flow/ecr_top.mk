@@ -77,6 +77,8 @@ export UNCONSTRAINED_ENDPOINTS := report
 export PLACE_DENSITY := 0.55
 export SETUP_MARGIN := 0
 export TIE_GAP := 0.5
+export TIE_GROUP := 12
+export PORT_BUFFER := BUFx3_ASAP7_75t_L
 
 # CLOCK TREE
 # Registers on port paths must lie within 30 ps of the mean arrival, so the
@@ -91,6 +93,7 @@ export HOLD_MARGIN := 10
 
 # ROUTING
 export ROUTING_ADJUSTMENT := 0.25
+export TIE_NET_LAYERS := M5-M7
 export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # LAYOUT

@@ -114,11 +114,13 @@ dict for {macro_name records} $macro_leaves {
   }
   set feed [[$leaf_driver findITerm A] getNet]
 
-  # The buffer stands in the pin channel, just off the macro's pin edge.
+  # The buffer stands in the middle of the pin channel, level with the pins.
+  # Beside the macro's edge the rows are short and fed by one strap of each
+  # net, and its current there gave the partition's worst static drop.
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]"
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
   set macro_box [[$first_pin getInst] getBBox]
-  set gap [expr {2 * $dbu}]
+  set gap [expr {round(($::env(MACRO_CHANNEL) / 2.0) * $dbu) - [[$leaf_driver getMaster] getWidth] / 2}]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
     set x [expr {[$macro_box xMin] - $gap - [[$leaf_driver getMaster] getWidth]}]
   } else {

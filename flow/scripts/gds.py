@@ -35,20 +35,29 @@ for path in os.environ["GDS_CELLS"].split():
 # exist, and the top's instances are moved onto it.
 block_options = pya.LoadLayoutOptions()
 block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+# Vias that a DEF defines are named by their rows, columns and cut spacing
+# alone, so the block's own take its name before they meet the top's.
 for path in os.environ.get("GDS_BLOCKS", "").split():
     block_layout = pya.Layout()
     block_layout.read(path)
+    block_name = block_layout.top_cell().name
+    for cell in block_layout.each_cell():
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{block_name}_{cell.name}"
+    renamed = os.environ["GDS_OUT"] + ".block.gds"
+    block_layout.write(renamed)
     for block in block_layout.top_cells():
         holder = layout.cell(block.name)
         if holder is None:
             sys.exit(f"gds: block {block.name} of {path} is not placed in {design}")
         holder.name = block.name + "_holder"
-        layout.read(path, block_options)
+        layout.read(renamed, block_options)
         placed = layout.cell(block.name)
         for instance in list(top.each_inst()):
             if instance.cell_index == holder.cell_index():
                 instance.cell_index = placed.cell_index()
         layout.delete_cell(holder.cell_index())
+    os.remove(renamed)
 
 # TOP ONLY
 result = pya.Layout()

@@ -4,6 +4,50 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/fences.tcl
 
+# NETS UP THE CHANNELS
+# Ties of block pins along a channel, and the clock buffers of the lockup
+# latches in it, stand in the corridor, and their nets rise up to 118 um
+# through the channel. On M3 and M4 that left 0.69 ns of slew at the far tied
+# pins against the block's 0.32 ns, and 0.25 ns at latch clock pins against
+# 0.06 ns, so these nets run on the upper layers.
+set tie_nets {}
+foreach region [$block getRegions] {
+  if {$::env(TIE_NET_LAYERS) eq "" || [$region getRegionType] ne "EXCLUSIVE"} {
+    continue
+  }
+  foreach inst [$region getRegionInsts] {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL"} {
+      lappend tie_nets [$clock_net getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {$::env(TIE_NET_LAYERS) eq "" || ![string match "TIE*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    # A tie beside its one pin needs no more than a stub.
+    set block_pins 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        incr block_pins
+      }
+    }
+    if {$block_pins > 1} {
+      lappend tie_nets [$net getName]
+    }
+  }
+}
+if {[llength $tie_nets] > 0} {
+  set_net_routing -layers $::env(TIE_NET_LAYERS) [get_nets $tie_nets]
+}
+puts "global route: [llength $tie_nets] nets up the channels on upper layers"
+
 # GLOBAL ROUTE
 # The route stops on overflow, which must be cleared before detailed routing.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)

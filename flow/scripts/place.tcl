@@ -40,9 +40,10 @@ repair_design
 # A constant into a block's edge pin is tied beside that pin and in line with
 # it, so that the narrow margin along a block carries no wire lengthwise.
 # Channel fences take no ties, so the pins of one block that face a channel
-# and take the same constant share one tie, which stands under the channel in
-# the corridor. Its one net rises through the channel along the pins, where a
-# tie for each pin would need a track for each.
+# and take the same constant share ties, TIE_GROUP neighbouring pins to one,
+# which stand under the channel in the corridor. Their nets rise through the
+# channel along the pins, where a tie for each pin would need a track for
+# each, and one tie for all left slews of 600 ps at the far pins.
 set tie_gap [expr {round($::env(TIE_GAP) * $dbu)}]
 set fences {}
 foreach region [$block getRegions] {
@@ -98,24 +99,38 @@ foreach inst [$block getInsts] {
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set shared 0
+set kept_ties 0
 dict for {group ties} $fenced_ties {
   set box [lindex $group 0]
-  lassign [lindex $ties 0] kept kept_load
-  set kept_net [$kept_load getNet]
-  foreach tie [lrange $ties 1 end] {
-    lassign $tie inst load
-    set old_net [$load getNet]
-    $load disconnect
-    $load connect $kept_net
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $old_net
-    incr shared
+  set ties [lsort -integer -command {apply {{a b} {
+    expr {[[[lindex $a 1] getBBox] yCenter] - [[[lindex $b 1] getBBox] yCenter]}
+  }}} $ties]
+  set x [$box xMin]
+  for {set first 0} {$first < [llength $ties]} {incr first $::env(TIE_GROUP)} {
+    set chunk [lrange $ties $first [expr {$first + $::env(TIE_GROUP) - 1}]]
+    lassign [lindex $chunk 0] kept kept_load
+    set kept_net [$kept_load getNet]
+    foreach tie [lrange $chunk 1 end] {
+      lassign $tie inst load
+      set old_net [$load getNet]
+      $load disconnect
+      $load connect $kept_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old_net
+      incr shared
+    }
+    set width [[$kept getMaster] getWidth]
+    if {$x + $width > [$box xMax]} {
+      set x [$box xMin]
+    }
+    $kept setLocation $x [expr {[$box yMin] - $row_height}]
+    set x [expr {$x + $width + $site_width}]
+    incr kept_ties
   }
-  $kept setLocation [expr {([$box xMin] + [$box xMax] - [[$kept getMaster] getWidth]) / 2}] \
-    [expr {[$box yMin] - $row_height}]
 }
-puts "placement: [dict size $fenced_ties] ties serve the block pins along the channels, $shared removed"
+puts "placement: $kept_ties ties serve the block pins along the channels, $shared removed"
 source $::env(SCRIPTS_DIR)/fences.tcl
 clear_fences
 detailed_placement
@@ -123,6 +138,24 @@ detailed_placement
 # The incremental placement moves registers by tens of microns, so the chains
 # are ordered again on the legal places.
 source $::env(SCAN_STITCH_TCL)
+
+# The chains are stitched after the port buffers went in, so a scan output that
+# a register now drives directly gets a buffer of its own.
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+        -buffer_name scan_output_buffer -net_name scan_output
+      incr scan_buffers
+    }
+  }
+}
+puts "placement: $scan_buffers scan outputs buffered"
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -16,6 +16,9 @@ repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD
   -extract_args [list -ext_model_file $extraction_rules]
 read_sdc $::env(SDC_FILE)
 
+# The repair's own routing can leave a marker or two, which are mended in
+# place before the count.
+finish_route
 detailed_route -check_only -output_drc $reports/route_check.rpt
 set check [open $reports/route_check.rpt]
 set violations [regexp -all -line {^violation type} [read $check]]
@@ -33,7 +36,9 @@ write_def $results/8_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $results/8_final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $extraction_rules
+# A short that routing left would stop the extraction. It is counted above and
+# fails sign-off, so the timing reports are still written around it.
+extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
 write_spef $results/8_final.spef
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/route_hold.rpt
