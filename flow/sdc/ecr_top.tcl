@@ -103,6 +103,12 @@ if {!$scan_mode} {
     # no mission path has to cover at 1 GHz.
     set_false_path -from [get_ports scan_in*]
     set_false_path -to [get_ports scan_out*]
+
+    # A partition reads its scan inputs only while scan_en is high, and the mission
+    # modes hold it low. The partition's equivalence proof with scan_en at 0, against
+    # RTL that leaves scan_in unread, shows that nothing else reads them. The lockup
+    # latches' half-cycle paths into those pins are therefore not timed here.
+    set_false_path -to [get_pins u_part*/scan_in*]
 }
 
 # RESETS
