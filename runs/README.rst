@@ -66,5 +66,55 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - not run
      - not run
      - 7,129 own cells (70% with partitions)
+   * - ``drain_guard``
+     - ``7bb7e91``
+     - top bench
+     - RTL simulation
+     - 64.000 B/cycle
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,155 spine cells
+   * - ``drain_rate``
+     - ``6725f95``
+     - top, 640 stripes
+     - RTL simulation
+     - 64.000 B/cycle
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 33,529 spine cells
+   * - ``partition_signoff`` (P3)
+     - ``009cbf0``
+     - partition
+     - sign-off PASS
+     - +167
+     - 0
+     - +10.4
+     - 1 edge (free)
+     - 0
+     - 2,581 (61.9%)
+   * - ``first_route`` (T6)
+     - ``009cbf0``
+     - top
+     - detailed route, sign-off FAIL
+     - -51.7
+     - -921
+     - +16.1
+     - none
+     - 0 router, 1,436 DRC
+     - 52,170 cells (70.5%)
+   * - ``first_route`` (T7)
+     - ``009cbf0``
+     - top
+     - detailed route
+     - -163.9
+     - -466
+     - +13.8
+     - 2 edges
+     - 0 router
+     - 52,243 cells (70.5%)
 
 Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced to 300 pixels and 32 colours with ImageMagick for this folder.
