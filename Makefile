@@ -11,12 +11,15 @@ include tools/flat.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
+# The power and drop analysis reads the register file at 3 mW.
+SRAM_POWER_VIEW := build/views/fakeregfile_128x64_3mw.lib
+
 ifeq ($(DESIGN),)
 
 # LEVELS
 STAGES := synth floorplan scan pdn place cts groute route gds abstract picture equiv check-placed early bench signoff clean
 
-.PHONY: all ci ci-flow model versions $(addsuffix -partition,$(STAGES)) $(addsuffix -top,$(STAGES))
+.PHONY: all ci ci-flow model versions signoff views $(addsuffix -partition,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 all: abstract-partition picture-partition gds-top picture-top
 
@@ -35,9 +38,19 @@ $(addsuffix -partition,$(STAGES)):
 	$(MAKE) DESIGN=ecr_partition $(@:-partition=)
 
 # The top places the routed partition by its views, and its layout takes in
-# the partition's.
-$(addsuffix -top,$(filter-out clean,$(STAGES))): abstract-partition gds-partition
+# the partition's. Its benches need neither.
+TOP_ALONE := bench clean
+$(addsuffix -top,$(filter-out $(TOP_ALONE),$(STAGES))): abstract-partition gds-partition
 	$(MAKE) DESIGN=ecr_top $(@:-top=)
+
+$(addsuffix -top,$(filter-out clean,$(TOP_ALONE))):
+	$(MAKE) DESIGN=ecr_top $(@:-top=)
+
+# Every level signed off, then the project's own checks on the final netlists.
+signoff: signoff-partition signoff-top
+	$(MAKE) sim-checks SIM_STAGE=8_final
+	$(MAKE) flat-timing
+	$(MAKE) check-placed-partition check-placed-top
 
 clean-top:
 	$(MAKE) DESIGN=ecr_top clean
@@ -210,7 +223,7 @@ check-placed: $(R)/5_place.odb
 	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(R)/5_place.def CHECK_SETTINGS=flow/$(DESIGN).mk CHECK_LEFS="$(MACRO_LEFS)" \
 	  CHECK_PARTITION_CHAIN=$(CHECK_PARTITION_CHAIN) timeout 600 openroad -exit -no_init -no_splash scripts/check_placed.tcl
 
-early: $(EARLY_INPUT)
+early: $(EARLY_INPUT) $(SRAM_POWER_VIEW)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 bench:
@@ -223,10 +236,16 @@ $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
 	  && test -f $@ || (tail -20 $(LOG_DIR)/$*_picture.log; exit 1)
 
 # One whole sign-off run of the level, in its own folder.
-signoff: $(R)/8_final.gds
+signoff: $(R)/8_final.gds $(SRAM_POWER_VIEW)
 	timeout 5400 signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(RESULTS_DIR)
 
 endif
+
+$(SRAM_POWER_VIEW): scripts/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+	@mkdir -p $(dir $@)
+	python3 scripts/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+views: $(SRAM_POWER_VIEW)
