@@ -19,7 +19,7 @@ ifeq ($(DESIGN),)
 # LEVELS
 STAGES := synth floorplan scan pdn place cts groute route gds abstract picture equiv check-placed early bench signoff clean
 
-.PHONY: all ci ci-flow model versions signoff views $(addsuffix -partition,$(STAGES)) $(addsuffix -top,$(STAGES))
+.PHONY: all ci ci-flow model versions signoff views handoff $(addsuffix -partition,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 all: abstract-partition picture-partition gds-top picture-top
 
@@ -45,6 +45,18 @@ $(addsuffix -top,$(filter-out $(TOP_ALONE),$(STAGES))): abstract-partition gds-p
 
 $(addsuffix -top,$(filter-out clean,$(TOP_ALONE))):
 	$(MAKE) DESIGN=ecr_top $(@:-top=)
+
+# The hand-off set of each level: GDS, LEF, Liberty a corner, netlist, SPEF,
+# constraints by mode and the pin order.
+HANDOFF := build/handoff
+handoff: gds-partition abstract-partition gds-top abstract-top
+	@for level in ecr_partition ecr_top; do \
+	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out/sdc; \
+	  cp $(BUILD)/$$level/8_final.gds $(BUILD)/$$level/8_final.v $(BUILD)/$$level/8_final.spef $$out/ && \
+	  cp $(BUILD)/$$level/views/*.lef $(BUILD)/$$level/views/*.lib $$out/ && \
+	  cp flow/sdc/$$level.*.sdc flow/sdc/$$level.tcl $$out/sdc/ && \
+	  python3 scripts/pin_order.py $(BUILD)/$$level/8_final.def $$out/pins.csv || exit 1; \
+	done
 
 # Every level signed off, then the project's own checks on the final netlists.
 signoff: signoff-partition signoff-top
@@ -207,7 +219,7 @@ $(R)/8_final.gds: $(R)/gds.inputs
 # Physical view and one timing view a corner, each corner in a session of its own.
 $(R)/views/$(DESIGN).lef: $(R)/abstract.inputs
 	@$(foreach corner,$(VIEW_CORNERS),echo "$(DESIGN) view $(corner)"; \
-	  (export LEF_CORNER=SS VIEW_CORNER=$(corner) LIB_FILES="$(call corner_libs,$(corner)) $(MACRO_LIBS)"; \
+	  (export LEF_CORNER=SS VIEW_CORNER=$(corner) LIB_FILES="$(call corner_libs,$(corner)) $(or $(MACRO_LIBS_$(corner)),$(MACRO_LIBS))"; \
 	  $(call run_layout,flow/scripts/abstract.tcl,6_abstract_$(corner))) || exit 1;)
 	tclsh flow/scripts/open_pins.tcl $@ $(VIEW_PIN_OPENING)
 

@@ -8,6 +8,10 @@ export RTL_INCLUDE_DIRS := rtl
 export MACRO_LEFS := $(PARTITION_VIEWS)/views/ecr_partition.lef
 export MACRO_LIBS := $(PARTITION_VIEWS)/views/ecr_partition_SS.lib
 export MACRO_LIBS_FAST := $(PARTITION_VIEWS)/views/ecr_partition_FF.lib
+# The top's own views take the partition's view of the same corner.
+MACRO_LIBS_SS := $(PARTITION_VIEWS)/views/ecr_partition_SS.lib
+MACRO_LIBS_TT := $(PARTITION_VIEWS)/views/ecr_partition_TT.lib
+MACRO_LIBS_FF := $(PARTITION_VIEWS)/views/ecr_partition_FF.lib
 
 # FLOORPLAN
 # The strip's size is fixed. The spine takes what the partitions, channels and
