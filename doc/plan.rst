@@ -154,30 +154,40 @@ The unit is a strip wedged between the receive packet pipeline (north) and the h
    :header-rows: 1
 
    * - Item
-     - Width (um)
+     - Planned width (um)
+     - As built (um)
    * - west margin
      - 2
+     - 5
    * - P0, P1, P2 with two 8 um channels
      - 3 x 84 + 16 = 268
+     - 3 x 67.1 + 16 = 217.4
    * - gaps to the spine
+     - 2 + 2
      - 2 + 2
    * - spine
      - 50
+     - 153
    * - P3, P4, P5 with two 8 um channels
      - 268
+     - 217.4
    * - east-end column (AHB, TAP, MBIST controller, test pins)
+     - 20
      - 20
    * - total
      - 610 to 614
+     - 614
 
-The height is 118 um of partition, an 8 um corridor along the south edge and margins, about 128 um, so the strip is about 4.8 to 1. The channels between partitions hold only the scan lockup latches. The corridor carries the clock trunk, resets, scan enable, chain ends and the AHB-to-core crossing.
+The strip length is fixed, so the partitions' size sets the spine's. The partitions came out smaller than planned and the top's own logic larger (``runs/first_synthesis.rst``), so the spine takes the width that the partitions leave, which its 52,000 placed cells need. The west margin grew to 5 um so that the ties of P0's outer-edge inputs sit level with their pins.
+
+The height is 117.7 um of partition, a 10.2 um corridor along the south edge, about 128 um in all, so the strip is about 4.8 to 1. The partitions sit flush with the north edge, since a thin strip of cells above them overflowed global routing. The channels between partitions hold the scan lockup latches. The corridor carries the clock trunk, resets, scan enable, chain ends and the AHB-to-core crossing.
 
 Partition
 ~~~~~~~~~
 
 Four macros sit along the north edge and four along the south, mirrored in pairs so that two macros share one pin channel of about 10 um. The GF array and the read-modify-write logic fill the middle band, with each macro's 64 bits next to its channel. Lane and drain registers sit on the inner side. The three partitions west of the spine are placed mirrored (MY), so every partition's inner edge faces the spine.
 
-The partition's area follows from the starting utilization of 53%. Eight macros take 8 x 8.36 x 33.6 = 2,247 um2. At 84 x 118 um (9,912 um2) the standard cells may take 0.53 x 9,912 - 2,247 = 2,996 um2. The flow derives the width from the synthesized area at that utilization and keeps the height.
+The partition's area follows from the starting utilization of 53%. Eight macros take 8 x 8.36 x 33.6 = 2,247 um2. The plan's 84 x 118 um (9,912 um2) would have left 0.53 x 9,912 - 2,247 = 2,996 um2 for standard cells. The flow derives the width from the synthesized area at that utilization and keeps the height. The first synthesis gave 1,939 um2 of standard cells, so the partition is 67.1 x 117.7 um (7,902 um2). Routed, it holds 19,995 cells at 61.9%.
 
 Layers and pins
 ~~~~~~~~~~~~~~~
