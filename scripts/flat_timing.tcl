@@ -124,6 +124,16 @@ proc time_it {} {
         }
     }
     typical_derates
+
+    # The partition's own constraints leave its scan inputs untimed in mission
+    # modes. Read flat, its scan inputs are module pins inside the path, so the
+    # same exception is stated through them.
+    if {$::mode in {func mbist}} {
+        set scan_pins [get_pins -quiet u_part*/scan_in*]
+        if {[llength $scan_pins]} {
+            set_false_path -through $scan_pins
+        }
+    }
     read_parasitics
     check_annotation
 
