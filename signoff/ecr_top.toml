@@ -119,3 +119,6 @@ reason = "the core stops updating the MBIST status while it sees the TAP's hold,
 [power]
 mode = "func"
 workload = "test=workload"
+# Bump feed points, as flow/scripts/top_bumps.tcl writes them in the power grid stage.
+sources.VDD = [["M9", 3.600, 13.990], ["M9", 8.800, 13.990], ["M9", 14.000, 13.990], ["M9", 102.400, 13.990], ["M9", 107.600, 13.990], ["M9", 112.800, 13.990], ["M9", 201.200, 13.990], ["M9", 206.400, 13.990], ["M9", 211.600, 13.990], ["M9", 300.000, 13.990], ["M9", 305.200, 13.990], ["M9", 310.400, 13.990], ["M9", 404.000, 13.990], ["M9", 409.200, 13.990], ["M9", 414.400, 13.990], ["M9", 502.800, 13.990], ["M9", 508.000, 13.990], ["M9", 513.200, 13.990], ["M9", 601.600, 13.990], ["M9", 606.800, 13.990], ["M9", 612.000, 13.990], ["M9", 50.400, 63.990], ["M9", 55.600, 63.990], ["M9", 60.800, 63.990], ["M9", 149.200, 63.990], ["M9", 154.400, 63.990], ["M9", 159.600, 63.990], ["M9", 164.800, 63.990], ["M9", 253.200, 63.990], ["M9", 258.400, 63.990], ["M9", 263.600, 63.990], ["M9", 352.000, 63.990], ["M9", 357.200, 63.990], ["M9", 362.400, 63.990], ["M9", 450.800, 63.990], ["M9", 456.000, 63.990], ["M9", 461.200, 63.990], ["M9", 549.600, 63.990], ["M9", 554.800, 63.990], ["M9", 560.000, 63.990], ["M9", 3.600, 113.990], ["M9", 8.800, 113.990], ["M9", 14.000, 113.990], ["M9", 102.400, 113.990], ["M9", 107.600, 113.990], ["M9", 112.800, 113.990], ["M9", 201.200, 113.990], ["M9", 206.400, 113.990], ["M9", 211.600, 113.990], ["M9", 300.000, 113.990], ["M9", 305.200, 113.990], ["M9", 310.400, 113.990], ["M9", 404.000, 113.990], ["M9", 409.200, 113.990], ["M9", 414.400, 113.990], ["M9", 502.800, 113.990], ["M9", 508.000, 113.990], ["M9", 513.200, 113.990], ["M9", 601.600, 113.990], ["M9", 606.800, 113.990], ["M9", 612.000, 113.990]]
+sources.VSS = [["M9", 53.000, 13.990], ["M9", 58.200, 13.990], ["M9", 63.400, 13.990], ["M9", 151.800, 13.990], ["M9", 157.000, 13.990], ["M9", 162.200, 13.990], ["M9", 250.600, 13.990], ["M9", 255.800, 13.990], ["M9", 261.000, 13.990], ["M9", 349.400, 13.990], ["M9", 354.600, 13.990], ["M9", 359.800, 13.990], ["M9", 453.400, 13.990], ["M9", 458.600, 13.990], ["M9", 463.800, 13.990], ["M9", 552.200, 13.990], ["M9", 557.400, 13.990], ["M9", 562.600, 13.990], ["M9", 1.000, 63.990], ["M9", 6.200, 63.990], ["M9", 11.400, 63.990], ["M9", 99.800, 63.990], ["M9", 105.000, 63.990], ["M9", 110.200, 63.990], ["M9", 203.800, 63.990], ["M9", 209.000, 63.990], ["M9", 214.200, 63.990], ["M9", 302.600, 63.990], ["M9", 307.800, 63.990], ["M9", 313.000, 63.990], ["M9", 401.400, 63.990], ["M9", 406.600, 63.990], ["M9", 411.800, 63.990], ["M9", 500.200, 63.990], ["M9", 505.400, 63.990], ["M9", 510.600, 63.990], ["M9", 599.000, 63.990], ["M9", 604.200, 63.990], ["M9", 609.400, 63.990], ["M9", 53.000, 113.990], ["M9", 58.200, 113.990], ["M9", 63.400, 113.990], ["M9", 151.800, 113.990], ["M9", 157.000, 113.990], ["M9", 162.200, 113.990], ["M9", 250.600, 113.990], ["M9", 255.800, 113.990], ["M9", 261.000, 113.990], ["M9", 349.400, 113.990], ["M9", 354.600, 113.990], ["M9", 359.800, 113.990], ["M9", 453.400, 113.990], ["M9", 458.600, 113.990], ["M9", 463.800, 113.990], ["M9", 552.200, 113.990], ["M9", 557.400, 113.990], ["M9", 562.600, 113.990]]
