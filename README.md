@@ -10,14 +10,14 @@ The design is not signed off. The partition passes the sign-off command in full;
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, all four modes, SS and FF | 1.0 GHz, 3% setup uncertainty, 5% OCV | partition: setup +167 ps, hold +10.4 ps (sign-off PASS); top: setup -164 ps on lockup latch paths into partition scan inputs, now excepted, not yet rerun | `partition_signoff`, `first_route` |
+| Clock, all four modes, SS and FF | 1.0 GHz, 3% setup uncertainty, 5% OCV | partition: setup +167 ps, hold +10.4 ps (sign-off PASS); top: AHB port paths -43.5 ps (T6) to -500 ps (T8), scan-mode hold -54 ps; flat timing passes mission modes | `partition_signoff`, `first_route`, `top_second_pass`, `flat_timing` |
 | Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench); 64.000 over 640 stripes | `drain_guard`, `drain_rate` |
 | Ingress throughput, random order | reported | 61.8 B/cycle | `drain_guard` |
 | Latency, acceptance to parity write | at most 8 cycles | 5, 6 and 7 cycles by partition distance | `spine_stage` |
 | Partition starting utilization | 53% | 53.0% at the floorplan, 61.9% routed | `first_placement`, `partition_signoff` |
 | Channels between partitions | 12 um or less | 8 um | placed-design check |
 | SLVT share | at most 25% of cells | 0% at both levels | placed-design check |
-| Static IR drop, per rail | 3% at 1.25 x workload: 0.6% partition, 1.8% top at the workload | partition 0.579% (estimate, SRAM at 3 mW); top 17.98% with no bump sources given | `partition_signoff`, `first_route` |
+| Static IR drop, per rail | 3% at 1.25 x workload: 0.6% partition, 1.8% top at the workload | partition 0.579%; top 1.806% VDD, 1.904% VSS fed at the bumps (estimates, SRAM at 3 mW) | `partition_signoff`, `top_second_pass` |
 | Scan chains | 8 a partition, top balanced within 5% | 8 x 285 flops; top 12 chains of 1,942 to 1,943 (0.1%) | `first_placement` |
 | Scan hops inside a partition | 40 um or less | 33.7 um | placed-design check |
 | Lockup latch on every partition and domain hop | every hop | 48 between partitions and spine, 1 core to fabric | scan shift simulation |
@@ -38,11 +38,14 @@ Closed, with the run that shows it:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top timing: the lockup latch paths into the partitions' scan inputs (-164 ps) are now excepted with a proof, and the AHB port paths, reset-port hold in scan modes and max slew on tied partition inputs remain to be rerun and closed.
-- Top static drop: the analysis was fed at the M8 pins, since the configuration names no bump sources yet.
-- Top DRC (via-name clash, fixed in the GDS merge) and the clock-pin slew of the lockup latches (253 ps against 60, routed on higher layers since).
-- Top views (LEF and Liberty of `ecr_top`) and the full hand-off set; flat timing across the hierarchy has run only on placed netlists.
-- RTL freeze: the RTL is not frozen while the top's timing may still need RTL changes.
+- Top timing: the AHB port paths run 220 um from the east-end pins to the bridge in the spine and miss setup; hold across the core and fabric trees misses in scan modes. The bridge's port registers belong in the east column.
+- Top static drop: 1.81% and 1.90% against 1.8%.
+- Top DRC: 1,436 M4.W.3 markers from the partition's M5 macro-grid straps, which the partition's own sampled DRC missed.
+- Max slew on the tied inputs of the outer partitions in the committed flow; the fix tried in `top_second_pass` broke the partition's routing and is not committed.
+- Lockup latch clock-pin slew, and the 8 latches after the spine segments in the equivalence checks.
+- `make handoff` is written but has not been run on a signed-off top.
+
+The RTL is frozen at commit `009cbf0`. Later RTL changes carry the report line, review finding or failing test behind them.
 
 ## Building and testing
 
