@@ -116,5 +116,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 2 edges
      - 0 router
      - 52,243 cells (70.5%)
+   * - ``top_second_pass`` (T8)
+     - ``009cbf0``
+     - top
+     - detailed route, sign-off FAIL
+     - -528.4 (flow), -500 (sign-off)
+     - -9,900
+     - +14.1
+     - 5 edges at global route
+     - 0 router, 1,436 DRC
+     - 70.5%
+   * - ``flat_timing``
+     - ``1e16307``
+     - top with partitions, flat
+     - timing of layout T7
+     - 0.0 (func SS)
+     - 0
+     - -34.0 (shift SS)
+     - n/a
+     - n/a
+     - n/a
 
 Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced to 300 pixels and 32 colours with ImageMagick for this folder.
