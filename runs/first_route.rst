@@ -60,7 +60,7 @@ A first full sign-off run of the top (layout of T6) failed these checks:
 What followed:
 
 - ``structure``, ``crossings``, ``equiv`` and ``rtl``: the configuration allows the always-kept half of ``egr_tkeep``, names the TAP's synchronized levels and held status by their flops, lists the scan inputs as unread in mission modes, and compares the latch after each spine segment by simulation. ``structure`` and ``crossings`` pass on a rerun of those two checks.
-- ``drc``: the GDS merge gave the top and the partition a via cell of the same name. It now renames the block's via cells.
+- ``drc``: the GDS merge gave the top and the partition a via cell of the same name, and it now renames the block's via cells. The same 1,436 markers remained on the next layout, and were then traced to M4 via pads under the partition's 0.12 um M5 macro-grid straps, which the partition's own run, sampling 36 of 84 windows, had missed. Still open.
 - ``clocks``: the lockup latches' clock nets route on M5 to M7.
 - ``ir``: the analysis was fed at the M8 pins, since the configuration names no bump sources. The bump feed points written by the power grid stage are not yet in the configuration.
 - ``mutants``: the testbench has been extended since (26 of 30 and 16 of 20).

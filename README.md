@@ -4,7 +4,7 @@ Thetford-ECR is the erasure-coding receive unit of a 400G storage-offload NIC, i
 
 ![Routed top level, six partitions around the spine](runs/ecr_top_route.png)
 
-The design is not signed off. The partition passes the sign-off command in full; the top level is routed and has open items. Figures name their run in `runs/`; layouts are from the RTL of commit `009cbf0`.
+The design is not signed off. The partition passes the sign-off command in full; the top level is routed and has open items. Figures name their run in `runs/`; layouts are from the RTL of commit `009cbf0`, and the table and status are as of commit `ad1fbe9` and the runs listed in `runs/README.rst`.
 
 ## Targets
 
@@ -24,7 +24,7 @@ The design is not signed off. The partition passes the sign-off command in full;
 | Scan shift on the final netlists | every chain | pass, both levels | netlist checks |
 | MBIST on the final netlist | passes clean, flags a defect | pass; macro 29 flagged alone | netlist checks |
 | Cells | partition ceiling 50,000 (plan 25,000); top 36,000 own (plan 18,000) | partition 14,157 synthesized, 19,995 placed; top 35,334 synthesized with partitions as six instances, 52,243 placed | `first_synthesis` |
-| DRC and LVS | no class of error beyond a stock block's | partition pass; top LVS pass, DRC 1,436 M4.W.3 markers from a via-name clash (fixed in the flow, not yet rerun) | `first_route` |
+| DRC and LVS | no class of error beyond a stock block's | partition pass; top LVS pass, DRC 1,436 M4.W.3 markers inside the partitions, from their M5 macro-grid straps | `first_route`, `top_second_pass` |
 
 ## Status
 
