@@ -22,3 +22,9 @@ name = ["core_clk"]
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE
+# 67.1 x 117.7 um: synthesized cell and macro area at 53% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7902.0

@@ -94,3 +94,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ingress_bytes_per_cycle"
 min = 64.0
+
+# OUTLINE
+# The strip is 614 x 128 um: six partitions at their fixed outline, 8 um channels, spine and east column
+[[goal]]
+figure = "die_area_um2"
+max = 78592.0
