@@ -124,7 +124,7 @@ floorplan_settings := $(layout_settings) $(FLOORPLAN_SETTINGS) TAP_DISTANCE MACR
 scan_inputs := $(R)/2_floorplan.odb flow/scripts/scan_swap.tcl $(layout_scripts)
 scan_settings := $(layout_settings) SCAN_ENABLE_PORT SCAN_EXCLUDE
 
-pdn_inputs := $(R)/3_scan.odb flow/scripts/pdn.tcl $(PDN_TCL) $(PDN_SOURCES_TCL) $(layout_scripts)
+pdn_inputs := $(R)/3_scan.odb flow/scripts/pdn.tcl $(PDN_TCL) $(PDN_POST_TCL) $(PDN_SOURCES_TCL) $(layout_scripts)
 pdn_settings := $(layout_settings) $(PDN_SETTINGS)
 
 place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/fences.tcl flow/scripts/scan_chains.tcl \

@@ -43,6 +43,7 @@ export SCAN_LOCKUP_CELL := DLLx1_ASAP7_75t_R
 # POWER GRID
 # M3 and M6 straps of each net every STRAP_PITCH, the two nets half a pitch apart.
 export PDN_TCL := flow/scripts/partition_pdn.tcl
+export PDN_POST_TCL := flow/scripts/partition_macro_vias.tcl
 export PDN_SOURCES_TCL :=
 export STRAP_PITCH := 5.4
 export STRAP_OFFSET := 1.35

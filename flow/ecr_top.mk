@@ -66,6 +66,7 @@ export PDN_SOURCES_TCL := flow/scripts/top_bumps.tcl
 # The offset puts the channels' M6 straps on the partitions' own, whose pins
 # keep clear of them (partition row at 10.176 um).
 export STRAP_PITCH := 5.4
+export PDN_POST_TCL :=
 export STRAP_OFFSET := 0.726
 export M7_STRAP_PITCH := 10.8
 export M7_STRAP_OFFSET := 5.4

@@ -10,6 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # GRID
 source $::env(PDN_TCL)
 pdngen
+if {$::env(PDN_POST_TCL) ne ""} {
+  source $::env(PDN_POST_TCL)
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 if {$::env(PDN_SOURCES_TCL) ne ""} {
