@@ -5,8 +5,10 @@ LAYOUT_TOOL := laypnr
 # synthesis: the script reads the exported variables
 synthesize = $(SYNTH_TOOL) tools/synth.tcl
 
-# layout: one script, with the pinned thread count
+# layout: one script, with the pinned thread count; every session loads the
+# layout tool's own settings after the design
 layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1)
+export LAYOUT_TOOL_TCL := tools/layout_tool.tcl
 
 # equivalence: NETLIST STAGES FOLDER, with the design's exported settings
 prove_equal = tools/equivalence.sh
