@@ -71,3 +71,37 @@ flat-timing:
 # BAD INPUTS
 flat-cases:
 	FLAT_TOOL="$(FLAT_TOOL)" FLAT_THREADS=$(FLAT_THREADS) FLAT_LIB_DIR=$(FLAT_LIB_DIR) tests/cases/flat/run.sh
+
+# CLOCK-PIN SLEW
+# Every pin of both levels' clock trees, one mode at one corner a session, against
+# the clock-path limits that each level's constraints set.
+SLEW_BUILD ?= build/clock_slew
+SLEW_MODES ?= $(FLAT_MODES)
+SLEW_CORNERS ?= $(FLAT_CORNERS)
+SLEW_BLOCK_SDC ?= flow/sdc/$(FLAT_BLOCK).$(mode).sdc
+
+define slew_session
+log=$(SLEW_BUILD)/logs/$(1).$(2).log; \
+SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_TOP=$(FLAT_TOP) SLEW_BLOCK=$(FLAT_BLOCK) SLEW_INSTANCES="$(FLAT_INSTANCES)" \
+  SLEW_LIBS="$(strip $(call flat_libs,$(2)) $(FLAT_MACRO_LIBS))" \
+  SLEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) SLEW_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+  SLEW_TOP_SPEF=$(FLAT_TOP_SPEF) SLEW_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) SLEW_SDC=$(FLAT_SDC) SLEW_BLOCK_SDC=$(SLEW_BLOCK_SDC) \
+  SLEW_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" SLEW_REPORTS=$(SLEW_BUILD)/reports \
+  timeout 1800 $(FLAT_TOOL) -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/clock_slew.tcl > $$log 2>&1; \
+status=$$?; runs=$$((runs + 1)); \
+grep -E '^clock slew $(1) $(2): ' $$log || echo "clock slew $(1) $(2): FAIL no result, exit $$status (see $$log)"; \
+if [ $$status -ne 0 ] || ! grep -qE '^clock slew $(1) $(2): .*: PASS$$' $$log; then failed=$$((failed + 1)); fi;
+endef
+
+.PHONY: clock-slew clock-slew-cases
+
+clock-slew:
+	@rm -rf $(SLEW_BUILD)/logs $(SLEW_BUILD)/reports
+	@mkdir -p $(SLEW_BUILD)/logs $(SLEW_BUILD)/reports
+	@runs=0; failed=0; \
+	$(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),$(call slew_session,$(mode),$(corner)))) \
+	if [ $$failed -eq 0 ]; then echo "clock slew: $$runs runs passed: PASS"; \
+	else echo "clock slew: $$failed of $$runs runs failed: FAIL"; exit 1; fi
+
+clock-slew-cases:
+	FLAT_TOOL="$(FLAT_TOOL)" FLAT_THREADS=$(FLAT_THREADS) FLAT_LIB_DIR=$(FLAT_LIB_DIR) tests/cases/clock/run.sh
