@@ -16,8 +16,14 @@ SIM_TOP_SCAN_REPORT ?= $(SIM_FLOW)/ecr_top/reports/scan_chains_stitched.rpt
 SIM_KIT_MODELS ?= $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)/verilog/stdcell
 SIM_CELLS ?= $(SIM_BUILD)/cells
 SIM_SRAM_MODEL ?= tb/model/fakeregfile_128x64.sv
-SIM_DEFECT ?= 29
 SIM_CLEAN_ARGS ?=
+SIM_DEFECT ?= 29
+SIM_DEFECT_EXPECT ?= $(SIM_DEFECT)
+SIM_DEFECT_PAIR ?= 12,41
+SIM_DEFECT_PAIR_EXPECT ?= $(SIM_DEFECT_PAIR)
+SIM_MACROS := $(shell seq -s, 0 47)
+SIM_DEFECT_EVERY ?= $(SIM_MACROS)
+SIM_DEFECT_EVERY_EXPECT ?= $(SIM_MACROS)
 SIM_RESET_PARTITION_FILES ?= $(shell scripts/design_files designs/ecr_partition.json)
 SIM_RESET_TOP_FILES ?= $(shell scripts/design_files designs/ecr_top.json)
 
@@ -68,17 +74,25 @@ sim-reset-top: $(SIM_CELLS)/done
 	$(call reset_check,top,$(SIM_RESET_TOP_FILES))
 
 # MBIST THROUGH THE TAP
-# Clean, then with one defective macro, which must fail alone.
+# Clean; one defective macro, read back by number; two in different partitions; every
+# macro defective, so that each one is seen to be tested. Every run is judged, and any
+# miss fails the target.
+define mbist_run
+status=0; $(call simulate,mbist_netlist_tb,-f $(SIM_BUILD)/mbist/files.f $(2)) \
+	  > $(SIM_BUILD)/mbist/$(1).log 2>&1 || status=$$?; \
+	  scripts/sim_result.py mbist $$status $(SIM_BUILD)/mbist/$(1).log || missed=1;
+endef
+
 sim-mbist-top: $(SIM_CELLS)/done
 	@rm -rf $(SIM_BUILD)/mbist
 	scripts/sim_mbist.py --netlist $(SIM_TOP_NETLIST) --partition-netlist $(SIM_PARTITION_NETLIST) \
 	  --cells $(SIM_CELLS) --model $(SIM_SRAM_MODEL) --bench tb/mbist_netlist_tb.sv --out $(SIM_BUILD)/mbist
-	clean=0; $(call simulate,mbist_netlist_tb,-f $(SIM_BUILD)/mbist/files.f $(SIM_CLEAN_ARGS)) \
-	  > $(SIM_BUILD)/mbist/clean.log 2>&1 || clean=$$?; \
-	  defect=0; $(call simulate,mbist_netlist_tb,-f $(SIM_BUILD)/mbist/files.f \
-	  +sram_defect=$(SIM_DEFECT) +expect_fail=$(SIM_DEFECT)) > $(SIM_BUILD)/mbist/defect.log 2>&1 || defect=$$?; \
-	  scripts/sim_result.py mbist $$clean $(SIM_BUILD)/mbist/clean.log; first=$$?; \
-	  scripts/sim_result.py mbist $$defect $(SIM_BUILD)/mbist/defect.log && [ $$first -eq 0 ]
+	missed=0; \
+	  $(call mbist_run,clean,$(SIM_CLEAN_ARGS)) \
+	  $(call mbist_run,defect,+sram_defect=$(SIM_DEFECT) +expect_fail=$(SIM_DEFECT_EXPECT)) \
+	  $(call mbist_run,pair,+sram_defect=$(SIM_DEFECT_PAIR) +expect_fail=$(SIM_DEFECT_PAIR_EXPECT)) \
+	  $(call mbist_run,every,+sram_defect=$(SIM_DEFECT_EVERY) +expect_fail=$(SIM_DEFECT_EVERY_EXPECT)) \
+	  [ $$missed -eq 0 ]
 
 # BAD INPUTS
 sim-cases:
