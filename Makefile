@@ -115,8 +115,8 @@ run_layout = mkdir -p $(REPORTS_DIR) $(LOG_DIR); \
 synth_inputs := tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(SDC_INCLUDES) $(SYNTH_LIBS)
 synth_settings := VT_FLAVOURS DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES RTL_INCLUDE_DIRS THREADS
 
-layout_scripts := flow/scripts/load.tcl $(SDC_FILE) $(SDC_INCLUDES) $(LIB_FILES) $(SC_LEFS) $(MACRO_LEFS)
-layout_settings := VT_FLAVOURS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
+layout_scripts := flow/scripts/load.tcl $(LAYOUT_TOOL_TCL) $(SDC_FILE) $(SDC_INCLUDES) $(LIB_FILES) $(SC_LEFS) $(MACRO_LEFS)
+layout_settings := VT_FLAVOURS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CROSSTALK_REPAIR
 
 floorplan_inputs := $(R)/1_synth.v flow/scripts/floorplan.tcl $(MACRO_PLACEMENT_TCL) $(PIN_PLACEMENT_TCL) $(layout_scripts)
 floorplan_settings := $(layout_settings) $(FLOORPLAN_SETTINGS) TAP_DISTANCE MACRO_ROW_HALO
@@ -128,14 +128,15 @@ pdn_inputs := $(R)/3_scan.odb flow/scripts/pdn.tcl $(PDN_TCL) $(PDN_POST_TCL) $(
 pdn_settings := $(layout_settings) $(PDN_SETTINGS)
 
 place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/fences.tcl flow/scripts/scan_chains.tcl \
-  $(SCAN_STITCH_TCL) $(SCAN_PARTITION_REPORT) $(layout_scripts)
-place_settings := $(layout_settings) UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN TIE_GAP TIE_GROUP PORT_BUFFER SCAN_CHAINS SCAN_COLUMN \
+  $(SCAN_STITCH_TCL) $(SCAN_PARTITION_REPORT) $(FENCED_TIES_TCL) $(layout_scripts)
+place_settings := $(layout_settings) MAX_WIRE_LENGTH UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN TIE_GAP FENCED_TIES_TCL PORT_BUFFER SCAN_CHAINS SCAN_COLUMN \
   SCAN_STITCH_TCL SCAN_LOCKUP_CELL $(SCAN_STITCH_SETTINGS)
 
-repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT
-cts_inputs := $(R)/5_place.odb flow/scripts/cts.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
+repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT MAX_WIRE_LENGTH
+cts_inputs := $(R)/5_place.odb flow/scripts/cts.tcl flow/scripts/fences.tcl $(CTS_POST_TCL) $(layout_scripts) $(FAST_LIB_FILES) \
+  $(if $(SCAN_HOLD_SDC),flow/scripts/scan_hold.tcl $(SCAN_HOLD_SDC))
 cts_settings := $(layout_settings) $(repair_settings) CLOCK_WIRE_LAYER MACRO_CLOCK_PINS MACRO_CHANNEL CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_MAX_SKEW CTS_MAX_SINK_SLEW
+  CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_POST_TCL $(CTS_POST_SETTINGS) SCAN_HOLD_SDC SCAN_HOLD_PORTS
 
 groute_inputs := $(R)/6_cts.odb flow/scripts/global_route.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
 groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT TIE_NET_LAYERS
@@ -255,6 +256,8 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 endif
+	$(if $(SCAN_HOLD_SDC),(export SDC_FILE=$(SCAN_HOLD_SDC); $(call run_layout,flow/scripts/scan_hold.tcl,6_scan_hold)))
+	$(if $(SCAN_HOLD_SDC),@cat $(REPORTS_DIR)/scan_hold_summary.rpt)
 
 $(SRAM_POWER_VIEW): scripts/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 	@mkdir -p $(dir $@)

@@ -32,6 +32,10 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M6
 export MIN_CLOCK_ROUTING_LAYER := M4
 
+# REPAIR
+# Crosstalk cures of the router's repairs (1 on, 0 off).
+export CROSSTALK_REPAIR := 1
+
 # SCAN
 export SCAN_ENABLE_PORT := scan_en
 export SCAN_CHAINS := 8
@@ -53,8 +57,9 @@ PDN_SETTINGS := STRAP_PITCH STRAP_OFFSET
 export UNCONSTRAINED_ENDPOINTS := error
 export PLACE_DENSITY := 0.62
 export SETUP_MARGIN := 0
+export MAX_WIRE_LENGTH := 0
 export TIE_GAP := 0.5
-export TIE_GROUP := 24
+export FENCED_TIES_TCL :=
 export PORT_BUFFER := BUFx3_ASAP7_75t_L
 
 # CLOCK TREE
@@ -67,6 +72,9 @@ export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SINK_SLEW := 50
 export HOLD_MARGIN := 10
+export CTS_POST_TCL :=
+export SCAN_HOLD_SDC :=
+export SCAN_HOLD_PORTS :=
 
 # ROUTING
 export ROUTING_ADJUSTMENT := 0.25

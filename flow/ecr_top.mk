@@ -28,6 +28,10 @@ export WEST_MARGIN := 5
 export PARTITION_CHANNEL := 8
 export SPINE_GAP := 2
 export EAST_COLUMN := 20
+# Fabric-clock registers of the AHB-Lite slave, and the TAP, by instance name.
+export EAST_COLUMN_CELLS := u_ahb_bridge.phase_* u_ahb_bridge.bus_state* u_ahb_bridge.ahb_* \
+  u_ahb_bridge.request\$$* u_ahb_bridge.held_write* u_ahb_bridge.held_addr* u_ahb_bridge.held_wdata* \
+  u_ahb_bridge.u_acknowledge_sync.* u_ahb_bridge.u_core_ready_sync.* u_fabric_reset_sync.* u_test_access.u_tap.*
 # The partitions stand flush with the north edge: a strip above them would be
 # too thin to route along, and the placer fills it with cells whose wires then
 # overflow it. The corridor takes what is left of the height.
@@ -37,13 +41,17 @@ export M7_PIN_STRAP_CLEARANCE := 0.4
 export MACRO_ROW_HALO := 1
 export TAP_DISTANCE := 25
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN PARTITION_MASTER WEST_MARGIN \
-  PARTITION_CHANNEL SPINE_GAP EAST_COLUMN SOUTH_CORRIDOR PIN_STRAP_CLEARANCE M7_PIN_STRAP_CLEARANCE \
+  PARTITION_CHANNEL SPINE_GAP EAST_COLUMN EAST_COLUMN_CELLS SOUTH_CORRIDOR PIN_STRAP_CLEARANCE M7_PIN_STRAP_CLEARANCE \
   STRAP_PITCH STRAP_OFFSET M7_STRAP_PITCH M7_STRAP_OFFSET
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export MIN_CLOCK_ROUTING_LAYER := M4
+
+# REPAIR
+# Crosstalk cures of the router's repairs (1 on, 0 off).
+export CROSSTALK_REPAIR := 0
 
 # SCAN
 # The TAP's flops are the only ones off scan.
@@ -55,21 +63,23 @@ export SCAN_STITCH_TCL := flow/scripts/top_scan.tcl
 export SCAN_THROUGH_CHAINS := 8
 export SCAN_MAIN_CLOCK := core_clk
 export SCAN_LOCKUP_CELL := DLLx1_ASAP7_75t_R
+export SCAN_SELECT_CELL := AO22x1_ASAP7_75t_R
+export SCAN_SELECT_INVERTER := INVx1_ASAP7_75t_R
 export SCAN_PARTITION_REPORT := $(PARTITION_VIEWS)/reports/scan_chains.rpt
-SCAN_STITCH_SETTINGS := SCAN_THROUGH_CHAINS SCAN_MAIN_CLOCK
+SCAN_STITCH_SETTINGS := SCAN_THROUGH_CHAINS SCAN_MAIN_CLOCK SCAN_SELECT_CELL SCAN_SELECT_INVERTER
 
 # POWER GRID
 export PDN_TCL := flow/scripts/top_pdn.tcl
+export PDN_POST_TCL :=
 export PDN_SOURCES_TCL := flow/scripts/top_bumps.tcl
 # M3 and M6 straps repeat the partition's, M7 straps join the partitions'
 # M6 pins to M8.
 # The offset puts the channels' M6 straps on the partitions' own, whose pins
 # keep clear of them (partition row at 10.176 um).
 export STRAP_PITCH := 5.4
-export PDN_POST_TCL :=
 export STRAP_OFFSET := 0.726
-export M7_STRAP_PITCH := 10.8
-export M7_STRAP_OFFSET := 5.4
+export M7_STRAP_PITCH := 5.4
+export M7_STRAP_OFFSET := 2.7
 export BUMP_PITCH := 50
 export BUMP_PAD := 16
 export BUMP_LAYER := M9
@@ -81,8 +91,9 @@ PDN_SETTINGS := BUMP_PITCH BUMP_PAD BUMP_LAYER STRAP_PITCH STRAP_OFFSET M7_STRAP
 export UNCONSTRAINED_ENDPOINTS := report
 export PLACE_DENSITY := 0.55
 export SETUP_MARGIN := 0
+export MAX_WIRE_LENGTH := 80
 export TIE_GAP := 0.5
-export TIE_GROUP := 12
+export FENCED_TIES_TCL := flow/scripts/top_channel_ties.tcl
 export PORT_BUFFER := BUFx3_ASAP7_75t_L
 
 # CLOCK TREE
@@ -95,6 +106,16 @@ export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SINK_SLEW := 50
 export HOLD_MARGIN := 10
+export CTS_POST_TCL := flow/scripts/top_clock.tcl
+export CHANNEL_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+export CLOCK_BALANCED := fabric_clk
+export CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE := 20
+CTS_POST_SETTINGS := CHANNEL_CLOCK_BUFFER CLOCK_BALANCED CLOCK_DELAY_CELL CLOCK_BALANCE_TOLERANCE
+# Hold in scan modes, for the reset ports, the scan inputs and the crossings
+# that the tester runs in phase.
+export SCAN_HOLD_SDC := flow/sdc/ecr_top.capture.sdc
+export SCAN_HOLD_PORTS := core_rst_n fabric_rst_n
 
 # ROUTING
 export ROUTING_ADJUSTMENT := 0.25
@@ -105,6 +126,10 @@ export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp
 # The partition's layout holds the register files, which the kit ships without one.
 export GDS_ALLOW_EMPTY := fakeregfile.*
 BLOCK_GDS := $(PARTITION_VIEWS)/8_final.gds
+
+# VIEWS
+# Room left open in the closed layers around each pin.
+export VIEW_PIN_OPENING := 0.25
 
 # PICTURE
 export PICTURE_WIDTH := 1000

@@ -11,6 +11,7 @@ from sim_netlist import NetlistError, cell_outputs, read_netlist  # noqa: E402
 PARTITION = "ecr_partition"
 INVERTING = ("INV", "CKINV")
 PASSING = ("BUF", "HB", "INV", "CKINV")
+SELECT = ("AO22",)
 
 
 class ChainError(Exception):
@@ -73,6 +74,11 @@ class Graph:
                     found.append(("latch", instance, "Q", inverted))
                 elif cell == PARTITION and pin.startswith("scan_in["):
                     found.append(("block", instance, pin, inverted))
+                elif cell.startswith(SELECT) and pin == "A2":
+                    # The spine segment's select passes A2 while scan enable is high.
+                    output = self.pin_nets.get((instance, "Y"))
+                    if output is not None:
+                        stack.append((output, inverted))
                 elif cell.startswith(PASSING) and pin == "A":
                     # A buffer left without a load by the placer has no output net.
                     output = self.pin_nets.get((instance, "Y"))

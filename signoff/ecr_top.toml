@@ -52,18 +52,11 @@ what = "constant_output"
 names = ["egr_tkeep[0]", "egr_tkeep[1]", "egr_tkeep[2]", "egr_tkeep[3]", "egr_tkeep[4]", "egr_tkeep[5]", "egr_tkeep[6]", "egr_tkeep[7]", "egr_tkeep[8]", "egr_tkeep[9]", "egr_tkeep[10]", "egr_tkeep[11]", "egr_tkeep[12]", "egr_tkeep[13]", "egr_tkeep[14]", "egr_tkeep[15]"]
 reason = "parity 0 is present in every code (m is at least 1), so the low half of every egress beat is always kept"
 
-# The spine segment of chains 0 to 7 is stitched between the latches on either side of
-# it after placement, so the latch after the segment takes the last spine flop in place
-# of the latch before it. Both drive only scan paths, which functional mode does not read.
-[[retimed]]
-registers = ["g_chain[0].u_lockup_3.u_cell", "g_chain[1].u_lockup_3.u_cell", "g_chain[2].u_lockup_3.u_cell", "g_chain[3].u_lockup_3.u_cell", "g_chain[4].u_lockup_3.u_cell", "g_chain[5].u_lockup_3.u_cell", "g_chain[6].u_lockup_3.u_cell", "g_chain[7].u_lockup_3.u_cell"]
-reason = "scan stitching puts the spine segment ahead of the lockup latch that follows it; the latch feeds only a partition's scan input"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the spine's scan segments and top-only chains are stitched by location after placement"
+reason = "the spine's scan segments and top-only chains are stitched by location after placement; each spine segment reaches the latch after it through a select that scan enable steers"
 
 # CROSSINGS
 [[crossing]]

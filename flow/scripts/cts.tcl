@@ -139,6 +139,10 @@ dict for {macro_name records} $macro_leaves {
     $macro_name $name [$feed getName] [expr {$best / double($dbu)}]]
 }
 
+if {$::env(CTS_POST_TCL) ne ""} {
+  source $::env(CTS_POST_TCL)
+}
+
 # PROPAGATED CLOCKS
 # Port budgets count from the mean arrival at the registers, which the
 # constraints find once the tree is built.
@@ -149,7 +153,7 @@ report_clock_skew > $reports/cts_skew.rpt
 report_clock_skew -hold >> $reports/cts_skew.rpt
 
 # TIMING REPAIR
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Hold is repaired with scan enable and test mode free, so that shift and

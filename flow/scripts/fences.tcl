@@ -1,6 +1,7 @@
-# The channel fences hold only the lockup latches. Repair, tree and hold
-# buffers join the fence of the cell that they drive from, so they are taken
-# out of it and moved just below it before each legalization.
+# The channel fences hold the lockup latches, their clock leaf buffers and the
+# ties beside the blocks' pins. Repair, tree and hold buffers join the fence of
+# the cell that they drive from, so they are taken out of it and moved just
+# below it before each legalization.
 proc clear_fences {} {
   global block dbu
   foreach region [$block getRegions] {
@@ -8,7 +9,9 @@ proc clear_fences {} {
       continue
     }
     foreach inst [$region getRegionInsts] {
-      if {[[$inst getMaster] getName] ne $::env(SCAN_LOCKUP_CELL)} {
+      set master_name [[$inst getMaster] getName]
+      if {$master_name ne $::env(SCAN_LOCKUP_CELL) && ![string match "TIE*" $master_name]
+          && ![string match "clkbuf_channel_*" [$inst getName]]} {
         $region removeInst $inst
       }
     }

@@ -5,20 +5,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/fences.tcl
 
 # NETS UP THE CHANNELS
-# Ties of block pins along a channel, and the clock buffers of the lockup
-# latches in it, stand in the corridor, and their nets rise up to 118 um
-# through the channel. On M3 and M4 that left 0.69 ns of slew at the far tied
-# pins against the block's 0.32 ns, and 0.25 ns at latch clock pins against
-# 0.06 ns, so these nets run on the upper layers.
+# The clock leaf buffer of the lockup latches in a channel is fed from the
+# corridor, up to 60 um below it. On M3 and M4 such nets left 0.25 ns of slew
+# against 0.06 ns, so they run on the upper layers, as does any tie shared by
+# several block pins.
 set tie_nets {}
 foreach region [$block getRegions] {
   if {$::env(TIE_NET_LAYERS) eq "" || [$region getRegionType] ne "EXCLUSIVE"} {
     continue
   }
   foreach inst [$region getRegionInsts] {
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net ne "NULL"} {
-      lappend tie_nets [$clock_net getName]
+    foreach pin_name {CLK A} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend tie_nets [[$iterm getNet] getName]
+      }
     }
   }
 }
@@ -58,7 +59,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # keep the routes that were timed.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 unset_case_analysis [get_ports test_mode]

@@ -28,6 +28,7 @@ if {[info exists load_netlist]} {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_TOOL_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Routing layers need the tracks, which a netlist has only after the floorplan.

@@ -33,25 +33,27 @@ foreach blockage [$block getBlockages] {
 }
 
 # DESIGN REPAIR
+# At the top, the crossing words between the east column and the spine run
+# about 220 um along the corridor, and one buffer drove such a net with 0.93 ns
+# of delay at global route. Wires are cut at MAX_WIRE_LENGTH, so repeaters
+# stand in the corridor's rows (0 sets no limit).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # TIES AT BLOCK PINS
 # A constant into a block's edge pin is tied beside that pin and in line with
-# it, so that the narrow margin along a block carries no wire lengthwise.
-# Channel fences take no ties, so the pins of one block that face a channel
-# and take the same constant share ties, TIE_GROUP neighbouring pins to one,
-# which stand under the channel in the corridor. Their nets rise through the
-# channel along the pins, where a tie for each pin would need a track for
-# each, and one tie for all left slews of 600 ps at the far pins.
+# it, so that the narrow margin along a block carries no wire lengthwise. Ties
+# that fall in a fence are left to the level's own script.
 set tie_gap [expr {round($::env(TIE_GAP) * $dbu)}]
 set fences {}
 foreach region [$block getRegions] {
   if {[$region getRegionType] eq "EXCLUSIVE"} {
-    lappend fences {*}[$region getBoundaries]
+    foreach box [$region getBoundaries] {
+      lappend fences [list $region $box]
+    }
   }
 }
-set fenced_ties [dict create]
+set fenced_ties {}
 foreach inst [$block getInsts] {
   if {![string match "TIE*" [[$inst getMaster] getName]]} {
     continue
@@ -86,10 +88,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set fenced 0
-  foreach box $fences {
+  foreach fence $fences {
+    lassign $fence region box
     if {$x + $width > [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      dict lappend fenced_ties [list $box [[[lindex $loads 0] getInst] getName] [[$inst getMaster] getName]] \
-        [list $inst [lindex $loads 0]]
+      lappend fenced_ties [list $inst $net $region $box [$pin_box yCenter] [expr {$x < [$block_box xMin]}]]
       set fenced 1
     }
   }
@@ -97,40 +99,12 @@ foreach inst [$block getInsts] {
     $inst setLocation $x $y
   }
 }
-
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set shared 0
-set kept_ties 0
-dict for {group ties} $fenced_ties {
-  set box [lindex $group 0]
-  set ties [lsort -integer -command {apply {{a b} {
-    expr {[[[lindex $a 1] getBBox] yCenter] - [[[lindex $b 1] getBBox] yCenter]}
-  }}} $ties]
-  set x [$box xMin]
-  for {set first 0} {$first < [llength $ties]} {incr first $::env(TIE_GROUP)} {
-    set chunk [lrange $ties $first [expr {$first + $::env(TIE_GROUP) - 1}]]
-    lassign [lindex $chunk 0] kept kept_load
-    set kept_net [$kept_load getNet]
-    foreach tie [lrange $chunk 1 end] {
-      lassign $tie inst load
-      set old_net [$load getNet]
-      $load disconnect
-      $load connect $kept_net
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $old_net
-      incr shared
-    }
-    set width [[$kept getMaster] getWidth]
-    if {$x + $width > [$box xMax]} {
-      set x [$box xMin]
-    }
-    $kept setLocation $x [expr {[$box yMin] - $row_height}]
-    set x [expr {$x + $width + $site_width}]
-    incr kept_ties
+if {[llength $fenced_ties] > 0} {
+  if {$::env(FENCED_TIES_TCL) eq ""} {
+    error "placement: [llength $fenced_ties] ties fall in fences, which the level does not place"
   }
+  source $::env(FENCED_TIES_TCL)
 }
-puts "placement: $kept_ties ties serve the block pins along the channels, $shared removed"
 source $::env(SCRIPTS_DIR)/fences.tcl
 clear_fences
 detailed_placement

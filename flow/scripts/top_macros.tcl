@@ -103,3 +103,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "top floorplan: [llength $channels] channels, $fenced lockup latches fenced into them"
+
+# EAST COLUMN
+# The fabric side of the AHB-Lite slave and the TAP stand in the column beside
+# their pins. Only the crossing words and levels then run along the corridor
+# to the core side in the spine, under the crossings' one-cycle bound. The
+# region is inclusive, so the port buffers and repeaters may share it.
+set column_left [expr {[[[$block findInst [lindex $partitions 5]] getBBox] xMax] + round($::env(SPINE_GAP) * $dbu)}]
+set column [odb::dbRegion_create $block east_column]
+$column setRegionType INCLUSIVE
+odb::dbBox_create $column $column_left [$die yMin] [$die xMax] [$die yMax]
+set column_count 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(EAST_COLUMN_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      $column addInst $inst
+      incr column_count
+      break
+    }
+  }
+}
+if {$column_count == 0} {
+  error "top floorplan: no cell matches the east column's patterns"
+}
+puts [format "top floorplan: east column %.1f um wide, %d cells" \
+  [expr {([$die xMax] - $column_left) / double($dbu)}] $column_count]

@@ -108,6 +108,42 @@ set segment [expr {max(0, ($total - $top_count * $path_flops) / $chain_count)}]
 puts [format "scan stitch: %d top flops, partition path %d flops, spine segments of %d" \
   $total $path_flops $segment]
 
+# SEGMENT SELECT
+# The RTL joins the latches before and after each spine segment directly. An
+# AND-OR gate in front of the second latch keeps that join while scan enable
+# is low and takes the segment's last flop while it is high, so the latch has
+# its RTL input in the mission modes and the layout matches the RTL there.
+proc segment_select {chain head tail first_flop} {
+  global block
+  set name "u_scan_segment_select_$chain"
+  set select [$block findInst $name]
+  if {$select eq "NULL"} {
+    set enable [[$first_flop findITerm SE] getNet]
+    set select [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_SELECT_CELL)] $name]
+    set invert [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_SELECT_INVERTER)] "${name}_inverter"]
+    [$invert findITerm A] connect $enable
+    set enable_n [odb::dbNet_create $block "${name}_enable_n"]
+    [$invert findITerm Y] connect $enable_n
+    [$select findITerm A1] connect $enable
+    [$select findITerm B1] connect $enable_n
+    [$select findITerm B2] connect [[$head findITerm Q] getNet]
+    set old [[$tail findITerm D] getNet]
+    [$tail findITerm D] disconnect
+    set output [odb::dbNet_create $block "${name}_y"]
+    [$select findITerm Y] connect $output
+    [$tail findITerm D] connect $output
+    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+    lassign [location $tail] x y
+    foreach inst [list $select $invert] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $select
+}
+
 # SPINE SEGMENTS
 # The segment of an even chain runs west to east, that of an odd chain back.
 set spine_flops {}
@@ -138,7 +174,8 @@ for {set chain 0} {$chain < $through_count} {incr chain} {
   set ordered [column_order $chosen [expr {$chain % 2 == 0}] 1]
   set head [dict get $segment_heads $chain]
   set tail [dict get $segment_tails $chain]
-  stitch [[$head findITerm Q] getNet] $ordered pin "[$tail getName]/D"
+  set select [segment_select $chain $head $tail [lindex $ordered 0]]
+  stitch [[$head findITerm Q] getNet] $ordered pin "[$select getName]/A2"
   lappend scan_chains [list inst [$head getName] pin "[$tail getName]/D" [lmap inst $ordered {$inst getName}]]
 }
 

@@ -41,8 +41,11 @@ set_load $edge_load [get_ports {egr_tvalid egr_tdata* egr_tkeep* egr_tuser* egr_
 set_load 10 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_load 10 [get_ports {jtag_tdo scan_out*}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk jtag_tck}]
+# Views of the top are written without drivers, because the chip's own nets drive its pins.
+if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk jtag_tck}]
+}
 
 # DERATES
 set_timing_derate -early 0.95
