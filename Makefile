@@ -51,18 +51,54 @@ $(addsuffix -top,$(filter-out clean,$(TOP_ALONE))):
 HANDOFF := build/handoff
 handoff: gds-partition abstract-partition gds-top abstract-top
 	@for level in ecr_partition ecr_top; do \
-	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out/sdc; \
-	  cp $(BUILD)/$$level/8_final.gds $(BUILD)/$$level/8_final.v $(BUILD)/$$level/8_final.spef $$out/ && \
-	  cp $(BUILD)/$$level/views/*.lef $(BUILD)/$$level/views/*.lib $$out/ && \
-	  cp flow/sdc/$$level.*.sdc flow/sdc/$$level.tcl $$out/sdc/ && \
-	  python3 scripts/pin_order.py $(BUILD)/$$level/8_final.def $$out/pins.csv || exit 1; \
+	  from=$(BUILD)/$$level; out=$(HANDOFF)/$$level; mkdir -p $$out/sdc; \
+	  cp $$from/8_final.gds $$out/$$level.gds && \
+	  cp $$from/views/$$level.lef $$from/views/$${level}_SS.lib $$from/views/$${level}_TT.lib \
+	    $$from/views/$${level}_FF.lib $$out/ && \
+	  cp $$from/8_final.v $$out/$$level.v && \
+	  cp $$from/8_final.spef $$out/$$level.spef && \
+	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc flow/sdc/$$level.capture.sdc \
+	    flow/sdc/$$level.mbist.sdc flow/sdc/$$level.tcl $$out/sdc/ && \
+	  cp $$from/8_final.odb $$from/8_final.def $$out/ && \
+	  python3 scripts/pin_order.py $$from/8_final.def $$out/$$level.pins.csv && \
+	  printf '%s\n' "$$level hand-off" "" \
+	    "Built by make handoff from the final database in $$from, at commit $$(git describe --always --dirty)." "" \
+	    "$$level.gds                 layout with the cells' layouts merged" \
+	    "$$level.lef                 abstract view" \
+	    "$${level}_SS.lib, _TT.lib, _FF.lib  timing views, each written in a session with its corner alone" \
+	    "$$level.v                   final netlist" \
+	    "$$level.spef                parasitics of the routed layout, for every corner" \
+	    "sdc/$$level.MODE.sdc        constraints for the modes func, shift, capture and mbist" \
+	    "sdc/$$level.tcl             constraints that every mode's file sources" \
+	    "$$level.pins.csv            signal pins by edge and position" \
+	    "8_final.odb, 8_final.def    routed database" "" \
+	    "The ASAP7 platform has one set of extraction rules (rcx_patterns.rules, one process corner)." \
+	    "The layout is therefore extracted once, and the same SPEF serves SS, TT and FF. Sign-off" \
+	    "extracts again from the same rules and times every corner with that one extraction too." "" \
+	    "The constraints source sdc.tcl of the sign-off installation (/opt/signoff), which gives the" \
+	    "mean clock arrival at the port registers, so they can be read only where it is installed." \
+	    > $$out/README || exit 1; \
 	done
 
 # Every level signed off, then the project's own checks on the final netlists.
 signoff: signoff-partition signoff-top
-	$(MAKE) sim-checks SIM_STAGE=8_final
-	$(MAKE) flat-timing
-	$(MAKE) check-placed-partition check-placed-top
+	$(MAKE) -k sim-checks flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
+	  SIM_STAGE=8_final CHECK_STAGE=8_final
+
+# The partition's and the top's static drop add up on each rail.
+DROP_PARTITION ?= build/signoff/ecr_partition
+DROP_TOP ?= build/signoff/ecr_top
+
+.PHONY: drop-sum drop-sum-cases placed-cases
+
+drop-sum:
+	python3 scripts/drop_sum.py --partition $(DROP_PARTITION) --top $(DROP_TOP)
+
+drop-sum-cases:
+	tests/cases/drop/run.sh
+
+placed-cases:
+	tests/cases/placed/run.sh
 
 clean-top:
 	$(MAKE) DESIGN=ecr_top clean
@@ -232,8 +268,9 @@ equiv: $(R)/5_place.odb
 
 # The placed-design check holds the layout and these settings to the floorplan
 # and scan targets. The early sign-off run judges constraints and taps.
-check-placed: $(R)/5_place.odb
-	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(R)/5_place.def CHECK_SETTINGS=flow/$(DESIGN).mk CHECK_LEFS="$(MACRO_LEFS)" \
+CHECK_STAGE ?= 5_place
+check-placed: $(R)/$(CHECK_STAGE).odb
+	CHECK_LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(R)/$(CHECK_STAGE).def CHECK_SETTINGS=flow/$(DESIGN).mk CHECK_LEFS="$(MACRO_LEFS)" \
 	  CHECK_PARTITION_CHAIN=$(CHECK_PARTITION_CHAIN) timeout 600 openroad -exit -no_init -no_splash scripts/check_placed.tcl
 
 early: $(EARLY_INPUT) $(SRAM_POWER_VIEW)

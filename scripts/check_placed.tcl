@@ -1,6 +1,6 @@
-foreach name {CHECK_LEVEL CHECK_DEF CHECK_SETTINGS CHECK_LEFS FLOW_HOME} {
+foreach name {CHECK_LEVEL CHECK_STAGE CHECK_DEF CHECK_SETTINGS CHECK_LEFS FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "FAIL inputs: $name is not set (CHECK_LEVEL, CHECK_DEF, CHECK_SETTINGS, CHECK_LEFS and FLOW_HOME are needed)"
+        puts "FAIL inputs: $name is not set (CHECK_LEVEL, CHECK_STAGE, CHECK_DEF, CHECK_SETTINGS, CHECK_LEFS and FLOW_HOME are needed)"
         exit 1
     }
 }
@@ -9,6 +9,12 @@ if {$level ni {partition top}} {
     puts "FAIL inputs: CHECK_LEVEL is $level, not partition or top"
     exit 1
 }
+set stage $::env(CHECK_STAGE)
+if {$stage ni {5_place 8_final}} {
+    puts "FAIL inputs: CHECK_STAGE is $stage, not 5_place or 8_final"
+    exit 1
+}
+set routed [expr {$stage eq "8_final"}]
 
 set passed 0
 set failed 0
@@ -146,7 +152,8 @@ judge routing_layers $problems "signals and pins on $top_layer or below"
 # UTILIZATION
 # The floorplan sizes the partition's core for 53% and keeps its height. Scan
 # flops and repair add cells, so the placed share may grow, within a limit
-# that leaves room for the clock tree, hold buffers and routing.
+# that leaves room for the clock tree, hold buffers and routing. Fill and
+# decap cells are physical only and count neither here nor in the SLVT share.
 if {$level eq "partition"} {
     set problems {}
     if {[setting CORE_UTILIZATION] eq "" || [setting CORE_UTILIZATION] != $utilization_start} {
@@ -157,7 +164,7 @@ if {$level eq "partition"} {
     if {$used < $utilization_start - 1.0 || $used > $utilization_most} {
         lappend problems [format "cells and macros fill %.1f%% of the core (%g to %g)" $used [expr {$utilization_start - 1.0}] $utilization_most]
     }
-    judge utilization $problems [format "%.1f%% placed, from a start of %g%%" $used $utilization_start]
+    judge utilization $problems [format "%.1f%% %s, from a start of %g%%" $used [expr {$routed ? "routed" : "placed"}] $utilization_start]
 }
 
 # SLVT SHARE
@@ -346,8 +353,10 @@ if {$level eq "partition"} {
             }
         }
     }
+    # The pin channels' density limits serve placement only. The clock tree
+    # stage lifts them for the macros' hold buffers.
     set density_most [setting MACRO_CHANNEL_DENSITY]
-    foreach inst $macros {
+    foreach inst [expr {$routed ? {} : $macros}] {
         set box [$inst getBBox]
         if {[dict get $pin_side [$inst getOrient]] ne "east"} {
             continue
@@ -365,9 +374,12 @@ if {$level eq "partition"} {
             lappend problems "the pin channel east of [$inst getName] has no partial blockage of $density_most% or less"
         }
     }
-    judge keep_outs $problems "halo [setting MACRO_ROW_HALO] um, pin channels at [setting MACRO_CHANNEL_DENSITY]% or less"
+    judge keep_outs $problems [expr {$routed ? "halo [setting MACRO_ROW_HALO] um, pin channel limits lifted after placement" \
+        : "halo [setting MACRO_ROW_HALO] um, pin channels at [setting MACRO_CHANNEL_DENSITY]% or less"}]
 } else {
-    # The plain channels between partitions hold lockup latches only.
+    # The plain channels between partitions hold the lockup latches with their
+    # clock leaf buffer, and the ties of lane inputs on the partition edges that
+    # face them (the outer partitions' unused lane slots).
     set channels {}
     for {set index 1} {$index < [llength $partitions]} {incr index} {
         if {$index == [llength $partitions] / 2} {
@@ -377,16 +389,57 @@ if {$level eq "partition"} {
         set east [[lindex $partitions $index] getBBox]
         lappend channels [list [$west xMax] [$east xMin] [$west yMin] [$west yMax]]
     }
+    set edge_gap [expr {$dbu / 10}]
+    set channel_ties 0
     foreach cell $cells {
         lassign [centre [$cell getBBox]] x y
+        set master_name [[$cell getMaster] getName]
         foreach channel $channels {
             lassign $channel x1 x2 y1 y2
-            if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 && ![string match DLL* [[$cell getMaster] getName]]} {
-                lappend problems "[$cell getName] ([[$cell getMaster] getName]) lies in a channel between partitions"
+            if {!($x > $x1 && $x < $x2 && $y > $y1 && $y < $y2) || [string match DLL* $master_name]} {
+                continue
+            }
+            set loads {}
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    foreach load [[$output getNet] getITerms] {
+                        if {$load ne $output} {
+                            lappend loads $load
+                        }
+                    }
+                }
+            }
+            if {[string match BUF* $master_name] && [llength $loads] > 0} {
+                # A clock leaf buffer may serve the latches of its own channel.
+                foreach load $loads {
+                    lassign [centre [[$load getInst] getBBox]] load_x load_y
+                    if {![string match DLL* [[[$load getInst] getMaster] getName]] || $load_x <= $x1 || $load_x >= $x2} {
+                        lappend problems "buffer [$cell getName] in a channel drives [[$load getInst] getName], not a latch of that channel"
+                    }
+                }
+                continue
+            }
+            if {![string match TIE* $master_name] || [llength $loads] == 0} {
+                lappend problems "[$cell getName] ($master_name) lies in a channel between partitions"
+                continue
+            }
+            # A tie may serve lane inputs on the partition edges facing the channel.
+            set wrong 0
+            foreach load $loads {
+                set pin_box [$load getBBox]
+                set pin_name [[$load getMTerm] getName]
+                set facing [expr {abs([$pin_box xMax] - $x1) <= $edge_gap || abs([$pin_box xMin] - $x2) <= $edge_gap}]
+                if {![[[$load getInst] getMaster] isBlock] || ![string match lane_in* $pin_name] || !$facing} {
+                    lappend problems "tie [$cell getName] in a channel serves [[$load getInst] getName]/$pin_name, not a lane input facing it"
+                    incr wrong
+                }
+            }
+            if {$wrong == 0} {
+                incr channel_ties
             }
         }
     }
-    judge keep_outs $problems "[llength $channels] channels with lockup latches only"
+    judge keep_outs $problems "[llength $channels] channels with lockup latches, their clock leaves and $channel_ties lane ties only"
 
     # CHANNELS
     set problems {}
@@ -405,8 +458,9 @@ if {$level eq "partition"} {
 }
 
 # SCAN CHAINS
-# Follows each chain from its scan input through buffers and inverters, from a
-# flop's QN to the next scan input, a lockup latch, a partition or a scan output.
+# Follows each chain from its scan input through buffers, inverters and segment
+# selects, from a flop's QN to the next scan input, a lockup latch, a partition
+# or a scan output.
 proc is_scan_flop {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
 }
@@ -415,6 +469,10 @@ proc is_lockup {inst} {
 }
 proc is_repeater {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+# The select after a spine segment passes its A2 input while scan enable is high.
+proc is_segment_select {inst} {
+    return [string match AO22* [[$inst getMaster] getName]]
 }
 
 # The next links of the chain on a net: {kind object}.
@@ -446,7 +504,7 @@ proc links_on {net} {
                 lappend found [list latch $inst]
             } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
                 lappend found [list block $iterm]
-            } elseif {[is_repeater $inst]} {
+            } elseif {[is_repeater $inst] || ([is_segment_select $inst] && $pin eq "A2")} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} {
                         lappend nets [$out getNet]

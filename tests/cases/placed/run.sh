@@ -8,12 +8,13 @@ lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 passed=0
 failed=0
 
-while read -r level def settings expected; do
+while read -r level def settings expected stage; do
+    stage=${stage:-5_place}
     lefs="$lef/fakeregfile_128x64.lef"
     if [ "$level" = top ]; then
         lefs="$cases/ecr_partition.lef"
     fi
-    output=$(CHECK_LEVEL=$level CHECK_DEF=$cases/$def CHECK_SETTINGS=$cases/$settings \
+    output=$(CHECK_LEVEL=$level CHECK_STAGE=$stage CHECK_DEF=$cases/$def CHECK_SETTINGS=$cases/$settings \
         CHECK_LEFS=$lefs CHECK_PARTITION_CHAIN=10 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
         openroad -exit -no_init -no_splash scripts/check_placed.tcl 2>&1)
     status=$?
@@ -24,10 +25,10 @@ while read -r level def settings expected; do
     fi
     if [ "$good" = 1 ]; then
         passed=$((passed + 1))
-        echo "ok   $def with $settings: $expected"
+        echo "ok   $def with $settings at $stage: $expected"
     else
         failed=$((failed + 1))
-        echo "BAD  $def with $settings: expected $expected, exit $status"
+        echo "BAD  $def with $settings at $stage: expected $expected, exit $status"
         grep -E "^(PASS|FAIL|Error)" <<<"$output" | sed 's/^/     /'
     fi
 done < $cases/cases.txt

@@ -1,0 +1,22 @@
+module clock_block (core_clk, test_mode, d_in, d_out);
+ input core_clk;
+ input test_mode;
+ input d_in;
+ output d_out;
+ wire ck0;
+ wire gck;
+ wire q0;
+ wire n0;
+ wire q1;
+ wire enable;
+ wire spare;
+ BUFx4_ASAP7_75t_R cb0 (.A(core_clk), .Y(ck0));
+ BUFx2_ASAP7_75t_R cb1 (.A(ck0), .Y(spare));
+ TIELOx1_ASAP7_75t_R t0 (.L(enable));
+ ICGx1_ASAP7_75t_R g0 (.CLK(ck0), .ENA(enable), .SE(test_mode), .GCLK(gck));
+ DFFHQNx1_ASAP7_75t_R r0 (.CLK(gck), .D(d_in), .QN(q0));
+ INVx1_ASAP7_75t_R i0 (.A(q0), .Y(n0));
+ DFFHQNx1_ASAP7_75t_R r1 (.CLK(ck0), .D(n0), .QN(q1));
+ INVx1_ASAP7_75t_R i1 (.A(q1), .Y(d_out));
+ TAPCELL_ASAP7_75t_R tap0 ();
+endmodule
