@@ -47,9 +47,11 @@ $(addsuffix -top,$(filter-out clean,$(TOP_ALONE))):
 	$(MAKE) DESIGN=ecr_top $(@:-top=)
 
 # The hand-off set of each level: GDS, LEF, Liberty a corner, netlist, SPEF,
-# constraints by mode and the pin order.
+# constraints by mode, the pin order and the routed database, with the
+# documents and a chain map of the same layouts.
 HANDOFF := build/handoff
-handoff: gds-partition abstract-partition gds-top abstract-top
+handoff: gds-partition abstract-partition gds-top abstract-top $(SIM_CELLS)/done
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/doc
 	@for level in ecr_partition ecr_top; do \
 	  from=$(BUILD)/$$level; out=$(HANDOFF)/$$level; mkdir -p $$out/sdc; \
 	  cp $$from/8_final.gds $$out/$$level.gds && \
@@ -79,8 +81,22 @@ handoff: gds-partition abstract-partition gds-top abstract-top
 	    "mean clock arrival at the port registers, so they can be read only where it is installed." \
 	    > $$out/README || exit 1; \
 	done
+	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out $(HANDOFF)/doc/chain_map.rst
+	cp doc/interface.rst doc/integration.rst doc/test_access.rst $(HANDOFF)/doc/
 
-# Every level signed off, then the project's own checks on the final netlists.
+# CHAIN MAP
+# The test access description's chain map, from the current layouts of both levels.
+CHAIN_MAP_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains.rpt \
+  --partition-netlist $(BUILD)/ecr_partition/8_final.v --partition-def $(BUILD)/ecr_partition/8_final.def \
+  --top-report $(BUILD)/ecr_top/reports/scan_chains.rpt --top-netlist $(BUILD)/ecr_top/8_final.v \
+  --top-def $(BUILD)/ecr_top/8_final.def --cells $(SIM_CELLS)
+
+.PHONY: chain-map
+chain-map: $(SIM_CELLS)/done
+	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out doc/chain_map.rst
+
+# Every level signed off, then the project's own checks on the final layouts.
+# A failed check does not stop the others, so that one run lists every miss.
 signoff: signoff-partition signoff-top
 	$(MAKE) -k sim-checks flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
 	  SIM_STAGE=8_final CHECK_STAGE=8_final
@@ -235,9 +251,13 @@ $(R)/5_place.odb: $(R)/place.inputs
 	$(call run_layout,flow/scripts/place.tcl,5_place)
 	@cat $(REPORTS_DIR)/place_summary.rpt
 
+# Where the level names scan constraints, hold in scan modes is repaired in a
+# session of its own after the mission-mode repair.
 $(R)/6_cts.odb: $(R)/cts.inputs
 	$(call run_layout,flow/scripts/cts.tcl,6_cts)
 	@cat $(REPORTS_DIR)/cts_summary.rpt
+	$(if $(SCAN_HOLD_SDC),(export SDC_FILE=$(SCAN_HOLD_SDC); $(call run_layout,flow/scripts/scan_hold.tcl,6_scan_hold)))
+	$(if $(SCAN_HOLD_SDC),@cat $(REPORTS_DIR)/scan_hold_summary.rpt)
 
 $(R)/7_groute.odb: $(R)/groute.inputs
 	$(call run_layout,flow/scripts/global_route.tcl,7_groute)
@@ -293,8 +313,6 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 endif
-	$(if $(SCAN_HOLD_SDC),(export SDC_FILE=$(SCAN_HOLD_SDC); $(call run_layout,flow/scripts/scan_hold.tcl,6_scan_hold)))
-	$(if $(SCAN_HOLD_SDC),@cat $(REPORTS_DIR)/scan_hold_summary.rpt)
 
 $(SRAM_POWER_VIEW): scripts/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 	@mkdir -p $(dir $@)

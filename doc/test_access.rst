@@ -1,0 +1,254 @@
+Test access
+===========
+
+The unit is tested through an IEEE 1149.1 TAP and twelve scan chains, all at the east end. The TAP runs on ``jtag_tck``, reads the IDCODE and runs March C- on all 48 parity macros at once. Every flop except the TAP's own is on a scan chain. The macros are off the chains and are covered by MBIST alone. Boundary scan is outside the block.
+
+The pattern of an instruction that loads a data register, starts a self-test and shifts the result out on TDO is the one of the TAP and BIST modules in Appendix C of *Reporte de formación complementaria en área de concentración en diseño de sistemas digitales* (ITESO, 2018), a master's report on digital design and test.
+
+TAP
+---
+
+The state machine is the standard one. ``jtag_trst_n`` low puts it in Test-Logic-Reset at once, and so do five TCK cycles with ``jtag_tms`` high. Test-Logic-Reset selects IDCODE. TMS and TDI are sampled on the rising edge of ``jtag_tck``. TDO changes on the falling edge and is driven low outside Shift-IR and Shift-DR. The block has no TDO enable, so TDO must not share a wire with another driver in the chip's JTAG chain.
+
+The instruction register has 4 bits and captures ``0b0001``. Instruction and data registers shift least significant bit first, with TDI entering at the most significant bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register bits
+     - Capture-DR loads
+     - Update-DR does
+   * - 0x1
+     - ``IDCODE``
+     - 32
+     - 0x1EC7_0001
+     - nothing
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 1
+     - ``busy`` (``MBIST_STATUS`` bit 3)
+     - a 1 requests a start
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 58
+     - the MBIST status
+     - nothing
+   * - 0xF, and every code not listed
+     - ``BYPASS``
+     - 1
+     - 0
+     - nothing
+
+The IDCODE follows the standard layout. The manufacturer field is zero, so the value does not name a JEDEC manufacturer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0xEC70
+   * - 11:1
+     - manufacturer identity
+     - 0x000
+   * - 0
+     - fixed by the standard
+     - 1
+
+MBIST registers
+---------------
+
+``MBIST_CTRL`` has one bit. Capture-DR loads 1 while MBIST runs. Update-DR with a 1 requests a start, and with a 0 does nothing. A request while MBIST runs is ignored.
+
+``MBIST_STATUS`` is a copy of the core's status that the core holds still from the TCK cycle before Capture-DR until Update-DR. It is captured at Capture-DR and shifted out bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``done``
+     - the last start has finished, or was refused
+   * - 1
+     - ``pass``
+     - every macro passed. It is 0 while MBIST runs, after a refusal and when any macro failed
+   * - 2
+     - ``refused``
+     - the start found an OPEN stripe and did not run
+   * - 3
+     - ``busy``
+     - set from the start until ``done``
+   * - 9:4
+     - ``first_fail``
+     - the lowest failing macro number, 0 when none failed
+   * - 57:10
+     - ``fail_map``
+     - bit 10 + m is set when macro m failed
+
+A new start clears the previous result. A core reset aborts a running MBIST and clears the status. ``jtag_trst_n`` does neither, so a result stays readable across a TAP reset.
+
+Macro m sits in partition m div 8 (``u_part0`` to ``u_part5``, numbered west to east) as bank m mod 8. Each partition places its banks as below, with the inner edge toward the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance in the partition
+     - Parity line
+     - Bytes of the line
+     - Row
+     - Place from the inner edge
+   * - 0
+     - ``u_bank0.u_macro``
+     - 0
+     - 0 to 7
+     - north
+     - first
+   * - 1
+     - ``u_bank1.u_macro``
+     - 0
+     - 8 to 15
+     - north
+     - second
+   * - 2
+     - ``u_bank2.u_macro``
+     - 1
+     - 0 to 7
+     - north
+     - third
+   * - 3
+     - ``u_bank3.u_macro``
+     - 1
+     - 8 to 15
+     - north
+     - fourth
+   * - 4
+     - ``u_bank4.u_macro``
+     - 2
+     - 0 to 7
+     - south
+     - first
+   * - 5
+     - ``u_bank5.u_macro``
+     - 2
+     - 8 to 15
+     - south
+     - second
+   * - 6
+     - ``u_bank6.u_macro``
+     - 3
+     - 0 to 7
+     - south
+     - third
+   * - 7
+     - ``u_bank7.u_macro``
+     - 3
+     - 8 to 15
+     - south
+     - fourth
+
+Running MBIST
+-------------
+
+MBIST runs with ``core_clk`` at 1.0 GHz, the core domain out of reset and ``scan_en`` and ``test_mode`` low. ``jtag_tck`` runs at up to 50 MHz, asynchronous to the core. Ingress should be idle. A start closes ingress and waits until every port buffer and lane is empty, and if a stripe is still OPEN then, the start is refused. Otherwise it waits until every stripe has drained before the engines start. The macros' contents are lost.
+
+From Run-Test/Idle the tester goes through these steps. TMS and TDI are listed for successive rising edges of TCK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - States passed
+     - TMS
+     - TDI
+     - TCK cycles
+   * - 1
+     - Load ``MBIST_CTRL``
+     - Select-DR, Select-IR, Capture-IR, Shift-IR, Exit1-IR, Update-IR, Run-Test/Idle
+     - 1 1 0 0 0 0 0 1 1 0
+     - 0 0 0 1 on edges 5 to 8
+     - 10
+   * - 2
+     - Request the start
+     - Select-DR, Capture-DR, Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
+     - 1 0 0 1 1 0
+     - 1 on edge 4
+     - 6
+   * - 3
+     - Load ``MBIST_STATUS``
+     - as step 1
+     - 1 1 0 0 0 0 0 1 1 0
+     - 1 0 0 1 on edges 5 to 8
+     - 10
+   * - 4
+     - Wait
+     - Run-Test/Idle
+     - 0
+     - any
+     - 60 at 20 ns
+   * - 5
+     - Read the status
+     - Select-DR, Capture-DR, 58 cycles in Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
+     - 1 0 0, then 57 zeros, then 1 1 0
+     - any
+     - 63
+
+The start is requested at the edge that leaves Update-DR in step 2. Status bit i is on TDO at the (i + 1)-th rising edge spent in Shift-DR, so it is read on the same edges that shift TDI in.
+
+Step 5 must begin at least 1,400 core cycles after the start. In a simulation of the RTL with ingress idle, ``done`` was set 1,359 core cycles after it: 3 cycles to pass the start into the core, 34 to close ingress and check the stripes, 1,287 until the farthest engine finished (March C- is 10 operations on each of 128 words, 1,280 cycles), 3 for its status to return and 32 more before the result is set. At a 20 ns TCK, steps 3 and 4 take 70 cycles, or 1.4 us. If ``done`` still reads 0, step 5 is repeated.
+
+A clean run reads ``0x003`` (``done`` and ``pass``). With macro 29 defective it reads ``0x0000_0080_0000_01D1``: ``done`` set, ``pass`` clear, ``first_fail`` 29 and bit 39 (fail map bit 29) set. Macro 29 is bank 5 of ``u_part3``, that is ``u_part3/u_bank5.u_macro``, which holds bytes 8 to 15 of parity line 2. ``make sim-mbist-top`` runs this sequence on the final netlist, once with clean macros and once with macro 29 defective.
+
+Scan
+----
+
+Each partition has eight chains and the top has twelve. Top chains 0 to 7 each pass one chain of every partition and a segment of spine flops. Chains 8 to 11 hold only the top's own flops. A lockup latch sits at every hop between partitions, at each end of a spine segment and at the one hop from ``core_clk`` to ``fabric_clk`` flops, on the clock that launches into it. Chain lengths, pins and every latch are in the chain map below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Shift
+     - Capture
+     - Mission and MBIST
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``core_clk``
+     - tester clock, 10 ns
+     - tester clock, 10 ns
+     - 1.0 ns
+   * - ``fabric_clk``
+     - same clock as ``core_clk``, in phase
+     - same clock as ``core_clk``, in phase
+     - 2.0 ns, asynchronous
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - from the tester
+     - from the tester
+     - through their synchronizers
+
+``scan_en`` selects the scan input of every flop and holds every clock gate open. ``test_mode`` takes each reset straight from its port, past the synchronizer, blocks the macros' read data from the read-modify-write path and holds the MBIST compare off, so capture never loads the macros' unknown outputs. The constraints hold both at a constant in each mode, so their own switching is not timed. Capture is timed at the tester period, and at-speed capture is not covered.
+
+In shift and capture every port except the JTAG pins is budgeted 40% of the 10 ns tester period, scan pins included. Every scan flop shifts out of its inverted output, so a chain of an odd number of flops inverts. The TAP's flops are off the chains. Holding ``jtag_trst_n`` low keeps the start request and status hold that the TAP sends into the core at 0.
+
+``make sim-scan-partition`` and ``make sim-scan-top`` trace every chain of a netlist, hold it to the flow's chain report and shift a pattern through it.
+
+Chain map
+---------
+
+.. include:: chain_map.rst
