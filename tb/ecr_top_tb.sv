@@ -572,15 +572,28 @@ module ecr_top_tb;
   endfunction
 
   // AHB-LITE MASTER
+  // ID, STATUS, unmapped addresses and illegal sizes are answered by the fabric side alone,
+  // in the second data-phase cycle.
+  function automatic bit fabric_answers(logic [11:0] address, logic [2:0] size);
+    bit mapped;
+    if (size != 3'd2) return 1'b1;
+    if (address == ADDR_ID || address == ADDR_STATUS) return 1'b1;
+    mapped = (address >= ADDR_CONTROL && address <= ADDR_DROP_COUNT) ||
+             (address >= ADDR_COEF && address < ADDR_COEF + 4 * SHARDS);
+    return !mapped || address[1:0] != 2'b00;
+  endfunction
+
   // A transfer starts at a falling edge where the bus is free; it returns at the falling edge
   // before its last data-phase edge, so a following call is pipelined behind it.
   task automatic ahb_bus(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [2:0] size,
                          output logic [31:0] rdata, output bit error, output bit aborted, input bit pipelined);
     int waited;
+    int answer;                                 // data-phase cycle with hreadyout or hresp first high
     rdata = '0;
     error = 1'b0;
     aborted = 1'b0;
     waited = 0;
+    answer = 0;
     if (!pipelined) @(negedge fabric_clk);
     while (ahb_hreadyout !== 1'b1 || !fabric_rst_n || ahb_abort) begin
       @(negedge fabric_clk);
@@ -601,6 +614,7 @@ module ecr_top_tb;
     ahb_hwdata = wdata;
     waited = 0;
     while (!ahb_abort && ahb_hreadyout !== 1'b1) begin
+      if (answer == 0 && ahb_hresp === 1'b1) answer = waited + 1;
       @(negedge fabric_clk);
       if (++waited > 400) begin
         fail($sformatf("AHB transfer to %h never completes", address));
@@ -612,8 +626,16 @@ module ecr_top_tb;
       aborted = 1'b1;
       return;
     end
+    if (answer == 0) answer = waited + 1;
     rdata = ahb_hrdata;
     error = ahb_hresp;
+
+    // Wait states
+    if (answer < 2)
+      fail($sformatf("%s of %h answered without a wait state", write ? "write" : "read", address));
+    else if (fabric_answers(address, size) && answer != 2)
+      fail($sformatf("%s of %h (hsize %0d) answered in data-phase cycle %0d, expected the fabric side's answer in cycle 2",
+                     write ? "write" : "read", address, size, answer));
   endtask
 
   // One process owns the bus, so the transfer above is built once; callers queue a request and wait for it.
@@ -1472,6 +1494,13 @@ module ecr_top_tb;
     expect_idcode();
     enable_ingress();
     mbist_run_clean();
+
+    // A core reset after MBIST_STATUS is selected clears what the next Capture-DR loads
+    tap_ir(IR_MBIST_STATUS);
+    core_reset_pulse(16.0);
+    poll_status_then_enable();
+    tap_dr(64'h0, 58, status);
+    check(status === 64'h0, $sformatf("MBIST status %h captured after a core reset, expected cleared", status));
 
     // State that the reset must clear
     ahb_write(ADDR_CODE, 32'h0000_0206);

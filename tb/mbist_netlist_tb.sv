@@ -141,17 +141,49 @@ module mbist_netlist_tb;
     tap_shift(1'b0, data_in, length, data_out);
   endtask
 
+  // Fail map of a comma-separated list of macro numbers (such as "12,41"); a bad entry is reported.
+  function automatic logic [47:0] macro_map(string list);
+    logic [47:0] map;
+    int value;
+    bit digits;
+    bit valid;
+    map = '0;
+    value = 0;
+    digits = 1'b0;
+    valid = 1'b1;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (digits && valid && value < 48) map[value] = 1'b1;
+        else check(1'b0, $sformatf("bad macro number in +expect_fail=%s", list));
+        value = 0;
+        digits = 1'b0;
+        valid = 1'b1;
+      end else if (list[i] >= "0" && list[i] <= "9") begin
+        value = 10 * value + (int'(list[i]) - int'("0"));
+        digits = 1'b1;
+      end else begin
+        valid = 1'b0;
+      end
+    end
+    return map;
+  endfunction
+
   // SEQUENCE
   initial begin
-    int defect;
+    string expected;
+    logic [47:0] expect_map;
+    int lowest;
     int polls;
     logic tdo;
     logic [63:0] value;
     logic [63:0] status;
     logic [47:0] fail_map;
 
-    // The macro that should fail alone, or -1 for clean macros.
-    if (!$value$plusargs("expect_fail=%d", defect)) defect = -1;
+    // The macros that should fail, one or a comma-separated list; none for clean macros.
+    expect_map = '0;
+    if ($value$plusargs("expect_fail=%s", expected)) expect_map = macro_map(expected);
+    lowest = -1;
+    for (int m = 47; m >= 0; m--) if (expect_map[m]) lowest = m;
 
     // Resets, each seen to fall.
     #5.0;
@@ -192,13 +224,13 @@ module mbist_netlist_tb;
     check(!$isunknown(status[STATUS_BITS-1:0]), "MBIST status has unknown bits");
     check(status[2] === 1'b0, "MBIST start was refused");
     check(status[3] === 1'b0, "MBIST busy with done set");
-    if (defect < 0) begin
+    if (lowest < 0) begin
       check(status[1] === 1'b1, "MBIST pass is 0 on clean macros");
       check(fail_map === '0, $sformatf("MBIST fail map %h on clean macros", fail_map));
     end else begin
-      check(status[1] === 1'b0, $sformatf("MBIST pass is 1 with macro %0d defective", defect));
-      check(status[9:4] === 6'(defect), $sformatf("MBIST first_fail %0d, expected %0d", status[9:4], defect));
-      check(fail_map === 48'(1) << defect, $sformatf("MBIST fail map %h, expected bit %0d only", fail_map, defect));
+      check(status[1] === 1'b0, $sformatf("MBIST pass is 1 with macros %h defective", expect_map));
+      check(status[9:4] === 6'(lowest), $sformatf("MBIST first_fail %0d, expected %0d", status[9:4], lowest));
+      check(fail_map === expect_map, $sformatf("MBIST fail map %h, expected %h", fail_map, expect_map));
     end
 
     $display("mbist: %0d passed, %0d failed", passed, failed);

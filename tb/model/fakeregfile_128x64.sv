@@ -33,8 +33,32 @@ module fakeregfile_128x64 (
     return 0;
   endfunction
 
+  // True when number is one of the comma-separated decimal numbers in list (such as "12,41").
+  function automatic bit listed(string list, int number);
+    int value;
+    bit digits;
+    bit valid;
+    value = 0;
+    digits = 1'b0;
+    valid = 1'b1;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (digits && valid && value == number) return 1'b1;
+        value = 0;
+        digits = 1'b0;
+        valid = 1'b1;
+      end else if (list[i] >= "0" && list[i] <= "9") begin
+        value = 10 * value + (int'(list[i]) - int'("0"));
+        digits = 1'b1;
+      end else begin
+        valid = 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
-    int defect;
+    string defects;
     string kind;
     string path;
     path = $sformatf("%m");
@@ -48,8 +72,9 @@ module fakeregfile_128x64 (
       $display("BENCH FAIL: unknown +sram_defect_kind=%s", kind);
       $fatal(1, "unknown defect kind");
     end
-    if ($value$plusargs("sram_defect=%d", defect)) begin
-      if (defect == 8 * digit_after(path, "u_part") + digit_after(path, "u_bank")) begin
+    // +sram_defect names one macro or a comma-separated list of them
+    if ($value$plusargs("sram_defect=%s", defects)) begin
+      if (listed(defects, 8 * digit_after(path, "u_part") + digit_after(path, "u_bank"))) begin
         case (kind)
           "stuck1": stuck_one = DEFECT_BIT;   // bit 13 of word 37 reads as 1
           "stuck0": stuck_zero = DEFECT_BIT;  // bit 13 of word 37 reads as 0
