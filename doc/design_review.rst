@@ -89,3 +89,28 @@ Testbench runs are named as in ``designs/ecr_top.json`` (top) and ``designs/ecr_
      - medium
      - Each partition instance is given the power of the partition's own full-rate run in the top's analysis, and the top's throughput run counts only for the top's own logic.
      - sign-off ``power`` and ``ir`` of the top (partition power taken from its own run)
+
+Mutant survivors
+----------------
+
+The sign-off mutant check leaves the mutants below alive, and its own proof did not show them equivalent. Each was traced through the RTL and changes nothing at its level's ports under the specification, for the reason given, so the testbenches have no check for them. The numbers are those of the check's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
+
+   * - Level, number
+     - Mutant
+     - Why the ports do not see it
+   * - partition 24
+     - ``ecr_mbist_engine.sv:85``, ``address[6]`` inverted where the address holds
+     - The inverted bit acts only while ``run`` is high and the engine has stopped, which happens only after March C- has finished. The read and write enables are then 0, so only idle address pins of the macros change, and the next start and a reset both load address 0.
+   * - top 96
+     - ``ecr_mbist_engine.sv:92``, ``u_part4.u_mbist.element[2]`` stuck at 0 as the engine stops
+     - At the end of the last March element the element register becomes 1 instead of staying 5. Read, write and compare are then off and ``done`` does not depend on the element, so only the idle data pins of the macros change, and the next start and a reset set the element to 0.
+   * - top 98
+     - ``ecr_mbist_engine.sv:74``, ``u_part0.u_mbist.run`` stuck at 1 in ``run && !run_last``
+     - In mission mode the ``u_part0`` engine restarts itself every cycle, but the register that drives its ``run`` input keeps the macro pins on the mission path, ``done`` stays 0, and the MBIST controller reads the fail bits only when every engine is done in an MBIST run. In the first MBIST cycle both designs start, and the mutant's zero write to address 0 one cycle early is repeated by the first step of March C-.
+   * - top 108
+     - ``ecr_tracker.sv:60``, ``opened`` stuck at 1 in ``open_hot[16]``
+     - The distributor drives the open stripe number to 0 in every cycle without an open, so the registered number can be 16 with ``opened`` at 0 only in the cycle after a reset edge that met an open. The reset is still asserted then, because a core reset of the minimum length spans many core cycles, so the stripe states stay IDLE and no head beat reads ``stripe_idle``. The second reset edge finds the buffers empty and loads 0. A reset of a single core edge would open stripe 16 in the mutant.

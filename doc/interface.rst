@@ -277,6 +277,8 @@ The TAP is an IEEE 1149.1 state machine with a 4-bit instruction register, reset
 
 ``MBIST_STATUS`` bits: 0 ``done``, 1 ``pass``, 2 ``refused``, 3 ``busy``, 9:4 ``first_fail`` (the lowest failing macro), 57:10 ``fail_map``. Macro number ``8 * partition + bank``, where bank b holds bits ``64 * (b mod 2)`` upward of parity ``b div 2``.
 
+The core holds its copy of the MBIST status still from the moment the TAP enters Capture-DR, whatever the instruction, until the TAP leaves Update-DR. The hold reaches the core through a two-stage synchronizer, so Capture-DR of ``MBIST_CTRL`` or ``MBIST_STATUS`` loads the status as it stood within three core cycles after the TAP entered Capture-DR. A later change, including the clearing by a core reset, is seen only by a capture after the next Update-DR.
+
 A start request closes ingress and waits until every ingress buffer and lane is empty. If any stripe is then OPEN, the start is refused: ``refused`` and ``done`` are set, ``pass`` is 0 and ingress reopens. Otherwise it waits until every stripe is IDLE, then runs March C- on all 48 macros in parallel. When every engine has finished, ``done``, ``pass`` and the fail map are set and ingress reopens. The contents of the macros are lost, which is harmless because every line is unwritten after a drain. A start request while MBIST runs is ignored. A new start clears the previous result.
 
 Resets
@@ -303,6 +305,8 @@ Each reset port may change at any time relative to its clock. It passes a two-st
 The core minimum covers the two-stage synchronizer, the control chain to the outermost partition (4 registers) and the fabric side's two-stage view of the core reset (3 fabric cycles, 6 ns), with margin. The fabric minimum covers its synchronizer and the core side's two-stage view of it. ``jtag_trst_n`` clears the TAP asynchronously and its minimum is one TCK period.
 
 After ``core_rst_n`` rises, ingress stays closed for 8 cycles and then until software sets ``CONTROL.enable``. An AHB access that starts in the first fabric cycle after ``STATUS.core_in_reset`` reads 0 is served normally.
+
+While ``test_mode`` is 1, ``core_rst_n`` and ``fabric_rst_n`` bypass their synchronizers. A domain is then in reset at every edge of its clock at which its reset port is low, and leaves reset at the first edge at which the port is high, so ``ingN_tready`` and ``egr_tvalid`` are low from the first core edge at which ``core_rst_n`` is low. The synchronizers keep sampling their ports in test mode. A reset port that has been high for two edges of its clock when ``test_mode`` falls therefore causes no further reset.
 
 Partition ports
 ---------------

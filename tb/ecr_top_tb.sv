@@ -1490,6 +1490,7 @@ module ecr_top_tb;
     logic [31:0] value;
     bit error;
     bit aborted;
+    bit tdo;
     startup();
     expect_idcode();
     enable_ingress();
@@ -1501,6 +1502,21 @@ module ecr_top_tb;
     poll_status_then_enable();
     tap_dr(64'h0, 58, status);
     check(status === 64'h0, $sformatf("MBIST status %h captured after a core reset, expected cleared", status));
+
+    // Test mode takes core_rst_n past its synchronizer
+    ahb_write(ADDR_CODE, 32'h0000_0305);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    check(ing_tready === 4'b0000, $sformatf("ingress tready %b one edge into a core reset in test mode", ing_tready));
+    core_cycles(15);
+    core_rst_n = 1'b1;
+    core_cycles(3);
+    test_mode = 1'b0;
+    poll_status_then_enable();
+    expect_register(ADDR_CODE, CODE_RESET, 32'h070F);
 
     // State that the reset must clear
     ahb_write(ADDR_CODE, 32'h0000_0206);
@@ -1517,10 +1533,25 @@ module ecr_top_tb;
     ahb_write(ADDR_CODE, 32'h0000_0107);
     core_reset_in_traffic(120.0, 1'b1);
 
-    // In the middle of MBIST
+    // In the middle of MBIST, 4 ns after the TAP enters Capture-DR of MBIST_STATUS
     mbist_start();
-    #(300.0);
-    core_reset_pulse(16.0);
+    tap_ir(IR_MBIST_STATUS);
+    tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    @(posedge jtag_tck);
+    #4.0;
+    fork
+      core_reset_pulse(16.0);
+    join_none
+    tap_clock(1'b0, 1'b0, tdo);
+    status = '0;
+    for (int i = 0; i < 58; i++) begin
+      tap_clock(i == 57, 1'b0, tdo);
+      status[i] = tdo;
+    end
+    tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    check(status === 64'h8, $sformatf("MBIST status %h captured across a core reset, expected busy alone", status));
     poll_status_then_enable();
     mbist_status(status);
     check(status === 64'h0, $sformatf("MBIST status %h after a core reset that aborted it", status));
