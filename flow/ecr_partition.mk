@@ -67,6 +67,7 @@ export PORT_BUFFER := BUFx3_ASAP7_75t_L
 # tree's skew is bounded there.
 export CLOCK_WIRE_LAYER := M5
 export MACRO_CLOCK_PINS := rclk wclk
+export MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW := 30

@@ -61,15 +61,15 @@ reason = "the spine's scan segments and top-only chains are stitched by location
 # CROSSINGS
 [[crossing]]
 scheme = "other"
-from = ["scan_in"]
-modes = ["func", "mbist"]
-reason = "scan inputs are read only while scan_en is high, which functional and MBIST modes hold low"
+from = ["u_ahb_bridge.phase_addr", "u_ahb_bridge.phase_write", "u_ahb_bridge.phase_legal", "u_ahb_bridge.bus_state", "u_ahb_bridge.ahb_hrdata", "u_ahb_bridge.ahb_hresp", "u_ahb_bridge.ahb_hreadyout", "u_ahb_bridge.request", "u_ahb_bridge.held_write", "u_ahb_bridge.held_addr", "u_ahb_bridge.held_wdata", "u_ahb_bridge.u_acknowledge_sync", "u_ahb_bridge.u_core_ready_sync", "u_fabric_reset_sync"]
+to = ["scan_out"]
+reason = "chain 11 ends on fabric-clock flops behind a lockup latch, and scan_out is read by the tester only in shift mode, where both clocks are one tester clock; which fabric flop is last follows the placement"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_bridge.phase_addr"]
-to = ["scan_out"]
-reason = "chain 11 ends on fabric-clock flops behind a lockup latch, and scan_out is read by the tester only in shift mode, where both clocks are one tester clock"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan inputs are read only while scan_en is high, which functional and MBIST modes hold low"
 
 [[crossing]]
 scheme = "reset"

@@ -114,15 +114,17 @@ dict for {macro_name records} $macro_leaves {
   }
   set feed [[$leaf_driver findITerm A] getNet]
 
-  # The buffer stands in the middle of the pin channel, level with the pins.
+  # The two clock pins of a register file load 50 fF, so its buffer is a
+  # strong one: the leaf drivers' own size left 165 ps of slew there at SS.
+  # It stands in the middle of the pin channel, level with the pins.
   # Beside the macro's edge the rows are short and fed by one strap of each
   # net, and its current there gave the partition's worst static drop.
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]"
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] $name]
   set macro_box [[$first_pin getInst] getBBox]
-  set gap [expr {round(($::env(MACRO_CHANNEL) / 2.0) * $dbu) - [[$leaf_driver getMaster] getWidth] / 2}]
+  set gap [expr {round(($::env(MACRO_CHANNEL) / 2.0) * $dbu) - [[$buffer getMaster] getWidth] / 2}]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - $gap - [[$leaf_driver getMaster] getWidth]}]
+    set x [expr {[$macro_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + $gap}]
   }

@@ -21,7 +21,23 @@ foreach port [all_inputs] {
 set_false_path -hold -from $other_inputs
 set_false_path -hold -to [all_outputs]
 estimate_parasitics -placement
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# The later sessions read the mission constraints, under which these paths
+# have no hold check, and their setup repair took the buffers out again (the
+# reset port then missed hold by 12.5 ps at sign-off). They are kept.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "scan hold: $kept hold buffers kept from later repairs"
 
 clear_fences
 detailed_placement

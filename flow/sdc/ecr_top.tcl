@@ -25,6 +25,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# CLOCK SLEW
+# Clock pins are held to 60 ps at the typical corner. Edges at the slow corner
+# are 1.5 times slower (0.149 against 0.225 ns on one data pin), so every pin
+# of the clock trees is held to 90 ps, which binds at the slow corner.
+set_max_transition -clock_path 90 [all_clocks]
+
 # TEST CONTROLS
 # Scan enable is 1 only while the tester shifts.
 set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports scan_en]
