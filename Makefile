@@ -188,7 +188,7 @@ repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT MAX_WIRE_LENGTH
 cts_inputs := $(R)/5_place.odb flow/scripts/cts.tcl flow/scripts/fences.tcl $(CTS_POST_TCL) $(layout_scripts) $(FAST_LIB_FILES) \
   $(if $(SCAN_HOLD_SDC),flow/scripts/scan_hold.tcl $(SCAN_HOLD_SDC))
 cts_settings := $(layout_settings) $(repair_settings) CLOCK_WIRE_LAYER MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CHANNEL CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_POST_TCL $(CTS_POST_SETTINGS) SCAN_HOLD_SDC SCAN_HOLD_PORTS
+  CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_POST_TCL $(CTS_POST_SETTINGS) SCAN_HOLD_SDC SCAN_HOLD_PORTS SCAN_HOLD_MARGIN
 
 groute_inputs := $(R)/6_cts.odb flow/scripts/global_route.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
 groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT TIE_NET_LAYERS
@@ -305,9 +305,11 @@ $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
 	  timeout 300 openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(LOG_DIR)/$*_picture.log 2>&1 \
 	  && test -f $@ || (tail -20 $(LOG_DIR)/$*_picture.log; exit 1)
 
-# One whole sign-off run of the level, in its own folder.
+# One whole sign-off run of the level, in its own folder. SIGNOFF_FLAGS=--record
+# renews the figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(R)/8_final.gds $(SRAM_POWER_VIEW)
-	timeout 5400 signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	timeout 5400 signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -180,7 +180,11 @@ The unit is a strip wedged between the receive packet pipeline (north) and the h
 
 The strip length is fixed, so the partitions' size sets the spine's. The partitions came out smaller than planned and the top's own logic larger (``runs/first_synthesis.rst``), so the spine takes the width that the partitions leave, which its 52,000 placed cells need. The west margin grew to 5 um so that the ties of P0's outer-edge inputs sit level with their pins.
 
-The height is 117.7 um of partition, a 10.2 um corridor along the south edge, about 128 um in all, so the strip is about 4.8 to 1. The partitions sit flush with the north edge, since a thin strip of cells above them overflowed global routing. The channels between partitions hold the scan lockup latches. The corridor carries the clock trunk, resets, scan enable, chain ends and the AHB-to-core crossing.
+The height is 117.7 um of partition, a 10.2 um corridor along the south edge, about 128 um in all, so the strip is about 4.8 to 1. The partitions sit flush with the north edge, since a thin strip of cells above them overflowed global routing. The corridor carries the clock trunk, resets, scan enable, chain ends and the crossings between the east column and the spine.
+
+The channels between partitions are fences. They hold the scan lockup latches with one clock leaf buffer level with them, and the ties of the outer partitions' unused lane inputs that face the channel, each on the channel row at its pin. A tie set in the corridor instead, or shared along a channel, left nets rising up to 118 um through it and 0.69 ns of slew at the far pins.
+
+The east column, 18 um wide, holds the fabric-clock side of the AHB-Lite slave (the address-phase registers, the bus state, the held request words and the ``hrdata``, ``hresp`` and ``hreadyout`` flops) and the TAP, beside their pins. With the whole bridge in the spine its port paths ran 220 um over P3 to P5, where the top has only north-south M7, and missed setup by up to 500 ps. Now only the held words and the request and acknowledge levels cross to the spine, along the corridor with a repeater at least every 80 um, under the crossings' one-core-cycle bound.
 
 Partition
 ~~~~~~~~~
@@ -197,7 +201,11 @@ Partitions route M1 to M6. The top routes up to M7, which runs north-south only,
 Clock tree
 ~~~~~~~~~~
 
-The core clock root is at the spine's south edge. A balanced trunk in the corridor feeds each partition's clock pin at the middle of its south edge. Inside a partition the tree starts at that pin, and the SRAM clock pins hang on the register tree, so macro and flop arrivals stay close and hold buffers stay few in the pin channels.
+The core clock root is at the spine's south edge. A balanced trunk in the corridor feeds each partition's clock pin at the middle of its south edge. Inside a partition the tree starts at that pin, and the SRAM clock pins hang on the register tree through a strong leaf buffer in each pin channel, so macro and flop arrivals stay close and hold buffers stay few in the pin channels.
+
+The tester runs the core and fabric clocks in phase in the scan modes, and the held request words then cross from the east column to the spine as timed paths. The fabric tree is short, so its root is delayed by a chain of buffers until its mean arrival is within 20 ps of the core clock's. The mission modes time the two clocks apart, and each port budget counts from its own clock's mean arrival, so the delay costs nothing there. A hold repair under the capture constraints, with scan enable free, covers the reset ports, the scan inputs and the crossings, and its buffers are kept from the later repairs, which read the mission constraints.
+
+Every pin of both trees is held to 90 ps of slew. The sign-off bar is 60 ps at clock pins at the typical corner, and edges at the slow corner are 1.5 times slower.
 
 Power
 -----
@@ -206,11 +214,11 @@ M8 and M9 carry power only, with bumps at a 50 um pitch alternating VDD and VSS 
 
 In the full-rate workload every partition does a read-modify-write each cycle. Each SRAM is counted at 3 mW (an estimate from the requirement, since the kit's view is typical-only and abstract). The kit's view charges 1.345 pJ a clock edge on each of its two clock pins, about 5.4 mW at 1 GHz, so the power and drop analysis reads a copy of the view made at run time with its internal energy scaled by 3 / 5.38. A partition then draws about 24 mW in SRAMs and about 16 mW in logic, some 40 mW on 0.01 mm2, or 4 W/mm2.
 
-At that density the grid is sized from a solved mesh, not taken stock. M8 and M9 straps are at most 2 um wide, so one feed point a bump is too weak. Each bump feeds every M9 strap under its pad (about 16 to 20 um), and those points are the analysis sources. The top's drop analysis gives each partition instance the power of the partition's own workload run (a read-modify-write every cycle), and uses the top's throughput run only for the top's own logic. The top's own run alone could not reach the required workload, since four ports give at most four read-modify-writes a cycle over six partitions.
+At that density the grid is sized from a solved mesh, not taken stock. The top's M7 straps, which join the partitions' M6 pins to M8, stand every 5.4 um of each net. Every 10.8 um they left 1.81% on VDD and 1.90% on VSS, with the worst point inside the east partitions. M8 and M9 straps are at most 2 um wide, so one feed point a bump is too weak. Each bump feeds every M9 strap under its pad (about 16 to 20 um), and those points are the analysis sources. The top's drop analysis gives each partition instance the power of the partition's own workload run (a read-modify-write every cycle), and uses the top's throughput run only for the top's own logic. The top's own run alone could not reach the required workload, since four ports give at most four read-modify-writes a cycle over six partitions.
 
 Test
 ----
 
 The TAP (IEEE 1149.1, 4-bit IR) provides BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS. Its flops run on ``jtag_tck`` with ``jtag_trst_n`` and are the only flops off scan. Each partition has a March C- engine for its eight macros, and the top's controller starts all six together, so all 48 macros are tested in parallel. A start first closes ingress and lets the ports and lanes empty. An OPEN stripe can only complete through the ports, so in that case the start is refused rather than waiting.
 
-Each partition has eight scan chains stitched by location. Even chains run from the inner edge to the outer, odd chains the other way. Each of the top's chains 0 to 7 passes one chain of every partition and a spine segment, west to east or east to west, with a lockup latch at every hop between partitions, in the channels and inside the spine next to P2 and P3. The top's remaining flops form chains 8 to 11, sized for balance within 5%. A hop between clock domains also takes a lockup latch, and no hop inside a partition exceeds 40 um.
+Each partition has eight scan chains stitched by location. Even chains run from the inner edge to the outer, odd chains the other way. Each of the top's chains 0 to 7 passes one chain of every partition and a spine segment, west to east or east to west, with a lockup latch at every hop between partitions, in the channels and inside the spine. The RTL joins the two spine latches of a chain directly, and the flow puts the spine segment between them through an AND-OR select that scan enable steers, so in the mission modes each latch has its RTL input. The top's remaining flops form chains 8 to 11, sized for balance within 5%. A hop between clock domains also takes a lockup latch, and no hop inside a partition exceeds 40 um.

@@ -51,7 +51,8 @@ export PDN_POST_TCL := flow/scripts/partition_macro_vias.tcl
 export PDN_SOURCES_TCL :=
 export STRAP_PITCH := 5.4
 export STRAP_OFFSET := 1.35
-PDN_SETTINGS := STRAP_PITCH STRAP_OFFSET
+export M3_STRAP_PITCH := 5.4
+PDN_SETTINGS := STRAP_PITCH STRAP_OFFSET M3_STRAP_PITCH
 
 # PLACEMENT
 export UNCONSTRAINED_ENDPOINTS := error
@@ -66,16 +67,20 @@ export PORT_BUFFER := BUFx3_ASAP7_75t_L
 # Registers on port paths must lie within 30 ps of the mean arrival, so the
 # tree's skew is bounded there.
 export CLOCK_WIRE_LAYER := M5
+# Tree buffers stop at BUFx8 and the register files' clock pins get a BUFx4
+# each. Larger leaves, which the 90 ps clock-path limit drew in, raised the
+# static drop around them to 0.64 to 0.79% against the partition's 0.6%.
 export MACRO_CLOCK_PINS := rclk wclk
-export MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SINK_SLEW := 50
 export HOLD_MARGIN := 10
 export CTS_POST_TCL :=
 export SCAN_HOLD_SDC :=
 export SCAN_HOLD_PORTS :=
+export SCAN_HOLD_MARGIN :=
 
 # ROUTING
 export ROUTING_ADJUSTMENT := 0.25

@@ -65,8 +65,10 @@ export SCAN_MAIN_CLOCK := core_clk
 export SCAN_LOCKUP_CELL := DLLx1_ASAP7_75t_R
 export SCAN_SELECT_CELL := AO22x1_ASAP7_75t_R
 export SCAN_SELECT_INVERTER := INVx1_ASAP7_75t_R
+# The last chain ends on the held AHB write data, in the east column.
+export SCAN_CHAIN_END := u_ahb_bridge.held_wdata*
 export SCAN_PARTITION_REPORT := $(PARTITION_VIEWS)/reports/scan_chains.rpt
-SCAN_STITCH_SETTINGS := SCAN_THROUGH_CHAINS SCAN_MAIN_CLOCK SCAN_SELECT_CELL SCAN_SELECT_INVERTER
+SCAN_STITCH_SETTINGS := SCAN_THROUGH_CHAINS SCAN_MAIN_CLOCK SCAN_SELECT_CELL SCAN_SELECT_INVERTER SCAN_CHAIN_END
 
 # POWER GRID
 export PDN_TCL := flow/scripts/top_pdn.tcl
@@ -117,6 +119,7 @@ CTS_POST_SETTINGS := CHANNEL_CLOCK_BUFFER CLOCK_BALANCED CLOCK_DELAY_CELL CLOCK_
 # that the tester runs in phase.
 export SCAN_HOLD_SDC := flow/sdc/ecr_top.capture.sdc
 export SCAN_HOLD_PORTS := core_rst_n fabric_rst_n
+export SCAN_HOLD_MARGIN := 30
 
 # ROUTING
 export ROUTING_ADJUSTMENT := 0.25

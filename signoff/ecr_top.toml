@@ -61,9 +61,9 @@ reason = "the spine's scan segments and top-only chains are stitched by location
 # CROSSINGS
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_bridge.phase_addr", "u_ahb_bridge.phase_write", "u_ahb_bridge.phase_legal", "u_ahb_bridge.bus_state", "u_ahb_bridge.ahb_hrdata", "u_ahb_bridge.ahb_hresp", "u_ahb_bridge.ahb_hreadyout", "u_ahb_bridge.request", "u_ahb_bridge.held_write", "u_ahb_bridge.held_addr", "u_ahb_bridge.held_wdata", "u_ahb_bridge.u_acknowledge_sync", "u_ahb_bridge.u_core_ready_sync", "u_fabric_reset_sync"]
+from = ["u_ahb_bridge.held_wdata"]
 to = ["scan_out"]
-reason = "chain 11 ends on fabric-clock flops behind a lockup latch, and scan_out is read by the tester only in shift mode, where both clocks are one tester clock; which fabric flop is last follows the placement"
+reason = "chain 11 ends on the held AHB write data, fabric-clock flops behind a lockup latch, and scan_out is read by the tester only in shift mode, where both clocks are one tester clock"
 
 [[crossing]]
 scheme = "other"

@@ -114,31 +114,45 @@ dict for {macro_name records} $macro_leaves {
   }
   set feed [[$leaf_driver findITerm A] getNet]
 
-  # The two clock pins of a register file load 50 fF, so its buffer is a
-  # strong one: the leaf drivers' own size left 165 ps of slew there at SS.
-  # It stands in the middle of the pin channel, level with the pins.
-  # Beside the macro's edge the rows are short and fed by one strap of each
-  # net, and its current there gave the partition's worst static drop.
-  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] $name]
+  # Each clock pin of a register file loads 25 fF and gets a leaf buffer of
+  # its own. One leaf driver for both pins left 165 ps of slew there at SS,
+  # and one strong buffer for both drew enough current to raise the static
+  # drop around it to 0.61 to 0.75% against the partition's 0.6%.
   set macro_box [[$first_pin getInst] getBBox]
-  set gap [expr {round(($::env(MACRO_CHANNEL) / 2.0) * $dbu) - [[$buffer getMaster] getWidth] / 2}]
+  set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  set gap [expr {round(($::env(MACRO_CHANNEL) / 2.0) * $dbu) - [$master getWidth] / 2}]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + $gap}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  set leaf_net [odb::dbNet_create $block "${name}_clk"]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
+
+  # The buffers stand in the middle of the pin channel, the first level with
+  # the pins and the second two rows nearer the partition's middle, so that
+  # their currents load different rails. Rows beside the macro's side are
+  # short and fed by one strap of each net.
+  set core [$block getCoreArea]
+  set row_height [$master getHeight]
+  set step [expr {[$macro_box yCenter] < [$core yCenter] ? 2 * $row_height : -2 * $row_height}]
+  set index 0
   foreach record $records {
-    [lindex $record 0] connect $leaf_net
+    set pin [lindex $record 0]
+    set pin_name [[$pin getMTerm] getName]
+    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]_$pin_name"
+    set buffer [odb::dbInst_create $block $master $name]
+    set y [expr {$pin_y + $index * $step}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set leaf_net [odb::dbNet_create $block "${name}_clk"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    incr index
   }
-  puts [format "clock tree: %s clocked by %s from %s, nearest leaf driver %.1f um away" \
-    $macro_name $name [$feed getName] [expr {$best / double($dbu)}]]
+  puts [format "clock tree: %s clocked by %d buffers from %s, nearest leaf driver %.1f um away" \
+    $macro_name $index [$feed getName] [expr {$best / double($dbu)}]]
 }
 
 if {$::env(CTS_POST_TCL) ne ""} {

@@ -8,7 +8,7 @@
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.162 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M3 -width 0.162 -pitch $::env(M3_STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}

@@ -203,9 +203,20 @@ for {set index 0} {$index < $top_count} {incr index} {
 set last_chain [lindex $top_chains end]
 set launch_clock $::env(SCAN_MAIN_CLOCK)
 set lockups {}
+# The chain ends on the flops that SCAN_CHAIN_END names, so that the crossing
+# into its scan output has the same source in every layout.
 foreach clock [lsort [dict keys $other_flops]] {
   lappend lockups [list [llength $last_chain] $launch_clock $clock]
-  set last_chain [concat $last_chain [column_order [dict get $other_flops $clock] 1 1]]
+  set ahead {}
+  set behind {}
+  foreach flop [dict get $other_flops $clock] {
+    if {[string match $::env(SCAN_CHAIN_END) [[lindex $flop 0] getName]]} {
+      lappend behind $flop
+    } else {
+      lappend ahead $flop
+    }
+  }
+  set last_chain [concat $last_chain [column_order $ahead 1 1] [column_order $behind 1 1]]
   set launch_clock $clock
 }
 set top_chains [lreplace $top_chains end end $last_chain]

@@ -1,0 +1,82 @@
+Top closure pass
+================
+
+This pass took the top's misses of the second pass (``top_second_pass.rst``) one class at a time, each at its cause, and judged every change at global route before routing. The layouts are T10 to T13 and the final layout named in the run table. All are built from the RTL of ``009cbf0``.
+
+Nets across the east column
+---------------------------
+
+The database of layout T3 is no longer kept, so the list comes from the last layout of the earlier floorplan, which placed the AHB bridge the same way. 410 nets crossed x = 593 um, the west edge of the east column:
+
+- 292 ties of P5's unused lane inputs, beside their pins east of P5, which cross the line only as stubs.
+- 32 ``ahb_hrdata`` nets and 32 ``ahb_hwdata`` nets, and the address, control and response nets of the AHB-Lite port, from the pins to the bridge's registers in the spine.
+- ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n`` and TDO, to the TAP in the spine.
+- the ``fabric_clk`` and ``jtag_tck`` trees, the scan ends and ``scan_en``.
+
+The placer put the bridge and the TAP in the spine because most of their connections are there. Their port paths then ran 220 um over P3 to P5, where the top has only north-south M7, and the corridor under the partitions was the only way east.
+
+After the change the fabric-clock side of the bridge (address-phase registers, bus state, held request words, ``hrdata``, ``hresp`` and ``hreadyout``) and the TAP are held in an inclusive region over the east column, 172 cells. No AHB or JTAG port net crosses the line. What crosses is the crossing itself: 31 held write-data and 9 held address nets to the core side, 29 held read-data nets back, 44 MBIST status nets to the TAP and the TAP's control levels to the MBIST controller, all under the crossings' one-core-cycle bound.
+
+Global route blow-ups
+---------------------
+
+Two changes of this pass overflowed global routing before the cause was found.
+
+- One repeater drove a 220 um crossing net with 928 ps of delay (``load_slew20107``, setup -329 ps at global route). Repair now cuts wires at 80 um at the top, so repeaters stand in the corridor's rows; global route then met setup within 2.8 ps.
+- With the partition's views written with their wires (below), the router's repairs put 31,803 to 38,191 buffers on 25,122 to 31,447 nets at global route and overflowed the corridor under P5 (``GRT-0232``, 2,650 nets across 799 tracks). The log named the cause: ``RSZ-9972 Found 9778 net(s) into or over blocks that need sharper edges``, cures against switching neighbours, which no limit asks for. With those cures off at the top, repair at global route added 332 buffers.
+
+Routing and sign-off runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Result
+   * - T10
+     - east column, channel ties and leaves, fabric root delay, scan hold session, segment selects
+     - routed, 0 violations; the sign-off run could not read the netlist, because a select's inverter and its output net had the same name
+   * - trial
+     - M8 and M9 straps 2.0 um wide for the drop
+     - 283 router violations (235 M9 and 48 M8 spacing): wide metal needs 1.0 um of space, so 1.6 um at a 5.2 um pitch is already the densest
+   * - T11
+     - M7 straps every 5.4 um of each net
+     - 0 violations; equiv, rtl, electrical, ir and placement pass; hold in shift and capture -8.3 to -12.5 ps on ``core_rst_n``; a stale scan-out crossing entry
+   * - T13
+     - scan hold buffers kept, clock paths held to 90 ps, strong register-file clock leaves
+     - top: setup passes in every mode and corner; hold in shift and capture -0.8 ps at FF on ``fabric_rst_n``; partition: drop 0.70% VDD and 0.75% VSS at the strong leaves
+
+The hold misses on the reset ports came from two places. The global route session repairs setup under the mission constraints, where these ports have no hold check, and took the scan session's buffers out again. The scan session judges placement estimates, and the routed path came out 10.8 ps worse than it thought. Its buffers are now kept from later repairs, and paths from the reset ports and scan inputs get a 30 ps margin in that session.
+
+Partition views
+---------------
+
+The partition's timing views were written from an extraction that the timer never read, so they had no wire delay inside the partition. Read back, the views move an input's arrival from 712 to 772 ps, an output's from 270 to 374 ps, and the clock's network delay from about 110 to about 150 ps, which is nearer the 173 ps mean arrival that sign-off measures. The hold requirement at the lane inputs rose from about 40 to about 70 ps, and the top added the hold buffers that this needs.
+
+Register-file clock leaves
+--------------------------
+
+With the clock paths held to 90 ps, the register files' clock pins (25 fF each, two a macro) were over: one leaf driver for both pins left 165 ps at SS. Stronger leaves broke the partition's drop share instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Place
+     - Drop VDD / VSS (limit 0.6%)
+   * - BUFx16f, one a macro
+     - level with the pins
+     - 0.696% / 0.752%
+   * - BUFx16f, one a macro
+     - a strap pitch from the partition's edges
+     - pass / 0.710%
+   * - BUFx8, one a macro
+     - a strap pitch from the edges
+     - pass / 0.607%
+   * - BUFx8, one a macro
+     - past the macro's inner edge
+     - 0.651% / 0.698%
+   * - BUFx4, one a pin
+     - level with the pins, two rows apart
+     - pass / 0.744% at a tree leaf nearby
