@@ -133,6 +133,30 @@ MACRO ecr_partition
         RECT 0.000 57.000 0.048 57.048 ;
     END
   END scan_out[7]
+  PIN lane_in_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT 0.000 70.000 0.070 70.032 ;
+    END
+  END lane_in_data[0]
+  PIN lane_in_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 71.000 0.070 71.024 ;
+    END
+  END lane_in_data[1]
+  PIN drain_in_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT 83.930 80.000 84.000 80.032 ;
+    END
+  END drain_in_data[0]
   PIN core_clk
     DIRECTION INPUT ;
     USE CLOCK ;
