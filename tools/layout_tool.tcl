@@ -6,3 +6,16 @@
 if {$::env(CROSSTALK_REPAIR) == 0} {
   set_signoff_parts -noise_cures 0
 }
+
+# ROUTED REPAIR
+# Repair on extracted wires, with the router's own incremental routing and
+# extraction after each round.
+proc routed_repair {setup_margin hold_margin extraction_rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules]
+}
+
+# Markers left by a repair's routing are mended in place.
+proc mend_route {} {
+  finish_route
+}
