@@ -194,7 +194,13 @@ groute_inputs := $(R)/6_cts.odb flow/scripts/global_route.tcl flow/scripts/fence
 groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT TIE_NET_LAYERS
 
 route_inputs := $(R)/7_groute.odb flow/scripts/route.tcl $(layout_scripts) $(FAST_LIB_FILES)
-route_settings := $(layout_settings) FILL_CELLS
+route_settings := $(layout_settings) $(repair_settings)
+
+eco_inputs := $(R)/8_route.odb flow/scripts/eco.tcl $(layout_scripts) $(FAST_LIB_FILES) $(ECO_SDC)
+eco_settings := $(layout_settings) SETUP_MARGIN ECO_SDC ECO_HOLD_MARGIN SCAN_HOLD_PORTS SCAN_ENABLE_PORT
+
+final_inputs := $(R)/8_eco.odb flow/scripts/final.tcl $(layout_scripts) $(FAST_LIB_FILES)
+final_settings := $(layout_settings) FILL_CELLS
 
 gds_inputs := $(R)/8_final.def flow/scripts/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(BLOCK_GDS)
 gds_settings := GDS_ALLOW_EMPTY
@@ -205,7 +211,7 @@ abstract_inputs := $(R)/8_final.odb flow/scripts/abstract.tcl flow/scripts/open_
 abstract_settings := $(layout_settings) VIEW_CORNERS VIEW_PIN_OPENING
 
 # STAGES
-.PHONY: synth floorplan scan pdn place cts groute route gds abstract picture equiv check-placed early bench signoff clean
+.PHONY: synth floorplan scan pdn place cts groute route eco gds abstract picture equiv check-placed early bench signoff clean
 
 synth: $(R)/1_synth.v
 floorplan: $(R)/2_floorplan.odb
@@ -215,6 +221,7 @@ place: $(R)/5_place.odb
 cts: $(R)/6_cts.odb
 groute: $(R)/7_groute.odb
 route: $(R)/8_final.odb
+eco: $(R)/8_eco.odb
 gds: $(R)/8_final.gds
 abstract: $(R)/views/$(DESIGN).lef
 picture: $(R)/5_place.png $(R)/8_final.png
@@ -230,6 +237,8 @@ $(R)/place.inputs: $(R)/4_pdn.odb
 $(R)/cts.inputs: $(R)/5_place.odb
 $(R)/groute.inputs: $(R)/6_cts.odb
 $(R)/route.inputs: $(R)/7_groute.odb
+$(R)/eco.inputs: $(R)/8_route.odb
+$(R)/final.inputs: $(R)/8_eco.odb
 $(R)/gds.inputs: $(R)/8_final.odb
 $(R)/abstract.inputs: $(R)/8_final.odb
 
@@ -263,8 +272,17 @@ $(R)/7_groute.odb: $(R)/groute.inputs
 	$(call run_layout,flow/scripts/global_route.tcl,7_groute)
 	@cat $(REPORTS_DIR)/groute_summary.rpt
 
-$(R)/8_final.odb: $(R)/route.inputs
+$(R)/8_route.odb: $(R)/route.inputs
 	$(call run_layout,flow/scripts/route.tcl,8_route)
+
+# ECO on the routed database, a stage and a saved database of its own, under
+# the constraints that ECO_SDC names.
+$(R)/8_eco.odb: $(R)/eco.inputs
+	$(if $(ECO_SDC),export SDC_FILE=$(ECO_SDC);) $(call run_layout,flow/scripts/eco.tcl,8_eco)
+	@cat $(REPORTS_DIR)/eco_summary.rpt
+
+$(R)/8_final.odb: $(R)/final.inputs
+	$(call run_layout,flow/scripts/final.tcl,8_final)
 	@cat $(REPORTS_DIR)/route_summary.rpt
 
 # KLayout merges the cells' layouts into the routed DEF.

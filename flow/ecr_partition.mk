@@ -88,6 +88,10 @@ export ROUTING_ADJUSTMENT := 0.25
 export TIE_NET_LAYERS :=
 export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# ECO
+export ECO_SDC :=
+export ECO_HOLD_MARGIN := 0
+
 # LAYOUT
 # The kit ships no layout of the register file.
 export GDS_ALLOW_EMPTY := fakeregfile.*

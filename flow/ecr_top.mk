@@ -126,6 +126,11 @@ export ROUTING_ADJUSTMENT := 0.25
 export TIE_NET_LAYERS := M5-M7
 export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# ECO
+# Scan-mode hold on the routed wires, under the capture constraints.
+export ECO_SDC := flow/sdc/ecr_top.capture.sdc
+export ECO_HOLD_MARGIN := 10
+
 # LAYOUT
 # The partition's layout holds the register files, which the kit ships without one.
 export GDS_ALLOW_EMPTY := fakeregfile.*

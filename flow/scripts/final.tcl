@@ -1,0 +1,53 @@
+set load_db $::env(RESULTS_DIR)/8_eco.odb
+set load_corners 1
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The repairs' own routing can leave a marker or two, which are mended in
+# place before the count.
+mend_route
+detailed_route -check_only -output_drc $reports/route_check.rpt
+set check [open $reports/route_check.rpt]
+set violations [regexp -all -line {^violation type} [read $check]]
+close $check
+
+# FILL
+# Plain fillers only: decap cells laid after routing can break spacing to the
+# wires above them.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $results/8_final.odb
+write_def $results/8_final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $results/8_final.v
+
+# EXTRACTED TIMING
+# A short that routing left would stop the extraction. It is counted above and
+# fails sign-off, so the timing reports are still written around it.
+extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+write_spef $results/8_final.spef
+read_spef $results/8_final.spef
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+report_clock_skew > $reports/route_skew.rpt
+report_clock_skew -hold >> $reports/route_skew.rpt
+
+set wire_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
+  }
+}
+set summary [open $reports/route_summary.rpt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s routed: %s corner setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+    $::env(DESIGN) $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+puts $summary [format "%s routed: %d router violations, %.0f um of signal wire" \
+  $::env(DESIGN) $violations [expr {$wire_length / double($dbu)}]]
+close $summary
