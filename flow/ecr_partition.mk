@@ -72,6 +72,7 @@ export CLOCK_WIRE_LAYER := M5
 # static drop around them to 0.64 to 0.79% against the partition's 0.6%.
 export MACRO_CLOCK_PINS := rclk wclk
 export MACRO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+export MACRO_FEED_BUFFER := BUFx8_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW := 30

@@ -80,3 +80,24 @@ With the clock paths held to 90 ps, the register files' clock pins (25 fF each, 
    * - BUFx4, one a pin
      - level with the pins, two rows apart
      - pass / 0.744% at a tree leaf nearby
+   * - BUFx4, one a pin; tree buffers up to BUFx8
+     - level with the pins, two rows apart
+     - pass / pass; setup +116.5 ps, hold +8.2 ps
+   * - BUFx4, one a pin; tree buffers up to BUFx8, BUFx12f root
+     - level with the pins, two rows apart
+     - pass / pass; setup +142.6 ps, hold +14.0 ps
+
+The leaf trials showed that the hot spots follow the strong buffers wherever they stand: a BUFx12f tree leaf (``clkbuf_leaf_5__02797_``) became the worst point once the macro leaves were small. A trial with M3 straps every 2.7 um, to shorten the thin rails to each heavy cell, stopped in detailed placement (``DPL-0036``). The tree now stops at BUFx8 with a BUFx12f root, and each register-file clock pin has a BUFx4 of its own; the partition's drop fell to 0.41%.
+
+Clean rebuild of ``bcc56e6``
+----------------------------
+
+A ``make signoff`` from a clean checkout of ``bcc56e6`` gave ``SIGNOFF PASS`` at the partition (setup +142.6 ps, hold +14.0 ps, drop 0.41%, 19,732 cells, 61.5%). The top passed every check that had finished, ir and routing among them, but slack:
+
+::
+
+    FAIL  slack        82 of 84 items passed
+          fail hold/shift/SS: -0.001306 ns (at least 0), core_rst_n to u_core_reset_sync.u_sync.stage[0]$_DFF_P_/D
+          fail hold/capture/SS: -0.001306 ns (at least 0), core_rst_n to u_core_reset_sync.u_sync.stage[0]$_DFF_P_/D
+
+The path ran ``core_rst_n``, its port buffer, a wire-length repeater added at global route, and the synchronizer, with none of the scan session's 11 buffers on it. The run was stopped there, before its DRC and clock checks. The fix is the ECO stage: the route stage writes ``8_route.odb``, and ``eco.tcl`` repairs hold under the capture constraints on the extracted wires with the routed repair, which routes what it changes, into ``8_eco.odb``. With the ECO's margin at 15 ps the repair padded every shift path to it (1,942 buffers); at the mission sessions' 10 ps it added 125.

@@ -81,9 +81,8 @@ proc register_leaves {root} {
 }
 
 # A macro's clock pins load a leaf as much as eight registers, and the nearest
-# leaf driver can stand tens of microns away. Each macro therefore gets a leaf
-# buffer of its own beside its clock pins, fed from the net that feeds the
-# nearest register leaf, so that it sits at the registers' depth.
+# leaf driver can stand tens of microns away. Each clock pin therefore gets a
+# buffer of its own beside it, fed at the depth of the nearest register leaf.
 set macro_leaves [dict create]
 foreach record $macro_clock_pins {
   lassign $record iterm root
@@ -112,7 +111,20 @@ dict for {macro_name records} $macro_leaves {
       set leaf_driver [$iterm getInst]
     }
   }
-  set feed [[$leaf_driver findITerm A] getNet]
+
+  # A feed buffer beside the leaf driver carries the macro's clock to its pin
+  # channel. The pin buffers hung straight on the net above the leaf left its
+  # slew at 100 ps against the clock paths' 90, and hung on the leaf itself
+  # they changed the route at the pins, which then shorted to a supply bar.
+  set feed_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]_feed"
+  set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_FEED_BUFFER)] $feed_name]
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  $feed_buffer setLocation $leaf_x $leaf_y
+  $feed_buffer setPlacementStatus PLACED
+  [$feed_buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set feed [odb::dbNet_create $block "${feed_name}_clk"]
+  $feed setSigType CLOCK
+  [$feed_buffer findITerm Y] connect $feed
 
   # Each clock pin of a register file loads 25 fF and gets a leaf buffer of
   # its own. One leaf driver for both pins left 165 ps of slew there at SS,

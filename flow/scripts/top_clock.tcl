@@ -87,8 +87,10 @@ while {$core_mean - $fabric_mean > $::env(CLOCK_BALANCE_TOLERANCE)} {
   if {$delays >= 40} {
     error "clock tree: $::env(CLOCK_BALANCED) still [expr {$core_mean - $fabric_mean}] ps ahead after $delays delay buffers"
   }
-  set before [llength [$block getInsts]]
-  insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+  # The first buffer inserted ends the chain and drives the tree's root, a
+  # large input with some wire: a delay cell there left 174 ps of slew.
+  set cell [expr {$delays == 0 ? $::env(CLOCK_DELAY_DRIVER) : $::env(CLOCK_DELAY_CELL)}]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $cell \
     -buffer_name "$::env(CLOCK_BALANCED)_delay" -net_name "$::env(CLOCK_BALANCED)_delayed"
   foreach iterm [[$port getNet] getITerms] {
     set inst [$iterm getInst]
