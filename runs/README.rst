@@ -136,5 +136,85 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - n/a
      - n/a
      - n/a
+   * - ``top_closure`` (T10)
+     - ``3d65ffd``
+     - top
+     - detailed route
+     - -0.0 (flow)
+     - 0
+     - +15.2 (flow, FF)
+     - none
+     - 0 router; sign-off could not read the netlist
+     - 52,244 cells (70.5%)
+   * - ``top_closure`` (trial)
+     - ``3d65ffd``
+     - top
+     - global route
+     - -329.4 to overflow
+     - n/a
+     - n/a
+     - GRT-0232
+     - n/a
+     - 31,803 to 38,191 repair buffers
+   * - ``top_closure`` (T11)
+     - ``3d65ffd``
+     - top
+     - detailed route, sign-off subset
+     - +79.5 (sign-off, func SS)
+     - 0
+     - -12.5 (shift and capture FF)
+     - none
+     - 0 router
+     - 70.5%
+   * - ``top_closure`` (T13)
+     - ``581b7b6``
+     - top
+     - detailed route, sign-off subset
+     - pass in every mode
+     - 0
+     - -0.8 (shift and capture FF)
+     - none
+     - 0 router, DRC pass
+     - 48,428 cells
+   * - ``top_closure`` (T13)
+     - ``581b7b6``
+     - partition
+     - sign-off FAIL (ir)
+     - +160.6
+     - 0
+     - +12.5
+     - none
+     - 0 router, DRC pass
+     - 19,408 cells
+   * - ``top_closure`` (``c87167f``, clean)
+     - ``c87167f``
+     - top
+     - sign-off FAIL (clocks)
+     - pass in every mode
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 router, DRC pass
+     - 52,146 cells (70.5%)
+   * - ``top_closure`` (final)
+     - ``883ead6``
+     - partition
+     - sign-off PASS, recorded
+     - +160.8
+     - 0
+     - +13.7 (FF)
+     - none
+     - 0 router, DRC pass
+     - 20,001 cells (61.8%)
+   * - ``top_closure`` (final)
+     - ``883ead6``
+     - top
+     - sign-off PASS, recorded
+     - pass in every mode
+     - 0
+     - +11.9 (FF)
+     - none
+     - 0 router, DRC pass
+     - 55,495 cells (70.8%)
 
 Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced to 300 pixels and 32 colours with ImageMagick for this folder.

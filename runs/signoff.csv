@@ -2,15 +2,36 @@ name,figure,value
 ecr_partition,bench_cycles,2000
 ecr_partition,bench_full_rate_end_ns,2018
 ecr_partition,bench_full_rate_start_ns,18
-ecr_partition,cell_area_um2,2580.91
+ecr_partition,cell_area_um2,2574.62
 ecr_partition,core_area_um2,7901.6
 ecr_partition,die_area_um2,7901.6
 ecr_partition,excepted_endpoints,0
 ecr_partition,exceptions,2
-ecr_partition,hold_slack_ns,0.010394
+ecr_partition,hold_slack_ns,0.013685
 ecr_partition,period_ns,1
-ecr_partition,power_mw,38.8369
-ecr_partition,setup_slack_ns,0.167073
+ecr_partition,power_mw,38.8433
+ecr_partition,setup_slack_ns,0.160841
 ecr_partition,synth_cells,14157
 ecr_partition,timed_endpoints,23426
-ecr_partition,wire_length_um,167762
+ecr_partition,wire_length_um,168774
+ecr_top,bench_cycles,3085
+ecr_top,bench_egress_bytes_per_cycle,20.966
+ecr_top,bench_ingress_bytes_per_cycle,64
+ecr_top,bench_random_ingress_bytes_per_cycle,61.799
+ecr_top,bench_starve_drain_cycles,130
+ecr_top,bench_starve_ingress_bytes_per_cycle,59.749
+ecr_top,bench_steady_end_ns,2956
+ecr_top,bench_steady_start_ns,80
+ecr_top,cell_area_um2,8025.49
+ecr_top,core_area_um2,78577.2
+ecr_top,die_area_um2,78577.2
+ecr_top,excepted_endpoints,1556
+ecr_top,exceptions,17
+ecr_top,hold_slack_ns,0.011882
+ecr_top,max_delays_ns,1
+ecr_top,period_ns,1
+ecr_top,power_mw,252.687
+ecr_top,setup_slack_ns,0
+ecr_top,synth_cells,34728
+ecr_top,timed_endpoints,93508
+ecr_top,wire_length_um,548401

@@ -101,3 +101,68 @@ A ``make signoff`` from a clean checkout of ``bcc56e6`` gave ``SIGNOFF PASS`` at
           fail hold/capture/SS: -0.001306 ns (at least 0), core_rst_n to u_core_reset_sync.u_sync.stage[0]$_DFF_P_/D
 
 The path ran ``core_rst_n``, its port buffer, a wire-length repeater added at global route, and the synchronizer, with none of the scan session's 11 buffers on it. The run was stopped there, before its DRC and clock checks. The fix is the ECO stage: the route stage writes ``8_route.odb``, and ``eco.tcl`` repairs hold under the capture constraints on the extracted wires with the routed repair, which routes what it changes, into ``8_eco.odb``. With the ECO's margin at 15 ps the repair padded every shift path to it (1,942 buffers); at the mission sessions' 10 ps it added 125.
+
+Clean rebuild of ``c87167f``
+----------------------------
+
+The second clean rebuild signed off the partition again and failed the top on one check:
+
+::
+
+    FAIL  clocks       40 of 44 items passed
+          fail slew/func/TT: 77.357 ps (at most 60), u_ahb_bridge.held_wdata[1]$_DFFE_PP_/CLK; 71 of 9747 pins over
+
+Everything else of the top passed, setup and hold in all four modes with the ECO among them. The project's clock-slew check on the same layout (with its parasitics) found 56 pins over the constraints' 90 ps at SS: the input of the fabric tree's root, 174 ps, driven by the last delay cell of the root delay, and the inputs of the register files' pin buffers in every partition, 99.6 to 101.5 ps, which hung with their wires on the net above a register leaf. The slow root edge also slowed every stage below it, which put the 71 fabric flops over 60 ps at TT. Two changes followed (``883ead6``): the delay chain ends in a BUFx8, and each register file gets a BUFx8 feed beside its register leaf's driver, which carries the clock to the pin channel. On the rebuilt layout the clock-slew check passed at SS (worst 87.0 ps) and FF, every clock pin read 48 ps or less at TT, and the partition passed its ir (0.42%), clocks and slack checks (setup +160.8 ps, hold +13.7 ps). A trial that hung the pin buffers on the register leaf itself shorted a route to a supply bar beside the macro's clock pins.
+
+Slews on wire-heavy clock nets grow less from TT to SS than on a gate (about 1.15 times here, against 1.5 on the data pin behind the 90 ps limit), so the 60 ps bar at TT binds there before the 90 ps limit at SS does.
+
+Clean rebuild of ``883ead6``: sign-off
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``883ead6`` took 46 minutes on 8 threads:
+
+::
+
+    SIGNOFF PASS ecr_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ecr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat timing: 8 runs passed: PASS
+    clock slew: 8 runs passed: PASS
+    drop VDD: partition 0.420% + top 1.115% = 1.535% at the workload, 1.918% (13.43 mV) at 1.25 times, at most 3% (21.00 mV of 0.7 V): PASS
+    drop VSS: partition 0.415% + top 1.526% = 1.941% at the workload, 2.427% (16.99 mV) at 1.25 times, at most 3% (21.00 mV of 0.7 V): PASS
+    scan shift: PASS (12 checks), mbist: PASS (clean, defect, pair, every), reset: PASS (both levels)
+    PASS scan_chains: 12 chains of 1942 to 1943 flops, longest hop 596.6 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Second pass (T8)
+     - Final (``883ead6``)
+   * - AHB port setup at SS
+     - -500 ps (write data), -485 ps (``hreadyout``)
+     - AHB_ROW
+   * - hold in shift and capture
+     - -54 ps
+     - +25.3 ps at SS, +11.9 ps at FF
+   * - tied partition inputs
+     - 279 pins over 0.32 ns
+     - none over
+   * - lockup latch clock-pin slew at TT
+     - 170 ps
+     - 30.8 ps worst clock pin of the top
+   * - static drop, top (VDD, VSS)
+     - 1.81%, 1.90%
+     - 1.11%, 1.53%
+   * - DRC
+     - 1,436 M4.W.3
+     - 0
+   * - equiv and rtl on the spine latches
+     - open
+     - pass, with the [[retimed]] entry removed
+   * - flat timing, worst hold
+     - -34.0 ps (shift, SS)
+     - +0.9 ps (shift, FF)
+
+The whole unit holds 175,501 cells as placed (six partitions of 20,001 and the top's 55,495) and the 48 SRAMs. The records were renewed by the run, and ``runs/signoff.csv`` holds both levels.
+
+Not checked here: the partition's own DRC samples windows, and the top's DRC over the merged strip covers their inside. Power and drop rest on the SRAM's typical-only view scaled to 3 mW, so they are estimates.
