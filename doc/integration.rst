@@ -3,7 +3,7 @@ Integration notes
 
 Thetford-ECR is delivered as one hardened block, ``ecr_top``, a strip of 614 x 128 um between the receive packet pipeline (north) and the host DMA engine (south). It holds six hardened partitions (``ecr_partition``, ``u_part0`` to ``u_part5`` west to east) around a spine. Ports and registers are specified in ``interface.rst``, the floorplan and clocking in ``plan.rst``, and test access in ``test_access.rst``.
 
-The partition's figures come from its full sign-off run on the layout of commit ``0c83542``, which passed (the same figures as run P3 in ``runs/partition_signoff.rst``). The top is not signed off. Its figures come from the last full sign-off run of the top, layout T8 (``runs/top_second_pass.rst``, RTL of ``009cbf0``), and are marked T8. They will change when the top is rebuilt.
+Every figure below comes from the clean rebuild of commit ``883ead6``, in which ``make signoff`` built both levels from a clean checkout, ran the sign-off of each and then the project's own checks on the final layouts. Both levels passed every check (see Sign-off status).
 
 Views
 -----
@@ -40,38 +40,37 @@ Pins and clocks
      - TT
      - FF
      - Deviation allowed
-     - Run
    * - ``core_clk``
-     - 370, 12
-     - 276, 9
-     - 223, 9
+     - 398, 22
+     - 295, 17
+     - 238, 14
      - 50 (500 in scan modes)
-     - T8
    * - ``fabric_clk``
-     - 253, 3
-     - 199, 4
-     - 168, 4
+     - 418, 3
+     - 297, 4
+     - 228, 4
      - 100 (500 in scan modes)
-     - T8
    * - ``jtag_tck``
-     - 193, 1
-     - 146, 0
-     - 119, 0
+     - 80, 3
+     - 58, 0
+     - 47, 1
      - 1000
-     - T8
    * - ``core_clk`` at a partition's pin
-     - 173, 15
-     - 126, 14
-     - 101, 13
-     - 50
-     - ``0c83542``
+     - 185, 8
+     - 133, 6
+     - 105, 5
+     - 50 (500 in scan modes)
+
+The deviations are those of the func mode. In the scan modes more registers count as port registers (2,885 for ``core_clk`` at the top instead of 1,465), and the deviations change by less than 0.1 ps.
+
+Every clock pin is held to 60 ps of slew at TT. The partition's worst is 28.5 ps. The worst of the top's 9,747 clock pins is 30.8 ps, at ``u_spine.u_tracker.shard_done[398]``. The constraints also limit every pin of the clock trees, buffers included, to 90 ps. Checked on both levels as one design at SS and FF, the worst of the 27,890 pins is 87.0 ps at SS, at the buffer that drives the read clock of ``u_bank3.u_macro`` in each partition.
 
 Port budgets and slack
 ----------------------
 
-The budget is the delay that the chip may use outside the block, each way. Slack is what is left inside the block on top of it, in the func mode (MBIST gives the same figures) and, for the scan pins, in the shift mode (capture gives the same). Each figure is the worst slack of the endpoints whose worst path starts at the interface's inputs or ends at its outputs, read from the sign-off timing tables of run T8. A dash marks an interface whose endpoints all have a worse path from elsewhere.
+The budget is the delay that the chip may use outside the block, each way. Slack is what is left inside the block on top of it, in the func mode (MBIST gives the same figures) and, for the scan pins, in the shift mode (capture gives the same). Each figure is the worst slack of the endpoints whose worst path starts at the interface's inputs or ends at its outputs, read from the sign-off timing tables of the clean rebuild.
 
-.. list-table:: Top level, run T8 (ps)
+.. list-table:: Top level (ps)
    :header-rows: 1
 
    * - Interface
@@ -84,124 +83,138 @@ The budget is the delay that the chip may use outside the block, each way. Slack
    * - ingress inputs
      - ``core_clk``
      - 400
-     - 175
-     - 335
-     - 59
-     - 16
+     - 200
+     - 330
+     - 68
+     - 19
    * - ``ingN_tready``
      - ``core_clk``
      - 400
-     - 324
-     - 456
-     - 143
-     - 66
+     - 364
+     - 474
+     - 150
+     - 68
    * - ``ing_release_*``
      - ``core_clk``
      - 400
-     - 160
-     - 363
-     - 212
-     - 104
+     - 185
+     - 375
+     - 194
+     - 92
    * - ``egr_tready``
      - ``core_clk``
      - 450
-     - 20
-     - 259
-     - 82
-     - 30
+     - 26
+     - 262
+     - 87
+     - 40
    * - egress outputs
      - ``core_clk``
      - 450
-     - 204
-     - 366
-     - 118
-     - 51
+     - 236
+     - 396
+     - 131
+     - 57
    * - AHB-Lite inputs
      - ``fabric_clk``
      - 1000
-     - **-500**
-     - 186
-     - 73
-     - 25
+     - 287
+     - 630
+     - 39
+     - 13
    * - AHB-Lite outputs
      - ``fabric_clk``
      - 1000
-     - **-485**
-     - 196
-     - 125
-     - 55
+     - 608
+     - 788
+     - 155
+     - 70
    * - ``jtag_tms``, ``jtag_tdi``
      - ``jtag_tck``
      - 8000
-     - 10389
-     - 10913
-     - \-
-     - \-
+     - 11068
+     - 11244
+     - 46
+     - 15
    * - ``jtag_tdo``
      - ``jtag_tck``
      - 8000
-     - 1225
-     - 1321
-     - 10140
-     - 10061
+     - 1200
+     - 1313
+     - 10156
+     - 10067
    * - ``scan_in`` (shift)
      - tester
      - 4000
-     - 4357
-     - 5031
-     - 129
-     - 54
+     - 4347
+     - 5052
+     - 80
+     - 19
    * - ``scan_out`` (shift)
      - tester
      - 4000
-     - 4446
-     - 5105
-     - 63
-     - 22
+     - 4297
+     - 5033
+     - 122
+     - 53
 
-The AHB setup misses are an open item: the bridge's port registers sit in the spine, about 220 um from the east-end pins. In scan modes every port but the JTAG pins has 40% of the 10 ns tester period. In the mission modes the reset ports are bounded to 1 ns into their synchronizers instead of a budget.
+Every interface meets its budget at both corners. The smallest margin is the hold of the AHB-Lite write data into ``u_ahb_bridge.held_wdata`` at FF. In scan modes every port but the JTAG pins has 40% of the 10 ns tester period. In the mission modes the reset ports are bounded to 1 ns into their synchronizers instead of a budget, and the worse of the two, ``core_rst_n``, has 366 ps of that left at SS and 647 ps at FF.
 
 Partition pins
 --------------
 
 A partition is timed against its neighbours' registers. Each hop is one register-to-register path of about 100 um, so an input may use 50% of the period outside the partition and an output 55%. Inner is the edge toward the spine. Every input is registered at the edge and every output comes from a register.
 
-.. list-table:: Partition, commit ``0c83542`` (ps)
+.. list-table:: Partition (ps)
    :header-rows: 1
 
    * - Pins
      - Edge in, out
      - Budget in, out
      - Setup SS in, out
+     - Setup FF in, out
+     - Hold SS in, out
      - Hold FF in, out
    * - ``ctl_in_*``, ``ctl_out_*`` (reset, MBIST run)
      - inner, outer
      - 500, 550
-     - 293, 184
-     - 20, 80
+     - 299, 195
+     - 383, 315
+     - 55, 146
+     - 18, 68
    * - ``lane_in_*`` (3 slots), ``lane_out_*`` (2 slots)
      - inner, outer
      - 500, 550
-     - 247, 194
-     - 13, 57
+     - 246, 193
+     - 352, 313
+     - 41, 135
+     - 14, 57
    * - ``drain_in_*``, ``drain_out_*``
      - outer, inner
      - 500, 550
-     - 178, 201
-     - 15, 55
+     - 183, 206
+     - 325, 321
+     - 47, 127
+     - 15, 57
    * - ``status_in_*``, ``status_out_*``
      - outer, inner
      - 500, 550
-     - 280, 204
-     - 18, 60
+     - 276, 213
+     - 374, 318
+     - 45, 125
+     - 15, 54
    * - ``scan_in``, ``scan_out`` (8 chains, shift)
      - both, by chain
      - 5000, 5500
-     - 4514, 4041
-     - 10, 43
+     - 4534, 4063
+     - 4617, 4132
+     - 50, 95
+     - 15, 42
    * - ``core_clk``, ``scan_en``, ``test_mode``
      - south
      - clock and constants
+     -
+     -
      -
      -
 
@@ -216,21 +229,19 @@ The block has one supply, VDD, with its return VSS. Power is read at the full-ra
    * - Level
      - Power (mW)
      - VDD and VSS current (mA)
-     - Run
    * - partition
      - 38.8, of which SRAMs 25.2 and leakage 1.0
      - 55
-     - ``0c83542``
    * - top, own logic
-     - 20.8
-     - 30
-     - T8
+     - 19.6
+     - 28
    * - top with six partitions
-     - 253.8
-     - 363
-     - T8
+     - 252.7
+     - 361
 
-The static drop limit is 3% per rail at 1.25 times the workload. Drop is linear in current, so that is 2.4% at the workload, shared as 0.6% inside a partition and 1.8% from the bumps to the partition pins. The sum adds each level's worst point, which bounds the drop at any cell.
+The top's analysis counts each partition at the 38.84 mW of the partition's own run.
+
+The static drop limit is 3% per rail at 1.25 times the workload. Drop is linear in current, so that is 2.4% at the workload, shared as 0.6% inside a partition and 1.8% from the bumps to the partition pins. The sum adds each level's worst point, which bounds the drop at any cell. The partition's analysis is fed at its M6 supply pins and the top's at the bump feed points below.
 
 .. list-table:: Static drop at the workload, % of 0.7 V
    :header-rows: 1
@@ -239,27 +250,24 @@ The static drop limit is 3% per rail at 1.25 times the workload. Drop is linear 
      - Limit
      - VDD
      - VSS
-     - Run
    * - partition, pins to cells
      - 0.6
-     - 0.571 (4.00 mV)
-     - 0.579 (4.05 mV)
-     - ``0c83542``
+     - 0.420 (2.94 mV)
+     - 0.415 (2.91 mV)
    * - top, bumps to partition pins
      - 1.8
-     - **1.806** (12.6 mV)
-     - **1.904** (13.3 mV)
-     - T8
+     - 1.115 (7.80 mV)
+     - 1.526 (10.7 mV)
    * - sum at the workload
      - 2.4
-     - 2.377
-     - 2.483
-     -
+     - 1.535
+     - 1.941
    * - sum at 1.25 times the workload
      - 3.0
-     - 2.971
-     - **3.104**
-     -
+     - 1.918 (13.4 mV)
+     - 2.427 (17.0 mV)
+
+The worst top-level points are in ``u_part5`` on VDD and in ``u_part1`` on VSS. The sums are those of the drop-sum check that ``make signoff`` ran on the two levels' reports, and both are within the limit.
 
 Bumps and straps
 ----------------
@@ -282,7 +290,7 @@ Bumps sit over the whole strip at a 50 um pitch in both directions, alternating 
    * - M9 (vertical) and M8 (horizontal)
      - 1.6 um straps, each net every 5.2 um
    * - M7
-     - 0.544 um straps every 10.8 um, joining the partitions' M6 pins and the spine's grid to M8
+     - 0.544 um straps, each net every 5.4 um, joining the partitions' M6 pins and the spine's grid to M8
    * - M6 and M3
      - 0.288 um and 0.162 um straps every 5.4 um, the M6 straps on the partitions' own
    * - M1 and M2
@@ -296,7 +304,7 @@ Test
 ``test_access.rst`` gives the TAP's instructions, the MBIST registers and procedure, the scan controls and the chain map. In short:
 
 - MBIST is started and read through the TAP. It runs March C- on all 48 macros in parallel with ``core_clk`` at 1.0 GHz and takes about 1,400 core cycles.
-- The top has 12 scan chains. Chains 0 to 7 each pass one chain of every partition and a spine segment, and chains 8 to 11 hold the top's own flops. They shift with ``scan_en`` and ``test_mode`` high and ``core_clk`` and ``fabric_clk`` driven together at 10 ns.
+- The top has 12 scan chains. Chains 0 to 7 each pass one chain of every partition and a spine segment, and chains 8 to 11 hold the top's own flops. Chain 11 ends on the ``fabric_clk`` flops, behind a lockup latch, and its last flops hold the AHB-Lite write data. The chains shift with ``scan_en`` and ``test_mode`` high and ``core_clk`` and ``fabric_clk`` driven together at 10 ns.
 - The TAP's flops are the only flops off the chains.
 
 Resets
@@ -321,3 +329,32 @@ Each reset asserts asynchronously and is synchronized in its own domain. A reset
      - one TCK period, since it clears the TAP at once
 
 After ``core_rst_n`` rises, ingress stays closed for 8 cycles and then until software sets ``CONTROL.enable``.
+
+Sign-off status
+---------------
+
+Both levels are signed off. The sign-off gave ``SIGNOFF PASS`` at the partition, with all 28 checks that apply to it passed, and at the top, with all 29 passed. The project's own checks, which ``make signoff`` then runs on the final layouts, all passed too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift on the final netlists
+     - the 8 chains of the partition and the 12 of the top
+   * - MBIST through the TAP on the top's final netlist
+     - all four runs listed in ``test_access.rst``
+   * - four-state reset at each reset's minimum length
+     - 5 checks on the partition and 10 on the top
+   * - flat timing of both levels as one design, four modes at SS and FF
+     - 8 sessions, worst setup 0 ps, worst hold 0.9 ps
+   * - clock-pin slew of both levels' trees, four modes at SS and FF
+     - 27,890 pins, worst 87.0 ps against 90 ps
+   * - drop sum at 1.25 times the workload
+     - VDD 1.918% and VSS 2.427% against 3%
+   * - placed-design checks
+     - 7 of 7 at each level
+
+The worst setup slack at the top, 0 ps in the func, capture and MBIST modes, is on the paths from the latch that opens each spine segment through its select into the latch that closes it. The second latch is transparent then and borrows the time (168 ps of the 471 ps allowed on chain 1 at SS). The flat run reads the same 0 ps on these paths.
+
+The worst hold slack of the partition is 13.7 ps at FF, on a lane input. At the top it is 11.9 ps at FF in shift and capture, from ``fabric_rst_n`` into the first stage of its synchronizer, and 12.6 ps in the mission modes, on the AHB-Lite write data. The flat run's worst hold is 0.9 ps at FF in the shift mode, from the ingress input ``ing2_tdata[43]`` into its slot register in the spine.

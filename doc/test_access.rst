@@ -207,12 +207,37 @@ The start is requested at the edge that leaves Update-DR in step 2. Status bit i
 
 Step 5 must begin at least 1,400 core cycles after the start. In a simulation of the RTL with ingress idle, ``done`` was set 1,359 core cycles after it: 3 cycles to pass the start into the core, 34 to close ingress and check the stripes, 1,287 until the farthest engine finished (March C- is 10 operations on each of 128 words, 1,280 cycles), 3 for its status to return and 32 more before the result is set. At a 20 ns TCK, steps 3 and 4 take 70 cycles, or 1.4 us. If ``done`` still reads 0, step 5 is repeated.
 
-A clean run reads ``0x003`` (``done`` and ``pass``). With macro 29 defective it reads ``0x0000_0080_0000_01D1``: ``done`` set, ``pass`` clear, ``first_fail`` 29 and bit 39 (fail map bit 29) set. Macro 29 is bank 5 of ``u_part3``, that is ``u_part3/u_bank5.u_macro``, which holds bytes 8 to 15 of parity line 2. ``make sim-mbist-top`` runs this sequence on the final netlist, once with clean macros and once with macro 29 defective.
+A clean run reads ``0x003`` (``done`` and ``pass``). With macro 29 defective it reads ``0x0000_0080_0000_01D1``: ``done`` set, ``pass`` clear, ``first_fail`` 29 and bit 39 (fail map bit 29) set. Macro 29 is bank 5 of ``u_part3``, that is ``u_part3/u_bank5.u_macro``, which holds bytes 8 to 15 of parity line 2. Note that ``first_fail`` reads 0 both when nothing failed and when macro 0 failed, so ``pass`` and the fail map must be read to tell the two apart.
+
+``make sim-mbist-top`` runs this sequence through the TAP on a netlist of the top with its six partitions, four times. Each run first reads IDCODE, then starts MBIST and reads the status until ``done`` is set, and checks that the start was not refused and no status bit is unknown. Any miss fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Defective macros
+     - Status expected
+   * - clean
+     - none
+     - ``0x003``, with ``pass`` set and the fail map clear
+   * - one defect, read by number
+     - 29 (``u_part3`` bank 5)
+     - ``0x0000_0080_0000_01D1``
+   * - two defects in different partitions
+     - 12 (``u_part1`` bank 4) and 41 (``u_part5`` bank 1)
+     - ``0x0008_0000_0040_00C1``, with ``first_fail`` 12 and fail map bits 12 and 41
+   * - every macro defective
+     - 0 to 47
+     - ``0x03FF_FFFF_FFFF_FC01``, with every fail map bit set, so that each macro is seen to be tested
+
+The target reads the placed netlist by default, and ``make signoff`` points it at the final one.
 
 Scan
 ----
 
-Each partition has eight chains and the top has twelve. Top chains 0 to 7 each pass one chain of every partition and a segment of spine flops. Chains 8 to 11 hold only the top's own flops. A lockup latch sits at every hop between partitions, at each end of a spine segment and at the one hop from ``core_clk`` to ``fabric_clk`` flops, on the clock that launches into it. Chain lengths, pins and every latch are in the chain map below.
+Each partition has eight chains and the top has twelve. Top chains 0 to 7 each pass one chain of every partition and a segment of spine flops between the third and fourth partition of their path. Chains 8 to 11 hold only the top's own flops. A lockup latch sits at every hop between partitions, at each end of a spine segment and at the one hop from ``core_clk`` to ``fabric_clk`` flops, on the clock that launches into it. That hop is in chain 11, whose ``core_clk`` flops are followed by ``u_lockup_to_fabric_clk`` and then every ``fabric_clk`` flop (the AHB-Lite bridge's and the fabric reset synchronizer's), ending on the held write data (``u_ahb_bridge.held_wdata``). Chain lengths, pins and every latch are in the chain map below.
+
+The RTL joins the two latches around each spine segment directly. In the layout an AND-OR select (``u_scan_segment_select_<chain>``) in front of the second latch takes the segment's last flop while ``scan_en`` is high and keeps the direct join while it is low, so the mission modes see the RTL's connection.
 
 .. list-table::
    :header-rows: 1
