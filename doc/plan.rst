@@ -178,7 +178,7 @@ The unit is a strip wedged between the receive packet pipeline (north) and the h
      - 610 to 614
      - 614
 
-The strip length is fixed, so the partitions' size sets the spine's. The partitions came out smaller than planned and the top's own logic larger (``runs/first_synthesis.rst``), so the spine takes the width that the partitions leave, which its 52,000 placed cells need. The west margin grew to 5 um so that the ties of P0's outer-edge inputs sit level with their pins.
+The strip length is fixed, so the partitions' size sets the spine's. The partitions came out smaller than planned and the top's own logic larger (``runs/first_synthesis.rst``), so the spine takes the width that the partitions leave, which its 55,495 routed cells need (clean rebuild of ``883ead6``). The west margin grew to 5 um so that the ties of P0's outer-edge inputs sit level with their pins.
 
 The height is 117.7 um of partition, a 10.2 um corridor along the south edge, about 128 um in all, so the strip is about 4.8 to 1. The partitions sit flush with the north edge, since a thin strip of cells above them overflowed global routing. The corridor carries the clock trunk, resets, scan enable, chain ends and the crossings between the east column and the spine.
 
@@ -191,7 +191,7 @@ Partition
 
 Four macros sit along the north edge and four along the south, mirrored in pairs so that two macros share one pin channel of about 10 um. The GF array and the read-modify-write logic fill the middle band, with each macro's 64 bits next to its channel. Lane and drain registers sit on the inner side. The three partitions west of the spine are placed mirrored (MY), so every partition's inner edge faces the spine.
 
-The partition's area follows from the starting utilization of 53%. Eight macros take 8 x 8.36 x 33.6 = 2,247 um2. The plan's 84 x 118 um (9,912 um2) would have left 0.53 x 9,912 - 2,247 = 2,996 um2 for standard cells. The flow derives the width from the synthesized area at that utilization and keeps the height. The first synthesis gave 1,939 um2 of standard cells, so the partition is 67.1 x 117.7 um (7,902 um2). Routed, it holds 19,995 cells at 61.9%.
+The partition's area follows from the starting utilization of 53%. Eight macros take 8 x 8.36 x 33.6 = 2,247 um2. The plan's 84 x 118 um (9,912 um2) would have left 0.53 x 9,912 - 2,247 = 2,996 um2 for standard cells. The flow derives the width from the synthesized area at that utilization and keeps the height. The first synthesis gave 1,939 um2 of standard cells, so the partition is 67.1 x 117.7 um (7,902 um2). Routed, it holds 20,001 cells at 61.8% (clean rebuild of ``883ead6``).
 
 Layers and pins
 ~~~~~~~~~~~~~~~
@@ -201,7 +201,7 @@ Partitions route M1 to M6. The top routes up to M7, which runs north-south only,
 Clock tree
 ~~~~~~~~~~
 
-The core clock root is at the spine's south edge. A balanced trunk in the corridor feeds each partition's clock pin at the middle of its south edge. Inside a partition the tree starts at that pin, and the SRAM clock pins hang on the register tree through a strong leaf buffer in each pin channel, so macro and flop arrivals stay close and hold buffers stay few in the pin channels.
+The core clock root is at the spine's south edge. A balanced trunk in the corridor feeds each partition's clock pin at the middle of its south edge. Inside a partition the tree starts at that pin. The SRAM clock pins hang on the register tree at the depth of the nearest register leaf, through a feed buffer beside that leaf's driver and a small buffer for each clock pin in the pin channel, so macro and flop arrivals stay close and hold buffers stay few in the pin channels. The partition's tree stops at BUFx8 leaves with a BUFx12f root, because larger leaves raised the static drop around them over the partition's 0.6% share.
 
 The tester runs the core and fabric clocks in phase in the scan modes, and the held request words then cross from the east column to the spine as timed paths. The fabric tree is short, so its root is delayed by a chain of buffers until its mean arrival is within 20 ps of the core clock's. The mission modes time the two clocks apart, and each port budget counts from its own clock's mean arrival, so the delay costs nothing there. A hold repair under the capture constraints, with scan enable free, covers the reset ports, the scan inputs and the crossings, and its buffers are kept from the later repairs, which read the mission constraints.
 

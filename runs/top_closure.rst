@@ -140,7 +140,7 @@ Clean rebuild of ``883ead6``: sign-off
      - Final (``883ead6``)
    * - AHB port setup at SS
      - -500 ps (write data), -485 ps (``hreadyout``)
-     - AHB_ROW
+     - +286.6 ps (``ahb_hsel`` into the bus state), outputs +608.2 ps
    * - hold in shift and capture
      - -54 ps
      - +25.3 ps at SS, +11.9 ps at FF
@@ -166,3 +166,13 @@ Clean rebuild of ``883ead6``: sign-off
 The whole unit holds 175,501 cells as placed (six partitions of 20,001 and the top's 55,495) and the 48 SRAMs. The records were renewed by the run, and ``runs/signoff.csv`` holds both levels.
 
 Not checked here: the partition's own DRC samples windows, and the top's DRC over the merged strip covers their inside. Power and drop rest on the SRAM's typical-only view scaled to 3 mW, so they are estimates.
+
+Release runs
+------------
+
+On the same clean build of ``883ead6``, ``signoff run --release`` was run at each level in turn, and ``make handoff`` built the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, constraints by mode, pin orders, routed databases and documents) in under a minute:
+
+::
+
+    SIGNOFF PASS ecr_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ecr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -4,46 +4,50 @@ Thetford-ECR is the erasure-coding receive unit of a 400G storage-offload NIC, i
 
 ![Routed top level, six partitions around the spine](runs/ecr_top_route.png)
 
-The design is not signed off. The partition passes the sign-off command in full; the top level is routed and has open items. Figures name their run in `runs/`; layouts are from the RTL of commit `009cbf0`, and the table and status are as of commit `ad1fbe9` and the runs listed in `runs/README.rst`.
+Both levels are signed off. One `make signoff` from a clean checkout of commit `883ead6` rebuilt both levels from the RTL and gave `SIGNOFF PASS` at `ecr_partition` and at `ecr_top`, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst`, figures recorded in `runs/signoff.csv`). This is release 1.0, commit `883ead6`: on that clean rebuild `signoff run --release` passes at both levels, and `make handoff` builds every hand-off view. Commits after `883ead6` change only documents, run records, pictures and test cases. The figures below are from that run unless the row names another.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, all four modes, SS and FF | 1.0 GHz, 3% setup uncertainty, 5% OCV | partition: setup +167 ps, hold +10.4 ps (sign-off PASS); top: AHB port paths -43.5 ps (T6) to -500 ps (T8), scan-mode hold -54 ps; flat timing passes mission modes | `partition_signoff`, `first_route`, `top_second_pass`, `flat_timing` |
-| Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench); 64.000 over 640 stripes | `drain_guard`, `drain_rate` |
+| Clock, all four modes, SS and FF | 1.0 GHz, 3% setup uncertainty, 5% OCV, hold at FF too | partition: setup +160.8 ps, hold +13.7 ps; top: every mode passes, hold +11.9 ps (the top's setup figure reads 0 ps because the spine segments' lockup latches borrow time); AHB port paths +286.6 ps on inputs and +608.2 ps on outputs at SS | final |
+| Flat timing across both levels | every mode at SS and FF | all eight sessions pass, worst hold +0.9 ps (shift, FF) | final |
+| Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench); 64.000 over 640 stripes | final, `drain_rate` |
 | Ingress throughput, random order | reported | 61.8 B/cycle | `drain_guard` |
 | Latency, acceptance to parity write | at most 8 cycles | 5, 6 and 7 cycles by partition distance | `spine_stage` |
-| Partition starting utilization | 53% | 53.0% at the floorplan, 61.9% routed | `first_placement`, `partition_signoff` |
+| Size of the whole unit, as placed | about 168,000 cells and 48 SRAMs | 175,501 cells (6 x 20,001 in the partitions, 55,495 at the top) and 48 SRAMs | final |
+| Partition outline and starting utilization | 53%, at most 7,902 um2 | 7,901.6 um2; 53.0% at the floorplan, 61.8% routed | final |
+| Top outline | at most 78,592 um2 (614 x 128 um) | 78,577.2 um2 | final |
 | Channels between partitions | 12 um or less | 8 um | placed-design check |
 | SLVT share | at most 25% of cells | 0% at both levels | placed-design check |
-| Static IR drop, per rail | 3% at 1.25 x workload: 0.6% partition, 1.8% top at the workload | partition 0.579%; top 1.806% VDD, 1.904% VSS fed at the bumps (estimates, SRAM at 3 mW) | `partition_signoff`, `top_second_pass` |
-| Scan chains | 8 a partition, top balanced within 5% | 8 x 285 flops; top 12 chains of 1,942 to 1,943 (0.1%) | `first_placement` |
-| Scan hops inside a partition | 40 um or less | 33.7 um | placed-design check |
-| Lockup latch on every partition and domain hop | every hop | 48 between partitions and spine, 1 core to fabric | scan shift simulation |
-| Scan shift on the final netlists | every chain | pass, both levels | netlist checks |
-| MBIST on the final netlist | passes clean, flags a defect | pass; macro 29 flagged alone | netlist checks |
-| Cells | partition ceiling 50,000 (plan 25,000); top 36,000 own (plan 18,000) | partition 14,157 synthesized, 19,995 placed; top 35,334 synthesized with partitions as six instances, 52,243 placed | `first_synthesis` |
-| DRC and LVS | no class of error beyond a stock block's | partition pass; top LVS pass, DRC 1,436 M4.W.3 markers inside the partitions, from their M5 macro-grid straps | `first_route`, `top_second_pass` |
+| Static IR drop, per rail | 3% at 1.25 x workload | VDD 1.92%, VSS 2.43% at 1.25 times (partition 0.42% and 0.42%, top 1.11% and 1.53% at the workload); estimates, SRAM at 3 mW | final, drop sum |
+| Clock-pin slew | 60 ps at TT (sign-off); the constraints' 90 ps at every tree pin | top 30.8 ps, partition 28.5 ps at TT; every pin of both trees 87.0 ps or less at SS | final, clock-slew check |
+| Scan chains | 8 a partition, top balanced within 5% | 8 x 285 flops; top 12 chains of 1,942 to 1,943 (0.1%) | placed-design check |
+| Scan hops inside a partition | 40 um or less | 33.5 um | placed-design check |
+| Lockup latch on every partition and domain hop | every hop | 49: 48 between partitions and spine, 1 core to fabric | scan shift simulation |
+| Scan shift on the final netlists | every chain | pass, 8 chains of the partition and 12 of the top | netlist checks |
+| MBIST through the TAP on the final netlist | passes clean, flags a defect | clean pass; macro 29 read back alone; macros 12 and 41 exact map; all 48 flagged | netlist checks |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | final |
+| Tests | coverage and mutants over the bars | top: 98.7% lines, 94.8% branches, mutants 100% and 85% (control); partition: 100%, 98.0%, 96.7% and 100% | final |
 
 ## Status
 
-Closed, with the run that shows it:
+Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), design review table (`doc/design_review.rst`) and protocol models (`make model`, `doc/models.rst`).
-- RTL of both levels at full size, `COLUMNS = 16`.
-- Testbenches at both levels: all runs pass; coverage 98.7% of lines and 94.6% of branches at the top, 100% and 98% at the partition; mutants 26 of 30 and 16 of 20 at the top, 29 of 30 and 20 of 20 at the partition.
-- Partition: routed, GDS, `SIGNOFF PASS` in all four modes (`runs/partition_signoff.rst`).
-- Scan shift, four-state reset and MBIST checks on the routed netlists.
+- RTL of both levels at full size, testbenches at both levels with their coverage and mutant bars, and the review table's arguments for the four mutants that no port sequence can tell apart.
+- Both levels routed and signed off from one clean rebuild, with the ECO stage for scan-mode hold on the routed top (`runs/top_closure.rst`).
+- The project's own checks on the final layouts: scan shift, four-state reset and MBIST on the netlists, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check. Each has bad-input cases that fail.
+- Test access description with a generated chain map (`doc/test_access.rst`), integration notes with the final figures (`doc/integration.rst`) and `make handoff`.
 
-Open, each listed in `signoff/pending` with its figure:
+Open: nothing stands in `signoff/pending`.
 
-- Top timing: the AHB port paths run 220 um from the east-end pins to the bridge in the spine and miss setup; hold across the core and fabric trees misses in scan modes. The bridge's port registers belong in the east column.
-- Top static drop: 1.81% and 1.90% against 1.8%.
-- Top DRC: 1,436 M4.W.3 markers from the partition's M5 macro-grid straps, which the partition's own sampled DRC missed.
-- Max slew on the tied inputs of the outer partitions in the committed flow; the fix tried in `top_second_pass` broke the partition's routing and is not committed.
-- Lockup latch clock-pin slew, and the 8 latches after the spine segments in the equivalence checks.
-- `make handoff` is written but has not been run on a signed-off top.
+Notes:
+
+- The partition's own DRC run checks a sample of its windows (the sign-off report notes which). The top's DRC reads the whole strip with the partitions' layouts merged in, so it is the run that covers the partitions' inside.
+- Figures that rest on the SRAM's typical-only, abstract view are estimates: power, the drop, and paths through the SRAMs, which carry a 10% derate.
+- The flow's own timing summaries print a worst slack clipped at zero (`-0.0 ps`) where every path meets.
+- Thin margins: flat timing reads +0.9 ps of hold at FF on an ingress port path (`ing2_tdata[43]`) that the top's sign-off reads at +18.7 ps, and the difference was not traced; the register files' pin buffers are 3 ps under the 90 ps clock-path limit at SS.
 
 The RTL is frozen at commit `009cbf0`. Later RTL changes carry the report line, review finding or failing test behind them.
 
@@ -55,7 +59,8 @@ The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Ver
 |---|---|
 | `make ci` | the test command: bench checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, the placed-design check, and the early sign-off run at both levels |
 | `make` | every level from RTL to routed database and GDS, with the partition's views |
-| `make signoff` | the full sign-off run at both levels and the project's own checks |
+| `make signoff` | both levels rebuilt and signed off, then the project's own checks on the final layouts: scan shift, four-state reset and MBIST on the netlists, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
+| `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make model` | the protocol models (outside CI) |
 
 `.ci/run` installs what CI uses and runs `make ci`.
@@ -70,8 +75,8 @@ The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Ver
 | `flow/` | settings by stage (`*.mk`), stage scripts (`scripts/`) and constraints by mode (`sdc/`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | the project's own checks and helpers |
-| `tools/` | the tool layer: command lines and the synthesis script |
+| `tools/` | the tool layer: command lines, the synthesis script and the layout tool's settings |
 | `models/` | protocol models |
-| `doc/` | plan, interface, integration notes, design review, models |
+| `doc/` | plan, interface, integration notes, test access, design review, models |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | inputs that the project's own checks must reject |
