@@ -217,4 +217,4 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 router, DRC pass
      - 55,495 cells (70.8%)
 
-Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced to 300 pixels and 32 colours with ImageMagick for this folder.
+Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
