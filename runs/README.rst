@@ -186,6 +186,26 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - 19,408 cells
+   * - ``top_closure`` (``bcc56e6``, clean)
+     - ``bcc56e6``
+     - partition
+     - sign-off PASS
+     - +142.6
+     - 0
+     - +14.0 (FF)
+     - none
+     - 0 router, DRC pass
+     - 19,732 cells (61.5%)
+   * - ``top_closure`` (``bcc56e6``, clean)
+     - ``bcc56e6``
+     - top
+     - sign-off stopped after slack FAIL
+     - pass in every mode
+     - 0
+     - -1.3 (shift and capture, SS)
+     - none
+     - 0 router
+     - 70.5%
    * - ``top_closure`` (``c87167f``, clean)
      - ``c87167f``
      - top
@@ -216,5 +236,15 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - 55,495 cells (70.8%)
+   * - ``top_closure`` (release)
+     - ``883ead6``
+     - both levels
+     - ``signoff run --release`` PASS
+     - as the final run
+     - 0
+     - as the final run
+     - none
+     - 0 router, DRC pass
+     - as the final run
 
 Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

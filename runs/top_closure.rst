@@ -119,6 +119,13 @@ Slews on wire-heavy clock nets grow less from TT to SS than on a gate (about 1.1
 Clean rebuild of ``883ead6``: sign-off
 --------------------------------------
 
+.. image:: ecr_top_route.png
+   :alt: Routed top of 883ead6, six partitions around the spine, east column at the right
+
+.. image:: ecr_partition_route.png
+   :alt: Routed partition of 883ead6
+
+
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``883ead6`` took 46 minutes on 8 threads:
 
 ::
