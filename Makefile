@@ -84,6 +84,23 @@ handoff: gds-partition abstract-partition gds-top abstract-top $(SIM_CELLS)/done
 	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out $(HANDOFF)/doc/chain_map.rst
 	cp doc/interface.rst doc/integration.rst doc/test_access.rst $(HANDOFF)/doc/
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of the
+# RTL and the testbench.
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/done
+
+$(ECO_SRC)/done: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/model/*.sv)
+	rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  if test -s $$patch; then patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; \
+	done
+	touch $@
+
 # CHAIN MAP
 # The test access description's chain map, from the current layouts of both levels.
 CHAIN_MAP_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains.rpt \

@@ -1,7 +1,7 @@
 Thetford-ECR interface
 ======================
 
-This note gives what is seen at the ports and registers of ``ecr_top`` and of the hardened partition ``ecr_partition``. It is the reference for the testbenches and the reference model (``tb/ecr_ref_pkg.sv``). Where two requests can meet on one address or resource, the outcome is stated, or it is stated that the order is free.
+This note gives what is seen at the ports and registers of ``ecr_top`` and of the hardened partition ``ecr_partition``. It describes release 1.0, and the section *Stripe abort (release 1.1)* adds what release 1.1 changes; where that section says nothing, release 1.1 behaves as release 1.0. It is the reference for the testbenches and the reference model (``tb/ecr_ref_pkg.sv``). Where two requests can meet on one address or resource, the outcome is stated, or it is stated that the order is free.
 
 Top-level ports
 ---------------
@@ -395,3 +395,111 @@ Partition ports
 A write lane word taken at edge Eh is multiplied by its four coefficients and the read address goes to the macros at Eh+1. At Eh+2 the write data is the product XOR the stored line. The stored line is the previous write's data when the previous lane word wrote the same address, zero when the line is unwritten (the line-valid bit is read in the write cycle, so it already holds the previous word's update, and a write right after a drain read of its line starts from zero), and otherwise the macro's read data. A drain read of address a follows the same path and, instead of writing, sends the line on ``drain_out`` as two beats on consecutive cycles (``pair`` 0 then 1, with its tag), starting at Eh+3, and marks the line unwritten. The spine never sends a read whose beats would meet another beat on a drain bus. Outside reset, ``drain_out_pair``, ``drain_out_tag`` and ``drain_out_data`` hold their last values while ``drain_out_valid`` is low.
 
 ``ctl_in_mbist`` high hands the macro pins to the March C- engine, which starts on its rising edge. ``status_out_done`` slot 0 rises when it finishes and stays high while ``ctl_in_mbist`` is high. ``status_out_fail`` slot 0 bit b is set if bank b failed.
+
+Stripe abort (release 1.1)
+--------------------------
+
+This section is the behaviour of release 1.1 only. Release 1.0 has no abort: a stripe whose shards stop arriving stays OPEN until a core reset. Release 1.1 lets software abort one stripe. The partition is the same in both releases; the change is in the spine and in the AHB-Lite slave's address decode.
+
+Registers
+~~~~~~~~~
+
+Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped and get the fabric side's ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x020
+     - ``STRIPE_ABORT``
+     - core
+     - WO, reads 0
+     - 0
+     - bits 5:0 stripe ID to abort; bits 31:6 are ignored
+   * - 0x024
+     - ``ABORT_COUNT``
+     - core
+     - RO
+     - 0
+     - bits 15:0 aborted stripes released since reset, wraps
+
+``ERROR_FLAGS`` gains bit 6 ``STRIPE_ABORTED`` (RW1C, like bits 5:0).
+
+A write to ``STRIPE_ABORT`` is checked and applied in one core cycle, as a write to ``CODE`` is. It aborts the stripe if, in that cycle, the stripe is OPEN or COMPLETE, is not already aborted, and its drain does not start in that cycle. A stripe counts as OPEN from the cycle after the first beat that opens it is judged. The write gets an OKAY response. Otherwise (an ID of 48 to 63, a stripe that is IDLE, DRAINING or already aborted, or one whose drain starts in the same cycle) the write gets an ERROR response and changes nothing. A read of ``STRIPE_ABORT`` returns 0 with an OKAY response.
+
+An aborted stripe stays aborted until it is released or the core domain is reset. It counts as not IDLE in ``TRACKER`` and for writes to ``CODE`` and ``COEF``, which are therefore refused until it is released.
+
+Ingress
+~~~~~~~
+
+The first beat of a shard is judged by one more rule, second in the order. The others keep their bits and their order among themselves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - The shard is dropped if
+     - Error flag bit
+   * - 1
+     - stripe is 48 to 63
+     - 0 ``STRIPE_RANGE``
+   * - 2
+     - the stripe is aborted
+     - 6 ``STRIPE_ABORTED``
+   * - 3
+     - the stripe is COMPLETE or DRAINING
+     - 1 ``STRIPE_CLOSED``
+   * - 4
+     - shard is k or above
+     - 2 ``SHARD_RANGE``
+   * - 5
+     - the shard is already done in this stripe
+     - 3 ``SHARD_DONE``
+   * - 6
+     - another port is carrying the same stripe and shard
+     - 4 ``SHARD_BUSY``
+
+When an abort is applied, every port that is carrying a written shard of that stripe drops the rest of that shard. This includes a port whose first beat of such a shard is judged in the same cycle: that beat is written, and the rest of its shard is dropped. From the next beat up to and including ``tlast``, every beat of the shard is dropped, counted in ``DROP_COUNT`` and flags bit 6, or bit 5 if its stripe or shard differs from the port's record. The shard is never marked done. The port keeps its record until ``tlast`` as for any dropped shard, and keeps dropping after the stripe is released.
+
+A beat that was judged and written before the abort was applied, but is still waiting for its partition, is steered and written as usual.
+
+Discard and release
+~~~~~~~~~~~~~~~~~~~
+
+An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads enter the egress buffer and are discarded in their order there: they never appear on ``egr_tvalid`` and ``egr_tdata``, and a discarded beat leaves the buffer whether or not ``egr_tready`` is high. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. A first beat for the ID accepted after the release pulse opens it again; one judged before the pulse is dropped under rule 2.
+
+The parity of every other stripe is unchanged by an abort, and so are its beats and their order on egress.
+
+Requests that meet an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the same core cycle as an abort of stripe S
+     - Outcome
+   * - The ``tlast`` beat of S's last missing shard is steered
+     - The abort is applied; S is aborted and discarded, never drained to egress
+   * - A first beat of a shard of S is judged, S OPEN
+     - The beat is written and the rest of its shard is dropped (see Ingress)
+   * - A first beat that opens S is judged (S IDLE)
+     - S is IDLE in that cycle: ERROR, and S opens. An abort in the next cycle is applied
+   * - S reaches the head of the queue and its drain starts
+     - The drain wins: ERROR, and S drains to egress as usual
+   * - S reaches the head of the queue and its drain has not started
+     - The abort is applied, and S is discarded when its drain starts
+   * - A second abort of S, in any later cycle before S is released
+     - ERROR, nothing changes
+   * - A write to ``CODE`` or ``COEF``
+     - Cannot meet it, since one register access is served at a time. A later one gets ERROR until S is released
+   * - An MBIST start request
+     - A start's check counts only stripes that are OPEN and not aborted. An aborted stripe is discarded and released by itself, so the start waits for it as for a COMPLETE stripe. Whether an abort applied in the cycle of the start's check is seen by it is free: the start is then either refused or runs after the discard. While MBIST runs every stripe is IDLE, so an abort gets ERROR
+   * - A core reset, also while S is being discarded
+     - The reset wins: every stripe IDLE and not aborted, no release pulse for S, ``ABORT_COUNT`` and ``ERROR_FLAGS`` cleared, every line unwritten. An abort in the first cycle after the reset ends finds every stripe IDLE and gets ERROR
+
+Without aborts, every port, register and output behaves as in release 1.0: 64 bytes a cycle in the even-spread order, the same latencies, and the same responses at every other offset.
