@@ -114,3 +114,78 @@ The sign-off mutant check leaves the mutants below alive, and its own proof did 
    * - top 108
      - ``ecr_tracker.sv:60``, ``opened`` stuck at 1 in ``open_hot[16]``
      - The distributor drives the open stripe number to 0 in every cycle without an open, so the registered number can be 16 with ``opened`` at 0 only in the cycle after a reset edge that met an open. The reset is still asserted then, because a core reset of the minimum length spans many core cycles, so the stripe states stay IDLE and no head beat reads ``stripe_idle``. The second reset edge finds the buffers empty and loads 0. A reset of a single core edge would open stripe 16 in the mutant.
+
+Stripe abort (release 1.1)
+--------------------------
+
+The stripe abort of release 1.1 was reviewed in the same way, from the requirements, the plan and ``interface.rst``, by a reviewer who had no part in its design. Each case was worked through the abort rules cycle by cycle, and each finding was settled in the text of ``interface.rst`` as the fix column says. The runs are those of the release 1.1 top testbench. We found no case in which an abort changes the parity of another stripe, since a written beat always reaches its line before the discard read of that line. The faults lie in how an abort meets the next use of its stripe ID, the port records and the cycles that no port shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - A1
+     - Stripe 9 waits for its last shard and software, which has timed it out, writes 9 to ``STRIPE_ABORT``. The shard arrives while the write crosses to the core, so stripe 9 drains to egress in full and is released in cycle t. The handlers reuse ID 9, and its first beat is judged at t + 6. The write is applied at t + 20 to the new use, which is OPEN, and gets OKAY. Software believes the old use was discarded although its parity left on egress, and the new use is discarded with no flag. The upstream sees an ordinary release pulse.
+     - high
+     - Settled in the text, without a new register. An abort names an ID, so the interface now binds upstream to stop sending a stripe before software aborts it and to reuse the ID only after the next release pulse for it. The case above breaks that rule: the abort is written while upstream still sends. A use count checked by ``STRIPE_ABORT`` would close the race in the hardware, at the cost of a 48-entry register file in the ECO, and is left for a later release.
+     - none: outside the upstream rule; listed
+   * - A2
+     - Stripe 5 (k = 4) has shards 0 and 1 written. The handler of port 2 has lost shard 2, and shard 3 waits in the handler of port 3 behind other traffic. Software aborts 5 in cycle t, it is the head, its discard starts at t + 1 and it is released at about t + 25. The allocator upstream reuses 5 at once. At t + 40 the first beat of the old shard 3 is judged, finds 5 IDLE and opens it, or joins the new use as its shard 3 if that is already OPEN, and the new shard 3 is then dropped under ``SHARD_DONE``. The new use drains with stale data in its parity and nothing is flagged.
+     - high
+     - Settled by the same rule: upstream stops sending the stripe before the abort, so no beat of the old use arrives after the release. Every beat accepted before the abort is judged within a few cycles, long before the discard ends, and is dropped or waited for. ``STRIPE_RELEASE`` was not taken, since it would make every abort a two-step procedure.
+     - top ``test=abort`` (late shard of an aborted stripe, before and after its release)
+   * - A3
+     - Port 0 carries shard 3 of stripe 5 and the handler loses beats 9 to 15, ``tlast`` among them. Software aborts 5, which is discarded and released, but port 0 keeps its record until a ``tlast``. The next shard on port 0 (shard 0 of stripe 6) differs from the record, so every beat is dropped under ``TAG_MISMATCH`` and its ``tlast`` only ends the record. Stripe 6 stays OPEN and must be aborted too, although it was sent in full. A resend of shard 3 of stripe 5 on port 0 matches the record and is lost the same way. A lost tail is the usual way upstream loses a stripe, so one abort costs the next stripe on that port.
+     - high
+     - Fixed. A port's record of an aborted stripe ends at its ``tlast`` beat, at the first beat whose stripe or shard differs (judged as a first beat, not as ``TAG_MISMATCH``), or at the stripe's release. The offset rule was not taken: a resend of the same shard after the release starts a new record anyway.
+     - top ``test=abort`` (shard cut before ``tlast``, then a full shard on the same port)
+   * - A4
+     - Stripe 4 is COMPLETE and next in the queue, and the last read of the stripe ahead is issued in cycle t. The text does not say whether the drain of stripe 4 starts in t, in t + 1 or with its first read, which may wait many cycles for egress-buffer room while ``egr_tready`` is low. An abort applied at t + 1 gets OKAY under one reading and ERROR under another. No port shows the drain start, so the testbench cannot predict the response. The same holds for the judge cycle of a first beat that opens S.
+     - medium
+     - Fixed. The drain starts in the cycle in which the stripe becomes DRAINING, which no port shows, and near it the outcome is checked by its agreement with egress: OKAY and no beat of S, or ERROR and every beat of S.
+     - top ``test=abort_race`` (abort swept across the drain start with ``egr_tready`` low and high)
+   * - A5
+     - Port 1 carries shard 2 of stripe 7, and its beat at offset 4 is judged in cycle t, in which the abort of 7 is applied. The text covers a first beat judged in that cycle and drops "from the next beat", but does not say whether a later beat judged in that cycle is written. ``DROP_COUNT`` and ``ERROR_FLAGS`` bit 6 differ between the two readings. If that beat carries ``tlast``, whether its shard is done is also unstated.
+     - medium
+     - Fixed as proposed: every beat judged in the cycle of the abort is judged as without it, and a shard whose ``tlast`` beat was written before the abort is done when that beat is steered.
+     - top ``test=abort_race`` (abort swept across the beats of a shard)
+   * - A6
+     - The last beat of stripe 5 enters the egress buffer and the release pulse follows. A first beat of 5 accepted two cycles before the pulse waits in its skid buffer behind a beat that lost arbitration and is judged in the cycle of the pulse. The text says only that a beat accepted after the pulse opens the stripe and one judged before it is dropped, so this beat may open 5 or be dropped. The text also still drops it "under rule 2", which in the release 1.1 table is ``STRIPE_ABORTED``, while a stripe that was not aborted drops under ``STRIPE_CLOSED``, now rule 3.
+     - medium
+     - Fixed. The stripe is IDLE from the cycle after the release pulse, as in release 1.0, and a first beat judged in the pulse cycle or earlier is dropped under rule 2 (``STRIPE_ABORTED``). The release 1.0 section keeps its own rule numbers.
+     - top ``test=abort_race`` (first beat judged in the cycles around a release)
+   * - A7
+     - ``egr_tready`` is low with the ``tlast`` beat of stripe 3 at the head of the egress buffer and 15 beats behind it. Stripe 4 is aborted and next, with m = 4 (32 beats). Its discard reads need buffer room, so none is issued and stripe 4 is not released until the DMA takes beats of stripe 3, although none of its beats is ever sent. When ``egr_tready`` rises, the text says both that discarded beats leave "in their order" and "whether or not ``egr_tready`` is high", and gives no rate, so the cycle in which stripe 5's first beat is presented is unstated.
+     - medium
+     - Fixed in part. Discarded beats keep their egress-buffer entries, so releases stay in queue order through one release path. The text now says that they leave in order, one a cycle, without waiting for ``egr_tready`` once the beats ahead have left, so back-pressure delays a discard only through the stripes ahead of it.
+     - top ``test=abort`` (abort with ``egr_tready`` held low)
+   * - A8
+     - Software writes 9 to ``STRIPE_ABORT``, the request crosses, and a fabric reset then ends the access. The abort is applied in the core, but software has no response. It writes again and gets ERROR, which it would also get if stripe 9 had started its drain (its parity leaves on egress), had been released, or had never opened. No register shows which stripes are aborted, since ``TRACKER`` gives only the count and the head, so software cannot tell the host DMA whether parity for stripe 9 will come.
+     - medium
+     - None. ``ABORT_COUNT`` counts the discards that ended, so software that lost a response reads it after the next release pulse of the ID. A per-stripe state register is left for a later release.
+     - none
+   * - A9
+     - After an abort of stripe 2, port 0 drops the tail of its shard one beat a cycle, and each beat sets ``ERROR_FLAGS`` bit 6 and adds one to ``DROP_COUNT``. Software writes 0x40 to ``ERROR_FLAGS`` and any value to ``DROP_COUNT`` to start afresh, and in the cycle each write is applied a tail beat is also dropped. Neither release states whether bit 6 then reads 0 or 1, or ``DROP_COUNT`` 0 or 1.
+     - medium
+     - Fixed. The text states the release 1.0 behaviour, which holds for bit 6 too: the flag is set afterwards, and ``DROP_COUNT`` holds the beats dropped in that cycle.
+     - to be added
+   * - A10
+     - Under full traffic every port judges a head beat every cycle. A write to ``CODE`` is refused in any such cycle, and ``STRIPE_ABORT`` is "checked and applied in one core cycle, as a write to ``CODE`` is". Read that way, no abort is applied while beats flow, which contradicts the table of requests that meet an abort.
+     - low
+     - Fixed as proposed: traffic on the ports does not refuse an abort.
+     - top ``test=abort`` (abort under the even-spread workload)
+   * - A11
+     - Stripe 3, opened first, and stripe 8 both lose a shard. The upstream reports only stripe 8, and software aborts it and gets OKAY. Stripe 8 keeps its place behind stripe 3, which stays OPEN, so stripe 8 is never released and every later stripe waits too. The text says that later stripes drain after an aborted one, but not that the aborted one waits for every earlier stripe. The opening sentence ("abort one stripe") can also be read as one aborted stripe at a time.
+     - low
+     - Fixed: one stripe with each write, and an aborted stripe waits behind every stripe opened before it, so an older stripe stuck OPEN must be aborted too.
+     - top ``test=abort`` (abort behind an OPEN head, then of the head)
+   * - A12
+     - A driver for both releases cannot tell them apart from ``ID`` or ``IDCODE``, which keep their release 1.0 values, as the section's last sentence requires. Its only test for the abort is a read of 0x020, taking an ERROR as release 1.0.
+     - low
+     - Fixed for ``ID``, which reads 0x0EC7_0110 in release 1.1. ``IDCODE`` is unchanged, since the test logic and the tester's program are the same in both releases.
+     - to be added

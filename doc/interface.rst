@@ -399,12 +399,14 @@ A write lane word taken at edge Eh is multiplied by its four coefficients and th
 Stripe abort (release 1.1)
 --------------------------
 
-This section is the behaviour of release 1.1 only. Release 1.0 has no abort: a stripe whose shards stop arriving stays OPEN until a core reset. Release 1.1 lets software abort one stripe. The partition is the same in both releases; the change is in the spine and in the AHB-Lite slave's address decode.
+This section is the behaviour of release 1.1 only. Release 1.0 has no abort: a stripe whose shards stop arriving stays OPEN until a core reset. Release 1.1 lets software abort one stripe with each write. The partition is the same in both releases; the change is in the spine and in the AHB-Lite slave's address decode.
+
+An abort is meant for a stripe that upstream has given up on. Before software writes ``STRIPE_ABORT``, upstream must have stopped sending beats of that stripe, and it reuses the ID only after the next release pulse for it, whether that use of the ID was drained or discarded. An abort names an ID, not a use of it, so these two rules are what keeps an abort off a later use. ``ABORT_COUNT`` tells software how many discards have ended.
 
 Registers
 ~~~~~~~~~
 
-Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped and get the fabric side's ERROR response.
+Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped and get the fabric side's ERROR response. ``ID`` reads 0x0EC7_0110 in release 1.1, so software can tell the releases apart. ``IDCODE`` is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +432,11 @@ Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped an
 
 ``ERROR_FLAGS`` gains bit 6 ``STRIPE_ABORTED`` (RW1C, like bits 5:0).
 
-A write to ``STRIPE_ABORT`` is checked and applied in one core cycle, as a write to ``CODE`` is. It aborts the stripe if, in that cycle, the stripe is OPEN or COMPLETE, is not already aborted, and its drain does not start in that cycle. A stripe counts as OPEN from the cycle after the first beat that opens it is judged. The write gets an OKAY response. Otherwise (an ID of 48 to 63, a stripe that is IDLE, DRAINING or already aborted, or one whose drain starts in the same cycle) the write gets an ERROR response and changes nothing. A read of ``STRIPE_ABORT`` returns 0 with an OKAY response.
+A write to ``STRIPE_ABORT`` is checked and applied in one core cycle. Traffic on the ports does not refuse it. It aborts the stripe if, in that cycle, the stripe is OPEN or COMPLETE, is not already aborted, and its drain does not start in that cycle. A stripe counts as OPEN from the cycle after the first beat that opens it is judged. The write gets an OKAY response. Otherwise (an ID of 48 to 63, a stripe that is IDLE, DRAINING or already aborted, or one whose drain starts in the same cycle) the write gets an ERROR response and changes nothing. A read of ``STRIPE_ABORT`` returns 0 with an OKAY response.
 
 An aborted stripe stays aborted until it is released or the core domain is reset. It counts as not IDLE in ``TRACKER`` and for writes to ``CODE`` and ``COEF``, which are therefore refused until it is released.
+
+A stripe's drain starts in the cycle in which it becomes DRAINING, which no port shows. Near that cycle the outcome of an abort is seen only by its agreement with egress: OKAY and no beat of the stripe on egress, or ERROR and every beat of it.
 
 Ingress
 ~~~~~~~
@@ -464,14 +468,18 @@ The first beat of a shard is judged by one more rule, second in the order. The o
      - another port is carrying the same stripe and shard
      - 4 ``SHARD_BUSY``
 
-When an abort is applied, every port that is carrying a written shard of that stripe drops the rest of that shard. This includes a port whose first beat of such a shard is judged in the same cycle: that beat is written, and the rest of its shard is dropped. From the next beat up to and including ``tlast``, every beat of the shard is dropped, counted in ``DROP_COUNT`` and flags bit 6, or bit 5 if its stripe or shard differs from the port's record. The shard is never marked done. The port keeps its record until ``tlast`` as for any dropped shard, and keeps dropping after the stripe is released.
+Every beat judged in the cycle in which an abort is applied is judged as without the abort. From the next cycle on, every port that is carrying a written shard of that stripe drops the rest of that shard, including a port whose first beat of such a shard was judged in the cycle of the abort. Each such beat is dropped, counted in ``DROP_COUNT`` and flags bit 6. A shard whose ``tlast`` beat was judged and written before the abort is done when that beat is steered; no other shard of the stripe is marked done.
+
+Upstream may give up on a stripe in the middle of a shard, so the rest of that shard, ``tlast`` included, may never come. A port's record of an aborted stripe therefore ends at whichever comes first: its ``tlast`` beat (dropped), the first beat whose stripe or shard differs from the record, which is then judged as a first beat, or the release of the stripe. After the release, the next beat on the port is a first beat. ``TAG_MISMATCH`` does not apply to a record of an aborted stripe.
 
 A beat that was judged and written before the abort was applied, but is still waiting for its partition, is steered and written as usual.
 
 Discard and release
 ~~~~~~~~~~~~~~~~~~~
 
-An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads enter the egress buffer and are discarded in their order there: they never appear on ``egr_tvalid`` and ``egr_tdata``, and a discarded beat leaves the buffer whether or not ``egr_tready`` is high. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. A first beat for the ID accepted after the release pulse opens it again; one judged before the pulse is dropped under rule 2.
+An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads take entries of the egress buffer and are discarded there in their order: they never appear on ``egr_tvalid`` and ``egr_tdata``. A discarded beat leaves the buffer once every beat ahead of it has left, one a cycle, without waiting for ``egr_tready``, so a discard waits for back-pressure on egress only through the stripes ahead of it. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. The stripe is IDLE from the cycle after the release pulse. A first beat of it judged in the cycle of the pulse or earlier is dropped under rule 2, and one judged later opens it again.
+
+An aborted stripe waits behind every stripe opened before it. If an older stripe is stuck OPEN as well, it must be aborted too before either leaves.
 
 The parity of every other stripe is unchanged by an abort, and so are its beats and their order on egress.
 
@@ -502,4 +510,6 @@ Requests that meet an abort
    * - A core reset, also while S is being discarded
      - The reset wins: every stripe IDLE and not aborted, no release pulse for S, ``ABORT_COUNT`` and ``ERROR_FLAGS`` cleared, every line unwritten. An abort in the first cycle after the reset ends finds every stripe IDLE and gets ERROR
 
-Without aborts, every port, register and output behaves as in release 1.0: 64 bytes a cycle in the even-spread order, the same latencies, and the same responses at every other offset.
+A beat dropped in the cycle of a write that clears its flag in ``ERROR_FLAGS`` or clears ``DROP_COUNT`` is kept: the flag is set afterwards, and ``DROP_COUNT`` then holds the beats dropped in that cycle. This holds for every flag, as in release 1.0.
+
+Without aborts, every port, register and output behaves as in release 1.0, apart from the value of ``ID``: 64 bytes a cycle in the even-spread order, the same latencies, and the same responses at every other offset.
