@@ -32,7 +32,14 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
+# A change of the text is built as the earlier run built the same operators,
+# so that its netlist differs from that run's only where the text does.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like_options [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages {*}$like_options
+report_choices > $results/synth_choices.txt
 
 # REPORTS
 report_results
