@@ -9,6 +9,8 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl
 # layout tool's own settings after the design
 layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1)
 export LAYOUT_TOOL_TCL := tools/layout_tool.tcl
+# procedures of a functional change, which only the ECO level's scripts load
+export ECO_TOOL_TCL := tools/eco_tool.tcl
 
 # equivalence: NETLIST STAGES FOLDER, with the design's exported settings
 prove_equal = tools/equivalence.sh

@@ -19,10 +19,3 @@ proc routed_repair {setup_margin hold_margin extraction_rules} {
 proc mend_route {} {
   finish_route
 }
-
-# FUNCTIONAL CHANGE
-# The routed design takes on a new netlist: what still serves stays, new cells
-# are placed, repaired and routed globally.
-proc take_netlist {netlist sdc setup_margin extraction_rules} {
-  update_layout -sdc $sdc -setup_margin $setup_margin -extract_args [list -ext_model_file $extraction_rules] $netlist
-}
