@@ -128,7 +128,7 @@ Each accepted beat is judged at the head of its port's buffer, in the order it w
      - another port is carrying the same stripe and shard
      - 4 ``SHARD_BUSY``
 
-The port keeps the stripe and shard of a first beat, and the decision, until ``tlast``. Every beat of a dropped shard is dropped, counted in ``DROP_COUNT`` and flags the first rule that applied. A port that is dropping a shard does not count as carrying it. A beat after the first whose stripe or shard differs from what the port keeps is dropped and flags bit 5 ``TAG_MISMATCH``, and the port keeps its record. If that beat carries ``tlast``, it also ends the port's record, and the shard it carried is not marked done. A dropped beat leaves the buffer in the cycle it is judged and never waits for a partition.
+The port keeps the stripe and shard of a first beat, and the decision, until ``tlast``. From the judging of a written shard's ``tlast`` beat until that beat is steered, the shard still counts as carried: a first beat of the same stripe and shard is then dropped under rule 4 on the same port and under rule 5 on any other. Every beat of a dropped shard is dropped, counted in ``DROP_COUNT`` and flags the first rule that applied. A port that is dropping a shard does not count as carrying it. A beat after the first whose stripe or shard differs from what the port keeps is dropped and flags bit 5 ``TAG_MISMATCH``, and the port keeps its record. If that beat carries ``tlast``, it also ends the port's record, and the shard it carried is not marked done. A dropped beat leaves the buffer in the cycle it is judged and never waits for a partition.
 
 A written shard's first beat opens its stripe if the stripe is IDLE, and the stripe enters the release queue. The shard is done when its ``tlast`` beat is steered to its partition. The stripe is COMPLETE when shards 0 to k-1 are done.
 
@@ -477,7 +477,7 @@ A beat that was judged and written before the abort was applied, but is still wa
 Discard and release
 ~~~~~~~~~~~~~~~~~~~
 
-An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads take entries of the egress buffer and are discarded there in their order: they never appear on ``egr_tvalid`` and ``egr_tdata``. A discarded beat leaves the buffer once every beat ahead of it has left, one a cycle, without waiting for ``egr_tready``, so a discard waits for back-pressure on egress only through the stripes ahead of it. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. The stripe is IDLE from the cycle after the release pulse. A first beat of it judged in the cycle of the pulse or earlier is dropped under rule 2, and one judged later opens it again.
+An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads take entries of the egress buffer and are discarded there in their order: they never appear on ``egr_tvalid`` and ``egr_tdata``. A discarded beat leaves the buffer once every beat ahead of it has left, one a cycle, without waiting for ``egr_tready``, so a discard waits for back-pressure on egress only through the stripes ahead of it. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. The stripe is IDLE from the cycle after the release pulse. A beat accepted at or before the edge at which ``ing_release_valid`` is high for its stripe belongs to the released use, whenever it is judged: if it is a first beat, it and its shard are dropped, under rule 2 when that use was aborted and under rule 3 (``STRIPE_CLOSED``) when it was drained. A first beat accepted at a later edge opens the stripe again. This holds for drained stripes too, and closes a gap of release 1.0, in which a resent shard accepted before the pulse and judged after it opens the stripe again with data of the released use.
 
 An aborted stripe waits behind every stripe opened before it. If an older stripe is stuck OPEN as well, it must be aborted too before either leaves.
 

@@ -5,8 +5,10 @@ CC := gcc
 CFLAGS := -O2 -mcx16
 LIMIT := timeout 300
 
-MODELS := stripe rmw
-BROKEN := stripe_drop_per_beat stripe_any_order stripe_mbist_waits rmw_no_forward rmw_late_valid
+MODELS := stripe abort rmw
+BROKEN := stripe_drop_per_beat stripe_any_order stripe_mbist_waits \
+  abort_last_uncarried abort_stale_first_beat abort_discard_early abort_keeps_shard \
+  rmw_no_forward rmw_late_valid
 
 .PHONY: all $(MODELS) broken $(BROKEN) clean
 .DELETE_ON_ERROR:
@@ -35,12 +37,20 @@ endef
 $(eval $(call variant,stripe_drop_per_beat,stripe,DROP_PER_BEAT,0,1))
 $(eval $(call variant,stripe_any_order,stripe,ARRIVE_ANY_ORDER,0,1))
 $(eval $(call variant,stripe_mbist_waits,stripe,MBIST_WAITS_FOR_OPEN,0,1))
+$(eval $(call variant,abort_last_uncarried,abort,WAITING_LAST_CARRIED,1,0))
+$(eval $(call variant,abort_stale_first_beat,abort,STALE_FIRST_DROPPED,1,0))
+$(eval $(call variant,abort_discard_early,abort,DISCARD_WAITS,1,0))
+$(eval $(call variant,abort_keeps_shard,abort,ABORT_DROPS_REST,1,0))
 $(eval $(call variant,rmw_no_forward,rmw,FORWARD,1,0))
 $(eval $(call variant,rmw_late_valid,rmw,VALID_WITH_ADDRESS,0,1))
 
 stripe_drop_per_beat: EXPECT := line does not hold every data shard exactly once
 stripe_any_order: EXPECT := egress beat out of stripe order
 stripe_mbist_waits: EXPECT := deadlock
+abort_last_uncarried: EXPECT := one written copy per shard
+abort_stale_first_beat: EXPECT := written beat after its stripe was released
+abort_discard_early: EXPECT := written beat finds its stripe closed
+abort_keeps_shard: EXPECT := no written shard of an aborted stripe
 rmw_no_forward: EXPECT := drain read returns the wrong line
 rmw_late_valid: EXPECT := drain read returns the wrong line
 
