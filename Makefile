@@ -101,6 +101,21 @@ $(ECO_SRC)/done: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/model/*.sv)
 	done
 	touch $@
 
+# RELEASE 1.1 LAYOUT
+# The stripe abort is an ECO on the released top's routed database, in a
+# results folder of its own.
+ABORT_LEVEL = DESIGN=ecr_top RESULTS_DIR=$(BUILD)/ecr_top_abort ECO_BASE=$(BUILD)/ecr_top \
+  RTL_FILES="$(shell scripts/design_files designs/ecr_top_abort.json)" RTL_INCLUDE_DIRS=$(ECO_SRC)/rtl \
+  SYNTH_LIKE=$(BUILD)/ecr_top/synth_choices.txt SIGNOFF_NAME=ecr_top_abort
+ABORT_STAGES := synth eco gds abstract signoff check-placed
+
+.PHONY: $(addsuffix -abort,$(ABORT_STAGES)) picture-abort
+$(addsuffix -abort,$(ABORT_STAGES)): eco-src abstract-partition gds-partition gds-top
+	$(MAKE) $(ABORT_LEVEL) $(@:-abort=)
+
+picture-abort: gds-abort
+	$(MAKE) $(ABORT_LEVEL) $(BUILD)/ecr_top_abort/8_final.png
+
 # CHAIN MAP
 # The test access description's chain map, from the current layouts of both levels.
 CHAIN_MAP_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains.rpt \
@@ -112,11 +127,26 @@ CHAIN_MAP_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains
 chain-map: $(SIM_CELLS)/done
 	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out doc/chain_map.rst
 
-# Every level signed off, then the project's own checks on the final layouts.
-# A failed check does not stop the others, so that one run lists every miss.
-signoff: signoff-partition signoff-top
-	$(MAKE) -k sim-checks flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
+# Every level signed off, then the project's own checks on the final layouts of
+# both releases. A failed check does not stop the others, so that one run lists
+# every miss.
+signoff: signoff-partition signoff-top signoff-abort
+	$(MAKE) -k sim-checks flat-timing clock-slew drop-sum check-placed-partition check-placed-top abort-checks \
 	  SIM_STAGE=8_final CHECK_STAGE=8_final
+
+# The same checks on release 1.1, whose partition is release 1.0's.
+ABORT_CHECKS = SIM_BUILD=build/simchk_abort SIM_CELLS=build/simchk/cells \
+  SIM_TOP_NETLIST=$(BUILD)/ecr_top_abort/8_final.v \
+  SIM_TOP_SCAN_REPORT=$(BUILD)/ecr_top_abort/reports/scan_chains_stitched.rpt \
+  SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_abort.json)" \
+  FLAT_BUILD=build/flat_abort FLAT_TOP_NETLIST=$(BUILD)/ecr_top_abort/8_final.v \
+  FLAT_TOP_SPEF='build/signoff/ecr_top_abort/parasitics/$$(corner).spef' \
+  SLEW_BUILD=build/clock_slew_abort DROP_TOP=build/signoff/ecr_top_abort
+
+.PHONY: abort-checks
+abort-checks: eco-src
+	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top flat-timing clock-slew drop-sum check-placed-abort \
+	  $(ABORT_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
 # The partition's and the top's static drop add up on each rail.
 DROP_PARTITION ?= build/signoff/ecr_partition
@@ -181,8 +211,8 @@ run_layout = mkdir -p $(REPORTS_DIR) $(LOG_DIR); \
   $(call layout,$(1)) > $(LOG_DIR)/$(2).log 2>&1 || (tail -30 $(LOG_DIR)/$(2).log; exit 1)
 
 # STAGE INPUTS
-synth_inputs := tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(SDC_INCLUDES) $(SYNTH_LIBS)
-synth_settings := VT_FLAVOURS DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES RTL_INCLUDE_DIRS THREADS
+synth_inputs := tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(SDC_INCLUDES) $(SYNTH_LIBS) $(SYNTH_LIKE)
+synth_settings := VT_FLAVOURS DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES RTL_INCLUDE_DIRS THREADS SYNTH_LIKE
 
 layout_scripts := flow/scripts/load.tcl $(LAYOUT_TOOL_TCL) $(SDC_FILE) $(SDC_INCLUDES) $(LIB_FILES) $(SC_LEFS) $(MACRO_LEFS)
 layout_settings := VT_FLAVOURS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CROSSTALK_REPAIR
@@ -210,8 +240,17 @@ cts_settings := $(layout_settings) $(repair_settings) CLOCK_WIRE_LAYER MACRO_CLO
 groute_inputs := $(R)/6_cts.odb flow/scripts/global_route.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
 groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT TIE_NET_LAYERS
 
+ifeq ($(ECO_BASE),)
 route_inputs := $(R)/7_groute.odb flow/scripts/route.tcl $(layout_scripts) $(FAST_LIB_FILES)
 route_settings := $(layout_settings) $(repair_settings)
+else
+# A functional change takes the base level's routed database and the new
+# netlist, which is given the base layout's scan structure first, and then
+# goes on through the ECO and final stages like any level.
+route_inputs := $(ECO_BASE)/8_final.odb $(ECO_BASE)/reports/scan_chains_stitched.rpt $(R)/1_synth.v flow/scripts/eco_scan_recipe.tcl flow/scripts/eco_target.tcl \
+  flow/scripts/eco_functional.tcl $(ECO_TOOL_TCL) $(layout_scripts) $(FAST_LIB_FILES)
+route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS
+endif
 
 eco_inputs := $(R)/8_route.odb flow/scripts/eco.tcl $(layout_scripts) $(FAST_LIB_FILES) $(ECO_SDC)
 eco_settings := $(layout_settings) SETUP_MARGIN ECO_SDC ECO_HOLD_MARGIN SCAN_HOLD_PORTS SCAN_ENABLE_PORT
@@ -253,7 +292,7 @@ $(R)/pdn.inputs: $(R)/3_scan.odb
 $(R)/place.inputs: $(R)/4_pdn.odb
 $(R)/cts.inputs: $(R)/5_place.odb
 $(R)/groute.inputs: $(R)/6_cts.odb
-$(R)/route.inputs: $(R)/7_groute.odb
+$(R)/route.inputs: $(if $(ECO_BASE),$(R)/1_synth.v,$(R)/7_groute.odb)
 $(R)/eco.inputs: $(R)/8_route.odb
 $(R)/final.inputs: $(R)/8_eco.odb
 $(R)/gds.inputs: $(R)/8_final.odb
@@ -289,8 +328,17 @@ $(R)/7_groute.odb: $(R)/groute.inputs
 	$(call run_layout,flow/scripts/global_route.tcl,7_groute)
 	@cat $(REPORTS_DIR)/groute_summary.rpt
 
+ifeq ($(ECO_BASE),)
 $(R)/8_route.odb: $(R)/route.inputs
 	$(call run_layout,flow/scripts/route.tcl,8_route)
+else
+$(R)/8_route.odb: $(R)/route.inputs
+	(export ECO_NETLIST=$(R)/1_synth.v ECO_RECIPE=$(R)/scan_recipe.txt; $(call run_layout,flow/scripts/eco_scan_recipe.tcl,8_route_recipe))
+	(export ECO_RECIPE=$(R)/scan_recipe.txt ECO_TARGET=$(R)/eco_target.v ECO_SCAN_REPORT_BASE=$(ECO_BASE)/reports/scan_chains_stitched.rpt \
+	  ECO_SCAN_REPORT=$(REPORTS_DIR)/scan_chains_stitched.rpt; $(call run_layout,flow/scripts/eco_target.tcl,8_route_target))
+	(export ECO_TARGET=$(R)/eco_target.v; $(call run_layout,flow/scripts/eco_functional.tcl,8_route))
+	@cat $(REPORTS_DIR)/functional_summary.rpt
+endif
 
 # ECO on the routed database, a stage and a saved database of its own, under
 # the constraints that ECO_SDC names.
@@ -343,8 +391,9 @@ $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
 # One whole sign-off run of the level, in its own folder. SIGNOFF_FLAGS=--record
 # renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_NAME ?= $(DESIGN)
 signoff: $(R)/8_final.gds $(SRAM_POWER_VIEW)
-	timeout 5400 signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
+	timeout 5400 signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -133,6 +133,11 @@ export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp
 export ECO_SDC := flow/sdc/ecr_top.capture.sdc
 export ECO_HOLD_MARGIN := 10
 
+# FUNCTIONAL ECO
+# Flops that a functional change adds join the ends of the spine's own
+# core-clock chains. Chain 11 ends on fabric-clock flops.
+export ECO_SCAN_CHAINS := 8 9 10
+
 # LAYOUT
 # The partition's layout holds the register files, which the kit ships without one.
 export GDS_ALLOW_EMPTY := fakeregfile.*
