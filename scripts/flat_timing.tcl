@@ -39,6 +39,23 @@ proc spef_header {path} {
     return $header
 }
 
+# Each interface is {name in|out ports ?modes?}. The modes are those in which
+# the group must hold a timed path, by default every mode.
+proc interface_groups {text} {
+    if {[catch {llength $text}]} {
+        fail "unparsed FLAT_INTERFACES: not a Tcl list"
+    }
+    foreach group $text {
+        if {[catch {llength $group} size] || $size < 3 || $size > 4 || [lindex $group 1] ni {in out}} {
+            fail "unparsed interface group {$group}: name, in or out, ports and optional modes"
+        }
+    }
+    if {![llength $text]} {
+        fail "FLAT_INTERFACES names no group"
+    }
+    return $text
+}
+
 # INPUTS
 set top [setting FLAT_TOP]
 set block [setting FLAT_BLOCK]
@@ -61,8 +78,59 @@ if {!$no_spef} {
 }
 set report_dir [setting FLAT_REPORTS]
 file mkdir $report_dir
+set interfaces [interface_groups [setting FLAT_INTERFACES]]
 foreach library $libraries {
     readable Liberty $library
+}
+
+proc in_block {name} {
+    foreach instance $::instances {
+        if {[string match $instance/* $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# PORT BUDGETS
+# Sign-off reads each copy of the block as a macro, and the sign-off helper
+# that places the port budgets at the mean clock arrival leaves macros out.
+# Read flat, the copies' registers pull that mean earlier (on ecr_top by 19 ps
+# at FF and 34 ps at SS), so the helper's register list is narrowed to the
+# top's own as soon as the SDC has sourced it.
+set anchors {}
+
+proc narrow_sinks {args} {
+    if {[info commands ::clock_arrival::sinks] eq ""} return
+    if {[string match *own_sinks* [info body ::clock_arrival::sinks]]} return
+    catch {rename ::clock_arrival::every_sink {}}
+    rename ::clock_arrival::sinks ::clock_arrival::every_sink
+    proc ::clock_arrival::sinks {clock} {
+        ::own_sinks $clock
+    }
+}
+
+proc own_sinks {clock} {
+    set own {}
+    set left 0
+    dict for {corner pins} [::clock_arrival::every_sink $clock] {
+        dict for {pin latency} $pins {
+            if {[in_block [get_full_name $pin]]} {
+                incr left
+            } else {
+                dict set own $corner $pin $latency
+            }
+        }
+    }
+    set name [get_name [lindex [get_clocks $clock] 0]]
+    if {$left && ![dict size $own]} {
+        fail "every register of $name is inside $::block, so no port budget can be placed"
+    }
+    dict for {corner pins} $own {
+        set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+        dict set ::anchors $name [list $mean [dict size $pins] $left]
+    }
+    return $own
 }
 
 proc time_it {} {
@@ -114,7 +182,17 @@ proc time_it {} {
     # The SDC finds its budgets from the registers' clock arrival, so it is read once
     # the wires are known, and the parasitics are read again after its loads.
     set ::clock_tree_built $::clock_tree
+    trace add execution source leave narrow_sinks
     uplevel #0 [list source $::sdc]
+    trace remove execution source leave narrow_sinks
+    if {[namespace exists ::clock_arrival] && [info commands ::clock_arrival::every_sink] eq ""} {
+        fail "the clock arrival helper of $::sdc has no register list to narrow to the top's own"
+    }
+    dict for {clock anchor} $::anchors {
+        lassign $anchor mean own left
+        puts [format "%s anchor %s: %.1f ps, the mean clock arrival over %d registers of the top, %d in %s left out" \
+            $::label $clock $mean $own $left $::block]
+    }
     if {![llength [all_clocks]]} {
         fail "$::sdc creates no clock"
     }
@@ -148,7 +226,173 @@ proc time_it {} {
         report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
             > [file join $::report_dir $::mode.$::corner.$side.rpt]
     }
+
+    setup_groups
     return $slack
+}
+
+# SETUP BY PATH GROUP
+# The worst setup slack of each group, unclipped. The pass rule stays on the
+# whole design's slack, but a group without a timed path fails the session.
+proc setup_groups {} {
+    set top {}
+    set blocks {}
+    foreach cell [all_registers -edge_triggered] {
+        set name [get_full_name $cell]
+        set home ""
+        foreach instance $::instances {
+            if {[string match $instance/* $name]} {
+                set home $instance
+            }
+        }
+        if {$home eq ""} {
+            lappend top $cell
+        } else {
+            dict lappend blocks $home $cell
+        }
+    }
+    set copies [concat {*}[dict values $blocks]]
+    set block_inputs {}
+    foreach instance $::instances {
+        foreach pin [get_pins -quiet $instance/*] {
+            if {[get_property $pin direction] eq "input"} {
+                lappend block_inputs $pin
+            }
+        }
+    }
+
+    # REGISTERS AND CROSSINGS
+    report_group top [worst_setup -from $top -to $top]
+    set worst {}
+    dict for {instance cells} $blocks {
+        set found [worst_setup -from $cells -to $cells]
+        if {[llength $found] && (![llength $worst] || [lindex $found 0] < [lindex $worst 0])} {
+            set worst $found
+        }
+    }
+    report_group partition $worst
+    report_group "top to partition" [worst_setup -from $top -to $copies]
+    report_group "partition to top" [worst_setup -from $copies -to $top]
+    report_group "partition to partition" [worst_setup -from $copies -through $block_inputs -to $copies]
+
+    # PORTS
+    set grouped {}
+    foreach group $::interfaces {
+        lassign $group name side patterns modes
+        set ports [get_ports -quiet $patterns]
+        if {![llength $ports]} {
+            fail "setup group $name matches no port of {$patterns}"
+        }
+        foreach port $ports {
+            dict set grouped [get_full_name $port] 1
+        }
+        set found [worst_setup [expr {$side eq "in" ? "-from" : "-to"}] $ports]
+        if {![llength $found] && [llength $modes] && $::mode ni $modes} {
+            puts "$::label setup $name: no timed path in $::mode"
+        } else {
+            report_group $name $found
+        }
+    }
+    foreach port [concat [all_inputs] [all_outputs]] {
+        if {[dict exists $grouped [get_full_name $port]]} continue
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        if {[llength [worst_setup $side $port]]} {
+            fail "port [get_full_name $port] has timed paths but is in no setup group"
+        }
+    }
+
+    latch_group
+}
+
+# {slack startpoint endpoint} of the worst setup path that the options select, or nothing.
+proc worst_setup {args} {
+    foreach {option objects} $args {
+        if {![llength $objects]} {
+            return {}
+        }
+    }
+    set worst {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set slack [get_property $end slack]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    return $worst
+}
+
+proc report_group {name worst} {
+    if {![llength $worst]} {
+        fail "no timed path in setup group $name"
+    }
+    lassign $worst slack from to
+    if {![string is double -strict $slack]} {
+        fail "unparsed slack $slack in setup group $name"
+    }
+    puts [format "%s setup %s: %+.1f ps, %s to %s" $::label $name $slack $from $to]
+}
+
+# LATCHES
+# A latch that borrows reads 0 at its input. Without borrowing, its slack is
+# the one against the opening edge. With it, the data may come later by what
+# is left of the borrow limit, and no later than the paths leaving the latch
+# allow. Paths from a latch into another latch count at that latch.
+proc latch_group {} {
+    set latches [all_registers -level_sensitive]
+    set names {}
+    foreach latch $latches {
+        dict set names [get_full_name $latch] 1
+    }
+    set without {}
+    set with {}
+    set borrowing 0
+    foreach latch $latches {
+        set name [get_full_name $latch]
+        with_output_to_variable text { report_checks -path_delay max -to $latch -format full -digits 3 }
+        if {![regexp {Startpoint: } $text]} continue
+        set figures {}
+        foreach {key pattern} {
+            slack {^\s*(-?[0-9.]+)\s+slack \(}
+            limit {^max time borrow\s+(-?[0-9.]+)$}
+            borrowed {^actual time borrow\s+(-?[0-9.]+)$}
+        } {
+            if {![regexp -line -- $pattern $text -> value] || ![string is double -strict $value]} {
+                fail "unparsed $key in the setup report into latch $name"
+            }
+            dict set figures $key $value
+        }
+        set onward {1e30 ""}
+        foreach end [find_timing_paths -path_delay max -from $latch -group_path_count 100 -endpoint_path_count 1] {
+            set target [get_full_name [get_property $end endpoint]]
+            if {[dict exists $names [string range $target 0 [expr {[string last / $target] - 1}]]]} continue
+            if {[get_property $end slack] < [lindex $onward 0]} {
+                set onward [list [get_property $end slack] " to $target"]
+            }
+        }
+        dict with figures {
+            set own_without [expr {$slack - $borrowed}]
+            set own_with [list [expr {$own_without + $limit}] $name]
+        }
+        if {[lindex $onward 0] < [lindex $own_with 0]} {
+            set own_with [list [lindex $onward 0] $name[lindex $onward 1]]
+        }
+        if {[dict get $figures borrowed] > 0} {
+            incr borrowing
+        }
+        if {![llength $without] || $own_without < [lindex $without 0]} {
+            set without [list $own_without [dict get $figures borrowed] $name]
+        }
+        if {![llength $with] || [lindex $own_with 0] < [lindex $with 0]} {
+            set with $own_with
+        }
+    }
+    if {![llength $without]} {
+        fail "no timed path in setup group latch"
+    }
+    lassign $without slack borrowed name
+    lassign $with margin where
+    puts [format "%s setup latch: %+.1f ps without borrowing at %s (%.1f ps borrowed), %+.1f ps with it at %s, %d of %d latches borrow" \
+        $::label $slack $name $borrowed $margin $where $borrowing [llength $latches]]
 }
 
 proc read_parasitics {} {

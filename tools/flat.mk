@@ -25,6 +25,22 @@ FLAT_CLOCK_TREE ?= 1
 FLAT_UNANNOTATED ?= 10
 FLAT_PHYSICAL_CELLS ?= TAPCELL_* FILLER* DECAP*
 
+# SETUP GROUPS
+# Each port interface is {name in|out ports ?modes?}, the modes being those in
+# which it must hold a timed path (every mode when none are named).
+FLAT_INTERFACES ?= \
+  {{ingress in} in {ing?_tvalid ing?_tdata* ing?_tuser* ing?_tlast}} \
+  {{ingress out} out {ing?_tready ing_release_*}} \
+  {{egress in} in egr_tready} \
+  {{egress out} out {egr_tvalid egr_tdata* egr_tkeep* egr_tuser* egr_tlast}} \
+  {{AHB in} in {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}} \
+  {{AHB out} out {ahb_hreadyout ahb_hrdata* ahb_hresp}} \
+  {{JTAG in} in {jtag_tms jtag_tdi}} \
+  {{JTAG out} out jtag_tdo} \
+  {{scan in} in scan_in* {shift capture}} \
+  {{scan out} out scan_out* {shift capture}} \
+  {resets in {core_rst_n fabric_rst_n jtag_trst_n}}
+
 # LIBRARIES
 FLAT_LIB_DIR ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/lib/NLDM
 FLAT_VT_FLAVOURS ?= R L
@@ -41,7 +57,8 @@ FLAT_TYPICAL_CELLS ?= fakeregfile_128x64
 FLAT_TYPICAL_DERATE ?= 0.90 1.10
 
 # SESSION
-# One mode at one corner; its log keeps all, and its result line is printed.
+# One mode at one corner; its log keeps all, and its anchors, setup groups and
+# result line are printed.
 define flat_session
 log=$(FLAT_BUILD)/logs/$(1).$(2).log; \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
@@ -50,10 +67,11 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_BLOCK=$(FLAT_BLOCK) FL
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_SDC=$(FLAT_SDC) \
   NO_SPEF=$(NO_SPEF) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_UNANNOTATED=$(FLAT_UNANNOTATED) \
   FLAT_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" FLAT_TYPICAL_CELLS="$(FLAT_TYPICAL_CELLS)" \
-  FLAT_TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" FLAT_REPORTS=$(FLAT_BUILD)/reports \
+  FLAT_TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" FLAT_INTERFACES="$(FLAT_INTERFACES)" FLAT_REPORTS=$(FLAT_BUILD)/reports \
   timeout 1800 $(FLAT_TOOL) -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
 status=$$?; runs=$$((runs + 1)); \
-grep -E '^flat $(1) $(2): ' $$log || echo "flat $(1) $(2): FAIL no result, exit $$status (see $$log)"; \
+grep -E '^flat $(1) $(2)( (anchor|setup) [^:]+)?: ' $$log; \
+grep -qE '^flat $(1) $(2): ' $$log || echo "flat $(1) $(2): FAIL no result, exit $$status (see $$log)"; \
 if [ $$status -ne 0 ] || ! grep -qE '^flat $(1) $(2): .*: PASS$$' $$log; then failed=$$((failed + 1)); fi;
 endef
 

@@ -9,9 +9,15 @@ if {$propagated && [info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # PORTS
+if {[info exists mean_budget] && $mean_budget} {
+    source /opt/signoff/sdc.tcl
+    set budget_clock [at_mean_arrival core_clk]
+} else {
+    set budget_clock [list -clock core_clk]
+}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports din]
-set_input_delay -clock core_clk 40 [get_ports din]
-set_output_delay -clock core_clk 0 [get_ports dout]
+set_input_delay {*}$budget_clock 40 [get_ports din]
+set_output_delay {*}$budget_clock 0 [get_ports dout]
 set_load 5 [get_ports dout]
 
 # DERATES

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Runs the flat timing check on each case: a good case must pass, and every
-# other case must fail with its own reason.
+# Runs the flat timing check on each case: a good case must pass with its
+# fragment on one of the check's lines, and every other case must fail with
+# its own reason on the last.
 set -u
 cd "$(dirname "$0")/../../.."
 cases=tests/cases/flat
@@ -25,12 +26,14 @@ while read -r line; do
         FLAT_TOP_NETLIST=$cases/top.v FLAT_BLOCK_NETLIST=$cases/block.v \
         FLAT_TOP_SPEF=$cases/top.spef FLAT_BLOCK_SPEF=$cases/block.spef FLAT_SDC=$cases/flat_top.func.sdc \
         NO_SPEF=0 FLAT_CLOCK_TREE=1 FLAT_UNANNOTATED=0 FLAT_PHYSICAL_CELLS="TAPCELL_*" FLAT_REPORTS=$reports \
+        FLAT_INTERFACES="{{data in} in din} {{data out} out dout}" \
         "${settings[@]}" \
         $FLAT_TOOL -exit -no_init -no_splash -threads ${FLAT_THREADS:-1} scripts/flat_timing.tcl 2>&1)
     status=$?
-    result=$(grep '^flat ' <<<"$output" | tail -1)
+    lines=$(grep '^flat ' <<<"$output")
+    result=$(tail -1 <<<"$lines")
     if [ "$expected" = pass ]; then
-        good=$([ $status -eq 0 ] && grep -qF -- "$fragment" <<<"$result" && echo 1 || echo 0)
+        good=$([ $status -eq 0 ] && grep -qF -- "$fragment" <<<"$lines" && echo 1 || echo 0)
     else
         good=$([ $status -ne 0 ] && grep -qF -- "$fragment" <<<"$result" && echo 1 || echo 0)
     fi

@@ -12,6 +12,9 @@ module flat_top (clk, din, dout);
  wire q_in;
  wire q_out;
  wire d_out_reg;
+ wire q_mid;
+ wire q_latch;
+ wire q_end;
  DFFHQNx1_ASAP7_75t_R r_in (.CLK(clk), .D(din), .QN(q_in));
  INVx1_ASAP7_75t_R i_in (.A(q_in), .Y(hop0));
  flat_block u_part0 (.core_clk(clk), .d_in(hop0), .d_out(hop1));
@@ -23,4 +26,7 @@ module flat_top (clk, din, dout);
  BUFx2_ASAP7_75t_R b_out (.A(hop6), .Y(d_out_reg));
  DFFHQNx1_ASAP7_75t_R r_out (.CLK(clk), .D(d_out_reg), .QN(q_out));
  INVx1_ASAP7_75t_R i_out (.A(q_out), .Y(dout));
+ DFFHQNx1_ASAP7_75t_R r_mid (.CLK(clk), .D(q_in), .QN(q_mid));
+ DHLx1_ASAP7_75t_R l_mid (.CLK(clk), .D(q_mid), .Q(q_latch));
+ DFFHQNx1_ASAP7_75t_R r_end (.CLK(clk), .D(q_latch), .QN(q_end));
 endmodule
