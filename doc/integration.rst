@@ -347,7 +347,7 @@ Both levels are signed off. The sign-off gave ``SIGNOFF PASS`` at the partition,
    * - four-state reset at each reset's minimum length
      - 5 checks on the partition and 10 on the top
    * - flat timing of both levels as one design, four modes at SS and FF
-     - 8 sessions, worst setup 0 ps, worst hold 0.9 ps
+     - 8 sessions, worst hold 11.9 ps (shift and capture, FF), setup by path group below
    * - clock-pin slew of both levels' trees, four modes at SS and FF
      - 27,890 pins, worst 87.0 ps against 90 ps
    * - drop sum at 1.25 times the workload
@@ -355,6 +355,10 @@ Both levels are signed off. The sign-off gave ``SIGNOFF PASS`` at the partition,
    * - placed-design checks
      - 7 of 7 at each level
 
-The worst setup slack at the top, 0 ps in the func, capture and MBIST modes, is on the paths from the latch that opens each spine segment through its select into the latch that closes it. The second latch is transparent then and borrows the time (168 ps of the 471 ps allowed on chain 1 at SS). The flat run reads the same 0 ps on these paths.
+The worst hold slack of the partition is 13.7 ps at FF, on a lane input. At the top it is 11.9 ps at FF in shift and capture, from ``fabric_rst_n`` into the first stage of its synchronizer, and 12.6 ps in the mission modes, on the AHB-Lite write data.
 
-The worst hold slack of the partition is 13.7 ps at FF, on a lane input. At the top it is 11.9 ps at FF in shift and capture, from ``fabric_rst_n`` into the first stage of its synchronizer, and 12.6 ps in the mission modes, on the AHB-Lite write data. The flat run's worst hold is 0.9 ps at FF in the shift mode, from the ingress input ``ing2_tdata[43]`` into its slot register in the spine.
+The flat run counts port budgets from the same mean clock arrival as sign-off, that of the top's own registers, since sign-off reads the partitions as macros and leaves their registers out. Its worst hold is then 11.9 ps at FF in shift and capture and 12.2 ps in the mission modes, and ``ing2_tdata[43]`` reads 18.8 ps against 18.7 ps from the top's sign-off. An earlier flat run counted the partitions' registers into that mean as well, which placed every core-clock port budget 19 ps earlier at FF, and read 0.9 ps there.
+
+We trust the partition's timing views for hold at its pins to within 8 ps at FF and 17 ps at SS. Timed in one tool, the views read between 4 ps worse and 8 ps better than the flat netlists at FF, and between 10 ps worse and 17 ps better at SS, with the largest gaps on the drain chain. On the tightest pins the two agree within 3 ps (``drain_out_data`` into the egress registers, 31.1 ps from the view and 28.2 ps flat at FF), and every register-to-register path across the pins keeps at least 28 ps in the flat run. The views are written one corner a session, from constraints without a driving cell on the clock port.
+
+The 0 ps of setup that the top's sign-off reads in func, capture and MBIST is the closing lockup latch of each spine segment, which borrows 168 ps at SS (438 ps in capture) and leaves 276 ps (3,983 ps in capture) with borrowing. The flat run gives the real setup margins by path group, at SS in every mode (``runs/flat_timing.rst``). In the mission modes they are 25.8 ps on ``egr_tready``, 28.1 ps between the top's own registers, 92.0 ps from the ingress inputs, 143.3 ps from the partitions into the top, and 155.0 ps inside a partition.
