@@ -436,7 +436,7 @@ A write to ``STRIPE_ABORT`` is checked and applied in one core cycle. Traffic on
 
 An aborted stripe stays aborted until it is released or the core domain is reset. It counts as not IDLE in ``TRACKER`` and for writes to ``CODE`` and ``COEF``, which are therefore refused until it is released.
 
-A stripe's drain starts in the cycle in which it becomes DRAINING, which no port shows. Near that cycle the outcome of an abort is seen only by its agreement with egress: OKAY and no beat of the stripe on egress, or ERROR and every beat of it.
+A stripe's drain starts in the first cycle in which a read of it can be issued, which no port shows. Near that cycle the outcome of an abort is seen only by its agreement with egress: OKAY and no beat of the stripe on egress, or ERROR and every beat of it.
 
 Ingress
 ~~~~~~~
@@ -468,7 +468,7 @@ The first beat of a shard is judged by one more rule, second in the order. The o
      - another port is carrying the same stripe and shard
      - 4 ``SHARD_BUSY``
 
-Every beat judged in the cycle in which an abort is applied is judged as without the abort. From the next cycle on, every port that is carrying a written shard of that stripe drops the rest of that shard, including a port whose first beat of such a shard was judged in the cycle of the abort. Each such beat is dropped, counted in ``DROP_COUNT`` and flags bit 6. A shard whose ``tlast`` beat was judged and written before the abort is done when that beat is steered; no other shard of the stripe is marked done.
+Every beat judged in the cycle in which an abort is applied is judged as without the abort. From the next cycle on, every port that is carrying a written shard of that stripe drops the rest of that shard, including a port whose first beat of such a shard was judged in the cycle of the abort. Each such beat is dropped, counted in ``DROP_COUNT`` and flags bit 6. A port that was already dropping a shard of the stripe keeps the flag of the rule that dropped it. A shard whose ``tlast`` beat was judged and written before the abort is done when that beat is steered; no other shard of the stripe is marked done.
 
 Upstream may give up on a stripe in the middle of a shard, so the rest of that shard, ``tlast`` included, may never come. A port's record of an aborted stripe therefore ends at whichever comes first: its ``tlast`` beat (dropped), the first beat whose stripe or shard differs from the record, which is then judged as a first beat, or the release of the stripe. After the release, the next beat on the port is a first beat. ``TAG_MISMATCH`` does not apply to a record of an aborted stripe.
 
