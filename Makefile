@@ -26,7 +26,7 @@ all: abstract-partition picture-partition gds-top picture-top
 ci-flow: place-partition
 
 # The top is not placed in CI, so its early check reads its netlist.
-ci: bench-partition bench-top ci-flow equiv-partition check-placed-partition early-partition early-top
+ci: bench-partition bench-top bench-abort ci-flow equiv-partition check-placed-partition early-partition early-top
 
 model:
 	$(MAKE) -C models
@@ -50,10 +50,11 @@ $(addsuffix -top,$(filter-out clean,$(TOP_ALONE))):
 # constraints by mode, the pin order and the routed database, with the
 # documents and a chain map of the same layouts.
 HANDOFF := build/handoff
-handoff: gds-partition abstract-partition gds-top abstract-top $(SIM_CELLS)/done
+handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstract-abort $(SIM_CELLS)/done
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/doc
-	@for level in ecr_partition ecr_top; do \
-	  from=$(BUILD)/$$level; out=$(HANDOFF)/$$level; mkdir -p $$out/sdc; \
+	@for release in ecr_partition:ecr_partition ecr_top:ecr_top ecr_top_abort:ecr_top; do \
+	  folder=$${release%%:*}; level=$${release##*:}; \
+	  from=$(BUILD)/$$folder; out=$(HANDOFF)/$$folder; mkdir -p $$out/sdc; \
 	  cp $$from/8_final.gds $$out/$$level.gds && \
 	  cp $$from/views/$$level.lef $$from/views/$${level}_SS.lib $$from/views/$${level}_TT.lib \
 	    $$from/views/$${level}_FF.lib $$out/ && \
@@ -63,7 +64,7 @@ handoff: gds-partition abstract-partition gds-top abstract-top $(SIM_CELLS)/done
 	    flow/sdc/$$level.mbist.sdc flow/sdc/$$level.tcl $$out/sdc/ && \
 	  cp $$from/8_final.odb $$from/8_final.def $$out/ && \
 	  python3 scripts/pin_order.py $$from/8_final.def $$out/$$level.pins.csv && \
-	  printf '%s\n' "$$level hand-off" "" \
+	  printf '%s\n' "$$folder hand-off" "" \
 	    "Built by make handoff from the final database in $$from, at commit $$(git describe --always --dirty)." "" \
 	    "$$level.gds                 layout with the cells' layouts merged" \
 	    "$$level.lef                 abstract view" \
@@ -82,6 +83,7 @@ handoff: gds-partition abstract-partition gds-top abstract-top $(SIM_CELLS)/done
 	    > $$out/README || exit 1; \
 	done
 	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out $(HANDOFF)/doc/chain_map.rst
+	scripts/chain_map.py $(CHAIN_MAP_ABORT_INPUTS) --out $(HANDOFF)/doc/chain_map_release_1_1.rst
 	cp doc/interface.rst doc/integration.rst doc/test_access.rst $(HANDOFF)/doc/
 
 # RELEASE 1.1 SOURCES
@@ -109,7 +111,10 @@ ABORT_LEVEL = DESIGN=ecr_top RESULTS_DIR=$(BUILD)/ecr_top_abort ECO_BASE=$(BUILD
   SYNTH_LIKE=$(BUILD)/ecr_top/synth_choices.txt SIGNOFF_NAME=ecr_top_abort
 ABORT_STAGES := synth eco gds abstract signoff check-placed
 
-.PHONY: $(addsuffix -abort,$(ABORT_STAGES)) picture-abort
+.PHONY: $(addsuffix -abort,$(ABORT_STAGES)) picture-abort bench-abort
+bench-abort: eco-src
+	$(MAKE) $(ABORT_LEVEL) bench
+
 $(addsuffix -abort,$(ABORT_STAGES)): eco-src abstract-partition gds-partition gds-top
 	$(MAKE) $(ABORT_LEVEL) $(@:-abort=)
 
@@ -122,6 +127,11 @@ CHAIN_MAP_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains
   --partition-netlist $(BUILD)/ecr_partition/8_final.v --partition-def $(BUILD)/ecr_partition/8_final.def \
   --top-report $(BUILD)/ecr_top/reports/scan_chains.rpt --top-netlist $(BUILD)/ecr_top/8_final.v \
   --top-def $(BUILD)/ecr_top/8_final.def --cells $(SIM_CELLS)
+
+CHAIN_MAP_ABORT_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains.rpt \
+  --partition-netlist $(BUILD)/ecr_partition/8_final.v --partition-def $(BUILD)/ecr_partition/8_final.def \
+  --top-report $(BUILD)/ecr_top_abort/reports/scan_chains_stitched.rpt --top-netlist $(BUILD)/ecr_top_abort/8_final.v \
+  --top-def $(BUILD)/ecr_top_abort/8_final.def --cells $(SIM_CELLS)
 
 .PHONY: chain-map
 chain-map: $(SIM_CELLS)/done
@@ -193,6 +203,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DL
 
 # DESIGN
 export DESIGN
+SIGNOFF_NAME ?= $(DESIGN)
 export RTL_FILES ?= $(or $(shell scripts/design_files designs/$(DESIGN).json),$(sort $(wildcard rtl/*.sv)))
 export SDC_FILE ?= flow/sdc/$(DESIGN).func.sdc
 export SDC_READ_DIR := /opt/signoff
@@ -380,7 +391,7 @@ early: $(EARLY_INPUT) $(SRAM_POWER_VIEW)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(DESIGN).bench
+	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME).bench
 
 # OpenROAD draws the pictures from the DEF, without a display.
 $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
@@ -391,7 +402,6 @@ $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
 # One whole sign-off run of the level, in its own folder. SIGNOFF_FLAGS=--record
 # renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_NAME ?= $(DESIGN)
 signoff: $(R)/8_final.gds $(SRAM_POWER_VIEW)
 	timeout 5400 signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 
