@@ -187,5 +187,5 @@ The stripe abort of release 1.1 was reviewed in the same way, from the requireme
    * - A12
      - A driver for both releases cannot tell them apart from ``ID`` or ``IDCODE``, which keep their release 1.0 values, as the section's last sentence requires. Its only test for the abort is a read of 0x020, taking an ERROR as release 1.0.
      - low
-     - Fixed for ``ID``, which reads 0x0EC7_0110 in release 1.1. ``IDCODE`` is unchanged, since the test logic and the tester's program are the same in both releases.
+     - None for ``ID`` and ``IDCODE``: release 1.0's tests, which read ``ID``, must pass unchanged on release 1.1. Software tells the releases apart by a read of ``ABORT_COUNT`` (0x024), which gets ERROR in release 1.0 and OKAY in release 1.1.
      - to be added

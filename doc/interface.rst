@@ -406,7 +406,7 @@ An abort is meant for a stripe that upstream has given up on. Before software wr
 Registers
 ~~~~~~~~~
 
-Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped and get the fabric side's ERROR response. ``ID`` reads 0x0EC7_0110 in release 1.1, so software can tell the releases apart. ``IDCODE`` is unchanged.
+Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped and get the fabric side's ERROR response, so software tells the releases apart by a read of ``ABORT_COUNT``. ``ID`` and ``IDCODE`` keep their release 1.0 values.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +477,7 @@ A beat that was judged and written before the abort was applied, but is still wa
 Discard and release
 ~~~~~~~~~~~~~~~~~~~
 
-An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads take entries of the egress buffer and are discarded there in their order: they never appear on ``egr_tvalid`` and ``egr_tdata``. A discarded beat leaves the buffer once every beat ahead of it has left, one a cycle, without waiting for ``egr_tready``, so a discard waits for back-pressure on egress only through the stripes ahead of it. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. The stripe is IDLE from the cycle after the release pulse. A beat accepted at or before the edge at which ``ing_release_valid`` is high for its stripe belongs to the released use, whenever it is judged: if it is a first beat, it and its shard are dropped, under rule 2 when that use was aborted and under rule 3 (``STRIPE_CLOSED``) when it was drained. A first beat accepted at a later edge opens the stripe again. This holds for drained stripes too, and closes a gap of release 1.0, in which a resent shard accepted before the pulse and judged after it opens the stripe again with data of the released use.
+An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads take entries of the egress buffer and are discarded there in their order: they never appear on ``egr_tvalid`` and ``egr_tdata``. A discarded beat leaves the buffer once every beat ahead of it has left, one a cycle, without waiting for ``egr_tready``, so a discard waits for back-pressure on egress only through the stripes ahead of it. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. The stripe is IDLE from the cycle after the release pulse. A beat accepted no later than the edge at which ``ing_release_valid`` rises for its stripe belongs to the released use, whenever it is judged: if it is a first beat, it and its shard are dropped, under rule 2 when that use was aborted and under rule 3 (``STRIPE_CLOSED``) when it was drained. A first beat accepted at a later edge, from the edge that ends the pulse on, opens the stripe again, as in release 1.0. This holds for drained stripes too, and closes a gap of release 1.0, in which a resent shard accepted before the pulse and judged after it opens the stripe again with data of the released use.
 
 An aborted stripe waits behind every stripe opened before it. If an older stripe is stuck OPEN as well, it must be aborted too before either leaves.
 
@@ -512,4 +512,4 @@ Requests that meet an abort
 
 A beat dropped in the cycle of a write that clears its flag in ``ERROR_FLAGS`` or clears ``DROP_COUNT`` is kept: the flag is set afterwards, and ``DROP_COUNT`` then holds the beats dropped in that cycle. This holds for every flag, as in release 1.0.
 
-Without aborts, every port, register and output behaves as in release 1.0, apart from the value of ``ID``: 64 bytes a cycle in the even-spread order, the same latencies, and the same responses at every other offset.
+Without aborts, every port, register and output behaves as in release 1.0: 64 bytes a cycle in the even-spread order, the same latencies, and the same responses at every other offset.

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ecr_ahb_bridge.sv b/rtl/ecr_ahb_bridge.sv
 --- a/rtl/ecr_ahb_bridge.sv	2026-12-25 15:20:36.022267864 +0000
-+++ b/rtl/ecr_ahb_bridge.sv	2026-12-25 15:21:27.366996362 +0000
++++ b/rtl/ecr_ahb_bridge.sv	2026-12-25 17:44:41.433609465 +0000
 @@ -87,13 +87,15 @@
    logic is_status;
    logic is_control;
@@ -20,8 +20,16 @@ diff -ruN a/rtl/ecr_ahb_bridge.sv b/rtl/ecr_ahb_bridge.sv
    ecr_sync #(
 diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
 --- a/rtl/ecr_distributor.sv	2026-12-25 15:20:36.022423826 +0000
-+++ b/rtl/ecr_distributor.sv	2026-12-25 15:21:13.275861361 +0000
-@@ -13,13 +13,16 @@
++++ b/rtl/ecr_distributor.sv	2026-12-25 17:38:06.314442533 +0000
+@@ -7,19 +7,24 @@
+   input  logic [3:0][127:0]   head_data,
+   input  logic [3:0][13:0]    head_user,
+   input  logic [3:0]          head_last,
++  input  logic [3:0]          head_stale,
++  input  logic [3:0]          head_stale_aborted,
+   output logic [3:0]          head_pop,
+   input  logic [3:0]          code_k,
+   input  logic [11:0][31:0]   coef,
    input  logic [47:0]         stripe_idle,
    input  logic [47:0]         stripe_closed,
    input  logic [47:0][11:0]   shard_done,
@@ -39,7 +47,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
    output logic [5:0]          port_use,
    input  logic [5:0]          drain_grant,
    input  logic [5:0]          force_grant,
-@@ -30,17 +33,17 @@
+@@ -30,17 +35,18 @@
    output logic [5:0][6:0]     lane_addr,
    output logic [5:0][127:0]   lane_data,
    output logic [5:0][31:0]    lane_coef,
@@ -53,33 +61,59 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
 -  logic [3:0][5:0]     carry_cause;
 +  logic [3:0][6:0]     carry_cause;
    logic [3:0][9:0]     carry_tag;
++  logic [3:0]          carry_aborted; // record of an aborted stripe
  
    // JUDGED BEATS
 -  logic [3:0]          judged_valid;
    logic [3:0][5:0]     judged_owner;
    logic [3:0][6:0]     judged_addr;
    logic [3:0][127:0]   judged_data;
-@@ -95,16 +98,19 @@
-   logic [3:0]          head_idle;
-   logic [3:0]          head_closed;
-   logic [3:0]          head_done;
-+  logic [3:0]          head_aborted;
- 
-   always_comb begin
-     for (int q = 0; q < 4; q++) begin
-       head_idle[q] = 1'b0;
-       head_closed[q] = 1'b0;
-       head_done[q] = 1'b0;
-+      head_aborted[q] = 1'b0;
+@@ -79,7 +85,7 @@
+       head_stripe[q] = head_user[q][13:8];
+       head_shard[q] = head_user[q][7:4];
+       head_offset[q] = head_user[q][3:0];
+-      first[q] = ~carry_active[q];
++      first[q] = ~carry_active[q] | carry_aborted[q];
        for (int s = 0; s < 48; s++) begin
-         head_idle[q] = head_idle[q] | (stripe_hot[q][s] & stripe_idle[s]);
-         head_closed[q] = head_closed[q] | (stripe_hot[q][s] & stripe_closed[s]);
-         head_done[q] = head_done[q] | (stripe_hot[q][s] & (|(shard_done[s] & shard_hot[q])));
-+        head_aborted[q] = head_aborted[q] | (stripe_hot[q][s] & stripe_aborted[s]);
+         stripe_hot[q][s] = head_stripe[q] == 6'(s);
        end
+@@ -109,6 +115,19 @@
      end
    end
-@@ -161,7 +167,7 @@
+ 
++  // The aborted lookup reads by index, beside the one-hot lookups above, so
++  // it adds no load to their decoders.
++  logic [63:0]         aborted_map;
++  logic [3:0]          head_aborted;
++
++  assign aborted_map = {16'd0, stripe_aborted};
++
++  always_comb begin
++    for (int q = 0; q < 4; q++) begin
++      head_aborted[q] = aborted_map[head_stripe[q]];
++    end
++  end
++
+   // LINE PLACEMENT
+   // Line 16s+o is split as s = 3t+r, so 16s = 48t + 16r and both
+   // quotient and remainder by 6 come from small constant tables.
+@@ -146,7 +165,7 @@
+       own_pending[q] = judged_valid[q] & judged_last[q] & (judged_tag[q] == head_tag[q]);
+       for (int p = 0; p < 4; p++) begin
+         if (p != q) begin
+-          if (carry_active[p] & ~carry_drop[p] & (carry_tag[p] == head_tag[q])) begin
++          if (carry_active[p] & ~carry_drop[p] & ~carry_aborted[p] & (carry_tag[p] == head_tag[q])) begin
+             other_busy[q] = 1'b1;
+           end
+           if (judged_valid[p] & judged_last[p] & (judged_tag[p] == head_tag[q])) begin
+@@ -155,13 +174,13 @@
+         end
+       end
+       held[q] = other_busy[q] | own_pending[q];
+-      claim[q] = head_valid[q] & first[q] & slot_free[q] & ~held[q];
++      claim[q] = head_valid[q] & first[q] & slot_free[q] & ~held[q] & ~head_stale[q];
+     end
+   end
  
    // DROP RULES
    logic [3:0]          drop;
@@ -88,52 +122,79 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
  
    always_comb begin
      for (int q = 0; q < 4; q++) begin
-@@ -190,6 +196,8 @@
-       end else begin
-         if (range_fault) begin
-           cause[q][0] = 1'b1;
-+        end else if (head_aborted[q]) begin
-+          cause[q][6] = 1'b1;
-         end else if (head_closed[q]) begin
-           cause[q][1] = 1'b1;
-         end else if (shard_fault) begin
-@@ -278,6 +286,19 @@
+@@ -201,6 +220,10 @@
+         end
+         drop[q] = |cause[q];
+       end
++
++      // Rule 2 and stale beats override the rules above, so they join the
++      // drop at its last gate. Their flags are set in the drop events.
++      drop[q] = drop[q] | (first[q] & (head_aborted[q] | head_stale[q]));
      end
    end
  
-+  // ABORT HITS
-+  // An abort stops every written shard of its stripe after the beat judged in
-+  // its cycle, also a shard whose first beat is that beat.
+@@ -271,10 +294,23 @@
+   assign head_pop = fire;
+ 
+   // DROP EVENTS
++  // A first beat of an aborted stripe flags rule 2, unless it continues a
++  // shard that was dropped under another rule when the abort came. A stale
++  // first beat, accepted by the release of its stripe, belongs to the
++  // released use and flags rule 2 or 3 as that use was aborted or drained.
++  // A record keeps the flag of its first beat.
++  logic [3:0]          flag_match;
++
+   always_comb begin
+     for (int q = 0; q < 4; q++) begin
++      flag_match[q] = carry_active[q] & carry_drop[q] & (head_tag[q] == carry_tag[q]);
+       drop_valid[q] = fire[q] & drop[q];
+       drop_cause[q] = cause[q];
++      if (first[q] & head_stale[q]) begin
++        drop_cause[q] = head_stale_aborted[q] ? 7'b1000000 : 7'b0000010;
++      end else if (first[q] & head_aborted[q]) begin
++        drop_cause[q] = flag_match[q] ? carry_cause[q] : 7'b1000000;
++      end
+     end
+   end
+ 
+@@ -296,7 +332,33 @@
+       if (fire[q] & first[q]) begin
+         carry_tag[q] <= head_tag[q];
+         carry_drop[q] <= drop[q];
+-        carry_cause[q] <= cause[q];
++        carry_cause[q] <= drop_cause[q];
++      end
++    end
++  end
++
++  // ABORT MARKS
++  // An abort marks every record of its stripe, also one whose first beat is
++  // written in that cycle. The later beats of a marked record are judged as
++  // first beats, so its shard is dropped under rule 2 and the record ends at
++  // a beat of another shard or at the release. A stale record is left as an
++  // ordinary dropped one, because its stripe is no longer aborted.
 +  logic [3:0]          abort_head;
 +  logic [3:0]          abort_record;
 +
 +  always_comb begin
 +    for (int q = 0; q < 4; q++) begin
-+      abort_head[q] = abort_valid & ~drop[q] & (head_stripe[q] == abort_stripe);
-+      abort_record[q] = abort_valid & carry_active[q] & ~carry_drop[q] & (carry_tag[q][9:4] == abort_stripe);
++      abort_head[q] = abort_valid & (head_stripe[q] == abort_stripe);
++      abort_record[q] = abort_valid & carry_active[q] & (carry_tag[q][9:4] == abort_stripe);
 +    end
 +  end
 +
-   // PORT RECORD UPDATE
-   always_ff @(posedge clk) begin
-     if (reset) begin
-@@ -295,8 +316,11 @@
-     for (int q = 0; q < 4; q++) begin
-       if (fire[q] & first[q]) begin
-         carry_tag[q] <= head_tag[q];
--        carry_drop[q] <= drop[q];
--        carry_cause[q] <= cause[q];
-+        carry_drop[q] <= drop[q] | abort_head[q];
-+        carry_cause[q] <= cause[q] | {abort_head[q], 6'd0};
++  always_ff @(posedge clk) begin
++    for (int q = 0; q < 4; q++) begin
++      if (fire[q] & first[q]) begin
++        carry_aborted[q] <= (head_aborted[q] & ~head_stale[q]) | abort_head[q];
 +      end else if (abort_record[q]) begin
-+        carry_drop[q] <= 1'b1;
-+        carry_cause[q] <= 7'b1000000;
++        carry_aborted[q] <= 1'b1;
        end
      end
    end
 diff -ruN a/rtl/ecr_drain.sv b/rtl/ecr_drain.sv
 --- a/rtl/ecr_drain.sv	2026-12-25 15:20:36.022490591 +0000
-+++ b/rtl/ecr_drain.sv	2026-12-25 16:44:23.775954917 +0000
++++ b/rtl/ecr_drain.sv	2026-12-25 17:14:26.929080883 +0000
 @@ -5,6 +5,9 @@
    input  logic [2:0]          code_m,
    input  logic                next_ready,
@@ -175,13 +236,14 @@ diff -ruN a/rtl/ecr_drain.sv b/rtl/ecr_drain.sv
    // The pick is one of the remaining lines, so it is the last exactly when
    // one line remains. This keeps the pick off the path to the state.
    assign issue_last = (remaining != 16'd0) & ((remaining & (remaining - 16'd1)) == 16'd0);
-@@ -315,12 +323,26 @@
+@@ -315,12 +323,27 @@
      end
    end
  
 +  // ABORTS
-+  // A queued stripe has not started its drain, so it can still be aborted,
-+  // also in the cycle it is taken or becomes active.
++  // A queued stripe has not started its drain, because no read of it can be
++  // issued yet, so it can still be aborted, also in the cycle it is taken or
++  // becomes active.
 +  logic                abort_next;
 +  logic                abort_queued;
 +
@@ -204,7 +266,7 @@ diff -ruN a/rtl/ecr_drain.sv b/rtl/ecr_drain.sv
  
 diff -ruN a/rtl/ecr_egress.sv b/rtl/ecr_egress.sv
 --- a/rtl/ecr_egress.sv	2026-12-25 15:20:36.022552096 +0000
-+++ b/rtl/ecr_egress.sv	2026-12-25 15:21:20.686770026 +0000
++++ b/rtl/ecr_egress.sv	2026-12-25 17:17:10.988625614 +0000
 @@ -10,6 +10,7 @@
    input  logic [3:0]          issue_offset,
    input  logic                issue_last,
@@ -262,21 +324,32 @@ diff -ruN a/rtl/ecr_egress.sv b/rtl/ecr_egress.sv
          read_pointer <= read_pointer + 5'd1;
        end
        release_valid <= commit_step & meta_last[commit_pointer[3:0]];
-@@ -141,17 +147,20 @@
+@@ -141,17 +147,31 @@
    end
  
    // PORT REGISTER
 -  // A committed beat moves to the port register, which frees its entry.
 +  // A committed beat moves to the port register, which frees its entry. A
 +  // beat of an aborted stripe frees its entry without waiting for the port.
++  // The drain counts a skipped entry free a cycle late, which only delays a
++  // read, to keep the entry select off its room adder.
    logic                port_half;
++  logic                skipped;
  
 -  assign load = (read_pointer != commit_pointer) & (~egr_tvalid | egr_tready);
 -  assign read_step = load;
 +  assign skip = (read_pointer != commit_pointer) & meta_discard[read_pointer[3:0]];
 +  assign load = (read_pointer != commit_pointer) & ~skip & (~egr_tvalid | egr_tready);
 +  assign step = load | skip;
-+  assign read_step = step;
++  assign read_step = load | skipped;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      skipped <= 1'b0;
++    end else begin
++      skipped <= skip;
++    end
++  end
  
    always_ff @(posedge clk) begin
      if (reset) begin
@@ -287,16 +360,71 @@ diff -ruN a/rtl/ecr_egress.sv b/rtl/ecr_egress.sv
      end
    end
  
+diff -ruN a/rtl/ecr_ingress.sv b/rtl/ecr_ingress.sv
+--- a/rtl/ecr_ingress.sv	2026-12-25 15:20:36.022661071 +0000
++++ b/rtl/ecr_ingress.sv	2026-12-25 17:44:41.432826619 +0000
+@@ -13,7 +13,12 @@
+   output logic [127:0] head_data,
+   output logic [13:0]  head_user,
+   output logic         head_last,
+-  input  logic         head_pop
++  input  logic         head_pop,
++  input  logic         release_valid,
++  input  logic [5:0]   release_stripe,
++  input  logic         release_aborted,
++  output logic         head_stale,
++  output logic         head_stale_aborted
+ );
+ 
+   // STORAGE
+@@ -102,4 +107,35 @@
+ 
+   assign head_data = slot_data[read_slot];
+ 
++  // STALE BEATS
++  // A beat held at an edge that releases its stripe belongs to the released
++  // use; one taken at that edge may be the next use's, as in release 1.0. The
++  // first release a held beat sees marks it, with whether that use was
++  // aborted. The marks stay with the data slot, so the pop does not reach
++  // them.
++  logic [1:0]   slot_stale;
++  logic [1:0]   slot_stale_aborted;
++
++  for (genvar e = 0; e < 2; e++) begin : g_stale
++    logic [5:0] held_stripe;
++    logic       take;
++    logic       hit;
++
++    assign held_stripe = (read_slot == 1'(e)) ? head_user[13:8] : spare_user[13:8];
++    assign take = accept & (write_slot == 1'(e));
++    assign hit = release_valid & ~slot_stale[e] & (held_stripe == release_stripe);
++
++    always_ff @(posedge clk) begin
++      if (take) begin
++        slot_stale[e] <= 1'b0;
++      end else if (hit) begin
++        slot_stale[e] <= 1'b1;
++        slot_stale_aborted[e] <= release_aborted;
++      end
++    end
++  end
++
++  assign head_stale = slot_stale[read_slot];
++  assign head_stale_aborted = slot_stale_aborted[read_slot];
++
+ endmodule
 diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
 --- a/rtl/ecr_regs.sv	2026-12-25 15:20:36.022996068 +0000
-+++ b/rtl/ecr_regs.sv	2026-12-25 16:51:02.605393762 +0000
-@@ -15,11 +15,17 @@
++++ b/rtl/ecr_regs.sv	2026-12-25 17:28:14.215738932 +0000
+@@ -15,11 +15,21 @@
    input  logic                ingress_close,
    input  logic                release_valid,
    input  logic [3:0]          drop_valid,
 -  input  logic [3:0][5:0]     drop_cause,
 +  input  logic [3:0][6:0]     drop_cause,
 +  input  logic [47:0]         abortable,
++  input  logic                open_pending,
++  input  logic [5:0]          open_pending_stripe,
 +  input  logic [5:0]          queued_stripe,
 +  input  logic                queued_abortable,
 +  input  logic                release_aborted,
@@ -306,11 +434,13 @@ diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
 -  output logic [11:0][31:0]   coef
 +  output logic [11:0][31:0]   coef,
 +  output logic                abort_valid,
-+  output logic [5:0]          abort_stripe
++  output logic [5:0]          abort_stripe,
++  output logic                answer_okay,
++  output logic [15:0]         answer_data
  );
  
    // WORD ADDRESSES
-@@ -29,6 +35,8 @@
+@@ -29,6 +39,8 @@
    localparam logic [9:0] RELEASE_COUNT = 10'h005;
    localparam logic [9:0] ERROR_FLAGS = 10'h006;
    localparam logic [9:0] DROP_COUNT = 10'h007;
@@ -319,46 +449,56 @@ diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
  
    // COEFFICIENT RESET VALUES
    // alpha^(s*p) with alpha = 0x02 in GF(2^8) mod 0x11D.
-@@ -47,13 +55,20 @@
-   logic                refused;
-   logic                error;
-   logic                write_ok;
-+  logic [63:0]         abort_map;
-+  logic                abort_allowed;
- 
-   assign is_coef = (reg_req_addr[11:6] == 6'b000100) & (reg_req_addr[5:2] < 4'd12);
-   assign coef_index = reg_req_addr[5:2];
--  assign known = is_coef | ((reg_req_addr >= CONTROL) & (reg_req_addr <= DROP_COUNT));
--  assign read_only = (reg_req_addr == TRACKER) | (reg_req_addr == RELEASE_COUNT);
-+  assign known = is_coef | ((reg_req_addr >= CONTROL) & (reg_req_addr <= ABORT_COUNT));
-+  assign read_only = (reg_req_addr == TRACKER) | (reg_req_addr == RELEASE_COUNT) | (reg_req_addr == ABORT_COUNT);
-   assign guarded = is_coef | (reg_req_addr == CODE);
- 
-+  // The tracker answers for a stripe until the drain takes it, and the drain
-+  // while the stripe waits there. IDs 48 to 63 read zero and are refused.
-+  assign abort_map = {16'd0, abortable};
-+  assign abort_allowed = abort_map[reg_req_wdata[5:0]] | (queued_abortable & (queued_stripe == reg_req_wdata[5:0]));
-+
-   // Code and coefficients change only while every stripe is IDLE and no
-   // head beat is being judged, checked in the cycle the write is applied.
-   always_comb begin
-@@ -66,10 +81,15 @@
-         refused = 1'b1;
-       end
-     end
-+    if ((reg_req_addr == STRIPE_ABORT) & ~abort_allowed) begin
-+      refused = 1'b1;
-+    end
-   end
- 
+@@ -71,6 +83,48 @@
    assign error = ~known | (reg_req_write & (read_only | refused));
    assign write_ok = reg_req_valid & reg_req_write & ~error;
-+  assign abort_valid = write_ok & (reg_req_addr == STRIPE_ABORT);
-+  assign abort_stripe = reg_req_wdata[5:0];
  
++  // STRIPE ABORT
++  // A write is checked and applied in the cycle after its request, from
++  // registers alone, which keeps the check off the judge and the drain. The
++  // tracker's view is taken in the request's cycle, and a stripe that opened
++  // in that cycle or still waits in the drain's queued slot is seen in the
++  // next. IDs 48 to 63 select zero and are refused.
++  logic                is_abort;
++  logic                is_abort_count;
++  logic [15:0]         abort_count;
++  logic [63:0]         abort_map;
++  logic                abort_request;
++  logic                abort_listed;
++
++  assign is_abort = reg_req_addr == STRIPE_ABORT;
++  assign is_abort_count = reg_req_addr == ABORT_COUNT;
++  assign abort_map = {16'd0, abortable};
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      abort_request <= 1'b0;
++    end else begin
++      abort_request <= reg_req_valid & reg_req_write & is_abort;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    abort_stripe <= reg_req_wdata[5:0];
++    abort_listed <= abort_map[reg_req_wdata[5:0]];
++  end
++
++  assign abort_valid = abort_request & (abort_listed | (open_pending & (open_pending_stripe == abort_stripe)) |
++                                        (queued_abortable & (queued_stripe == abort_stripe)));
++
++  // NEW OFFSETS
++  // The release 1.0 decode answers both offsets with ERROR and zero. These
++  // registers override that answer in the response cycle, so the response
++  // registers keep their logic.
++  always_ff @(posedge clk) begin
++    answer_okay <= reg_req_valid & ~reg_req_write & (is_abort | is_abort_count);
++    answer_data <= (reg_req_valid & ~reg_req_write & is_abort_count) ? abort_count : 16'd0;
++  end
++
    // CONFIGURATION
    always_ff @(posedge clk) begin
-@@ -94,10 +114,11 @@
+     if (reset) begin
+@@ -94,10 +148,10 @@
  
    // ERROR FLAGS AND COUNTERS
    // A drop in the cycle of a clearing write is kept, so no event is lost.
@@ -367,12 +507,11 @@ diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
    logic [15:0]         drop_count;
    logic [31:0]         release_count;
 -  logic [5:0]          new_flags;
-+  logic [15:0]         abort_count;
 +  logic [6:0]          new_flags;
    logic [2:0]          new_drops;
    logic [16:0]         drop_sum;
    logic [15:0]         drop_base;
-@@ -120,9 +141,10 @@
+@@ -120,9 +174,10 @@
        error_flags <= '0;
        drop_count <= '0;
        release_count <= '0;
@@ -384,7 +523,7 @@ diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
        end else begin
          error_flags <= error_flags | new_flags;
        end
-@@ -130,6 +152,9 @@
+@@ -130,6 +185,9 @@
        if (release_valid) begin
          release_count <= release_count + 32'd1;
        end
@@ -394,21 +533,45 @@ diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
      end
    end
  
-@@ -146,8 +171,9 @@
+@@ -146,7 +204,7 @@
          CODE:          read_data = {21'd0, code_m, 4'd0, code_k};
          TRACKER:       read_data = {14'd0, ingress_close, busy_count != 6'd0, 2'd0, head_stripe, 2'd0, busy_count};
          RELEASE_COUNT: read_data = release_count;
 -        ERROR_FLAGS:   read_data[5:0] = error_flags;
 +        ERROR_FLAGS:   read_data[6:0] = error_flags;
          DROP_COUNT:    read_data[15:0] = drop_count;
-+        ABORT_COUNT:   read_data[15:0] = abort_count;
          default:       read_data = '0;
        endcase
-     end
 diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
 --- a/rtl/ecr_spine.sv	2026-12-25 15:20:36.023104601 +0000
-+++ b/rtl/ecr_spine.sv	2026-12-25 16:44:23.776947526 +0000
-@@ -128,7 +128,7 @@
++++ b/rtl/ecr_spine.sv	2026-12-25 17:28:14.219927446 +0000
+@@ -95,6 +95,11 @@
+   logic [3:0][13:0]    head_user;
+   logic [3:0]          head_last;
+   logic [3:0]          head_pop;
++  logic [3:0]          head_stale;
++  logic [3:0]          head_stale_aborted;
++  logic                release_valid;
++  logic [5:0]          release_stripe;
++  logic                release_aborted;
+ 
+   for (genvar n = 0; n < 4; n++) begin : g_port
+     ecr_ingress u_ingress (
+@@ -111,7 +116,12 @@
+       .head_data  (head_data[n]),
+       .head_user  (head_user[n]),
+       .head_last  (head_last[n]),
+-      .head_pop   (head_pop[n])
++      .head_pop   (head_pop[n]),
++      .release_valid (release_valid),
++      .release_stripe (release_stripe),
++      .release_aborted (release_aborted),
++      .head_stale (head_stale[n]),
++      .head_stale_aborted (head_stale_aborted[n])
+     );
+   end
+ 
+@@ -128,7 +138,7 @@
    logic [3:0][5:0]     done_stripe;
    logic [3:0][3:0]     done_shard;
    logic [3:0]          drop_valid;
@@ -417,7 +580,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    logic [5:0]          port_use;
    logic [5:0]          drain_grant;
    logic [5:0]          force_grant;
-@@ -140,6 +140,10 @@
+@@ -140,6 +150,10 @@
    logic [5:0][127:0]   lane_data;
    logic [5:0][31:0]    lane_coef;
    logic                lanes_busy;
@@ -428,17 +591,25 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_distributor u_distributor (
      .clk           (core_clk),
-@@ -155,6 +159,9 @@
+@@ -149,12 +163,17 @@
+     .head_data     (head_data),
+     .head_user     (head_user),
+     .head_last     (head_last),
++    .head_stale    (head_stale),
++    .head_stale_aborted (head_stale_aborted),
+     .head_pop      (head_pop),
+     .code_k        (code_k),
+     .coef          (coef),
      .stripe_idle   (stripe_idle),
      .stripe_closed (stripe_closed),
      .shard_done    (shard_done),
 +    .stripe_aborted (stripe_aborted),
-+    .abort_valid   (abort_valid),
-+    .abort_stripe  (abort_stripe),
++    .abort_valid    (abort_valid),
++    .abort_stripe   (abort_stripe),
      .open_valid    (open_valid),
      .open_stripe   (open_stripe),
      .done_valid    (done_valid),
-@@ -172,6 +179,7 @@
+@@ -172,6 +191,7 @@
      .lane_addr     (lane_addr),
      .lane_data     (lane_data),
      .lane_coef     (lane_coef),
@@ -446,17 +617,20 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .busy          (lanes_busy)
    );
  
-@@ -198,6 +206,9 @@
+@@ -196,8 +216,10 @@
+   logic [5:0]          next_stripe;
+   logic [5:0]          busy_count;
    logic [5:0]          head_stripe;
-   logic                release_valid;
-   logic [5:0]          release_stripe;
+-  logic                release_valid;
+-  logic [5:0]          release_stripe;
 +  logic [47:0]         abortable;
++  logic                open_pending;
++  logic [5:0]          open_pending_stripe;
 +  logic                next_discard;
-+  logic                release_aborted;
  
    ecr_tracker u_tracker (
      .clk            (core_clk),
-@@ -211,6 +222,10 @@
+@@ -211,6 +233,10 @@
      .drain_start    (drain_start),
      .release_valid  (release_valid),
      .release_stripe (release_stripe),
@@ -467,20 +641,22 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .stripe_idle    (stripe_idle),
      .stripe_closed  (stripe_closed),
      .shard_done     (shard_done),
-@@ -218,7 +233,11 @@
+@@ -218,7 +244,13 @@
      .next_stripe    (next_stripe),
      .busy_count     (busy_count),
      .head_stripe    (head_stripe),
 -    .open_any       (stripe_open_any)
 +    .open_any       (stripe_open_any),
 +    .abortable      (abortable),
++    .open_pending   (open_pending),
++    .open_pending_stripe (open_pending_stripe),
 +    .stripe_aborted (stripe_aborted),
 +    .next_discard   (next_discard),
 +    .release_aborted (release_aborted)
    );
  
    // DRAIN SCHEDULER
-@@ -231,6 +250,9 @@
+@@ -231,6 +263,9 @@
    logic [3:0]          issue_offset;
    logic                issue_last;
    logic [1:0]          issue_half;
@@ -490,7 +666,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_drain u_drain (
      .clk          (core_clk),
-@@ -238,6 +260,9 @@
+@@ -238,6 +273,9 @@
      .code_m       (code_m),
      .next_ready   (next_ready),
      .next_stripe  (next_stripe),
@@ -500,7 +676,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .drain_start  (drain_start),
      .port_use     (port_use),
      .drain_grant  (drain_grant),
-@@ -252,7 +277,10 @@
+@@ -252,7 +290,10 @@
      .issue_stripe (issue_stripe),
      .issue_offset (issue_offset),
      .issue_last   (issue_last),
@@ -512,7 +688,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    );
  
    // EGRESS
-@@ -267,6 +295,7 @@
+@@ -267,6 +308,7 @@
      .issue_offset    (issue_offset),
      .issue_last      (issue_last),
      .issue_half      (issue_half),
@@ -520,11 +696,40 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .alloc_pointer   (egress_alloc),
      .read_step       (egress_step),
      .west_valid      (west_drain_valid),
-@@ -308,10 +337,16 @@
+@@ -291,6 +333,15 @@
+   assign ing_release_stripe = release_stripe;
+ 
+   // REGISTERS
++  // The new offsets' answer overrides the release 1.0 response registers.
++  logic                core_rsp_error;
++  logic [31:0]         core_rsp_rdata;
++  logic                answer_okay;
++  logic [15:0]         answer_data;
++
++  assign reg_rsp_error = core_rsp_error & ~(answer_okay | abort_valid);
++  assign reg_rsp_rdata = core_rsp_rdata | {16'd0, answer_data};
++
+   ecr_regs u_regs (
+     .clk           (core_clk),
+     .reset         (core_reset),
+@@ -299,8 +350,8 @@
+     .reg_req_addr  (reg_req_addr),
+     .reg_req_wdata (reg_req_wdata),
+     .reg_rsp_valid (reg_rsp_valid),
+-    .reg_rsp_error (reg_rsp_error),
+-    .reg_rsp_rdata (reg_rsp_rdata),
++    .reg_rsp_error (core_rsp_error),
++    .reg_rsp_rdata (core_rsp_rdata),
+     .code_locked   ((busy_count != 6'd0) | (|head_valid)),
+     .busy_count    (busy_count),
+     .head_stripe   (head_stripe),
+@@ -308,10 +359,20 @@
      .release_valid (release_valid),
      .drop_valid    (drop_valid),
      .drop_cause    (drop_cause),
 +    .abortable     (abortable),
++    .open_pending  (open_pending),
++    .open_pending_stripe (open_pending_stripe),
 +    .queued_stripe (queued_stripe),
 +    .queued_abortable (queued_abortable),
 +    .release_aborted (release_aborted),
@@ -534,13 +739,15 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
 -    .coef          (coef)
 +    .coef          (coef),
 +    .abort_valid   (abort_valid),
-+    .abort_stripe  (abort_stripe)
++    .abort_stripe  (abort_stripe),
++    .answer_okay   (answer_okay),
++    .answer_data   (answer_data)
    );
  
    // TEST STATUS
 diff -ruN a/rtl/ecr_tracker.sv b/rtl/ecr_tracker.sv
 --- a/rtl/ecr_tracker.sv	2026-12-25 15:20:36.023411837 +0000
-+++ b/rtl/ecr_tracker.sv	2026-12-25 16:44:23.775416579 +0000
++++ b/rtl/ecr_tracker.sv	2026-12-25 17:14:26.928711651 +0000
 @@ -11,6 +11,10 @@
    input  logic                drain_start,
    input  logic                release_valid,
@@ -552,20 +759,22 @@ diff -ruN a/rtl/ecr_tracker.sv b/rtl/ecr_tracker.sv
    output logic [47:0]         stripe_idle,
    output logic [47:0]         stripe_closed,
    output logic [47:0][11:0]   shard_done,
-@@ -18,7 +22,11 @@
+@@ -18,7 +22,13 @@
    output logic [5:0]          next_stripe,
    output logic [5:0]          busy_count,
    output logic [5:0]          head_stripe,
 -  output logic                open_any
 +  output logic                open_any,
 +  output logic [47:0]         abortable,
++  output logic                open_pending,
++  output logic [5:0]          open_pending_stripe,
 +  output logic [47:0]         stripe_aborted,
 +  output logic                next_discard,
 +  output logic                release_aborted
  );
  
    localparam logic [1:0] IDLE = 2'd0;
-@@ -99,6 +107,28 @@
+@@ -99,6 +109,28 @@
      end
    end
  
@@ -594,29 +803,43 @@ diff -ruN a/rtl/ecr_tracker.sv b/rtl/ecr_tracker.sv
    // DRAIN CANDIDATE
    // The stripe at the drain pointer is kept in registers, in binary and
    // one-hot, so that the drain start needs no read of the queue.
-@@ -124,7 +154,20 @@
+@@ -124,7 +156,34 @@
      end
    end
  
 -  assign next_ready = (pending_count != 6'd0) & (|(next_hot & complete));
-+  // An aborted stripe starts its drain without being COMPLETE, but only once
-+  // no beat written for it waits in a judged register. That beat then reaches
-+  // its line ahead of the drain read.
-+  logic                hold;
++  // An aborted stripe starts its drain without being COMPLETE, once no beat
++  // written for it waits in a judged register, so that every such beat is in
++  // its line before the line is read. The wait is registered and so one cycle
++  // late, which is safe because no beat of the stripe is written after the
++  // abort. The count term keeps a stale candidate out: it is replaced only
++  // at a drain start, which fills the drain's queued slot for a cycle, or by
++  // an open into an empty queue.
++  logic                discard_ready;
++  logic                next_held;
 +
 +  always_comb begin
-+    hold = 1'b0;
++    next_held = 1'b0;
 +    for (int p = 0; p < 4; p++) begin
-+      hold = hold | (judged_valid[p] & (judged_stripe[p] == next_stripe));
++      next_held = next_held | (judged_valid[p] & (judged_stripe[p] == next_stripe));
 +    end
 +  end
 +
-+  assign next_ready = (pending_count != 6'd0) & (|(next_hot & (complete | (aborted & {48{~hold}}))));
 +  assign next_discard = |(next_hot & aborted);
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      discard_ready <= 1'b0;
++    end else begin
++      discard_ready <= (pending_count != 6'd0) & next_discard & ~next_held;
++    end
++  end
++
++  assign next_ready = (pending_count != 6'd0) & ((|(next_hot & complete)) | discard_ready);
    assign head_stripe = (opened & (head_pointer == tail_pointer)) ? opened_stripe : queue[head_pointer];
    assign busy_count = stripe_count + {5'd0, opened};
  
-@@ -171,8 +214,11 @@
+@@ -171,8 +230,11 @@
                stripe_state[s] <= OPEN;
              end
            end
@@ -629,7 +852,7 @@ diff -ruN a/rtl/ecr_tracker.sv b/rtl/ecr_tracker.sv
                stripe_state[s] <= COMPLETE;
              end
            end
-@@ -195,7 +241,16 @@
+@@ -195,7 +257,19 @@
    always_comb begin
      open_any = opened;
      for (int s = 0; s < 48; s++) begin
@@ -639,6 +862,9 @@ diff -ruN a/rtl/ecr_tracker.sv b/rtl/ecr_tracker.sv
 +  end
 +
 +  // ABORT CHECK
++  assign open_pending = opened;
++  assign open_pending_stripe = opened_stripe;
++
 +  // From the cycle after the opening beat is judged until the drain takes the
 +  // stripe. The drain scheduler answers for it from then until its reads begin.
 +  always_comb begin
