@@ -69,17 +69,17 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +then=starve",
       "+test=drops",
       "+test=backpressure",
-      "+test=config",
+      "+test=fabric_reset +then=config",
       "+test=core_reset",
-      "+test=fabric_reset",
       "+test=resets_together",
       "+test=mbist",
       "+test=mbist_defect +sram_defect=29",
-      "+test=starve",
-      "+test=opens"
+      "+test=opens",
+      "+test=abort",
+      "+test=abort_race"
     ]
   },
   "spec": "doc/interface.rst",
