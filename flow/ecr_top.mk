@@ -137,6 +137,9 @@ export ECO_HOLD_MARGIN := 10
 # Flops that a functional change adds join the ends of the spine's own
 # core-clock chains. Chain 11 ends on fabric-clock flops.
 export ECO_SCAN_CHAINS := 8 9 10
+# New cells are spread at this density, a little above the spine's own
+# target, among the released cells.
+export ECO_PLACE_DENSITY := 0.6
 
 # LAYOUT
 # The partition's layout holds the register files, which the kit ships without one.
