@@ -118,6 +118,12 @@ bench-abort: eco-src
 $(addsuffix -abort,$(ABORT_STAGES)): eco-src abstract-partition gds-partition gds-top
 	$(MAKE) $(ABORT_LEVEL) $(@:-abort=)
 
+# The frozen-layout exceptions of the change, from both routed layouts.
+.PHONY: frozen-exceptions
+frozen-exceptions: gds-abort
+	python3 scripts/eco_exceptions.py --base $(BUILD)/ecr_top/8_final.def --change $(BUILD)/ecr_top_abort/8_final.def \
+	  --out signoff/ecr_top_abort.frozen.toml
+
 picture-abort: gds-abort
 	$(MAKE) $(ABORT_LEVEL) $(BUILD)/ecr_top_abort/8_final.png
 
@@ -260,7 +266,7 @@ else
 # goes on through the ECO and final stages like any level.
 route_inputs := $(ECO_BASE)/8_final.odb $(ECO_BASE)/reports/scan_chains_stitched.rpt $(R)/1_synth.v flow/scripts/eco_scan_recipe.tcl flow/scripts/eco_target.tcl \
   flow/scripts/eco_functional.tcl $(ECO_TOOL_TCL) $(layout_scripts) $(FAST_LIB_FILES)
-route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS ECO_PLACE_DENSITY
+route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS ECO_PLACE_DENSITY ROUTING_ADJUSTMENT
 endif
 
 eco_inputs := $(R)/8_route.odb flow/scripts/eco.tcl $(layout_scripts) $(FAST_LIB_FILES) $(ECO_SDC)

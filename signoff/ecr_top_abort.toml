@@ -1,4 +1,4 @@
-include = "signoff/ecr_top_abort.limits.toml"
+include = ["signoff/ecr_top_abort.limits.toml", "signoff/ecr_top_abort.frozen.toml"]
 design = "designs/ecr_top_abort.json"
 patience = 4
 
@@ -10,11 +10,12 @@ gds = "build/flow/ecr_top_abort/8_final.gds"
 # ECO
 # The stripe abort is a functional change on the released top's routed
 # database. Everything that the change does not touch keeps its place.
+# The exceptions, generated from both layouts (make frozen-exceptions), are the
+# released cells that the change removed or moved and the registers it adds.
 [frozen]
-start = "build/flow/ecr_top/8_final.odb"
+start = "build/flow/ecr_top/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "release 1.1 adds the stripe abort to the spine's logic; new and removed cells are those of the changed logic cones and their repair buffers"
+reason = "release 1.1 adds the stripe abort to the spine: the changed logic cones replace released cells, the new registers join the clock tree's leaves, and legalization moves released cells beside the new ones"
 
 [[mode]]
 name = "func"

@@ -32,7 +32,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend held [list $inst [$inst getPlacementStatus]]
+    lappend held [list $name [$inst getPlacementStatus]]
     $inst setDoNotTouch 1
     $inst setPlacementStatus LOCKED
   }
@@ -44,42 +44,71 @@ global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENS
 detailed_placement
 
 # REPAIR OF THE CHANGE
-# New cells are repaired first. The change also loads released nets, so the
-# paths it lengthens may then swap the threshold or size of released cells
-# within their footprints, which keeps every place. The clock tree stays held.
+# New cells are repaired first, with the released ones held. The change's
+# logic is raw from synthesis and loads released nets on the judge's paths, so
+# the repair then goes on over the released cells too, but for the clock tree,
+# which stays held. It works on the late paths only, takes out no buffer,
+# sizes nothing down and moves nothing for wire length;
+# released cells that it sizes or rebuilds, and neighbours that legalization
+# moves, are the change's exceptions.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach cell $held {
-  set inst [lindex $cell 0]
+  lassign $cell name status
+  set inst [$block findInst $name]
   set clock_cell 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       set clock_cell 1
     }
   }
-  $inst setDoNotTouch $clock_cell
+  if {!$clock_cell} {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+  }
 }
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint -skip_cell_moves
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_size_down -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 
 # ROUTE
+# Routed around the released wires, the change's nets left some 600 markers in
+# the tracker's corner of the spine that the router could not clear. Every
+# signal net is therefore routed again from a new global route; the clock
+# nets keep their wires.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $reports/functional_congestion.rpt
 detailed_route -output_drc $reports/functional_route_drc.rpt -verbose 1
-routed_change_repair $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $extraction_rules
+routed_repair $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $extraction_rules
+# Repair may have removed released cells, such as buffers.
 foreach cell $held {
-  lassign $cell inst status
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus $status
+  lassign $cell name status
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+  }
 }
 
 # FIGURES
 set after [cell_places]
+set kept 0
 set resized 0
 set moved 0
 foreach cell $held {
-  set name [[lindex $cell 0] getName]
+  set name [lindex $cell 0]
+  if {![dict exists $after $name]} {
+    continue
+  }
+  incr kept
   lassign [dict get $before $name] master x y
   lassign [dict get $after $name] now_master now_x now_y
   if {$now_master ne $master} {
@@ -89,10 +118,10 @@ foreach cell $held {
     incr moved
   }
 }
-set added [expr {[dict size $after] - [llength $held]}]
-set removed [expr {[dict size $before] - [llength $held]}]
+set added [expr {[dict size $after] - $kept}]
+set removed [expr {[dict size $before] - $kept}]
 set summary [open $reports/functional_summary.rpt w]
-puts $summary "$::env(DESIGN) functional change: [llength $held] released cells kept ($resized resized in place, $moved moved), $added added, $removed removed"
+puts $summary "$::env(DESIGN) functional change: $kept released cells kept ($resized resized, $moved moved), $added added, $removed removed"
 foreach corner {slow fast} {
   puts $summary [format "%s functional change: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $::env(DESIGN) $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
