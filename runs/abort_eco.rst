@@ -1,0 +1,71 @@
+Stripe abort ECO
+================
+
+Release 1.1 adds the stripe abort (``doc/interface.rst``) as a functional change on the released top's routed database. The ECO level (``make gds-abort``) synthesizes the patched RTL as release 1.0's run built the same operators, gives that netlist the released layout's scan flops, chains, lockups and selects, stitches the change's 134 new flops onto the ends of chains 8 to 10, and has the routed design take on the result. The partition is release 1.0's. Every run below starts from the released top as ``make`` rebuilds it (commit ``f9cb6af``'s layout, which the rebuilds of this session reproduced to the picosecond), at 8 threads.
+
+The tracker sits in the most crowded corner of the spine, around x = 330 to 350 um and y = 50 to 85 um, where the released global route already had its few overflowing edges. Most of the change's logic hangs on the tracker's 48 stripe states, so its new cells and nets land there. That corner decided the runs.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 28 42
+
+   * - Run
+     - Patch and placement
+     - Repair
+     - Result
+   * - E1
+     - first patch; the layout tool's own update, placement and repair
+     - free over the whole design
+     - 1,586 cells added, 1,832 released cells resized, 777 buffers; setup -17.5 ps before routing. Detailed routing at 275 violations after 32 iterations and 12 minutes; stopped. A scan input of ``u_ahb_bridge.held_wdata[10]`` came out on a functional gate: the scan recipe had taken numbered gates for the new netlist's namesakes, which they are not. Fixed before E2.
+   * - E2
+     - first patch; the layout tool's update without repair
+     - released cells held (dont_touch)
+     - setup -144 ps after repair, 854 buffers and 430 hold buffers; global route over by 2,499 tracks; 648 violations after 33 iterations and 14 minutes; stopped.
+   * - E3
+     - first patch; netlist update, new cells legalized among locked released ones
+     - held
+     - setup -14.8 ps, 11 hold buffers; overflow 2,518 tracks. The router stopped at once (DRT-0073): a new cell that took the name of a removed one had been locked off its row. Cells are now held by name, master and place.
+   * - E4
+     - first patch; new cells spread by an incremental routability-driven placement (density 0.6; also 0.5, and 0.6 with stronger swelling)
+     - held
+     - overflow 734 tracks (728 and 733 for the variants), setup -2 to -15 ps. Detailed routing swung between 170 and 640 violations in the tracker's corner for 7 minutes (DRT-9997, no way past fixed metal); stopped.
+   * - E5
+     - second patch (abort applied from registers, stale beats); as E4
+     - held, then released cells swapped within their footprints
+     - setup -102 ps on the judge's paths (``u_regs.code_k`` to ``g_port[0].u_ingress.head_user``), which run through the change's new cells and released nets that it loads; the footprint swaps found nothing. Overflow 1,437 tracks; the router left 602 violations after 16 rounds ("the count no longer falls"); stopped.
+   * - E6
+     - E5's placement, every signal net routed again from a new global route, clock wires kept
+     - none
+     - overflow 21 tracks, 0 violations after five iterations (about 2 minutes). A trial of the route only.
+   * - E7
+     - second patch; as E4, then routed as E6
+     - held, then free over the released cells
+     - setup +16.6 ps before routing, but 9,748 released cells resized and 2,231 buffers taken out; too broad for an ECO; stopped.
+   * - E8
+     - as E7
+     - held, then a few cells at a time on the late paths, no buffer removal, no sizing down, no moves
+     - the repair changed nothing; setup -120.4 ps at SS after routing, 0 violations.
+   * - E9
+     - as E7
+     - held, then the late paths alone, with no buffer removal, no sizing down and no moves for wire length
+     - setup -0.0 ps at SS (clipped at zero), hold +10.7 ps at FF, scan-mode hold +10.7 ps at FF, 0 router violations. 63,085 released cells kept (2,825 resized in place, 551 moved by legalization), 3,054 added, 402 removed. This is the ECO level's layout.
+
+Lines from the E9 reports:
+
+.. code-block:: text
+
+   ecr_top functional change: 63085 released cells kept (2825 resized, 551 moved), 3054 added, 402 removed
+   ecr_top functional change: slow corner setup WNS -0.0 ps, hold WNS 39.5 ps
+   ecr_top functional change: fast corner setup WNS -0.0 ps, hold WNS 10.7 ps
+   ecr_top eco: fast corner, scan-mode hold WNS 10.7 ps, TNS 0.0 ps
+   ecr_top routed: 0 router violations, 581775 um of signal wire
+
+What stands
+-----------
+
+- The change is routed again in full, not incrementally: every signal net has new wires, and the clock nets keep theirs. Routed around the released wires, the change's nets could not pass the tracker's corner in four placements (E2 to E5). A regional rip-up of the nets through that corner, with the rest kept, was not tried.
+- The repair of E9 sizes 2,825 released cells and legalization moves 551; the frozen check lists them, with the 402 removed cells and the 134 new registers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places.
+- The judge's paths are the reason for the sizing: the abort's terms join them at the last gates, and in the RTL's synthesis estimate the patched top reads -99 to -134 ps against release 1.0's -66 ps, by draw.
