@@ -43,6 +43,65 @@ foreach inst [$block getInsts] {
 global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY) -keep_resize_below_overflow 0
 detailed_placement
 
+# NEW REGISTERS ON THE CLOCK TREE
+# The netlist update hangs each new register on some leaf of its clock, which
+# can be a channel's lockup leaf far off. Every register that the change adds
+# is in the spine, on core_clk, and goes to the nearest leaf of the spine's
+# own tree that drives fewer sinks than the setting allows.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match $::env(ECO_CLOCK_LEAVES) [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$driver ne ""} {
+    lappend leaves [list $net {*}[$driver getLocation] $sinks]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "eco: no clock leaf matches $::env(ECO_CLOCK_LEAVES)"
+}
+set attached 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm CLK]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      || $clock_pin eq "NULL" || ![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match "u_spine.*" $name]} {
+    error "eco: new register $name lies outside the spine, whose clock leaves this stage knows"
+  }
+  lassign [$inst getLocation] x y
+  set best -1
+  set best_distance 0
+  foreach leaf $leaves index [lsearch -all $leaves *] {
+    lassign $leaf net leaf_x leaf_y sinks
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$sinks < $::env(ECO_CLOCK_LEAF_FANOUT) && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "eco: every clock leaf near $name is full"
+  }
+  lassign [lindex $leaves $best] net leaf_x leaf_y sinks
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lset leaves $best [list $net $leaf_x $leaf_y [expr {$sinks + 1}]]
+  incr attached
+}
+puts "eco: $attached new registers on the nearest leaves of the spine's tree"
+
 # REPAIR OF THE CHANGE
 # New cells are repaired first, with the released ones held. The change's
 # logic is raw from synthesis and loads released nets on the judge's paths, so
@@ -53,7 +112,7 @@ detailed_placement
 # moves, are the change's exceptions.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach cell $held {
   lassign $cell name status
@@ -69,7 +128,7 @@ foreach cell $held {
     $inst setPlacementStatus $status
   }
 }
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_size_down -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_size_down -skip_cell_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -87,7 +146,7 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $reports/functional_congestion.rpt
 detailed_route -output_drc $reports/functional_route_drc.rpt -verbose 1
-routed_repair $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $extraction_rules
+routed_repair $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) $extraction_rules
 # Repair may have removed released cells, such as buffers.
 foreach cell $held {
   lassign $cell name status
