@@ -51,21 +51,30 @@ Runs
    * - E9
      - as E7
      - held, then the late paths alone, with no buffer removal, no sizing down and no moves for wire length
-     - setup -0.0 ps at SS (clipped at zero), hold +10.7 ps at FF, scan-mode hold +10.7 ps at FF, 0 router violations. 63,085 released cells kept (2,825 resized in place, 551 moved by legalization), 3,054 added, 402 removed. This is the ECO level's layout.
+     - setup -0.0 ps at SS (clipped at zero), hold +10.7 ps at FF, scan-mode hold +10.7 ps at FF, 0 router violations. 63,085 released cells kept (2,825 resized in place, 551 moved by legalization), 3,054 added, 402 removed. Sign-off without the testbench checks (``abort_phys``): 23 checks pass, slack among them; clocks and electrical fail. The netlist update had hung 32 new registers of the register block on the lockup leaf of the channel between partitions 3 and 4, and their clock pins read 300 ps of slew at TT against 60 ps (334 ps at SS against 320 ps); the placed-design check rejects the same leaf.
+   * - E10
+     - as E9, and each new register moved to the nearest leaf of the spine's core-clock tree with fewer than 40 sinks
+     - as E9
+     - setup -9.3 ps at SS in the flow's own reading, hold +12.0 ps at FF, 0 router violations; 723 released cells moved, 2,880 resized. The late paths are the judge's (``u_regs.code_k`` to ``head_user``).
+   * - E11
+     - as E10
+     - as E9, aiming 20 ps past the clock
+     - setup -9.4 ps at SS in the flow's own reading, hold +11.8 ps at FF, scan-mode hold +14.8 ps, 0 router violations. 63,061 released cells kept (2,866 resized, 662 moved), 3,624 added, 426 removed. This is the ECO level's layout.
 
-Lines from the E9 reports:
+Lines from the E11 reports:
 
 .. code-block:: text
 
-   ecr_top functional change: 63085 released cells kept (2825 resized, 551 moved), 3054 added, 402 removed
-   ecr_top functional change: slow corner setup WNS -0.0 ps, hold WNS 39.5 ps
-   ecr_top functional change: fast corner setup WNS -0.0 ps, hold WNS 10.7 ps
-   ecr_top eco: fast corner, scan-mode hold WNS 10.7 ps, TNS 0.0 ps
-   ecr_top routed: 0 router violations, 581775 um of signal wire
+   ecr_top functional change: 63061 released cells kept (2866 resized, 662 moved), 3624 added, 426 removed
+   ecr_top functional change: slow corner setup WNS -9.4 ps, hold WNS 38.3 ps
+   ecr_top functional change: fast corner setup WNS -0.0 ps, hold WNS 11.8 ps
+   ecr_top eco: fast corner, scan-mode hold WNS 14.8 ps, TNS 0.0 ps
+   ecr_top routed: slow corner setup WNS -9.4 ps, TNS -65.5 ps, hold WNS 38.4 ps, TNS 0.0 ps
+   ecr_top routed: 0 router violations, 586569 um of signal wire
 
 What stands
 -----------
 
 - The change is routed again in full, not incrementally: every signal net has new wires, and the clock nets keep theirs. Routed around the released wires, the change's nets could not pass the tracker's corner in four placements (E2 to E5). A regional rip-up of the nets through that corner, with the rest kept, was not tried.
-- The repair of E9 sizes 2,825 released cells and legalization moves 551; the frozen check lists them, with the 402 removed cells and the 134 new registers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places.
+- The repair of E11 sizes 2,866 released cells and legalization moves 662; the frozen check lists the moved ones, with the 426 removed cells and the 134 new registers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places.
 - The judge's paths are the reason for the sizing: the abort's terms join them at the last gates, and in the RTL's synthesis estimate the patched top reads -99 to -134 ps against release 1.0's -66 ps, by draw.
