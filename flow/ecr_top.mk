@@ -140,10 +140,11 @@ export ECO_SCAN_CHAINS := 8 9 10
 # New cells are spread at this density, a little above the spine's own
 # target, among the released cells.
 export ECO_PLACE_DENSITY := 0.6
-# New registers join the nearest leaf of the core clock's tree that drives
-# fewer sinks than this (the tree's leaves drive up to 38).
+# New registers get leaf buffers of their own, copies of the nearest leaf of
+# the core clock's tree, each for up to this many (the tree's leaves drive up
+# to 38).
 export ECO_CLOCK_LEAVES := clknet_leaf_*_core_clk
-export ECO_CLOCK_LEAF_FANOUT := 40
+export ECO_CLOCK_GROUP := 20
 # The change's repairs aim 20 ps past the clock, since the judge's paths that
 # it lengthens read up to 9 ps late after the routed repair without a margin.
 export ECO_SETUP_MARGIN := 20

@@ -45,31 +45,26 @@ detailed_placement
 
 # NEW REGISTERS ON THE CLOCK TREE
 # The netlist update hangs each new register on some leaf of its clock, which
-# can be a channel's lockup leaf far off. Every register that the change adds
-# is in the spine, on core_clk, and goes to the nearest leaf of the spine's
-# own tree that drives fewer sinks than the setting allows.
+# can be a channel's lockup leaf far off, and loading a released leaf moves
+# the arrival at its own registers. Every register that the change adds is in
+# the spine, on core_clk. They are grouped by the nearest leaf of the spine's
+# own tree, and each group of up to ECO_CLOCK_GROUP registers gets a new leaf
+# buffer, a copy of that leaf's driver on the same input net.
 set leaves {}
 foreach net [$block getNets] {
   if {![string match $::env(ECO_CLOCK_LEAVES) [$net getName]]} {
     continue
   }
-  set driver ""
-  set sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr sinks
+      lappend leaves [$iterm getInst]
     }
-  }
-  if {$driver ne ""} {
-    lappend leaves [list $net {*}[$driver getLocation] $sinks]
   }
 }
 if {[llength $leaves] == 0} {
   error "eco: no clock leaf matches $::env(ECO_CLOCK_LEAVES)"
 }
-set attached 0
+set groups [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set clock_pin [$inst findITerm CLK]
@@ -81,26 +76,45 @@ foreach inst [$block getInsts] {
     error "eco: new register $name lies outside the spine, whose clock leaves this stage knows"
   }
   lassign [$inst getLocation] x y
-  set best -1
+  set best ""
   set best_distance 0
-  foreach leaf $leaves index [lsearch -all $leaves *] {
-    lassign $leaf net leaf_x leaf_y sinks
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$sinks < $::env(ECO_CLOCK_LEAF_FANOUT) && ($best < 0 || $distance < $best_distance)} {
-      set best $index
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
       set best_distance $distance
     }
   }
-  if {$best < 0} {
-    error "eco: every clock leaf near $name is full"
-  }
-  lassign [lindex $leaves $best] net leaf_x leaf_y sinks
-  $clock_pin disconnect
-  $clock_pin connect $net
-  lset leaves $best [list $net $leaf_x $leaf_y [expr {$sinks + 1}]]
-  incr attached
+  dict lappend groups [$best getName] $inst
 }
-puts "eco: $attached new registers on the nearest leaves of the spine's tree"
+set buffers 0
+dict for {leaf_name registers} $groups {
+  set leaf [$block findInst $leaf_name]
+  set feed [[$leaf findITerm A] getNet]
+  for {set first 0} {$first < [llength $registers]} {incr first $::env(ECO_CLOCK_GROUP)} {
+    set group [lrange $registers $first [expr {$first + $::env(ECO_CLOCK_GROUP) - 1}]]
+    incr buffers
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "eco_clkbuf_$buffers"]
+    set net [odb::dbNet_create $block "eco_clknet_$buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "eco: [expr {[dict size $groups]}] leaves near the new registers, $buffers new leaf buffers"
 
 # REPAIR OF THE CHANGE
 # New cells are repaired first, with the released ones held. The change's
