@@ -266,7 +266,7 @@ diff -ruN a/rtl/ecr_drain.sv b/rtl/ecr_drain.sv
  
 diff -ruN a/rtl/ecr_egress.sv b/rtl/ecr_egress.sv
 --- a/rtl/ecr_egress.sv	2026-12-25 15:20:36.022552096 +0000
-+++ b/rtl/ecr_egress.sv	2026-12-25 17:17:10.988625614 +0000
++++ b/rtl/ecr_egress.sv	2026-12-25 19:57:32.693126187 +0000
 @@ -10,6 +10,7 @@
    input  logic [3:0]          issue_offset,
    input  logic                issue_last,
@@ -324,22 +324,25 @@ diff -ruN a/rtl/ecr_egress.sv b/rtl/ecr_egress.sv
          read_pointer <= read_pointer + 5'd1;
        end
        release_valid <= commit_step & meta_last[commit_pointer[3:0]];
-@@ -141,17 +147,31 @@
+@@ -141,17 +147,34 @@
    end
  
    // PORT REGISTER
 -  // A committed beat moves to the port register, which frees its entry.
 +  // A committed beat moves to the port register, which frees its entry. A
 +  // beat of an aborted stripe frees its entry without waiting for the port.
-+  // The drain counts a skipped entry free a cycle late, which only delays a
-+  // read, to keep the entry select off its room adder.
++  // The drain counts a skipped entry free a cycle late, which keeps the entry
++  // select off its room adder, so no beat loads in that cycle: the drain
++  // takes one entry back a cycle at most.
    logic                port_half;
 +  logic                skipped;
++  logic                present;
  
 -  assign load = (read_pointer != commit_pointer) & (~egr_tvalid | egr_tready);
 -  assign read_step = load;
 +  assign skip = (read_pointer != commit_pointer) & meta_discard[read_pointer[3:0]];
-+  assign load = (read_pointer != commit_pointer) & ~skip & (~egr_tvalid | egr_tready);
++  assign present = (read_pointer != commit_pointer) & ~skip & ~skipped;
++  assign load = present & (~egr_tvalid | egr_tready);
 +  assign step = load | skip;
 +  assign read_step = load | skipped;
 +
@@ -356,7 +359,7 @@ diff -ruN a/rtl/ecr_egress.sv b/rtl/ecr_egress.sv
        egr_tvalid <= 1'b0;
      end else if (~egr_tvalid | egr_tready) begin
 -      egr_tvalid <= read_pointer != commit_pointer;
-+      egr_tvalid <= (read_pointer != commit_pointer) & ~skip;
++      egr_tvalid <= present;
      end
    end
  

@@ -11,7 +11,7 @@ Both levels are signed off. One `make signoff` from a clean checkout of commit `
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, all four modes, SS and FF | 1.0 GHz, 3% setup uncertainty, 5% OCV, hold at FF too | partition: setup +160.8 ps, hold +13.7 ps; top: every mode passes, hold +11.9 ps (the top's setup figure reads 0 ps because the spine segments' lockup latches borrow time); AHB port paths +286.6 ps on inputs and +608.2 ps on outputs at SS | final |
-| Flat timing across both levels | every mode at SS and FF | all eight sessions pass, worst hold +0.9 ps (shift, FF) | final |
+| Flat timing across both levels | every mode at SS and FF | all eight sessions pass, worst hold +11.9 ps (shift and capture, FF); setup by path group at SS, worst +25.8 ps (`egr_tready`) in the mission modes | final, `flat_timing` (port budgets as sign-off places them) |
 | Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench); 64.000 over 640 stripes | final, `drain_rate` |
 | Ingress throughput, random order | reported | 61.8 B/cycle | `drain_guard` |
 | Latency, acceptance to parity write | at most 8 cycles | 5, 6 and 7 cycles by partition distance | `spine_stage` |
@@ -47,7 +47,7 @@ Notes:
 - The partition's own DRC run checks a sample of its windows (the sign-off report notes which). The top's DRC reads the whole strip with the partitions' layouts merged in, so it is the run that covers the partitions' inside.
 - Figures that rest on the SRAM's typical-only, abstract view are estimates: power, the drop, and paths through the SRAMs, which carry a 10% derate.
 - The flow's own timing summaries print a worst slack clipped at zero (`-0.0 ps`) where every path meets.
-- Thin margins: flat timing reads +0.9 ps of hold at FF on an ingress port path (`ing2_tdata[43]`) that the top's sign-off reads at +18.7 ps, and the difference was not traced; the register files' pin buffers are 3 ps under the 90 ps clock-path limit at SS.
+- Thin margins: the register files' pin buffers are 3 ps under the 90 ps clock-path limit at SS. The flat check's earlier +0.9 ps of hold at `ing2_tdata[43]` came from its own port budgets, which counted the partitions' registers into the mean clock arrival; it now places them as sign-off does and reads +18.8 ps there (`runs/flat_timing.rst`). The partition's views agree with flat timing for hold at its pins within 8 ps at FF (`doc/integration.rst`).
 
 The RTL is frozen at commit `009cbf0`. Later RTL changes carry the report line, review finding or failing test behind them.
 
