@@ -189,3 +189,8 @@ The stripe abort of release 1.1 was reviewed in the same way, from the requireme
      - low
      - None for ``ID`` and ``IDCODE``: release 1.0's tests, which read ``ID``, must pass unchanged on release 1.1. Software tells the releases apart by a read of ``ABORT_COUNT`` (0x024), which gets ERROR in release 1.0 and OKAY in release 1.1.
      - to be added
+   * - A13
+     - Found by the testbench, not the review. k = 2. Stripe 1 has shard 0 written and is aborted. Port 1 sends shard 1 so that its first beat is accepted at the edge where the release pulse rises and its second at the next edge. The first beat is judged in the pulse cycle, before its slot's stale mark is set, and starts a record of the aborted stripe, which ends at the release; the second beat is then judged as a first beat and opens stripe 1 again.
+     - medium
+     - Open in release 1.1's RTL: the interface note says the beat and its shard are dropped. The fix is to mark the record of a first beat of the released stripe judged in the pulse cycle as a dropped record of the released use. Upstream's rule (no beat of an aborted stripe after the abort) keeps the case out of normal use.
+     - top ``test=abort_race``, case ``release``: fails, a listed miss

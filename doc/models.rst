@@ -139,19 +139,19 @@ Each variant changes one constant of a model, and ``make -C models broken`` pass
    * - ``abort_last_uncarried``
      - a waiting ``tlast`` beat does not count as carrying its shard
      - Port 1 writes the first beat of shard 0 of stripe 1, and its ``tlast`` beat is judged and waits for its partition. A copy of shard 0 on port 0 is then judged and written, so two written copies exist (6 steps).
-     - not yet covered
+     - top ``test=abort_race``, case ``copy``
    * - ``abort_stale_first_beat``
      - a first beat accepted before the release is judged as the stripe stands
      - Port 1 writes the first beat of shard 0 of stripe 1, and a first beat of the same use waits in the skid buffer of port 0. The stripe is aborted, discarded and released. The waiting beat is then judged, reopens the stripe and writes data of the released use (11 steps).
-     - not yet covered
+     - top ``test=abort_race``, cases ``stale`` and ``release`` (the pulse-cycle case fails on the RTL, a listed miss)
    * - ``abort_discard_early``
      - the discard does not wait for judged beats
      - Port 1 writes the first beat of shard 0 of stripe 1, which waits for its partition. The stripe is aborted and its first discard read is issued, and the beat then reaches a stripe that is DRAINING (5 steps).
-     - not yet covered
+     - top ``test=abort_race``, case ``arbitration``; the fault itself cannot be seen at the ports, since no discard read overtakes a waiting beat
    * - ``abort_keeps_shard``
      - an abort leaves port records writing
      - Port 1 writes the first beat of shard 0 of stripe 1 and the stripe is aborted. The port still writes the shard (3 steps).
-     - not yet covered
+     - top ``test=abort_race``, cases ``first_beat`` and ``shard_beats``
    * - ``rmw_no_forward``
      - no forwarding
      - A write to line 0 is followed in the next cycle by a drain read of it. The macro returns the old data and the read returns zero instead of the write (4 edges).

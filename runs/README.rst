@@ -246,5 +246,95 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - as the final run
+   * - ``abort_eco`` E1
+     - see record
+     - top, first patch
+     - global route
+     - -17.5 (before routing)
+     - n/a
+     - n/a
+     - n/a
+     - 275 after 32 iterations, stopped
+     - 1,586 cells added, 1,832 released resized
+   * - ``abort_eco`` E2
+     - see record
+     - top, first patch
+     - detailed route, stopped
+     - -144 (held cells)
+     - n/a
+     - n/a
+     - 2,499 tracks
+     - 648 after 33 iterations
+     - 854 + 430 buffers
+   * - ``abort_eco`` E3
+     - see record
+     - top, first patch
+     - detailed route, stopped at once
+     - -14.8
+     - n/a
+     - n/a
+     - 2,518 tracks
+     - DRT-0073 (cell off its row)
+     - held by name only
+   * - ``abort_eco`` E4
+     - see record
+     - top, first patch
+     - detailed route, stopped
+     - -2 to -15
+     - n/a
+     - n/a
+     - 734 tracks
+     - 170 to 640, no convergence
+     - new cells spread
+   * - ``abort_eco`` E5
+     - see record
+     - top, second patch
+     - detailed route, stopped
+     - -102 (held cells)
+     - n/a
+     - n/a
+     - 1,437 tracks
+     - 602 after 16 rounds
+     - footprint swaps found nothing
+   * - ``abort_eco`` E6
+     - see record
+     - top, second patch
+     - detailed route (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 21 tracks
+     - 0
+     - every signal net routed again
+   * - ``abort_eco`` E9
+     - see record
+     - top, second patch
+     - sign-off without bench
+     - pass at sign-off
+     - 0
+     - +9.8 (FF)
+     - 21 tracks class
+     - 0 router, DRC pass
+     - clocks and electrical fail: new flops on a channel leaf
+   * - ``abort_eco`` E11
+     - see record
+     - top, second patch
+     - sign-off
+     - -1.9 at sign-off
+     - -1.9
+     - n/a
+     - as E9
+     - 0 router
+     - new flops on released leaves made them late
+   * - ``abort_eco`` E13
+     - see record
+     - top, third patch
+     - sign-off
+     - see README
+     - see README
+     - +12.1 (FF, flow)
+     - as E9
+     - 0 router
+     - the ECO level's layout
 
 Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

@@ -59,9 +59,17 @@ Runs
    * - E11
      - as E10
      - as E9, aiming 20 ps past the clock
-     - setup -9.4 ps at SS in the flow's own reading, hold +11.8 ps at FF, scan-mode hold +14.8 ps, 0 router violations. 63,061 released cells kept (2,866 resized, 662 moved), 3,624 added, 426 removed. This is the ECO level's layout.
+     - setup -9.4 ps at SS in the flow's own reading, hold +11.8 ps at FF, scan-mode hold +14.8 ps, 0 router violations. Sign-off read setup -1.9 ps at SS (func, MBIST) from ``u_regs.code_k[3]`` to ``g_port[1].u_ingress.head_user[12]``, whose launch clock arrived 50 ps after the capture clock: the new registers had made ``code_k``'s leaf later.
+   * - E12
+     - as E10, but each group of up to 20 new registers gets a leaf buffer of its own, a copy of the nearest spine leaf on the same input net (29 buffers)
+     - as E11
+     - setup -0.0 ps at SS (flow), hold +12.1 ps at FF, 0 router violations. Sign-off: slack passes (84 of 84), electrical passes; the bench's ``abort`` run found the egress room fault of the RTL (below).
+   * - E13
+     - third patch (no beat loads in the cycle after a discard, so the drain's room count loses no entry); as E12
+     - as E11
+     - setup -0.0 ps at SS (flow), hold +12.1 ps at FF, 0 router violations. 63,019 released cells kept (2,830 resized, 655 moved), 3,249 added, 468 removed. This is the ECO level's layout.
 
-Lines from the E11 reports:
+Lines from the E11 reports (E13's read alike, with the figures above):
 
 .. code-block:: text
 
@@ -76,5 +84,5 @@ What stands
 -----------
 
 - The change is routed again in full, not incrementally: every signal net has new wires, and the clock nets keep theirs. Routed around the released wires, the change's nets could not pass the tracker's corner in four placements (E2 to E5). A regional rip-up of the nets through that corner, with the rest kept, was not tried.
-- The repair of E11 sizes 2,866 released cells and legalization moves 662; the frozen check lists the moved ones, with the 426 removed cells and the 134 new registers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places.
+- The repair of E13 sizes 2,830 released cells and legalization moves 655; the frozen check lists the moved ones, with the removed cells, the 134 new registers and the 29 new leaf buffers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places.
 - The judge's paths are the reason for the sizing: the abort's terms join them at the last gates, and in the RTL's synthesis estimate the patched top reads -99 to -134 ps against release 1.0's -66 ps, by draw.

@@ -4,9 +4,11 @@ Thetford-ECR is the erasure-coding receive unit of a 400G storage-offload NIC, i
 
 ![Routed top level, six partitions around the spine](runs/ecr_top_route.png)
 
-Both levels are signed off. One `make signoff` from a clean checkout of commit `883ead6` rebuilt both levels from the RTL and gave `SIGNOFF PASS` at `ecr_partition` and at `ecr_top`, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst`, figures recorded in `runs/signoff.csv`). This is release 1.0, commit `883ead6`: on that clean rebuild `signoff run --release` passes at both levels, and `make handoff` builds every hand-off view. Commits after `883ead6` change only documents, run records, pictures and test cases. The figures below are from that run unless the row names another.
+Release 1.0 is signed off at both levels. One `make signoff` from a clean checkout of commit `883ead6` rebuilt both levels from the RTL and gave `SIGNOFF PASS` at `ecr_partition` and at `ecr_top`, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst`, figures recorded in `runs/signoff.csv`). This is release 1.0, commit `883ead6`: on that clean rebuild `signoff run --release` passes at both levels, and `make handoff` builds every hand-off view. The release 1.0 table below is from that run unless a row names another.
 
-## Targets
+Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) as a functional ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and the ECO level `ecr_top_abort` is built from the released top's routed database (`make gds-abort`, `runs/abort_eco.rst`). Release 1.1 is not released yet: see *Release 1.1* below for what stands.
+
+## Release 1.0 targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +32,30 @@ Both levels are signed off. One `make signoff` from a clean checkout of commit `
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | final |
 | Tests | coverage and mutants over the bars | top: 98.7% lines, 94.8% branches, mutants 100% and 85% (control); partition: 100%, 98.0%, 96.7% and 100% | final |
 
-## Status
+## Release 1.1: stripe abort
+
+Release 1.1 lets software abort one stripe a write (`STRIPE_ABORT` at 0x020, `ABORT_COUNT` at 0x024): the stripe keeps its place in the release queue, its lines are read and cleared at the head like a drain, its beats are discarded, and it is released as usual. Without aborts every port behaves as in release 1.0, and release 1.0's twelve bench tests pass unchanged on it. The partition is release 1.0's; the change is in the spine and the AHB-Lite decode.
+
+| Figure | Release 1.0 | Release 1.1 (ECO) | Run |
+|---|---|---|---|
+| Cells of the top | 63,487 placed | 3,249 added, 468 removed, 2,830 resized in place, 655 moved; 134 new flops on chains 8 to 10 (1,942 to 1,987 flops a chain) | E13, `runs/abort_eco.rst` |
+| Clock tree | | 29 new leaf buffers for the new registers, on released leaves' input nets; no released tree cell changed | E13, sign-off `frozen` |
+| Nets rerouted | | every signal net, from a new global route; clock wires kept | E13 |
+| Setup at SS | 0 ps (spine latches borrow); flow -0.0 ps | flow -0.0 ps; sign-off SLACK_ABORT | E13 |
+| Hold at FF | +11.9 ps | flow +12.1 ps; sign-off HOLD_ABORT | E13 |
+| Router violations | 0 | 0 | E13 |
+| Power (TT, workload) | 252.7 mW | POWER_ABORT (estimate) | sign-off |
+| Static IR drop, top, VDD / VSS | 1.11% / 1.53% | IR_ABORT (estimates) | sign-off |
+
+The ECO flow, its nine runs and why each was taken are in `runs/abort_eco.rst`. In short: the change's logic hangs on the tracker's 48 stripe states, in the most crowded corner of the spine. Routed around the released wires its nets could not pass that corner, so every signal net is routed again from a new global route (the issue's incremental route was tried in four placements and left 170 to 640 markers). Held fixed, the released cells left the judge's paths 100 to 120 ps late, so the repair also sizes released cells on the late paths, in place, and legalization moves 655 of them. The frozen check lists exactly those, the removed cells and the new registers and leaf buffers (`signoff/ecr_top_abort.frozen.toml`, written by `make frozen-exceptions`), and keeps everything else.
+
+Status of release 1.1:
+
+- Closed: the specification (`doc/interface.rst`), its review (rows A1 to A13 of `doc/design_review.rst`), the protocol model of the abort (`models/abort.m`, `doc/models.rst`), the RTL and testbench patches (`eco/`), the ECO level (`make gds-abort`), and on its layout the project's own netlist checks: scan shift on all 12 chains, MBIST through the TAP (clean, one defect, a pair, all 48), the four-state reset run of the release 1.1 RTL, and the placed-design check (7 of 7).
+- Open: SIGNOFF_ABORT_STATUS
+- Not done this session: one `make signoff` from a clean checkout of all three levels; the flat timing, clock-pin slew and drop-sum checks on the ECO's layout; the ECO's hand-off views. No release 1.1 is stated.
+
+## Release 1.0 status
 
 Closed:
 
