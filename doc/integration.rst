@@ -362,3 +362,13 @@ The flat run counts port budgets from the same mean clock arrival as sign-off, t
 We trust the partition's timing views for hold at its pins to within 8 ps at FF and 17 ps at SS. Timed in one tool, the views read between 4 ps worse and 8 ps better than the flat netlists at FF, and between 10 ps worse and 17 ps better at SS, with the largest gaps on the drain chain. On the tightest pins the two agree within 3 ps (``drain_out_data`` into the egress registers, 31.1 ps from the view and 28.2 ps flat at FF), and every register-to-register path across the pins keeps at least 28 ps in the flat run. The views are written one corner a session, from constraints without a driving cell on the clock port.
 
 The 0 ps of setup that the top's sign-off reads in func, capture and MBIST is the closing lockup latch of each spine segment, which borrows 168 ps at SS (438 ps in capture) and leaves 276 ps (3,983 ps in capture) with borrowing. The flat run gives the real setup margins by path group, at SS in every mode (``runs/flat_timing.rst``). In the mission modes they are 25.8 ps on ``egr_tready``, 28.1 ps between the top's own registers, 92.0 ps from the ingress inputs, 143.3 ps from the partitions into the top, and 155.0 ps inside a partition.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the stripe abort (``interface.rst``, section *Stripe abort (release 1.1)*) as a functional ECO on release 1.0's routed top. Its ports, pins, pin order, outline and partition are release 1.0's, so a design that takes release 1.0 takes release 1.1 in the same place; the views differ in timing only. The ECO level and every figure of it are in ``runs/abort_eco.rst`` (run E13) and the README.
+
+- The change adds 134 flops, all on ``core_clk`` in the spine, at the ends of scan chains 8 to 10, which now hold 1,987, 1,987 and 1,986 flops (chain 11 keeps 1,943). The test procedure and the lockup latches are unchanged.
+- The new flops are clocked by 29 new leaf buffers on the input nets of released spine leaves; no released clock-tree cell changes.
+- Every signal net of the top is routed again. The partition's layout, views and timing at its pins are release 1.0's.
+- Flat timing of the ECO's layout at SS in the func mode gives +17.9 ps between the top's own registers (release 1.0: +28.1 ps), on the judge's paths that the abort lengthens.
