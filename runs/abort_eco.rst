@@ -86,3 +86,19 @@ What stands
 - The change is routed again in full, not incrementally: every signal net has new wires, and the clock nets keep theirs. Routed around the released wires, the change's nets could not pass the tracker's corner in four placements (E2 to E5). A regional rip-up of the nets through that corner, with the rest kept, was not tried.
 - The repair of E13 sizes 2,830 released cells and legalization moves 655; the frozen check lists the moved ones, with the removed cells, the 134 new registers and the 29 new leaf buffers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places.
 - The judge's paths are the reason for the sizing: the abort's terms join them at the last gates, and in the RTL's synthesis estimate the patched top reads -99 to -134 ps against release 1.0's -66 ps, by draw.
+
+Checks on E13
+-------------
+
+The project's own checks on the ECO's final layout, run by hand with the variables that ``make abort-checks`` sets (the sign-off run of E13 gave the parasitics):
+
+.. code-block:: text
+
+   scan shift: PASS (12 checks)                       chains 8 to 10 hold 1,987, 1,987 and 1,986 flops
+   mbist: PASS clean, defect 29, pair 12 and 41, all 48
+   reset: PASS (10 checks)                            the release 1.1 RTL from X
+   placed-design check: 7 passed, 0 failed            12 chains of 1,942 to 1,987 flops, longest hop 596.6 um
+   flat timing: 8 runs passed: PASS                   worst hold +11.1 ps at FF; func SS top registers +17.9 ps
+   clock slew: 8 runs passed: PASS                    worst 87.0 ps against 90 ps (a register file's pin buffer, as in release 1.0)
+
+The longest scan hop, 596.6 um, is between new flops stitched in name order; the top has no hop limit, and the scan shift simulation passes on it.
