@@ -36,6 +36,8 @@ Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) 
 
 Release 1.1 lets software abort one stripe a write (`STRIPE_ABORT` at 0x020, `ABORT_COUNT` at 0x024): the stripe keeps its place in the release queue, its lines are read and cleared at the head like a drain, its beats are discarded, and it is released as usual. Without aborts every port behaves as in release 1.0, and release 1.0's twelve bench tests pass unchanged on it. The partition is release 1.0's; the change is in the spine and the AHB-Lite decode.
 
+The release 1.1 column is from run E13 of the ECO level, built in this build folder from the sources of commit `dad27ab` on release 1.0's layout as `make` rebuilt it, and signed off once (not yet from a clean checkout).
+
 | Figure | Release 1.0 | Release 1.1 (ECO) | Run |
 |---|---|---|---|
 | Cells of the top | 63,487 placed | sign-off's frozen check: 3,245 added, 461 removed, 2,838 resized, 662 moved; 134 new flops on chains 8 to 10 (1,942 to 1,987 flops a chain) | E13 sign-off, `runs/abort_eco.rst` |
