@@ -337,4 +337,4 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 router
      - the ECO level's layout
 
-Pictures are drawn by ``make picture-partition`` and ``make picture-top`` and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
+Pictures are drawn by ``make picture-partition``, ``make picture-top`` and, for the ECO level, ``make picture-abort``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

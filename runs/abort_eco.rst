@@ -5,6 +5,11 @@ Release 1.1 adds the stripe abort (``doc/interface.rst``) as a functional change
 
 The tracker sits in the most crowded corner of the spine, around x = 330 to 350 um and y = 50 to 85 um, where the released global route already had its few overflowing edges. Most of the change's logic hangs on the tracker's 48 stripe states, so its new cells and nets land there. That corner decided the runs.
 
+.. image:: ecr_top_abort_route.png
+   :alt: Routed ECO level E13, six partitions around the spine
+
+The routed ECO level, run E13 (drawn from its final DEF like release 1.0's pictures). The spine looks as in release 1.0's picture; the change's cells lie among the released ones in the spine.
+
 Runs
 ----
 

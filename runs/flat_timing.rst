@@ -43,7 +43,7 @@ Clean rebuild of 883ead6: port budgets and setup by group
 
 The flat check of the clean rebuild read +0.9 ps of hold at FF in shift mode from ``ing2_tdata[43]`` into ``u_spine.g_port[2].u_ingress.slot_data[43]``, where the top's sign-off read +18.7 ps on the same path. We traced the 17.8 ps, changed the flat check, and made it report setup by path group. Both runs below are ``make flat-timing`` on the clean rebuild's netlists and sign-off parasitics, four modes at SS and FF, 4 threads.
 
-The path never enters a partition, so the partition's timing view is not on it. Data path, capture clock and hold time agree to 0.02 ps. The difference is the launch: the input delay counts from the register nearest the mean clock arrival, which the sign-off helper (``at_mean_arrival``) finds among the design's registers but not inside macros. Sign-off reads each partition as a macro and takes the mean over the top's own 9,526 registers. The flat check linked the partitions as netlists, so their 13,728 registers, whose clock comes 32 ps earlier on average, pulled the mean from 237.8 to 218.8 ps at FF and from 397.5 to 363.9 ps at SS. Every ``core_clk`` port budget was placed 19 ps (FF) or 34 ps (SS) earlier than the one that sign-off and ``integration.rst`` state. Port inputs lost that much hold and gained it in setup, and outputs the other way round: ``egr_tready`` read +63.4 ps of setup at SS in the func mode, against +25.8 ps with the stated budget.
+The path never enters a partition, so the partition's timing view is not on it. Data path, capture clock and hold time agree to 0.02 ps. The difference is the launch: the input delay counts from the register nearest the mean clock arrival, which the sign-off installation's constraints procedure ``at_mean_arrival`` finds among the design's registers but not inside macros. Sign-off reads each partition as a macro and takes the mean over the top's own 9,526 registers. The flat check linked the partitions as netlists, so their 13,728 registers, whose clock comes 32 ps earlier on average, pulled the mean from 237.8 to 218.8 ps at FF and from 397.5 to 363.9 ps at SS. Every ``core_clk`` port budget was placed 19 ps (FF) or 34 ps (SS) earlier than the one that sign-off and ``integration.rst`` state. Port inputs lost that much hold and gained it in setup, and outputs the other way round: ``egr_tready`` read +63.4 ps of setup at SS in the func mode, against +25.8 ps with the stated budget.
 
 .. list-table:: ``ing2_tdata[43]``, shift, FF (ps)
    :header-rows: 1
@@ -77,13 +77,13 @@ The path never enters a partition, so the partition's timing view is not on it. 
      - 0.9
      - 18.8
 
-The flat check now narrows the helper's register list to the top's own registers while its SDC is read, and prints the mean it used:
+The flat check now narrows that procedure's register list to the top's own registers while its SDC is read, and prints the mean it used:
 
 ::
 
     flat shift FF anchor core_clk: 237.8 ps, the mean clock arrival over 9526 registers of the top, 13728 in ecr_partition left out
 
-The check fails if the helper has no such list to narrow, so a changed helper cannot bring the partitions' registers back unnoticed.
+The check fails if the procedure has no such list to narrow, so a changed procedure cannot bring the partitions' registers back unnoticed.
 
 We also tested the partition's views, since they were the first suspects:
 
@@ -267,7 +267,7 @@ The worst mission-mode figures are these lines of the func session:
 
 Eight lockup latches borrow, the closing latch of each spine segment. In capture the borrow grows to 437.6 ps because the scan modes' setup uncertainty is 300 ps, against a limit of about 4,990 ps. A port group's figure is the worst path from or to its ports, so ingress inputs read +92.0 ps where ``integration.rst`` gives 200 ps: that table counts only endpoints whose worst path starts at the port, and ``head_user[10]`` has a worse path from ``u_regs``.
 
-The bad inputs of ``make flat-cases`` include a group that its mode must time but the SDC leaves untimed, a pattern that matches no port, a port in no group, an unreadable group and a helper without its register list. Each fails with its own reason, and all 26 cases gave the expected result.
+The bad inputs of ``make flat-cases`` include a group that its mode must time but the SDC leaves untimed, a pattern that matches no port, a port in no group, an unreadable group and a clock arrival procedure without its register list. Each fails with its own reason, and all 26 cases gave the expected result.
 
 Not run or not judged here:
 

@@ -93,10 +93,10 @@ proc in_block {name} {
 }
 
 # PORT BUDGETS
-# Sign-off reads each copy of the block as a macro, and the sign-off helper
+# Sign-off reads each copy of the block as a macro, and the constraints procedure
 # that places the port budgets at the mean clock arrival leaves macros out.
 # Read flat, the copies' registers pull that mean earlier (on ecr_top by 19 ps
-# at FF and 34 ps at SS), so the helper's register list is narrowed to the
+# at FF and 34 ps at SS), so the procedure's register list is narrowed to the
 # top's own as soon as the SDC has sourced it.
 set anchors {}
 
@@ -186,7 +186,7 @@ proc time_it {} {
     uplevel #0 [list source $::sdc]
     trace remove execution source leave narrow_sinks
     if {[namespace exists ::clock_arrival] && [info commands ::clock_arrival::every_sink] eq ""} {
-        fail "the clock arrival helper of $::sdc has no register list to narrow to the top's own"
+        fail "the clock arrival procedure of $::sdc has no register list to narrow to the top's own"
     }
     dict for {clock anchor} $::anchors {
         lassign $anchor mean own left

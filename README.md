@@ -50,7 +50,7 @@ The release 1.1 column is from run E13 of the ECO level, built in this build fol
 | Static IR drop, top, VDD / VSS | 1.11% / 1.53%; drop sum 1.918% / 2.427% at 1.25 times | 1.12% / 1.53%; drop sum 1.918% / 2.427% at 1.25 times (estimates) | E13 sign-off, drop sum |
 | Clock-pin slew, every pin, SS | 87.0 ps against 90 ps | 87.0 ps against 90 ps | E13 clock-slew check |
 
-The ECO flow, its nine runs and why each was taken are in `runs/abort_eco.rst`. In short: the change's logic hangs on the tracker's 48 stripe states, in the most crowded corner of the spine. Routed around the released wires its nets could not pass that corner, so every signal net is routed again from a new global route (the issue's incremental route was tried in four placements and left 170 to 640 markers). Held fixed, the released cells left the judge's paths 100 to 120 ps late, so the repair also sizes released cells on the late paths, in place, and legalization moves 655 of them. The frozen check lists exactly those, the removed cells and the new registers and leaf buffers (`signoff/ecr_top_abort.frozen.toml`, written by `make frozen-exceptions`), and keeps everything else.
+The ECO flow, its thirteen runs and why each was taken are in `runs/abort_eco.rst`, with the routed layout of E13 (`runs/ecr_top_abort_route.png`). In short: the change's logic hangs on the tracker's 48 stripe states, in the most crowded corner of the spine. Routed around the released wires its nets could not pass that corner, so every signal net is routed again from a new global route (the issue's incremental route was tried in four placements and left 170 to 640 markers). Held fixed, the released cells left the judge's paths 100 to 120 ps late, so the repair also sizes released cells on the late paths, in place, and legalization moves 655 of them. The frozen check lists exactly those, the removed cells and the new registers and leaf buffers (`signoff/ecr_top_abort.frozen.toml`, written by `make frozen-exceptions`), and keeps everything else.
 
 Status of release 1.1:
 
@@ -105,7 +105,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Ver
 | `designs/` | design descriptions for the sign-off command |
 | `flow/` | settings by stage (`*.mk`), stage scripts (`scripts/`) and constraints by mode (`sdc/`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and their scripts |
 | `tools/` | the tool layer: command lines, the synthesis script and the layout tool's settings |
 | `models/` | protocol models |
 | `doc/` | plan, interface, integration notes, test access, design review, models |
