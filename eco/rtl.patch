@@ -20,8 +20,8 @@ diff -ruN a/rtl/ecr_ahb_bridge.sv b/rtl/ecr_ahb_bridge.sv
    ecr_sync #(
 diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
 --- a/rtl/ecr_distributor.sv	2026-12-25 15:20:36.022423826 +0000
-+++ b/rtl/ecr_distributor.sv	2026-12-25 17:38:06.314442533 +0000
-@@ -7,19 +7,24 @@
++++ b/rtl/ecr_distributor.sv	2026-12-25 21:20:19.398015680 +0000
+@@ -7,19 +7,26 @@
    input  logic [3:0][127:0]   head_data,
    input  logic [3:0][13:0]    head_user,
    input  logic [3:0]          head_last,
@@ -36,6 +36,8 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
 +  input  logic [47:0]         stripe_aborted,
 +  input  logic                abort_valid,
 +  input  logic [5:0]          abort_stripe,
++  input  logic                release_valid,
++  input  logic [5:0]          release_stripe,
    output logic                open_valid,
    output logic [5:0]          open_stripe,
    output logic [3:0]          done_valid,
@@ -47,7 +49,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
    output logic [5:0]          port_use,
    input  logic [5:0]          drain_grant,
    input  logic [5:0]          force_grant,
-@@ -30,17 +35,18 @@
+@@ -30,17 +37,18 @@
    output logic [5:0][6:0]     lane_addr,
    output logic [5:0][127:0]   lane_data,
    output logic [5:0][31:0]    lane_coef,
@@ -68,7 +70,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
    logic [3:0][5:0]     judged_owner;
    logic [3:0][6:0]     judged_addr;
    logic [3:0][127:0]   judged_data;
-@@ -79,7 +85,7 @@
+@@ -79,7 +87,7 @@
        head_stripe[q] = head_user[q][13:8];
        head_shard[q] = head_user[q][7:4];
        head_offset[q] = head_user[q][3:0];
@@ -77,7 +79,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
        for (int s = 0; s < 48; s++) begin
          stripe_hot[q][s] = head_stripe[q] == 6'(s);
        end
-@@ -109,6 +115,19 @@
+@@ -109,6 +117,19 @@
      end
    end
  
@@ -97,7 +99,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
    // LINE PLACEMENT
    // Line 16s+o is split as s = 3t+r, so 16s = 48t + 16r and both
    // quotient and remainder by 6 come from small constant tables.
-@@ -146,7 +165,7 @@
+@@ -146,7 +167,7 @@
        own_pending[q] = judged_valid[q] & judged_last[q] & (judged_tag[q] == head_tag[q]);
        for (int p = 0; p < 4; p++) begin
          if (p != q) begin
@@ -106,7 +108,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
              other_busy[q] = 1'b1;
            end
            if (judged_valid[p] & judged_last[p] & (judged_tag[p] == head_tag[q])) begin
-@@ -155,13 +174,13 @@
+@@ -155,13 +176,13 @@
          end
        end
        held[q] = other_busy[q] | own_pending[q];
@@ -122,7 +124,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
  
    always_comb begin
      for (int q = 0; q < 4; q++) begin
-@@ -201,6 +220,10 @@
+@@ -201,6 +222,10 @@
          end
          drop[q] = |cause[q];
        end
@@ -133,7 +135,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
      end
    end
  
-@@ -271,10 +294,23 @@
+@@ -271,10 +296,23 @@
    assign head_pop = fire;
  
    // DROP EVENTS
@@ -157,7 +159,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
      end
    end
  
-@@ -296,7 +332,33 @@
+@@ -296,7 +334,43 @@
        if (fire[q] & first[q]) begin
          carry_tag[q] <= head_tag[q];
          carry_drop[q] <= drop[q];
@@ -172,21 +174,31 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
 +  // written in that cycle. The later beats of a marked record are judged as
 +  // first beats, so its shard is dropped under rule 2 and the record ends at
 +  // a beat of another shard or at the release. A stale record is left as an
-+  // ordinary dropped one, because its stripe is no longer aborted.
++  // ordinary dropped one, because its stripe is no longer aborted. So is the
++  // record of a first beat judged in the release pulse's cycle: that beat was
++  // accepted no later than the edge at which the pulse rose, so it and the
++  // rest of its shard belong to the released use. A beat that continues a
++  // marked record in that cycle keeps the mark, and the record ends at the
++  // release.
 +  logic [3:0]          abort_head;
 +  logic [3:0]          abort_record;
++  logic [3:0]          release_head;
++  logic [3:0]          abort_continue;
 +
 +  always_comb begin
 +    for (int q = 0; q < 4; q++) begin
 +      abort_head[q] = abort_valid & (head_stripe[q] == abort_stripe);
 +      abort_record[q] = abort_valid & carry_active[q] & (carry_tag[q][9:4] == abort_stripe);
++      release_head[q] = release_valid & (head_stripe[q] == release_stripe);
++      abort_continue[q] = carry_active[q] & carry_aborted[q] & (carry_tag[q] == head_tag[q]);
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    for (int q = 0; q < 4; q++) begin
 +      if (fire[q] & first[q]) begin
-+        carry_aborted[q] <= (head_aborted[q] & ~head_stale[q]) | abort_head[q];
++        carry_aborted[q] <= (head_aborted[q] & ~head_stale[q] & ~(release_head[q] & ~abort_continue[q]))
++                            | abort_head[q];
 +      end else if (abort_record[q]) begin
 +        carry_aborted[q] <= 1'b1;
        end
@@ -547,7 +559,7 @@ diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
        endcase
 diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
 --- a/rtl/ecr_spine.sv	2026-12-25 15:20:36.023104601 +0000
-+++ b/rtl/ecr_spine.sv	2026-12-25 17:28:14.219927446 +0000
++++ b/rtl/ecr_spine.sv	2026-12-25 21:20:19.398435747 +0000
 @@ -95,6 +95,11 @@
    logic [3:0][13:0]    head_user;
    logic [3:0]          head_last;
@@ -594,7 +606,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_distributor u_distributor (
      .clk           (core_clk),
-@@ -149,12 +163,17 @@
+@@ -149,12 +163,19 @@
      .head_data     (head_data),
      .head_user     (head_user),
      .head_last     (head_last),
@@ -609,10 +621,12 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
 +    .stripe_aborted (stripe_aborted),
 +    .abort_valid    (abort_valid),
 +    .abort_stripe   (abort_stripe),
++    .release_valid  (release_valid),
++    .release_stripe (release_stripe),
      .open_valid    (open_valid),
      .open_stripe   (open_stripe),
      .done_valid    (done_valid),
-@@ -172,6 +191,7 @@
+@@ -172,6 +193,7 @@
      .lane_addr     (lane_addr),
      .lane_data     (lane_data),
      .lane_coef     (lane_coef),
@@ -620,7 +634,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .busy          (lanes_busy)
    );
  
-@@ -196,8 +216,10 @@
+@@ -196,8 +218,10 @@
    logic [5:0]          next_stripe;
    logic [5:0]          busy_count;
    logic [5:0]          head_stripe;
@@ -633,7 +647,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_tracker u_tracker (
      .clk            (core_clk),
-@@ -211,6 +233,10 @@
+@@ -211,6 +235,10 @@
      .drain_start    (drain_start),
      .release_valid  (release_valid),
      .release_stripe (release_stripe),
@@ -644,7 +658,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .stripe_idle    (stripe_idle),
      .stripe_closed  (stripe_closed),
      .shard_done     (shard_done),
-@@ -218,7 +244,13 @@
+@@ -218,7 +246,13 @@
      .next_stripe    (next_stripe),
      .busy_count     (busy_count),
      .head_stripe    (head_stripe),
@@ -659,7 +673,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    );
  
    // DRAIN SCHEDULER
-@@ -231,6 +263,9 @@
+@@ -231,6 +265,9 @@
    logic [3:0]          issue_offset;
    logic                issue_last;
    logic [1:0]          issue_half;
@@ -669,7 +683,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_drain u_drain (
      .clk          (core_clk),
-@@ -238,6 +273,9 @@
+@@ -238,6 +275,9 @@
      .code_m       (code_m),
      .next_ready   (next_ready),
      .next_stripe  (next_stripe),
@@ -679,7 +693,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .drain_start  (drain_start),
      .port_use     (port_use),
      .drain_grant  (drain_grant),
-@@ -252,7 +290,10 @@
+@@ -252,7 +292,10 @@
      .issue_stripe (issue_stripe),
      .issue_offset (issue_offset),
      .issue_last   (issue_last),
@@ -691,7 +705,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    );
  
    // EGRESS
-@@ -267,6 +308,7 @@
+@@ -267,6 +310,7 @@
      .issue_offset    (issue_offset),
      .issue_last      (issue_last),
      .issue_half      (issue_half),
@@ -699,7 +713,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .alloc_pointer   (egress_alloc),
      .read_step       (egress_step),
      .west_valid      (west_drain_valid),
-@@ -291,6 +333,15 @@
+@@ -291,6 +335,15 @@
    assign ing_release_stripe = release_stripe;
  
    // REGISTERS
@@ -715,7 +729,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    ecr_regs u_regs (
      .clk           (core_clk),
      .reset         (core_reset),
-@@ -299,8 +350,8 @@
+@@ -299,8 +352,8 @@
      .reg_req_addr  (reg_req_addr),
      .reg_req_wdata (reg_req_wdata),
      .reg_rsp_valid (reg_rsp_valid),
@@ -726,7 +740,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .code_locked   ((busy_count != 6'd0) | (|head_valid)),
      .busy_count    (busy_count),
      .head_stripe   (head_stripe),
-@@ -308,10 +359,20 @@
+@@ -308,10 +361,20 @@
      .release_valid (release_valid),
      .drop_valid    (drop_valid),
      .drop_cause    (drop_cause),
