@@ -6,3 +6,11 @@ proc take_netlist {netlist} {
   update_netlist $netlist
 }
 
+
+# REPAIR PRICES
+# Percent of area that the repairs give for 1 % of the clock period. The tool
+# prices a miss by its size when a repair starts: a far one low, and it stops
+# there.
+proc price_period {percent} {
+  set_opt_config -area_per_period $percent
+}
