@@ -266,7 +266,7 @@ else
 # goes on through the ECO and final stages like any level.
 route_inputs := $(ECO_BASE)/8_final.odb $(ECO_BASE)/reports/scan_chains_stitched.rpt $(R)/1_synth.v flow/scripts/eco_scan_recipe.tcl flow/scripts/eco_target.tcl \
   flow/scripts/eco_functional.tcl $(ECO_TOOL_TCL) $(layout_scripts) $(FAST_LIB_FILES)
-route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_CLOCK_LEAVES ECO_CLOCK_GROUP ECO_SETUP_MARGIN ROUTING_ADJUSTMENT
+route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_CLOCK_LEAVES ECO_CLOCK_GROUP ECO_SETUP_MARGIN ECO_AREA_PER_PERIOD ROUTING_ADJUSTMENT
 endif
 
 eco_inputs := $(R)/8_route.odb flow/scripts/eco.tcl $(layout_scripts) $(FAST_LIB_FILES) $(ECO_SDC)

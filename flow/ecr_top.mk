@@ -148,6 +148,11 @@ export ECO_CLOCK_GROUP := 20
 # The change's repairs aim 20 ps past the clock, since the judge's paths that
 # it lengthens read up to 9 ps late after the routed repair without a margin.
 export ECO_SETUP_MARGIN := 20
+# The repairs give up to 10 % of area for 1 % of the period. The change adds
+# about 3,500 cells to the top's 63,000, and its late paths are few: a draw of
+# synthesis left the drain start's broadcast (the tracker's stripe states)
+# 97 ps late under the default price (1.2 % far from the clock).
+export ECO_AREA_PER_PERIOD := 10
 
 # LAYOUT
 # The partition's layout holds the register files, which the kit ships without one.

@@ -72,9 +72,33 @@ Runs
    * - E13
      - third patch (no beat loads in the cycle after a discard, so the drain's room count loses no entry); as E12
      - as E11
-     - setup -0.0 ps at SS (flow), hold +12.1 ps at FF, 0 router violations. 63,019 released cells kept (2,830 resized, 655 moved), 3,249 added, 468 removed. This is the ECO level's layout.
+     - setup -0.0 ps at SS (flow), hold +12.1 ps at FF, 0 router violations. 63,019 released cells kept (2,830 resized, 655 moved), 3,249 added, 468 removed. Sign-off: 26 checks pass; the bench's ``abort_race`` run found design review A13 in the RTL.
+   * - E14
+     - fourth patch (A13: a first beat of the released stripe judged in the pulse cycle starts a dropped record of the released use); as E12
+     - as E11
+     - setup -96.8 ps at SS after routing (-41.6 ps on the placement), hold +11.3 ps at FF, 0 router violations. The new draw of synthesis left the drain start's broadcast late: ``u_tracker.stripe_state[40]`` to ``stripe_state[77]``, through the change's new cells in the tracker's corner, where legalization had put 161 new cells over 12 rows from their place (up to 83 um). The repair of the new cells stopped at -93.8 ps with the tool's note that further steps gained less than they cost at its default price for a far miss.
+   * - E15
+     - as E14
+     - as E11, with the repairs giving up to 10 % of area for 1 % of the period (``ECO_AREA_PER_PERIOD``)
+     - setup -46.5 ps at SS, hold +11.3 ps at FF. The tracker's paths close; the judge's remain (``u_regs.code_k[3]`` to ``g_port[2].u_ingress.head_user[5]``, 30 stages, with released buffer chains and two released hold buffers on it).
+   * - E16
+     - as E14
+     - as E15, and released cells on the late paths may move
+     - setup -46.0 ps at SS: moves do not reach the judge's logic depth. Not kept.
+   * - E17
+     - as E14
+     - as E15, at the tool's higher effort
+     - setup -85.2 ps at SS (a higher effort is better on average, not in each run). Not kept.
+   * - E18
+     - as E14
+     - as E15, with the late-path repair called a second time from the nearer miss
+     - no change (the tool's note: the last repair came to rest). Not kept.
+   * - E19
+     - as E14
+     - as E15, and the late-path repair may take out buffers
+     - setup -0.0 ps at SS (flow), hold +10.8 ps at FF, 0 router violations. 61,132 released cells kept (4,065 resized, 2,553 moved), 3,810 added, 2,355 removed, most of them buffers of the released repair on the judge's paths. Sign-off ``--only`` frozen, equiv, slack (84 of 84) and electrical (25 of 25) pass. This is the ECO level's layout.
 
-Lines from the E11 reports (E13's read alike, with the figures above):
+Lines from the E11 reports (E13 and E19 read alike, with the figures above):
 
 .. code-block:: text
 

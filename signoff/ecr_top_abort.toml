@@ -17,6 +17,40 @@ start = "build/flow/ecr_top/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 adds the stripe abort to the spine: the changed logic cones replace released cells, the new registers join the clock tree's leaves, and legalization moves released cells beside the new ones"
 
+# ECO GOALS
+# How much of the released top the change may touch. The released top has
+# 63,487 cells (fill aside) and about 62,400 nets.
+# Cells added: the change's logic (about 1,300 gates and 134 registers in
+# synthesis), its leaf buffers and its repair, within a tenth of the top.
+[[goal]]
+figure = "cells_added"
+max = 6350
+
+# Released cells removed: the cones that the change replaces and the buffers
+# that its repair takes out of the late paths, within a twentieth of the top.
+[[goal]]
+figure = "cells_removed"
+max = 3175
+
+# Released cells resized by the repair of the late paths, within a tenth.
+[[goal]]
+figure = "cells_resized"
+max = 6350
+
+# Released cells moved by legalization beside new and resized cells, within a
+# tenth.
+[[goal]]
+figure = "cells_moved"
+max = 6350
+
+# Nets rerouted: every signal net is routed again from a new global route,
+# because routed around the released wires the change's nets could not pass
+# the tracker's corner. The bound is on the nets whose wires come out
+# different, two thirds of the top's nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 41600
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/ecr_top.func.sdc"]

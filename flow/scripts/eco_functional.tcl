@@ -120,11 +120,14 @@ puts "eco: [expr {[dict size $groups]}] leaves near the new registers, $buffers 
 # New cells are repaired first, with the released ones held. The change's
 # logic is raw from synthesis and loads released nets on the judge's paths, so
 # the repair then goes on over the released cells too, but for the clock tree,
-# which stays held. It works on the late paths only, takes out no buffer,
-# sizes nothing down and moves nothing for wire length;
-# released cells that it sizes or rebuilds, and neighbours that legalization
-# moves, are the change's exceptions.
+# which stays held. It works on the late paths only, sizes nothing down and
+# moves nothing for wire length. It may take out buffers on those paths: the
+# released repair's buffer chains were built for release 1.0's logic, and held
+# they left the judge's paths 46 ps late. Released cells that it sizes,
+# rebuilds or takes out, and neighbours that legalization moves, are the
+# change's exceptions.
 estimate_parasitics -placement
+price_period $::env(ECO_AREA_PER_PERIOD)
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -142,7 +145,7 @@ foreach cell $held {
     $inst setPlacementStatus $status
   }
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_size_down -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_size_down -skip_cell_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
