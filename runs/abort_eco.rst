@@ -96,9 +96,13 @@ Runs
    * - E19
      - as E14
      - as E15, and the late-path repair may take out buffers
-     - setup -0.0 ps at SS (flow), hold +10.8 ps at FF, 0 router violations. 61,132 released cells kept (4,065 resized, 2,553 moved), 3,810 added, 2,355 removed, most of them buffers of the released repair on the judge's paths. Sign-off ``--only`` frozen, equiv, slack (84 of 84) and electrical (25 of 25) pass. This is the ECO level's layout.
+     - setup -0.0 ps at SS (flow), hold +10.8 ps at FF, 0 router violations. 61,132 released cells kept (4,065 resized, 2,553 moved), 3,810 added, 2,355 removed, most of them buffers of the released repair on the judge's paths. Sign-off ``--only`` frozen, equiv, slack (84 of 84), electrical (25 of 25) and clocks (44 of 44) pass; scan shift, MBIST and reset pass. The placed-design check fails keep_outs: the repair took out the released repeaters that feed three channels' lockup latches from the partitions' scan outputs, and hold repair put chains of two and three hold buffers there in their place.
+   * - E20
+     - as E14
+     - as E19, with the released cells that feed a lockup latch held
+     - setup -0.0 ps at SS (flow), hold +11.2 ps at FF, 0 router violations; the placed-design check passes (7 of 7). 61,196 released cells kept (3,547 resized, 2,652 moved), 3,639 added, 2,291 removed. This is the ECO level's layout.
 
-Lines from the E11 reports (E13 and E19 read alike, with the figures above):
+Lines from the E11 reports (E13 and E20 read alike, with the figures above):
 
 .. code-block:: text
 

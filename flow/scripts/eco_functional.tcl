@@ -131,6 +131,21 @@ price_period $::env(ECO_AREA_PER_PERIOD)
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The cells that feed a lockup latch stay held too: the channels between
+# partitions take only the latches and the buffers that drive them, and a
+# buffer taken out there comes back as a chain of hold buffers.
+proc drives_lockup {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[string match DLL* [[[$load getInst] getMaster] getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 foreach cell $held {
   lassign $cell name status
   set inst [$block findInst $name]
@@ -140,7 +155,7 @@ foreach cell $held {
       set clock_cell 1
     }
   }
-  if {!$clock_cell} {
+  if {!$clock_cell && ![drives_lockup $inst]} {
     $inst setDoNotTouch 0
     $inst setPlacementStatus $status
   }
