@@ -467,8 +467,9 @@ proc is_scan_flop {inst} {
 proc is_lockup {inst} {
     return [string match DLL* [[$inst getMaster] getName]]
 }
+# Repair also uses the kit's clock inverters (CKINVDC) as inverting repeaters.
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]
 }
 # The select after a spine segment passes its A2 input while scan enable is high.
 proc is_segment_select {inst} {
