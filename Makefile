@@ -266,7 +266,7 @@ else
 # goes on through the ECO and final stages like any level.
 route_inputs := $(ECO_BASE)/8_final.odb $(ECO_BASE)/reports/scan_chains_stitched.rpt $(R)/1_synth.v flow/scripts/eco_scan_recipe.tcl flow/scripts/eco_target.tcl \
   flow/scripts/eco_functional.tcl $(ECO_TOOL_TCL) $(layout_scripts) $(FAST_LIB_FILES)
-route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_CLOCK_LEAVES ECO_CLOCK_GROUP ECO_SETUP_MARGIN ECO_AREA_PER_PERIOD ROUTING_ADJUSTMENT
+route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_CLOCK_LEAVES ECO_CLOCK_GROUP ECO_SETUP_MARGIN ECO_AREA_PER_PERIOD ECO_MAX_SLEW ROUTING_ADJUSTMENT
 endif
 
 eco_inputs := $(R)/8_route.odb flow/scripts/eco.tcl $(layout_scripts) $(FAST_LIB_FILES) $(ECO_SDC)
@@ -353,7 +353,8 @@ $(R)/8_route.odb: $(R)/route.inputs
 	(export ECO_NETLIST=$(R)/1_synth.v ECO_RECIPE=$(R)/scan_recipe.txt; $(call run_layout,flow/scripts/eco_scan_recipe.tcl,8_route_recipe))
 	(export ECO_RECIPE=$(R)/scan_recipe.txt ECO_TARGET=$(R)/eco_target.v ECO_SCAN_REPORT_BASE=$(ECO_BASE)/reports/scan_chains_stitched.rpt \
 	  ECO_SCAN_REPORT=$(REPORTS_DIR)/scan_chains_stitched.rpt; $(call run_layout,flow/scripts/eco_target.tcl,8_route_target))
-	(export ECO_TARGET=$(R)/eco_target.v; $(call run_layout,flow/scripts/eco_functional.tcl,8_route))
+	(export ECO_TARGET=$(R)/eco_target.v ECO_SCAN_REPORT=$(REPORTS_DIR)/scan_chains_stitched.rpt; \
+	  $(call run_layout,flow/scripts/eco_functional.tcl,8_route))
 	@cat $(REPORTS_DIR)/functional_summary.rpt
 endif
 

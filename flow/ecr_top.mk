@@ -153,6 +153,10 @@ export ECO_SETUP_MARGIN := 20
 # synthesis left the drain start's broadcast (the tracker's stripe states)
 # 97 ps late under the default price (1.2 % far from the clock).
 export ECO_AREA_PER_PERIOD := 10
+# The change's last routed repair holds every pin to 288 ps of slew, 90 % of
+# the slow corner's 320 ps: sign-off read 333 to 339 ps at the inputs of large
+# repeaters at the far ends of long routes, where the layout tool read 312 ps.
+export ECO_MAX_SLEW := 288
 
 # LAYOUT
 # The partition's layout holds the register files, which the kit ships without one.

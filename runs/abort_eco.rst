@@ -100,9 +100,25 @@ Runs
    * - E20
      - as E14
      - as E19, with the released cells that feed a lockup latch held
-     - setup -0.0 ps at SS (flow), hold +11.2 ps at FF, 0 router violations; the placed-design check passes (7 of 7). 61,196 released cells kept (3,547 resized, 2,652 moved), 3,639 added, 2,291 removed. This is the ECO level's layout.
+     - setup -0.0 ps at SS (flow), hold +11.2 ps at FF, 0 router violations; the placed-design check passes (7 of 7). 61,196 released cells kept (3,547 resized, 2,652 moved), 3,639 added, 2,291 removed. Whole sign-off: 29 checks pass (bench 17 of 17, gatesim 24 of 24, coverage, mutants, frozen, equiv, slack 84 of 84, clocks, DRC, LVS, IR, power 253.0 mW, goals 7 of 7 among them); electrical fails on one pin: ``wire33662/A`` 339.3 ps at SS against 320 ps, the input of a BUFx12f repeater that the routed repair had put on a long route, driven by a BUFx2 226 um away.
+   * - E21
+     - as E14, with the change's registers stitched again by place once placed: from each chain's last released cell to the nearest of its new registers, and on (longest hop between them 97.2 um, against 137.8 um in name order)
+     - as E20
+     - setup -3.3 ps at SS (flow), hold +11.5 ps at FF. Sign-off ``--only`` slack passes (84 of 84); electrical fails on three pins of the same kind (``wire31963/A`` 335.9 ps, ``wire31968/A`` 333.1 ps). The placed-design check first failed its chain trace at a CKINVDC inverter that repair used as a repeater; the check now counts CKINVDC cells as repeaters (its 31 cases still pass), and passes 7 of 7. Scan shift passes.
+   * - E22
+     - as E21
+     - as E20, with the repairs of limits keeping 10 % of each slew limit in hand at placement and after routing
+     - setup -12.2 ps at SS (flow): a new draw of the whole repair. Not kept.
+   * - E23
+     - as E21
+     - as E21, and then one more round of the routed repair, its repairs of limits given a 10 % slew margin; everything before it runs as in E21
+     - setup -0.0 ps at SS (flow; the last round took E21's -3.3 ps to zero), hold +11.6 ps at FF. Sign-off electrical still fails on the same three pins: the routed repair calls its repair of limits only where a limit is broken, and the layout tool read 312 ps there (sign-off 336 ps). Not kept.
+   * - E24
+     - as E21
+     - as E21, and then one more round of the routed repair with every pin held to 288 ps of slew (``set_max_transition``, ``ECO_MAX_SLEW``: 90 % of the slow corner's 320 ps); everything before it runs as in E21
+     - setup -0.0 ps at SS (flow; E21's -3.3 ps taken to zero), hold +11.6 ps at FF, 0 router violations; the last round repaired 10 pins over 288 ps. 61,136 released cells kept (3,454 resized, 2,664 moved), 4,232 added, 2,351 removed. Placed-design check 7 of 7, scan shift passes. This is the ECO level's layout.
 
-Lines from the E11 reports (E13 and E20 read alike, with the figures above):
+Lines from the E11 reports (E13 and E23 read alike, with the figures above):
 
 .. code-block:: text
 

@@ -43,6 +43,125 @@ foreach inst [$block getInsts] {
 global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY) -keep_resize_below_overflow 0
 detailed_placement
 
+# NEW REGISTERS ON SCAN, BY PLACE
+# The netlist stitched the change's registers at the ends of chains 8 to 10 in
+# name order, before they had places, which left hops of up to 600 um that
+# repair then strung with small buffers. Each chain's share is stitched again
+# by place: from the chain's last released cell to the nearest of its new
+# registers, and on to the nearest left. The chains keep their lengths, and
+# the scan report gets the new order.
+proc report_lines {path} {
+  set lines {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    lappend lines $line
+  }
+  close $file
+  return $lines
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set lines [report_lines $::env(ECO_SCAN_REPORT)]
+set appended [dict create]
+set chain ""
+foreach line $lines {
+  if {[regexp {^chain ([0-9]+): [0-9]+ flops .*\(([0-9]+) flops of the change appended\)} $line -> number count]} {
+    set chain $number
+    dict set appended $chain [list $count {}]
+  } elseif {[regexp {^chain } $line]} {
+    set chain ""
+  } elseif {$chain ne ""} {
+    lassign [dict get $appended $chain] count names
+    dict set appended $chain [list $count [concat $names [list [string trim $line]]]]
+  }
+}
+if {[dict size $appended] != [llength $::env(ECO_SCAN_CHAINS)]} {
+  error "eco: the scan report names [dict size $appended] chains with new registers, not $::env(ECO_SCAN_CHAINS)"
+}
+set order [dict create]
+dict for {chain entry} $appended {
+  lassign $entry count names
+  if {$count == 0} {
+    continue
+  }
+  set names [lrange $names end-[expr {$count - 1}] end]
+  set left {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: new register $name of chain $chain is not in the design"
+    }
+    lappend left $inst
+  }
+  set feed [[[lindex $left 0] findITerm SI] getNet]
+  set here ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set here [$iterm getInst]
+    }
+  }
+  if {$here eq ""} {
+    error "eco: chain $chain's scan feed [$feed getName] has no driving cell"
+  }
+  set ordered {}
+  while {[llength $left] > 0} {
+    set best 0
+    for {set index 1} {$index < [llength $left]} {incr index} {
+      if {[distance $here [lindex $left $index]] < [distance $here [lindex $left $best]]} {
+        set best $index
+      }
+    }
+    set here [lindex $left $best]
+    lappend ordered $here
+    set left [lreplace $left $best $best]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net $feed
+  foreach inst $ordered {
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $port disconnect
+  $port connect $net
+  set names {}
+  foreach inst $ordered {
+    lappend names [$inst getName]
+  }
+  dict set order $chain $names
+}
+set report [open $::env(ECO_SCAN_REPORT) w]
+set chain ""
+foreach line $lines {
+  if {[regexp {^chain ([0-9]+): } $line -> number]} {
+    set chain $number
+    set kept 0
+    if {[dict exists $appended $chain]} {
+      lassign [dict get $appended $chain] count names
+      set kept [expr {[llength $names] - $count}]
+      regsub {appended\)} $line {appended, stitched by place)} line
+    }
+    puts $report $line
+    set listed 0
+  } elseif {$chain ne "" && [dict exists $order $chain]} {
+    if {$listed < $kept} {
+      puts $report $line
+    } elseif {$listed == $kept} {
+      foreach name [dict get $order $chain] {
+        puts $report "  $name"
+      }
+    }
+    incr listed
+  } else {
+    puts $report $line
+  }
+}
+close $report
+
 # NEW REGISTERS ON THE CLOCK TREE
 # The netlist update hangs each new register on some leaf of its clock, which
 # can be a channel's lockup leaf far off, and loading a released leaf moves
@@ -178,6 +297,12 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $reports/functional_congestion.rpt
 detailed_route -output_drc $reports/functional_route_drc.rpt -verbose 1
+routed_repair $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) $extraction_rules
+# Sign-off read up to 339 ps of slew, against the slow corner's 320 ps, at the
+# inputs of large repeaters that the routed repair had put at the far ends of
+# long routes, where this session read 312 ps. A last round of the routed
+# repair holds every pin to a tighter limit.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 routed_repair $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) $extraction_rules
 # Repair may have removed released cells, such as buffers.
 foreach cell $held {
