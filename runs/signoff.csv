@@ -35,3 +35,24 @@ ecr_top,setup_slack_ns,0
 ecr_top,synth_cells,34728
 ecr_top,timed_endpoints,93508
 ecr_top,wire_length_um,548401
+ecr_top_abort,bench_cycles,3103
+ecr_top_abort,bench_egress_bytes_per_cycle,20.966
+ecr_top_abort,bench_ingress_bytes_per_cycle,64
+ecr_top_abort,bench_random_ingress_bytes_per_cycle,61.799
+ecr_top_abort,bench_starve_drain_cycles,130
+ecr_top_abort,bench_starve_ingress_bytes_per_cycle,59.749
+ecr_top_abort,bench_steady_end_ns,2956
+ecr_top_abort,bench_steady_start_ns,80
+ecr_top_abort,cell_area_um2,8274.54
+ecr_top_abort,core_area_um2,78577.2
+ecr_top_abort,die_area_um2,78577.2
+ecr_top_abort,excepted_endpoints,1556
+ecr_top_abort,exceptions,17
+ecr_top_abort,hold_slack_ns,0.006958
+ecr_top_abort,max_delays_ns,1
+ecr_top_abort,period_ns,1
+ecr_top_abort,power_mw,253.048
+ecr_top_abort,setup_slack_ns,0
+ecr_top_abort,synth_cells,36336
+ecr_top_abort,timed_endpoints,94580
+ecr_top_abort,wire_length_um,574525
