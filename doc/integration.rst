@@ -366,9 +366,9 @@ The 0 ps of setup that the top's sign-off reads in func, capture and MBIST is th
 Release 1.1
 -----------
 
-Release 1.1 adds the stripe abort (``interface.rst``, section *Stripe abort (release 1.1)*) as a functional ECO on release 1.0's routed top. Its ports, pins, pin order, outline and partition are release 1.0's, so a design that takes release 1.0 takes release 1.1 in the same place; the views differ in timing only. The ECO level and every figure of it are in ``runs/abort_eco.rst`` (run E13) and the README.
+Release 1.1 adds the stripe abort (``interface.rst``, section *Stripe abort (release 1.1)*) as a functional ECO on release 1.0's routed top. Its ports, pins, pin order, outline and partition are release 1.0's, so a design that takes release 1.0 takes release 1.1 in the same place; the views differ in timing only. The ECO level and every figure of it are in ``runs/abort_eco.rst`` (run E24) and the README.
 
-- The change adds 134 flops, all on ``core_clk`` in the spine, at the ends of scan chains 8 to 10, which now hold 1,987, 1,987 and 1,986 flops (chain 11 keeps 1,943). The test procedure and the lockup latches are unchanged.
-- The new flops are clocked by 29 new leaf buffers on the input nets of released spine leaves; no released clock-tree cell changes.
+- The change adds 134 flops, all on ``core_clk`` in the spine, at the ends of scan chains 8 to 10, which now hold 1,987, 1,987 and 1,986 flops (chain 11 keeps 1,943); they are stitched by place. The test procedure and the lockup latches are unchanged.
+- The new flops are clocked by 26 new leaf buffers on the input nets of released spine leaves; no released clock-tree cell changes.
 - Every signal net of the top is routed again. The partition's layout, views and timing at its pins are release 1.0's.
-- Flat timing of the ECO's layout at SS in the func mode gives +17.9 ps between the top's own registers (release 1.0: +28.1 ps), on the judge's paths that the abort lengthens.
+- Flat timing of the ECO's layout at SS in the func mode gives +12.8 ps between the top's own registers (release 1.0: +28.1 ps), on the judge's paths that the abort lengthens; hold at FF is +7.2 ps flat and +7.0 ps at sign-off (release 1.0: +11.9 ps).

@@ -335,6 +335,46 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - +12.1 (FF, flow)
      - as E9
      - 0 router
-     - the ECO level's layout
+     - sign-off 26 checks; the bench found design review A13
+   * - ``abort_eco`` E14
+     - ``a8853d4``
+     - top, fourth patch (A13)
+     - routed
+     - -96.8 (flow)
+     - -5,208
+     - +11.3 (FF, flow)
+     - as E9
+     - 0 router
+     - repair stopped at the default price of a far miss
+   * - ``abort_eco`` E15 to E18
+     - see record
+     - top, fourth patch
+     - routed
+     - -46.5, -46.0, -85.2, -46.5 (flow)
+     - n/a
+     - +11.3 (FF, flow)
+     - as E9
+     - 0 router
+     - the judge's paths stay late; higher price kept
+   * - ``abort_eco`` E19 to E20
+     - ``aac1e05``, ``e7d5ad2``
+     - top, fourth patch
+     - sign-off
+     - pass (84 of 84)
+     - 0
+     - +7.7 (FF)
+     - as E9
+     - 0 router, DRC pass
+     - late-path buffers may go; lockup feeds held; electrical fails one pin
+   * - ``abort_eco`` E24
+     - ``a686f7a``
+     - top, fourth patch
+     - sign-off PASS, recorded
+     - pass in every mode
+     - 0
+     - +7.0 (FF)
+     - as E9
+     - 0 router, DRC pass
+     - 4,235 cells added (sign-off's count); the ECO level's layout
 
 Pictures are drawn by ``make picture-partition``, ``make picture-top`` and, for the ECO level, ``make picture-abort``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

@@ -6,9 +6,9 @@ Release 1.1 adds the stripe abort (``doc/interface.rst``) as a functional change
 The tracker sits in the most crowded corner of the spine, around x = 330 to 350 um and y = 50 to 85 um, where the released global route already had its few overflowing edges. Most of the change's logic hangs on the tracker's 48 stripe states, so its new cells and nets land there. That corner decided the runs.
 
 .. image:: ecr_top_abort_route.png
-   :alt: Routed ECO level E13, six partitions around the spine
+   :alt: Routed ECO level E24, six partitions around the spine
 
-The routed ECO level, run E13 (drawn from its final DEF like release 1.0's pictures). The spine looks as in release 1.0's picture; the change's cells lie among the released ones in the spine.
+The routed ECO level, run E24 (drawn from its final DEF like release 1.0's pictures). The spine looks as in release 1.0's picture; the change's cells lie among the released ones in the spine.
 
 Runs
 ----
@@ -118,7 +118,7 @@ Runs
      - as E21, and then one more round of the routed repair with every pin held to 288 ps of slew (``set_max_transition``, ``ECO_MAX_SLEW``: 90 % of the slow corner's 320 ps); everything before it runs as in E21
      - setup -0.0 ps at SS (flow; E21's -3.3 ps taken to zero), hold +11.6 ps at FF, 0 router violations; the last round repaired 10 pins over 288 ps. 61,136 released cells kept (3,454 resized, 2,664 moved), 4,232 added, 2,351 removed. Placed-design check 7 of 7, scan shift passes. This is the ECO level's layout.
 
-Lines from the E11 reports (E13 and E23 read alike, with the figures above):
+Lines from the E11 reports (E13 and E24 read alike, with the figures above):
 
 .. code-block:: text
 
@@ -133,13 +133,32 @@ What stands
 -----------
 
 - The change is routed again in full, not incrementally: every signal net has new wires, and the clock nets keep theirs. Routed around the released wires, the change's nets could not pass the tracker's corner in four placements (E2 to E5). A regional rip-up of the nets through that corner, with the rest kept, was not tried.
-- The repair of E13 sizes 2,830 released cells and legalization moves 655; the frozen check lists the moved ones, with the removed cells, the 134 new registers and the 29 new leaf buffers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places.
-- The judge's paths are the reason for the sizing: the abort's terms join them at the last gates, and in the RTL's synthesis estimate the patched top reads -99 to -134 ps against release 1.0's -66 ps, by draw.
+- The repair of E24 takes 2,351 released cells out (most of them buffers of the released repair on the judge's paths), sizes 3,454 in place, and legalization moves 2,664; the frozen check lists these, with the 134 new registers and the 26 new leaf buffers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places. The change's footprint stands under the goals of ``signoff/ecr_top_abort.toml``, each with its reason. E13, on the third patch, had touched fewer cells (468 removed, 2,830 resized, 655 moved).
+- The judge's paths are the reason for the repair: the abort's terms join them at the last gates, and in the RTL's synthesis estimate the patched top reads -88 to -134 ps against release 1.0's -66 ps, by draw. Each change of the RTL or of the stage's script draws the whole repair anew; from E14 to E24 the flow's worst setup after routing ranged from -97 ps to 0 ps, so a later change to the spine may need the stage's settings looked at again.
+- Sign-off reads slew at the far ends of long routes up to 8 % above the layout tool (336 ps against 312 ps); the last routed round of the ECO level holds every pin to 288 ps for that reason. Release 1.0's stages keep the kit's limit.
 
-Checks on E13
--------------
+Sign-off and checks on E24
+--------------------------
 
-The project's own checks on the ECO's final layout, run by hand with the variables that ``make abort-checks`` sets (the sign-off run of E13 gave the parasitics):
+``make signoff-abort`` with ``--record`` on E24 (commit ``a686f7a``, this build folder): ``SIGNOFF PASS ecr_top_abort: 30 passed; not applicable: antenna, rebuilt, faults, record``, figures in ``runs/signoff.csv``. Lines of its report:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed          98.8% lines, 95.2% branches
+   PASS  mutants      2 of 2 items passed          93.3% caught, 85.0% in control logic
+   PASS  gatesim      24 of 24 items passed
+   PASS  frozen       7 of 7 items passed          4,235 cells added, 2,347 removed, 3,459 resized, 2,668 moved, 35,178 nets rerouted
+   PASS  goals        7 of 7 items passed
+   PASS  slack        84 of 84 items passed        hold +7.0 ps at FF (func, shift, capture, MBIST)
+   PASS  electrical   25 of 25 items passed
+   PASS  clocks       44 of 44 items passed        clock-pin slew 31.8 ps at TT
+   PASS  power        5 of 5 items passed          253.0 mW at TT (estimate: register files' typical view)
+   PASS  ir           2 of 2 items passed          1.53% (estimate)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+
+The project's own checks on E24, by ``make abort-checks`` (the sign-off run above gave the parasitics):
 
 .. code-block:: text
 
@@ -147,7 +166,10 @@ The project's own checks on the ECO's final layout, run by hand with the variabl
    mbist: PASS clean, defect 29, pair 12 and 41, all 48
    reset: PASS (10 checks)                            the release 1.1 RTL from X
    placed-design check: 7 passed, 0 failed            12 chains of 1,942 to 1,987 flops, longest hop 596.6 um
-   flat timing: 8 runs passed: PASS                   worst hold +11.1 ps at FF; func SS top registers +17.9 ps
+   flat timing: 8 runs passed: PASS                   worst hold +7.2 ps at FF; func SS top registers +12.8 ps
    clock slew: 8 runs passed: PASS                    worst 87.0 ps against 90 ps (a register file's pin buffer, as in release 1.0)
+   drop sum: 2 rails within 3%: PASS                  VDD 1.918%, VSS 2.427% at 1.25 times (estimates)
 
-The longest scan hop, 596.6 um, is between new flops stitched in name order; the top has no hop limit, and the scan shift simulation passes on it.
+The longest scan hop, 596.6 um, is release 1.0's: the placed-design check reads the same hop on release 1.0's layout. The change's registers are stitched by place since E21; the longest hop between two of them is 97.2 um (137.8 um in name order, E20).
+
+Hold at FF is +7.0 ps at sign-off and +7.2 ps flat, against release 1.0's +11.9 ps and E13's +11.4 ps: it meets with less in hand. The cause was not traced in this run.
