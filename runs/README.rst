@@ -376,5 +376,15 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - as E9
      - 0 router, DRC pass
      - 4,235 cells added (sign-off's count); the ECO level's layout
+   * - ``abort_eco`` (release)
+     - ``a686f7a``, ``35aa2e5``
+     - all three levels, clean checkout
+     - ``signoff run --release`` PASS at ``ecr_top_abort``; PASS at every level
+     - as E24
+     - 0
+     - as E24
+     - none
+     - 0 router, DRC pass
+     - layouts identical to this build folder's
 
 Pictures are drawn by ``make picture-partition``, ``make picture-top`` and, for the ECO level, ``make picture-abort``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

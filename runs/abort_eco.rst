@@ -173,3 +173,10 @@ The project's own checks on E24, by ``make abort-checks`` (the sign-off run abov
 The longest scan hop, 596.6 um, is release 1.0's: the placed-design check reads the same hop on release 1.0's layout. The change's registers are stitched by place since E21; the longest hop between two of them is 97.2 um (137.8 um in name order, E20).
 
 Hold at FF is +7.0 ps at sign-off and +7.2 ps flat, against release 1.0's +11.9 ps and E13's +11.4 ps: it meets with less in hand. The cause was not traced in this run.
+
+Clean rebuild and release
+-------------------------
+
+- ``signoff run signoff/ecr_top_abort.toml --release`` on E24 in this build folder: ``SIGNOFF PASS ecr_top_abort: 31 passed; not applicable: antenna, rebuilt, faults`` (the record check compares the run's figures with the row of ``runs/signoff.csv``: 23 of 23).
+- One ``make signoff`` from a clean checkout of ``a686f7a`` (build folder empty): ``SIGNOFF PASS ecr_partition`` (29 checks), ``SIGNOFF PASS ecr_top`` (30 checks); at ``ecr_top_abort`` 30 checks passed and the record check failed, since that commit has no row for the level yet (``runs/signoff.csv has no row for ecr_top_abort``). The routed DEF of every level is identical to this build folder's, and every figure of the ECO level's report equals E24's but the simulation time. ``make handoff`` then built the views of all three levels.
+- The same checkout brought to ``35aa2e5`` (records and documents only): the project's own checks of ``make signoff`` on both releases all pass (scan shift, four-state reset, MBIST, flat timing in every mode at SS and FF, clock-pin slew, drop sum, placed-design check at each level), and ``make signoff-abort`` gives ``SIGNOFF PASS ecr_top_abort: 31 passed``, the record among them.

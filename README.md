@@ -6,7 +6,7 @@ Thetford-ECR is the erasure-coding receive unit of a 400G storage-offload NIC, i
 
 Release 1.0 is signed off at both levels. One `make signoff` from a clean checkout of commit `883ead6` rebuilt both levels from the RTL and gave `SIGNOFF PASS` at `ecr_partition` and at `ecr_top`, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst`, figures recorded in `runs/signoff.csv`). This is release 1.0, commit `883ead6`: on that clean rebuild `signoff run --release` passes at both levels, and `make handoff` builds every hand-off view. The release 1.0 table below is from that run unless a row names another.
 
-Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) as a functional ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and the ECO level `ecr_top_abort` is built from the released top's routed database (`make gds-abort`, `runs/abort_eco.rst`). Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` (30 checks, recorded in `runs/signoff.csv`), and every one of the project's own checks passes on it. See *Release 1.1* below for the figures and what stands.
+Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) as a functional ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and the ECO level `ecr_top_abort` is built from the released top's routed database (`make gds-abort`, `runs/abort_eco.rst`). Release 1.1 is signed off. Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` (30 checks, recorded in `runs/signoff.csv`), `signoff run --release` passes on it, and every one of the project's own checks passes on it. One `make signoff` from a clean checkout of `a686f7a` rebuilt all three levels bit for bit (the same DEF at each level as this build folder's) and gave `SIGNOFF PASS` at `ecr_partition` and `ecr_top`; at `ecr_top_abort` its 30 other checks passed and the record check failed only because that commit holds no record row yet (the row came in the next commit), and the same checkout brought to `35aa2e5` (records and documents only) passed every own check of `make signoff` on both releases and gave `SIGNOFF PASS` at `ecr_top_abort` with the record (`runs/abort_eco.rst`). `make handoff` in that checkout built the hand-off views of all three levels. Later commits change only records and documents. See *Release 1.1* below for the figures and what stands.
 
 ## Release 1.0 targets
 
@@ -36,7 +36,7 @@ Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) 
 
 Release 1.1 lets software abort one stripe a write (`STRIPE_ABORT` at 0x020, `ABORT_COUNT` at 0x024): the stripe keeps its place in the release queue, its lines are read and cleared at the head like a drain, its beats are discarded, and it is released as usual. Without aborts every port behaves as in release 1.0, and release 1.0's twelve bench tests pass unchanged on it. The partition is release 1.0's; the change is in the spine and the AHB-Lite decode.
 
-The release 1.1 column is from run E24 of the ECO level, built in this build folder from commit `a686f7a` on release 1.0's layout as `make` rebuilt it, and signed off once with `--record` (`SIGNOFF PASS`, 30 checks).
+The release 1.1 column is from run E24 of the ECO level, built in this build folder from commit `a686f7a` on release 1.0's layout as `make` rebuilt it, and signed off with `--record` (`SIGNOFF PASS`, 30 checks) and with `--release` (`SIGNOFF PASS`, 31 checks). The clean rebuild of `a686f7a` reproduced the same layouts and the same sign-off figures.
 
 | Figure | Release 1.0 | Release 1.1 (ECO) | Run |
 |---|---|---|---|
@@ -57,13 +57,19 @@ The ECO flow, its 24 runs and why each was taken are in `runs/abort_eco.rst`, wi
 
 Status of release 1.1:
 
-- Closed: the specification (`doc/interface.rst`), its review (rows A1 to A13 of `doc/design_review.rst`; A13, found by the bench, is fixed in the RTL patch), the protocol model of the abort (`models/abort.m`, `doc/models.rst`), the RTL and testbench patches (`eco/`), the ECO level (`make gds-abort`), its sign-off (`SIGNOFF PASS`, recorded), and on its layout every one of the project's own checks (`make abort-checks`): scan shift, MBIST, four-state reset, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check.
-- Open: see *Open items of release 1.1* at the end of this section.
+- Closed: the specification (`doc/interface.rst`), its review (rows A1 to A13 of `doc/design_review.rst`; A13, found by the bench, is fixed in the RTL patch), the protocol model of the abort (`models/abort.m`, `doc/models.rst`), the RTL and testbench patches (`eco/`), the ECO level (`make gds-abort`), its sign-off (`SIGNOFF PASS`, recorded; `--release` passes), and on its layout every one of the project's own checks (`make abort-checks`): scan shift, MBIST, four-state reset, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check.
+- Open: nothing; see the weaknesses below.
 
 ### Open items of release 1.1
 
-- The release run (`signoff run --release` at `ecr_top_abort`), one `make signoff` from a clean checkout of all three levels, and `make handoff` with the ECO level's views: being run on commit `a686f7a` when this text was written; the figures above do not rest on them.
-- Weaknesses: the discard's wait for written beats cannot be seen at the ports (a fault there is not caught by the bench); the bench's reference model ends a record of an aborted stripe by the acceptance edge of its first beat, where the RTL follows the interface note's judging cycle, and the two differ only for a first beat held behind a waiting beat until the release pulse, which the bench does not generate; each change of the RTL or of the ECO stage's script draws its repair anew (the flow's worst setup after routing ranged from -97 ps to 0 ps over E14 to E24), and the change touches more released cells than E13 did; hold at FF has 7.0 ps in hand against release 1.0's 11.9 ps, cause not traced; the flat check narrows the register list of the sign-off installation's clock-arrival constraints procedure by hooking it, and fails if that procedure changes.
+Nothing stands in `signoff/pending`. Weaknesses, listed and not mended:
+
+- The discard's wait for written beats cannot be seen at the ports, so a fault there is not caught by the bench (the mutant survivors of the control logic are argued in `doc/design_review.rst`).
+- The bench's reference model ends a record of an aborted stripe by the acceptance edge of its first beat, where the RTL follows the interface note's judging cycle; the two differ only for a first beat held behind a waiting beat until the release pulse, which the bench does not generate.
+- Each change of the RTL or of the ECO stage's script draws its repair anew: the flow's worst setup after routing ranged from -97 ps to 0 ps over E14 to E24. The change touches more released cells than E13 did, within its goals.
+- Hold at FF has 7.0 ps in hand against release 1.0's 11.9 ps; the cause was not traced.
+- The change is routed again in full, not incrementally as first planned (see `runs/abort_eco.rst`).
+- The flat check narrows the register list of the sign-off installation's clock-arrival constraints procedure by hooking it, and fails if that procedure changes.
 
 ## Release 1.0 status
 
