@@ -16,6 +16,7 @@ SIM_TOP_SCAN_REPORT ?= $(SIM_FLOW)/ecr_top/reports/scan_chains_stitched.rpt
 SIM_KIT_MODELS ?= $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)/verilog/stdcell
 SIM_CELLS ?= $(SIM_BUILD)/cells
 SIM_SRAM_MODEL ?= tb/model/fakeregfile_128x64.sv
+SIM_MBIST_BENCH ?= tb/mbist_netlist_tb.sv
 SIM_CLEAN_ARGS ?=
 SIM_DEFECT ?= 29
 SIM_DEFECT_EXPECT ?= $(SIM_DEFECT)
@@ -86,7 +87,7 @@ endef
 sim-mbist-top: $(SIM_CELLS)/done
 	@rm -rf $(SIM_BUILD)/mbist
 	scripts/sim_mbist.py --netlist $(SIM_TOP_NETLIST) --partition-netlist $(SIM_PARTITION_NETLIST) \
-	  --cells $(SIM_CELLS) --model $(SIM_SRAM_MODEL) --bench tb/mbist_netlist_tb.sv --out $(SIM_BUILD)/mbist
+	  --cells $(SIM_CELLS) --model $(SIM_SRAM_MODEL) --bench $(SIM_MBIST_BENCH) --out $(SIM_BUILD)/mbist
 	missed=0; \
 	  $(call mbist_run,clean,$(SIM_CLEAN_ARGS)) \
 	  $(call mbist_run,defect,+sram_defect=$(SIM_DEFECT) +expect_fail=$(SIM_DEFECT_EXPECT)) \
