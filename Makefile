@@ -127,6 +127,50 @@ frozen-exceptions: gds-abort
 picture-abort: gds-abort
 	$(MAKE) $(ABORT_LEVEL) $(BUILD)/ecr_top_abort/8_final.png
 
+# 1.2 GHZ GRADE SOURCES
+# The grade's top is release 1.1 with the timing patch in eco/fast/ applied
+# after release 1.1's own patches. Its partition is release 1.0's RTL.
+FAST_SRC := build/fast/src
+FAST_PATCHES := eco/rtl.patch eco/tb.patch eco/fast/rtl.patch
+
+.PHONY: fast-src
+fast-src: $(FAST_SRC)/done
+
+$(FAST_SRC)/done: $(FAST_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/model/*.sv)
+	rm -rf $(FAST_SRC); mkdir -p $(FAST_SRC)
+	cp -r rtl tb $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do \
+	  if test -s $$patch; then patch -d $(FAST_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; \
+	done
+	touch $@
+
+# 1.2 GHZ GRADE LAYOUT
+# Both levels are full implementations at 0.8333 ns, in results folders of
+# their own, from the released floorplan, grid, clock and scan scripts.
+# The partition is synthesized under release 1.0's constraints, which gives
+# release 1.0's netlist: mapped for 0.8333 ns it came out 19 um2 larger, and
+# the outline, sized from that area at 53% starting utilization, would have
+# grown past the released one. The layout's repairs meet the faster clock.
+FAST_PARTITION_LEVEL = DESIGN=ecr_partition FLOW_CONFIG=flow/ecr_partition_fast.mk RESULTS_DIR=$(BUILD)/ecr_partition_fast \
+  SDC_FILE=flow/sdc/ecr_partition_fast.func.sdc SIGNOFF_NAME=ecr_partition_fast SYNTH_SDC=flow/sdc/ecr_partition.func.sdc
+FAST_TOP_LEVEL = DESIGN=ecr_top FLOW_CONFIG=flow/ecr_top_fast.mk RESULTS_DIR=$(BUILD)/ecr_top_fast \
+  RTL_FILES="$(shell scripts/design_files designs/ecr_top_fast.json)" RTL_INCLUDE_DIRS=$(FAST_SRC)/rtl \
+  SDC_FILE=flow/sdc/ecr_top_fast.func.sdc SIGNOFF_NAME=ecr_top_fast
+FAST_STAGES := synth floorplan scan pdn place cts groute route gds abstract picture equiv check-placed early signoff
+
+.PHONY: $(addsuffix -partition-fast,$(FAST_STAGES)) $(addsuffix -top-fast,$(FAST_STAGES)) bench-partition-fast bench-top-fast
+bench-partition-fast:
+	$(MAKE) $(FAST_PARTITION_LEVEL) bench
+
+$(addsuffix -partition-fast,$(FAST_STAGES)): synth-partition
+	$(MAKE) $(FAST_PARTITION_LEVEL) $(@:-partition-fast=)
+
+bench-top-fast: fast-src
+	$(MAKE) $(FAST_TOP_LEVEL) bench
+
+$(addsuffix -top-fast,$(FAST_STAGES)): fast-src abstract-partition-fast gds-partition-fast
+	$(MAKE) $(FAST_TOP_LEVEL) $(@:-top-fast=)
+
 # CHAIN MAP
 # The test access description's chain map, from the current layouts of both levels.
 CHAIN_MAP_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains.rpt \
@@ -164,6 +208,31 @@ abort-checks: eco-src
 	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top flat-timing clock-slew drop-sum check-placed-abort \
 	  $(ABORT_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
+# The same checks on the 1.2 GHz grade. The MBIST runs take the netlist
+# bench with its core clock at 1.2 GHz.
+FAST_MBIST_BENCH := build/fast/mbist_netlist_tb.sv
+FAST_CHECKS = SIM_BUILD=build/simchk_fast SIM_CELLS=build/simchk/cells \
+  SIM_PARTITION_NETLIST=$(BUILD)/ecr_partition_fast/8_final.v SIM_TOP_NETLIST=$(BUILD)/ecr_top_fast/8_final.v \
+  SIM_PARTITION_SCAN_REPORT=$(BUILD)/ecr_partition_fast/reports/scan_chains_stitched.rpt \
+  SIM_TOP_SCAN_REPORT=$(BUILD)/ecr_top_fast/reports/scan_chains_stitched.rpt \
+  SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_fast.json)" SIM_MBIST_BENCH=$(FAST_MBIST_BENCH) \
+  FLAT_BUILD=build/flat_fast FLAT_TOP_NETLIST=$(BUILD)/ecr_top_fast/8_final.v FLAT_BLOCK_NETLIST=$(BUILD)/ecr_partition_fast/8_final.v \
+  FLAT_TOP_SPEF='build/signoff/ecr_top_fast/parasitics/$$(corner).spef' \
+  FLAT_BLOCK_SPEF='build/signoff/ecr_partition_fast/parasitics/$$(corner).spef' \
+  FLAT_SDC='flow/sdc/ecr_top_fast.$$(mode).sdc' SLEW_BLOCK_SDC='flow/sdc/ecr_partition_fast.$$(mode).sdc' \
+  SLEW_BUILD=build/clock_slew_fast DROP_PARTITION=build/signoff/ecr_partition_fast DROP_TOP=build/signoff/ecr_top_fast
+
+# The bench's core clock toggles every 0.5 ns; the copy toggles every 0.41665 ns.
+$(FAST_MBIST_BENCH): tb/mbist_netlist_tb.sv
+	@mkdir -p $(dir $@)
+	sed 's/^\(  always #\)0\.5\( core_clk = ~core_clk;\)$$/\10.41665\2/' $< > $@
+	grep -q '^  always #0.41665 core_clk = ~core_clk;$$' $@ || (rm -f $@; echo "the MBIST bench's core clock line was not found"; exit 1)
+
+.PHONY: fast-checks
+fast-checks: fast-src $(FAST_MBIST_BENCH)
+	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top flat-timing clock-slew drop-sum \
+	  check-placed-partition-fast check-placed-top-fast $(FAST_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
+
 # The partition's and the top's static drop add up on each rail.
 DROP_PARTITION ?= build/signoff/ecr_partition
 DROP_TOP ?= build/signoff/ecr_top
@@ -184,7 +253,8 @@ clean-top:
 
 else
 
-include flow/$(DESIGN).mk
+FLOW_CONFIG ?= flow/$(DESIGN).mk
+include $(FLOW_CONFIG)
 
 # PLATFORM
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -220,7 +290,7 @@ export LOG_DIR := $(RESULTS_DIR)/logs
 export SCRIPTS_DIR := flow/scripts
 export SYNTH_LIBS := $(LIB_FILES)
 export SYNTH_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
-export SYNTH_SDC := $(SDC_FILE)
+export SYNTH_SDC ?= $(SDC_FILE)
 
 R := $(RESULTS_DIR)
 settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -228,7 +298,7 @@ run_layout = mkdir -p $(REPORTS_DIR) $(LOG_DIR); \
   $(call layout,$(1)) > $(LOG_DIR)/$(2).log 2>&1 || (tail -30 $(LOG_DIR)/$(2).log; exit 1)
 
 # STAGE INPUTS
-synth_inputs := tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(SDC_INCLUDES) $(SYNTH_LIBS) $(SYNTH_LIKE)
+synth_inputs := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS) $(SYNTH_LIKE)
 synth_settings := VT_FLAVOURS DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES RTL_INCLUDE_DIRS THREADS SYNTH_LIKE
 
 layout_scripts := flow/scripts/load.tcl $(LAYOUT_TOOL_TCL) $(SDC_FILE) $(SDC_INCLUDES) $(LIB_FILES) $(SC_LEFS) $(MACRO_LEFS)

@@ -222,3 +222,73 @@ Test
 The TAP (IEEE 1149.1, 4-bit IR) provides BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS. Its flops run on ``jtag_tck`` with ``jtag_trst_n`` and are the only flops off scan. Each partition has a March C- engine for its eight macros, and the top's controller starts all six together, so all 48 macros are tested in parallel. A start first closes ingress and lets the ports and lanes empty. An OPEN stripe can only complete through the ports, so in that case the start is refused rather than waiting.
 
 Each partition has eight scan chains stitched by location. Even chains run from the inner edge to the outer, odd chains the other way. Each of the top's chains 0 to 7 passes one chain of every partition and a spine segment, west to east or east to west, with a lockup latch at every hop between partitions, in the channels and inside the spine. The RTL joins the two spine latches of a chain directly, and the flow puts the spine segment between them through an AND-OR select that scan enable steers, so in the mission modes each latch has its RTL input. The top's remaining flops form chains 8 to 11, sized for balance within 5%. A hop between clock domains also takes a lockup latch, and no hop inside a partition exceeds 40 um.
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.2 is a faster grade of release 1.1: the same function, ports, registers and testbench, with ``core_clk`` at 0.8333 ns in the func and MBIST modes (setup uncertainty 25 ps, hold 8 ps). Shift and capture stay at 10 ns, ``fabric_clk`` at 2 ns and ``jtag_tck`` at 20 ns. It is built as two levels of its own, ``ecr_partition_fast`` and ``ecr_top_fast``, beside the released ones. The outline, the partition's starting utilization, the channels, pins, power grid, clock structure and scan chains are release 1.0's. The partition's RTL is unchanged; the top takes release 1.1's RTL with a timing patch (``eco/fast/rtl.patch``, after ``eco/rtl.patch``) that changes nothing a port or register shows except latency within its bound.
+
+Budgets at the slow corner, with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 0.8333 ns
+   * - register to register
+     - 808 ps after the 25 ps uncertainty, for clock-to-Q, logic, wire and setup
+   * - ingress input to its first register
+     - 408 ps after the 400 ps port budget and the uncertainty
+   * - egress input (``egr_tready``) to a register
+     - 358 ps after the 450 ps port budget
+   * - a register to an ingress output
+     - 408 ps, to an egress output 358 ps
+   * - partition hop, inside the sender / receiver
+     - 350 / 392 ps (45% and 50% of the period, less the uncertainty)
+   * - partition read-modify-write loop
+     - about 514 ps for logic and wire after the macro's derated read (240 ps) and write setup (about 30 ps)
+
+The paths that bind come from the flat check of release 1.1 (run E24, every partition with the top, slow corner). Each loses 167 ps of period and gains 5 ps of uncertainty, so its slack at the new clock is about 162 ps less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat group
+     - Worst path in release 1.1
+     - At 1 GHz
+     - At 0.8333 ns
+     - What it gets
+   * - top (the judge)
+     - ``u_regs.code_k`` to ``g_port[*].u_ingress.head_user``, about 30 stages
+     - +12.8 ps
+     - about -149 ps
+     - The judge reads a registered decode of ``code_k`` (the per-shard masks), loaded from the write data at the same edge as ``code_k`` itself, so no cycle sees the new code with the old decode. What remains of the judge must fit 808 ps.
+   * - ingress in
+     - ``ing2_tvalid`` to ``u_ingress.slot_stale_aborted`` (release 1.0: to ``head_user``, +92.0 ps)
+     - +92.0 to +125.5 ps
+     - about -70 to -37 ps
+     - Every ingress input lands in a register next to its pin before any logic reads it (a port slot). The skid buffer reads the slot, so beats reach the judge one cycle later: the farthest partitions write at cycle 8, the bound, and the nearest at 6. ``tready`` keeps its meaning: a beat accepted with ``tready`` high is never lost.
+   * - ingress out
+     - ``u_egress.release_valid`` to ``ing_release_valid``, across the spine from the south edge
+     - +103.3 ps (1.0: +133.3)
+     - about -59 ps
+     - Each ingress output (``ing?_tready``, ``ing_release_valid``, ``ing_release_stripe``) comes straight from a register beside its north pin. The release registers are copies of the egress's own, loaded from the same logic at the same edge, so ``ing_release_valid`` rises in the cycle it does in release 1.1.
+   * - egress in
+     - ``egr_tready`` to ``u_drain.room_two`` and the egress data registers
+     - +25.8 to +46.6 ps
+     - about -136 to -115 ps
+     - ``egr_tready`` drives only a register slice at the south edge: it selects between the output register and one skid register (each about 300 flops, through a fanout tree). The egress buffer's pop and the drain's room count read the slice's registered state. The slice keeps one beat a cycle: a stripe's 32 egress beats must leave in the 48 cycles of its 192 ingress beats.
+   * - partition to top
+     - ``u_part2`` MBIST status into ``u_mbist_ctrl.fail_map``
+     - +163.1 ps
+     - about +1 ps
+     - Layout of the fast top; the registers stay.
+   * - inside a partition
+     - ``slot0_data`` to ``product`` (GF array)
+     - +155.0 ps flat, +160.8 ps from its own run
+     - about -7 to -1 ps
+     - The partition is laid out again at the new clock from its unchanged RTL.
+
+Latency grows by the port slot's cycle: 6 cycles from acceptance to the SRAM write for ``u_part2`` and ``u_part3``, 7 for ``u_part1`` and ``u_part4``, 8 for ``u_part0`` and ``u_part5``. The register write and abort latencies that the testbench measures grow by the same cycle, and so does the cycle in which a beat is judged against a release.
+
+The drop is read at 3.6 mW a macro, the 3 mW at 1 GHz scaled with its access rate. Release 1.1's drop scaled with the clock gives about 0.50% in a partition and 1.83% at the top at the workload, against shares of 0.52% and 1.88% (2.91% of 3% at 1.25 times the workload). Current that the faster repair adds, in buffers, larger cells and lower Vt, must be bought back, and the drop is read at placement.

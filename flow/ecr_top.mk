@@ -1,4 +1,4 @@
-PARTITION_VIEWS := $(BUILD)/ecr_partition
+PARTITION_VIEWS ?= $(BUILD)/ecr_partition
 
 # SYNTHESIS
 export VT_FLAVOURS := R L

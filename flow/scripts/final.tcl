@@ -8,6 +8,31 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # place before the count.
 mend_route
 detailed_route -check_only -output_drc $reports/route_check.rpt
+
+# A marker that stays beside a macro pin keeps the wire that caused it, so
+# the nets that it names are routed again from their global routes.
+set check [open $reports/route_check.rpt]
+set marked {}
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $check]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $marked} {
+    lappend marked $name
+  }
+}
+close $check
+if {[llength $marked]} {
+  puts "routing again: $marked"
+  global_route -start_incremental
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_again_drc.rpt -verbose 1
+  detailed_route -check_only -output_drc $reports/route_check.rpt
+}
 set check [open $reports/route_check.rpt]
 set violations [regexp -all -line {^violation type} [read $check]]
 close $check

@@ -3,9 +3,14 @@ set_units -time ps -capacitance fF
 set scan_mode [expr {$timing_mode in {shift capture}}]
 
 # CORE CLOCK
-set core_period [expr {$scan_mode ? 10000 : 1000}]
+# The 1.2 GHz grade's mode files set its period and setup uncertainty first.
+if {![info exists core_func_period]} {
+    set core_func_period 1000
+    set core_func_uncertainty 30
+}
+set core_period [expr {$scan_mode ? 10000 : $core_func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {$scan_mode ? 300 : 30}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {$scan_mode ? 300 : $core_func_uncertainty}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -3,9 +3,14 @@ set_units -time ps -capacitance fF
 set scan_mode [expr {$timing_mode in {shift capture}}]
 
 # CORE CLOCK
-set core_period [expr {$scan_mode ? 10000 : 1000}]
+# The 1.2 GHz grade's mode files set its period and setup uncertainty first.
+if {![info exists core_func_period]} {
+    set core_func_period 1000
+    set core_func_uncertainty 30
+}
+set core_period [expr {$scan_mode ? 10000 : $core_func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {$scan_mode ? 300 : 30}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {$scan_mode ? 300 : $core_func_uncertainty}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # FABRIC CLOCK
@@ -134,13 +139,13 @@ if {$scan_mode} {
     # A reset port asserts at any time and reaches only its synchronizer in mission
     # modes. The bound keeps the first stage next to the pin. Hold is not checked,
     # because the port has no clock edge to hold against.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+    set_max_delay $core_func_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
     set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 }
 
 # The TCK reset clears the TAP directly and is asynchronous in every mode.
 set_input_delay {*}$tck_mean 0 [get_ports jtag_trst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports jtag_trst_n]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold -from [get_ports jtag_trst_n]
 
 # CROSSINGS
@@ -149,16 +154,16 @@ set_false_path -hold -from [get_ports jtag_trst_n]
 # beside it are read only once that level is seen. A bound of one core cycle keeps
 # the held words ahead of the level. Hold between unrelated edges is not checked.
 if {!$scan_mode} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+    set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+    set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 }
 
 # TCK is asynchronous in every mode. The MBIST start and the status hold reach the
 # core through synchronizers, and the TAP captures the status only while the core
 # holds it. The same one-cycle bound applies, and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]
