@@ -128,3 +128,34 @@ if {$column_count == 0} {
 }
 puts [format "top floorplan: east column %.1f um wide, %d cells" \
   [expr {([$die xMax] - $column_left) / double($dbu)}] $column_count]
+
+# CORE SIDE OF THE BRIDGE
+# Where the level names them, the core side's registers of the AHB-Lite slave
+# stand in a box of the spine beside the register block, so that the
+# corridor's length lies only on the crossing words, under the crossings'
+# one-cycle bound, and not on the core-clock paths to and from the register
+# block. The placer keeps other cells out of the box.
+if {[info exists ::env(SPINE_BRIDGE_CELLS)] && [llength $::env(SPINE_BRIDGE_CELLS)]} {
+  lassign $::env(SPINE_BRIDGE_BOX) bridge_x0 bridge_y0 bridge_x1 bridge_y1
+  if {$bridge_x0 < $spine_left || $bridge_x1 > $spine_right} {
+    error "top floorplan: the spine bridge's box leaves the spine ($spine_left to $spine_right um)"
+  }
+  set bridge [odb::dbRegion_create $block spine_bridge]
+  $bridge setRegionType INCLUSIVE
+  odb::dbBox_create $bridge [expr {round($bridge_x0 * $dbu)}] [expr {round($bridge_y0 * $dbu)}] \
+    [expr {round($bridge_x1 * $dbu)}] [expr {round($bridge_y1 * $dbu)}]
+  set bridge_count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(SPINE_BRIDGE_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        $bridge addInst $inst
+        incr bridge_count
+        break
+      }
+    }
+  }
+  if {$bridge_count == 0} {
+    error "top floorplan: no cell matches the spine bridge's patterns"
+  }
+  puts "top floorplan: core side of the bridge in the spine, $bridge_count cells"
+}
