@@ -50,18 +50,21 @@ $(addsuffix -top,$(filter-out clean,$(TOP_ALONE))):
 # constraints by mode, the pin order and the routed database, with the
 # documents and a chain map of the same layouts.
 HANDOFF := build/handoff
-handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstract-abort $(SIM_CELLS)/done
+handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstract-abort \
+  gds-partition-fast abstract-partition-fast gds-top-fast abstract-top-fast $(SIM_CELLS)/done
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/doc
-	@for release in ecr_partition:ecr_partition ecr_top:ecr_top ecr_top_abort:ecr_top; do \
-	  folder=$${release%%:*}; level=$${release##*:}; \
+	@for release in ecr_partition:ecr_partition:ecr_partition ecr_top:ecr_top:ecr_top ecr_top_abort:ecr_top:ecr_top \
+	  ecr_partition_fast:ecr_partition:ecr_partition_fast ecr_top_fast:ecr_top:ecr_top_fast; do \
+	  folder=$${release%%:*}; constraints=$${release##*:}; level=$${release#*:}; level=$${level%%:*}; \
 	  from=$(BUILD)/$$folder; out=$(HANDOFF)/$$folder; mkdir -p $$out/sdc; \
 	  cp $$from/8_final.gds $$out/$$level.gds && \
 	  cp $$from/views/$$level.lef $$from/views/$${level}_SS.lib $$from/views/$${level}_TT.lib \
 	    $$from/views/$${level}_FF.lib $$out/ && \
 	  cp $$from/8_final.v $$out/$$level.v && \
 	  cp $$from/8_final.spef $$out/$$level.spef && \
-	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc flow/sdc/$$level.capture.sdc \
-	    flow/sdc/$$level.mbist.sdc flow/sdc/$$level.tcl $$out/sdc/ && \
+	  cp flow/sdc/$$constraints.func.sdc flow/sdc/$$constraints.shift.sdc flow/sdc/$$constraints.capture.sdc \
+	    flow/sdc/$$constraints.mbist.sdc flow/sdc/$$level.tcl $$out/sdc/ && \
+	  if test -f flow/sdc/$$constraints.views.sdc; then cp flow/sdc/$$constraints.views.sdc $$out/sdc/; fi && \
 	  cp $$from/8_final.odb $$from/8_final.def $$out/ && \
 	  python3 scripts/pin_order.py $$from/8_final.def $$out/$$level.pins.csv && \
 	  printf '%s\n' "$$folder hand-off" "" \
@@ -71,8 +74,9 @@ handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstrac
 	    "$${level}_SS.lib, _TT.lib, _FF.lib  timing views, each written in a session with its corner alone" \
 	    "$$level.v                   final netlist" \
 	    "$$level.spef                parasitics of the routed layout, for every corner" \
-	    "sdc/$$level.MODE.sdc        constraints for the modes func, shift, capture and mbist" \
+	    "sdc/$$constraints.MODE.sdc  constraints for the modes func, shift, capture and mbist" \
 	    "sdc/$$level.tcl             constraints that every mode's file sources" \
+	    "sdc/*.views.sdc             where present, read after each mode's file when the partitions are timed by their views" \
 	    "$$level.pins.csv            signal pins by edge and position" \
 	    "8_final.odb, 8_final.def    routed database" "" \
 	    "The ASAP7 platform has one set of extraction rules (rcx_patterns.rules, one process corner)." \
@@ -84,6 +88,7 @@ handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstrac
 	done
 	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out $(HANDOFF)/doc/chain_map.rst
 	scripts/chain_map.py $(CHAIN_MAP_ABORT_INPUTS) --out $(HANDOFF)/doc/chain_map_release_1_1.rst
+	scripts/chain_map.py $(CHAIN_MAP_FAST_INPUTS) --out $(HANDOFF)/doc/chain_map_release_1_2.rst
 	cp doc/interface.rst doc/integration.rst doc/test_access.rst $(HANDOFF)/doc/
 
 # RELEASE 1.1 SOURCES
@@ -162,7 +167,7 @@ FAST_STAGES := synth floorplan scan pdn place cts groute route gds abstract pict
 bench-partition-fast:
 	$(MAKE) $(FAST_PARTITION_LEVEL) bench
 
-$(addsuffix -partition-fast,$(FAST_STAGES)): synth-partition
+$(addsuffix -partition-fast,$(FAST_STAGES)):
 	$(MAKE) $(FAST_PARTITION_LEVEL) $(@:-partition-fast=)
 
 bench-top-fast: fast-src
@@ -183,16 +188,33 @@ CHAIN_MAP_ABORT_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_
   --top-report $(BUILD)/ecr_top_abort/reports/scan_chains_stitched.rpt --top-netlist $(BUILD)/ecr_top_abort/8_final.v \
   --top-def $(BUILD)/ecr_top_abort/8_final.def --cells $(SIM_CELLS)
 
+CHAIN_MAP_FAST_INPUTS = --partition-report $(BUILD)/ecr_partition_fast/reports/scan_chains.rpt \
+  --partition-netlist $(BUILD)/ecr_partition_fast/8_final.v --partition-def $(BUILD)/ecr_partition_fast/8_final.def \
+  --top-report $(BUILD)/ecr_top_fast/reports/scan_chains.rpt --top-netlist $(BUILD)/ecr_top_fast/8_final.v \
+  --top-def $(BUILD)/ecr_top_fast/8_final.def --cells $(SIM_CELLS)
+
 .PHONY: chain-map
 chain-map: $(SIM_CELLS)/done
 	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out doc/chain_map.rst
 
 # Every level signed off, then the project's own checks on the final layouts of
-# both releases. A failed check does not stop the others, so that one run lists
-# every miss.
-signoff: signoff-partition signoff-top signoff-abort
-	$(MAKE) -k sim-checks flat-timing clock-slew drop-sum check-placed-partition check-placed-top abort-checks \
+# the three releases. The released levels and the 1.2 GHz grade's are built side
+# by side, each chain in order. A failed check does not stop the others, so that
+# one run lists every miss.
+.PHONY: signoff-releases signoff-fast
+signoff: $(SRAM_POWER_VIEW)
+	$(MAKE) -j 2 signoff-releases signoff-fast
+	$(MAKE) -k sim-checks flat-timing clock-slew drop-sum check-placed-partition check-placed-top abort-checks fast-checks \
 	  SIM_STAGE=8_final CHECK_STAGE=8_final
+
+signoff-releases:
+	$(MAKE) -j 1 signoff-partition
+	$(MAKE) -j 1 signoff-top
+	$(MAKE) -j 1 signoff-abort
+
+signoff-fast:
+	$(MAKE) -j 1 signoff-partition-fast
+	$(MAKE) -j 1 signoff-top-fast
 
 # The same checks on release 1.1, whose partition is release 1.0's.
 ABORT_CHECKS = SIM_BUILD=build/simchk_abort SIM_CELLS=build/simchk/cells \
@@ -237,7 +259,15 @@ fast-checks: fast-src $(FAST_MBIST_BENCH)
 DROP_PARTITION ?= build/signoff/ecr_partition
 DROP_TOP ?= build/signoff/ecr_top
 
-.PHONY: drop-sum drop-sum-cases placed-cases
+.PHONY: drop-sum drop-sum-cases placed-cases drop-map
+
+# The drop of both rails of a level's sign-off run, one pixel each 2 um, full
+# red at 2%; VDD above VSS.
+DROP_MAP_RUN ?= build/signoff/ecr_top_fast
+drop-map:
+	python3 scripts/drop_map.py $(DROP_MAP_RUN)/ir/VDD.voltage.csv --scale 2.0 --out build/drop_VDD.ppm
+	python3 scripts/drop_map.py $(DROP_MAP_RUN)/ir/VSS.voltage.csv --ground --scale 2.0 --out build/drop_VSS.ppm
+	convert build/drop_VDD.ppm build/drop_VSS.ppm -append -scale 200% build/drop_map.png
 
 drop-sum:
 	python3 scripts/drop_sum.py --partition $(DROP_PARTITION) --top $(DROP_TOP)

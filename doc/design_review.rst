@@ -226,3 +226,83 @@ The 1.2 GHz grade's plan (the last section of ``plan.rst``) was read against the
      - high
      - The grade's levels split the 2.4% as measured: 0.52% in a partition and 1.88% at the top. The remaining headroom of about 3% is a risk, so the drop is read at placement.
      - Sign-off ``ir`` at both grade levels; the drop sum at 1.25 times the workload
+   * - G5
+     - The judge keeps about 30 stages after the decode. Paths from the head beat's shard field, the stripe states and the port records to ``head_user`` had no figure, and no spare cycle is left to split them. Pre-judging in the slot's cycle would reopen the CODE hazard: k is rewritten from 4 to 8, the write is checked in the slot's cycle and gets OKAY, and shard 5 is then dropped as out of range.
+     - high
+     - Nothing is judged in the slot's cycle. The head's tags load from the slot after the head or from the head's own slot, so the pop only selects between two registered values. Synthesis put the judge at -44 ps before repair; the routed fast top meets setup with the judge's paths inside it.
+     - Slack at SS of ``ecr_top_fast`` (sign-off and flat, top group); top ``test=config`` (CODE writes against beats judged in their cycle)
+   * - G6
+     - A decode that resets to 0 drops every shard of the first stripe after a core reset without a CODE write (16 drops, the stripe never opens). One loaded on another enable than ``code_k`` changes on a refused write.
+     - medium
+     - The mask resets to shards 0 to 11 (k = 12) and loads in the same branch, under the same check, as ``code_k``.
+     - Top ``test=core_reset``, ``test=fabric_reset +then=config`` (refused writes, then traffic)
+   * - G7
+     - A beat is judged one cycle later after its acceptance, so the latencies and every rule counted from acceptance move by a cycle. ``interface.rst`` gave only release 1.1's.
+     - medium
+     - ``interface.rst`` has a section for the 1.2 GHz grade with the new latencies. The testbench measures the register-write and abort latencies itself.
+     - Top testbench on ``ecr_top_fast``; acceptance to write measured from a waveform of ``test=workload`` (6, 7 and 8 cycles)
+   * - G8
+     - A port slot that reloads from the pins at every edge loses a beat accepted in the cycle in which the head lost arbitration twice, and one that takes raw ``tvalid`` takes a held beat again in every stalled cycle.
+     - high
+     - The slot is one of four entries of the port's buffer, loaded only while ``tready`` is high, and a beat counts only if ``tvalid`` and ``tready`` were both high at its edge. ``tready`` counts the held beats, the slot and itself against four entries, from registers alone.
+     - Top ``test=random`` (ports colliding on a partition), ``test=backpressure``, ``test=starve``; parity checked by the reference model
+   * - G9
+     - Stripe 1 (k = 2) is aborted and its release pulse rises at edge 100. A first beat of stripe 1 accepted at edge 100 sits in the slot and is judged in cycle 101, when the stripe is idle, and would open it again.
+     - high
+     - Every entry, the slot included, takes the stale mark of a release of its stripe, so the beat is judged as stale in cycle 101 and its shard is dropped.
+     - Top ``test=abort_race`` case ``release``, ``test=drops``
+   * - G10
+     - An MBIST start that closes ingress at edge 200 finds the buffers empty while a first beat accepted at edge 200 waits in the slot; the beat then opens a stripe beside the memory test.
+     - high
+     - The unit counts as drained only with every slot empty too.
+     - Top ``test=mbist``, ``test=mbist_defect``
+   * - G11
+     - The copy of ``ing_release_valid`` beside the north pin must take the release logic and about 420 ps of spine in one cycle.
+     - medium
+     - The copies load from the same logic as the egress's own release registers, from the commit pointer's entry, not from the drain buses.
+     - Flat timing (ingress out and top groups); top ``test=drops``, ``test=abort_race``
+   * - G12
+     - A ``tready`` copy loaded from the internal register's output falls an edge late after a core reset and takes one more beat after ingress closes.
+     - medium
+     - There is one ``tready`` register for each port, at its pin, and acceptance is defined by it.
+     - Top ``test=core_reset``, ``test=mbist``
+   * - G13
+     - A slice whose output register loads under ``egr_tready`` still fans ``egr_tready`` out to about 300 enables within 358 ps. Built so, the routed fast top read -14.9 ps and then -5.6 ps on that group, with hold buffers on its trunk.
+     - medium
+     - The slice has two entries written and sent in turn. ``egr_tready`` reaches only the pointers, the count and ``egr_tvalid``, and the port shows the entry that a registered pointer selects.
+     - Flat timing (egress in); top ``test=backpressure``, ``test=workload`` (rate)
+   * - G14
+     - If the drain's room count took the slice's second entry as room, beats of reads issued against it would arrive at a full buffer while ``egr_tready`` is held low.
+     - medium
+     - The room count takes the slice's second entry as a buffer entry, full after any edge that may fill it, so reads are issued against the 16 entries as in release 1.1.
+     - Top ``test=backpressure``, ``test=starve`` (drain bound)
+   * - G15
+     - The partition's read-modify-write loop is not listed, and the macro's typical-only read is derated in the plan (240 ps) but not always in timing.
+     - medium
+     - The partition's constraints derate the register file's cells by 10%, so every timed path through a macro carries the plan's margin. The fast partition meets setup with the loop inside it.
+     - Sign-off slack of ``ecr_partition_fast`` at SS
+   * - G16
+     - Partition to top stood at about +1 ps with no remedy, and the table gave no mode.
+     - medium
+     - The fast top's layout; the flat check reports every group in every mode.
+     - Flat timing of ``ecr_top_fast`` in func and MBIST
+   * - G17
+     - The crossings' one-cycle bound shrinks to 833 ps.
+     - low
+     - The bound follows the core period in the constraints. The core side of the AHB-Lite slave stands beside the register block, so only the crossing words run along the corridor.
+     - Sign-off slack of ``ecr_top_fast`` (max-delay paths)
+   * - G18
+     - Scaling the register file's power view to 3.6 mW at the new clock would read 4.32 mW a macro.
+     - low
+     - The view keeps its 3 mW energy scale; 3.6 mW follows from the clock.
+     - Sign-off ``power`` and ``ir`` of both fast levels
+   * - G19
+     - About 580 slot registers take pin inputs with no logic between, at the north edge, and may need hold buffers.
+     - low
+     - Hold is repaired at 10 ps of margin in the flow, as at release 1.0.
+     - Hold at FF (sign-off and flat)
+   * - G20
+     - About 900 more flops at the top, with the chain count fixed by 12 scan ports.
+     - low
+     - The chains are stitched by location and balanced within 5% as before.
+     - Placed-design check (chains); scan shift on the final netlist

@@ -513,3 +513,35 @@ Requests that meet an abort
 A beat dropped in the cycle of a write that clears its flag in ``ERROR_FLAGS`` or clears ``DROP_COUNT`` is kept: the flag is set afterwards, and ``DROP_COUNT`` then holds the beats dropped in that cycle. This holds for every flag, as in release 1.0.
 
 Without aborts, every port, register and output behaves as in release 1.0: 64 bytes a cycle in the even-spread order, the same latencies, and the same responses at every other offset.
+
+Speed grade at 1.2 GHz (release 1.2)
+------------------------------------
+
+Release 1.2 is release 1.1 with ``core_clk`` at up to 1.2 GHz (0.8333 ns) in the mission and MBIST modes. Ports, registers, responses and drop rules are release 1.1's, stripe abort included. Shift and capture stay at 100 MHz, ``fabric_clk`` at 500 MHz and ``jtag_tck`` at 50 MHz, and the port budgets keep their absolute values (ingress 400 ps, egress 450 ps, AHB 1.0 ns).
+
+Each ingress port registers its inputs in a port slot before the beat joins the port's buffer, so a beat is judged one core cycle later after its acceptance than in release 1.1. Every rule in this note that names the cycle in which a beat is judged keeps its wording. Counted from acceptance, the latencies grow by one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the acceptance of a beat
+     - Release 1.1
+     - Release 1.2
+   * - to the SRAM write, ``u_part2`` and ``u_part3``
+     - 5 cycles
+     - 6 cycles
+   * - to the SRAM write, ``u_part1`` and ``u_part4``
+     - 6 cycles
+     - 7 cycles
+   * - to the SRAM write, ``u_part0`` and ``u_part5``
+     - 7 cycles
+     - 8 cycles
+   * - to the cycle in which it is judged, with an empty buffer
+     - the next cycle
+     - the second cycle
+
+The port's buffer holds four beats, the slot included, and ``tready`` is a register that counts the held beats, the slot and its own last value, so it may stay high for three beats after the head stops and falls before the fourth. The rule of release 1.1 on beats accepted no later than the edge at which ``ing_release_valid`` rises (see Discard and release) holds unchanged, for a beat in the slot as for one in the buffer.
+
+Egress leaves through a two-entry register slice. Beats leave in order, one a cycle while ``egr_tready`` is high, and ``egr_tdata``, ``egr_tkeep``, ``egr_tuser`` and ``egr_tlast`` hold the last beat sent while ``egr_tvalid`` is low. Reads are issued only against free entries of the 16-entry buffer, with the slice's second entry counted as one of them, so ``egr_tready`` still never stalls the partitions.
+
+The partition is release 1.0's RTL at the faster clock.

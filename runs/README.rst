@@ -386,5 +386,75 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - layouts identical to this build folder's
+   * - ``fast_grade`` P1
+     - ``69d4aca`` (release 1.0's grid)
+     - partition at 0.8333 ns
+     - sign-off FAIL: routing, ir
+     - +22.9 (sign-off)
+     - 0
+     - +11.9 (FF)
+     - none
+     - 3 router markers
+     - drop VDD 0.647% against 0.52%
+   * - ``fast_grade`` P4
+     - ``69d4aca``
+     - partition at 0.8333 ns
+     - sign-off, every check but record
+     - +38.6 (sign-off)
+     - 0
+     - +14.4 (FF)
+     - none
+     - 0 router, DRC pass
+     - M3 straps every 3.6 um; drop 0.351% / 0.252%
+   * - ``fast_grade`` T1
+     - see the record
+     - fast top, first patch
+     - routed
+     - -58.5
+     - -280.9
+     - +13.3 (FF)
+     - none
+     - 0 router
+     - response words placed 170 um from the register block
+   * - ``fast_grade`` T2
+     - see the record
+     - fast top
+     - routed
+     - -14.9
+     - -95.7
+     - +12.7 (FF)
+     - none
+     - 0 router
+     - bridge's core side beside the register block; ``egr_tready`` fails
+   * - ``fast_grade`` T3
+     - see the record
+     - fast top
+     - routed
+     - -5.6
+     - -40.4
+     - +13.2 (FF)
+     - none
+     - 0 router
+     - repairs aim 15 ps past the clock
+   * - ``fast_grade`` T4
+     - see the record
+     - fast top
+     - routed
+     - -36.1
+     - -284.3
+     - +11.6 (FF)
+     - none
+     - 0 router
+     - 25 ps aim; not kept
+   * - ``fast_grade`` T5
+     - ``f24332c``
+     - fast top, egress slice of two entries
+     - sign-off, every check but the abort runs (pending)
+     - pass in every mode
+     - 0
+     - +14.6 (FF, layout tool)
+     - none
+     - 0 router, DRC pass
+     - 48,516 cells placed
 
-Pictures are drawn by ``make picture-partition``, ``make picture-top`` and, for the ECO level, ``make picture-abort``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
+Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

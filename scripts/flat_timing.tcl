@@ -228,7 +228,44 @@ proc time_it {} {
     }
 
     setup_groups
+    if {[info exists ::env(FLAT_PIN_SLACK)] && $::env(FLAT_PIN_SLACK) eq "1"} {
+        pin_slack
+    }
     return $slack
+}
+
+# HOLD AT THE BLOCK'S PINS
+# With FLAT_PIN_SLACK=1, the worst hold slack of the paths through each pin of
+# every copy of the block is written out, to hold the block's timing views to
+# the flat netlists pin by pin.
+proc pin_slack {} {
+    set file [open [file join $::report_dir $::mode.$::corner.pins.tsv] w]
+    set count 0
+    foreach instance $::instances {
+        foreach pin [get_pins -quiet $instance/*] {
+            set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+            if {![llength $paths]} continue
+            set path [lindex $paths 0]
+            set slack [get_property $path slack]
+            if {![string is double -strict $slack]} {
+                fail "unparsed hold slack $slack through [get_full_name $pin]"
+            }
+            puts $file [format "%s\t%s\t%.2f\t%s\t%s" [get_full_name $pin] [get_property $pin direction] $slack \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            incr count
+        }
+    }
+    close $file
+    if {!$count} {
+        fail "no timed path through any pin of $::block"
+    }
+    if {[info exists ::env(FLAT_PIN_PATHS)]} {
+        foreach name $::env(FLAT_PIN_PATHS) {
+            report_checks -path_delay min -through [get_pins $name] -format full_clock_expanded -digits 1 \
+                >> [file join $::report_dir $::mode.$::corner.pins.rpt]
+        }
+    }
+    puts "$::label pins: hold through $count pins of $::block"
 }
 
 # SETUP BY PATH GROUP

@@ -9,19 +9,19 @@ gds = "build/flow/ecr_top_fast/8_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/ecr_top_fast.func.sdc"]
+sdc = ["flow/sdc/ecr_top_fast.func.sdc", "flow/sdc/ecr_top_fast.views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/ecr_top_fast.shift.sdc"]
+sdc = ["flow/sdc/ecr_top_fast.shift.sdc", "flow/sdc/ecr_top_fast.views.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["flow/sdc/ecr_top_fast.capture.sdc"]
+sdc = ["flow/sdc/ecr_top_fast.capture.sdc", "flow/sdc/ecr_top_fast.views.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/sdc/ecr_top_fast.mbist.sdc"]
+sdc = ["flow/sdc/ecr_top_fast.mbist.sdc", "flow/sdc/ecr_top_fast.views.sdc"]
 
 # MACROS
 [[macro]]
