@@ -352,7 +352,7 @@ repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT MAX_WIRE_LENGTH
 cts_inputs := $(R)/5_place.odb flow/scripts/cts.tcl flow/scripts/fences.tcl $(CTS_POST_TCL) $(layout_scripts) $(FAST_LIB_FILES) \
   $(if $(SCAN_HOLD_SDC),flow/scripts/scan_hold.tcl $(SCAN_HOLD_SDC))
 cts_settings := $(layout_settings) $(repair_settings) CLOCK_WIRE_LAYER MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_FEED_BUFFER MACRO_CHANNEL CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_POST_TCL $(CTS_POST_SETTINGS) SCAN_HOLD_SDC SCAN_HOLD_PORTS SCAN_HOLD_MARGIN
+  CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_POST_TCL $(CTS_POST_SETTINGS) CLOCK_REGION_BUFFERS SCAN_HOLD_SDC SCAN_HOLD_PORTS SCAN_HOLD_MARGIN
 
 groute_inputs := $(R)/6_cts.odb flow/scripts/global_route.tcl flow/scripts/fences.tcl $(layout_scripts) $(FAST_LIB_FILES)
 groute_settings := $(layout_settings) $(repair_settings) ROUTING_ADJUSTMENT TIE_NET_LAYERS

@@ -25,3 +25,10 @@ export SPINE_BRIDGE_BOX := 364.6 70 374.6 118
 # -14.9 ps at SS (egr_tready into the egress output register, whose path also
 # carries two hold buffers), -3.0 ps at global route.
 export SETUP_MARGIN := 15
+
+# CLOCK TREE
+# With the spine's bridge box beside the east column, the fabric clock's
+# leaves were legalized in the corridor below the column, 115 um from their
+# registers, and sign-off read 82.5 ps of slew at TT on 48 of their pins.
+# Tree buffers whose loads all lie in one region join it.
+export CLOCK_REGION_BUFFERS := 1

@@ -449,12 +449,22 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
    * - ``fast_grade`` T5
      - ``f24332c``
      - fast top, egress slice of two entries
-     - sign-off, every check but the abort runs (pending)
+     - sign-off FAIL on clocks (fabric leaves 115 um from their registers); abort runs pending
      - pass in every mode
      - 0
      - +14.6 (FF, layout tool)
      - none
      - 0 router, DRC pass
      - 48,516 cells placed
+   * - ``fast_grade`` T9
+     - see the README
+     - fast top, tree buffers join their loads' region
+     - routed; the grade's layout
+     - met (layout tool)
+     - 0
+     - +13.2 (FF, layout tool)
+     - none
+     - 0 router
+     - sign-off figures in the README
 
 Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

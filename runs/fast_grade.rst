@@ -32,7 +32,7 @@ The markers of P1 stood beside a macro pin after the router's own mending. The f
 
 In P1 the lowest VDD point was a row of the inner edge's lane input buffers with two BUFx8 leaves of a gated clock tree on it, 0.6955 V against 0.6978 V at the same spot in release 1.0. Power in that 8 x 15 um window rose only from 0.53 to 0.67 mW, so the drop there comes from how far the rails carry it to the nearest strap, not from a denser spot. Closer M3 straps shorten that, where a lower density only moved the worst point.
 
-Sign-off of P4 (``ecr_partition_fast``): every check passes but ``record`` (no row yet), setup +38.6 ps, hold +14.4 ps, drop 0.351% and 0.252%, power 46.6 mW.
+Sign-off of P4 (``ecr_partition_fast``): SIGNOFF PASS, with setup +38.6 ps, hold +14.4 ps at FF, drop 0.351% and 0.252%, power 46.6 mW.
 
 Top
 ---
@@ -62,6 +62,108 @@ Top
    * - T5
      - T3's settings; the egress slice rebuilt as two entries written and sent in turn, so that ``egr_tready`` reaches only the pointers, the count and ``egr_tvalid``
      - Global route and routed setup met at SS, hold +14.6 ps at FF, 0 router markers, 48,516 cells placed. Kept.
+   * - T6
+     - T5 with the views' derate and hold uncertainty in the flow's constraints
+     - Same netlist and placement; the hold repair after the tree took another course: 13,356 hold buffers against 10,768, eight on ``ing2_tdata[62]`` alone (87.9 ps of hold at FF against 29.6 ps in T5). Routed -14.0 ps (TNS -223.0 ps) on ingress inputs into port slots. Not kept.
+   * - T7
+     - T5 with the derate alone in the flow's constraints
+     - Routed -12.9 ps (TNS -508.7 ps), again on ingress inputs. Not kept: the derate stays with sign-off (see below).
+   * - T5 sign-off
+     - ``signoff run`` of T5 with the views' constraints
+     - 24 checks pass, setup and hold among them (84 of 84 slack items); clocks fail: 82.5 ps of slew at TT on 48 fabric-clock pins against 60 ps (``u_ahb_bridge.held_wdata[13]``). The fabric clock's leaves stood in the corridor at y = 8 um, 115 um below their registers in the east column. In T1, before the spine's bridge box, they stood in the column beside their registers: with the second region the legalizer no longer let tree buffers into the column.
+   * - T8
+     - the bridge box as an exclusive region
+     - The fabric leaves stay in the corridor. Not kept.
+   * - T9
+     - T5, with tree buffers whose loads all lie in one inclusive region joining it, at the middle of their loads (15 buffers)
+     - Fabric leaves in the column again; routed setup met at SS, hold +13.2 ps at FF (layout tool), 0 router markers. Kept; the grade's layout.
+
+Paths by group
+--------------
+
+Worst setup slack of each group of the flat check at SS in the func mode (the MBIST mode reads the same), before and after the grade's fixes. Release 1.1's figures are at 1 GHz, the grade's at 0.8333 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1, E24, 1 GHz
+     - Fast top T5, 0.8333 ns
+     - Worst path of T5
+   * - top (registers)
+     - +12.8 ps (``u_regs.code_k`` to ``head_user``)
+     - +36.2 ps
+     - ``u_tracker.shard_done`` to ``u_regs.drop_count``
+   * - partition
+     - +155.0 ps
+     - +38.3 ps
+     - ``u_part3/slot0_data`` to ``u_part3/product`` (GF array)
+   * - top to partition
+     - +333.7 ps
+     - +132.9 ps
+     - ``u_distributor.lane_coef`` to ``u_part2/slot1_coef``
+   * - partition to top
+     - +163.1 ps
+     - +87.6 ps
+     - ``u_part2/drain_out_tag`` to ``u_egress.data``
+   * - partition to partition
+     - +473.6 ps
+     - +211.3 ps
+     - ``u_part3/slot2_coef`` to ``u_part4/slot1_coef``
+   * - ingress in
+     - +125.5 ps (into ``slot_stale_aborted``)
+     - +30.7 ps
+     - ``ing2_tdata[9]`` to a port slot register
+   * - ingress out
+     - +103.3 ps (``u_egress.release_valid`` to ``ing_release_valid``)
+     - +148.5 ps
+     - ``u_egress.ing_release_stripe`` to its pin
+   * - egress in
+     - +46.6 ps (into ``u_drain.room_two``)
+     - +12.5 ps
+     - ``egr_tready`` to ``u_egress.show_entry``
+   * - egress out
+     - +201.1 ps
+     - +44.1 ps
+     - ``u_egress.show_entry`` to ``egr_tkeep[31]``
+   * - AHB in
+     - +323.5 ps
+     - +347.4 ps
+     - ``ahb_hready`` to ``u_ahb_bridge.bus_state``
+   * - hold at FF
+     - +7.2 ps
+     - +14.0 ps
+     - every mode
+
+Flat timing of T5 passes in all eight sessions (four modes at SS and FF). The spine segments' closing lockup latches borrow up to 187.0 ps at SS and keep 198.5 ps with it.
+
+Partition views against flat timing
+-----------------------------------
+
+With ``FLAT_PIN_SLACK=1`` the flat check writes the worst hold slack through every pin of every partition copy. Held against the top's sign-off, which times the partitions by their views, the grade's views read as follows at the pins where both name the same path (3,503 pins at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - View minus flat, FF
+     - View minus flat, SS
+   * - ``drain_out`` into the egress buffer
+     - -0.8 to +13.9 ps
+     - -3.9 to +29.4 ps
+   * - ``drain_in``
+     - -7.1 to +5.3 ps
+     - -22.4 to +13.0 ps
+   * - ``lane_in``
+     - -14.5 to +5.8 ps
+     - -40.5 to +11.6 ps
+   * - ``ctl_in``, ``status_in``, ``scan_out``
+     - -1.6 to +2.6 ps
+     - -1.5 to +5.6 ps
+
+The largest gap at FF is ``u_part3/drain_out_data[199]`` into ``u_egress.data[3783]``: the view gives 56.7 ps, flat 43.6 ps. The clock reaches the partition's pin at the same time in both (94 ps). From there to the partition's output buffer the flat path takes 158.0 ps; the view's arc takes 167.3 ps after the top's early derate. Timed alone in the session that writes the view, with derates off, the same path reads 173.3 to 178.0 ps for clock slews of 0 to 40 ps, which the view's smaller arc matches; the view keeps both its minimum and its maximum arc. The flat copy reads the same cells about 6% faster (158.0 against 167.3 ps, both early-derated): its internal clock and data nets take their parasitics from sign-off's extraction of the partition and their first stage's slew from the top's tree, where the view's session uses the layout tool's extraction and an ideal clock edge. Writing release 1.0's views from sign-off's parasitics moved their arcs by under 3 ps, so the slew and the derate's place (on each stage flat, on the whole arc in the view) carry most of it; that split was not measured further.
+
+The top therefore times the views with ``flow/sdc/ecr_top_fast.views.sdc``: an early derate of 0.85 on their arcs (the drain outputs needed 0.871 at FF and 0.864 at SS to agree) and 15 ps more hold uncertainty at their clock pins (the drain inputs read up to 13.0 ps better). The layout's repairs do not read the file. Tried in the layout too (runs T6 and T7, the derate with and without the uncertainty), it redrew the hold repair: 13,356 hold buffers against 10,768, eight of them on one ingress input, and the routed top missed setup by 14.0 and 12.9 ps on the ingress inputs. Without the file in the flow, every hold path across the partition pins keeps its margin under it (worst view-timed hold of a path from a partition 33.2 ps at FF before the derate, 70.9 ps at a partition input).
 
 Hold at FF in release 1.1
 -------------------------
