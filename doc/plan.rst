@@ -277,7 +277,7 @@ The paths that bind come from the flat check of release 1.1 (run E24, every part
      - ``egr_tready`` to ``u_drain.room_two`` and the egress data registers
      - +25.8 to +46.6 ps
      - about -136 to -115 ps
-     - ``egr_tready`` drives only a register slice at the south edge: it selects between the output register and one skid register (each about 300 flops, through a fanout tree). The egress buffer's pop and the drain's room count read the slice's registered state. The slice keeps one beat a cycle: a stripe's 32 egress beats must leave in the 48 cycles of its 192 ingress beats.
+     - Egress leaves through a register slice of two entries, written in turn from the buffer and sent in turn, so ``egr_tready`` reaches only the slice's pointers and valid bits, and the port shows the entry that a registered pointer selects. The egress buffer's pop and the drain's room count read the slice's registered state. The slice keeps one beat a cycle: a stripe's 32 egress beats must leave in the 48 cycles of its 192 ingress beats. (A first slice, with an output and a skid register, had ``egr_tready`` select 269 output registers and missed by 5.6 ps after routing.)
    * - partition to top
      - ``u_part2`` MBIST status into ``u_mbist_ctrl.fail_map``
      - +163.1 ps
