@@ -14,6 +14,21 @@ ecr_partition,setup_slack_ns,0.160841
 ecr_partition,synth_cells,14157
 ecr_partition,timed_endpoints,23426
 ecr_partition,wire_length_um,168774
+ecr_partition_fast,bench_cycles,2000
+ecr_partition_fast,bench_full_rate_end_ns,1683
+ecr_partition_fast,bench_full_rate_start_ns,15
+ecr_partition_fast,cell_area_um2,2611.22
+ecr_partition_fast,core_area_um2,7901.6
+ecr_partition_fast,die_area_um2,7901.6
+ecr_partition_fast,excepted_endpoints,0
+ecr_partition_fast,exceptions,2
+ecr_partition_fast,hold_slack_ns,0.014421
+ecr_partition_fast,period_ns,0.8333
+ecr_partition_fast,power_mw,46.5962
+ecr_partition_fast,setup_slack_ns,0.038602
+ecr_partition_fast,synth_cells,14157
+ecr_partition_fast,timed_endpoints,23426
+ecr_partition_fast,wire_length_um,167550
 ecr_top,bench_cycles,3085
 ecr_top,bench_egress_bytes_per_cycle,20.966
 ecr_top,bench_ingress_bytes_per_cycle,64
@@ -56,3 +71,24 @@ ecr_top_abort,setup_slack_ns,0
 ecr_top_abort,synth_cells,36336
 ecr_top_abort,timed_endpoints,94580
 ecr_top_abort,wire_length_um,574525
+ecr_top_fast,bench_cycles,3123
+ecr_top_fast,bench_egress_bytes_per_cycle,20.955
+ecr_top_fast,bench_ingress_bytes_per_cycle,64
+ecr_top_fast,bench_random_ingress_bytes_per_cycle,61.772
+ecr_top_fast,bench_starve_drain_cycles,131
+ecr_top_fast,bench_starve_ingress_bytes_per_cycle,59.749
+ecr_top_fast,bench_steady_end_ns,2473.2
+ecr_top_fast,bench_steady_start_ns,76.7
+ecr_top_fast,cell_area_um2,8973.71
+ecr_top_fast,core_area_um2,78577.2
+ecr_top_fast,die_area_um2,78577.2
+ecr_top_fast,excepted_endpoints,1556
+ecr_top_fast,exceptions,17
+ecr_top_fast,hold_slack_ns,0.011927
+ecr_top_fast,max_delays_ns,0.8333
+ecr_top_fast,period_ns,0.8333
+ecr_top_fast,power_mw,304.995
+ecr_top_fast,setup_slack_ns,0
+ecr_top_fast,synth_cells,39736
+ecr_top_fast,timed_endpoints,106852
+ecr_top_fast,wire_length_um,598827

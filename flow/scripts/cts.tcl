@@ -41,6 +41,60 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
 
+# TREE BUFFERS OF A REGION
+# Where the level asks for it, a tree buffer whose loads all lie in one
+# inclusive region joins that region, at the middle of its loads. Left out of
+# it, the fast top's fabric-clock leaves were legalized in the corridor below
+# the east column, 115 um from their registers (82.5 ps of slew at TT against
+# 60 ps). They join before the fabric clock is balanced, which then counts
+# their final places.
+if {[info exists ::env(CLOCK_REGION_BUFFERS)] && $::env(CLOCK_REGION_BUFFERS) eq "1"} {
+  set joined 0
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "INCLUSIVE"} {
+      continue
+    }
+    set members {}
+    foreach inst [$region getRegionInsts] {
+      dict set members [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+      if {![string match "clkbuf_*" [$inst getName]] || [$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {![dict exists $members [[$iterm getInst] getName]]} {
+          set loads {}
+          break
+        }
+        lappend loads [$iterm getInst]
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [$load getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      $region addInst $inst
+      incr joined
+    }
+  }
+  puts "clock tree: $joined tree buffers joined the region of their loads"
+}
+
 # Nets of the ungated register tree under a clock net, through buffers and
 # inverters only, with the places of their drivers.
 proc register_leaves {root} {
@@ -169,59 +223,6 @@ dict for {macro_name records} $macro_leaves {
 
 if {$::env(CTS_POST_TCL) ne ""} {
   source $::env(CTS_POST_TCL)
-}
-
-# TREE BUFFERS OF A REGION
-# Where the level asks for it, a tree buffer whose loads all lie in one
-# inclusive region joins that region, at the middle of its loads. Left out of
-# it, the fast top's fabric-clock leaves were legalized in the corridor below
-# the east column, 115 um from their registers (82.5 ps of slew at TT against
-# 60 ps).
-if {[info exists ::env(CLOCK_REGION_BUFFERS)] && $::env(CLOCK_REGION_BUFFERS) eq "1"} {
-  set joined 0
-  foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "INCLUSIVE"} {
-      continue
-    }
-    set members {}
-    foreach inst [$region getRegionInsts] {
-      dict set members [$inst getName] 1
-    }
-    foreach inst [$block getInsts] {
-      if {![string match "clkbuf_*" [$inst getName]] || [$inst getRegion] ne "NULL"} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set loads {}
-      foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        if {![dict exists $members [[$iterm getInst] getName]]} {
-          set loads {}
-          break
-        }
-        lappend loads [$iterm getInst]
-      }
-      if {![llength $loads]} {
-        continue
-      }
-      set x 0
-      set y 0
-      foreach load $loads {
-        lassign [$load getLocation] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-      }
-      $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-      $region addInst $inst
-      incr joined
-    }
-  }
-  puts "clock tree: $joined tree buffers joined the region of their loads"
 }
 
 # PROPAGATED CLOCKS
