@@ -8,6 +8,8 @@ Release 1.0 is signed off at both levels. One `make signoff` from a clean checko
 
 Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) as a functional ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and the ECO level `ecr_top_abort` is built from the released top's routed database (`make gds-abort`, `runs/abort_eco.rst`). Release 1.1 is signed off. Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` (30 checks, recorded in `runs/signoff.csv`), `signoff run --release` passes on it, and every one of the project's own checks passes on it. One `make signoff` from a clean checkout of `a686f7a` rebuilt all three levels bit for bit (the same DEF at each level as this build folder's) and gave `SIGNOFF PASS` at `ecr_partition` and `ecr_top`; at `ecr_top_abort` its 30 other checks passed and the record check failed only because that commit holds no record row yet (the row came in the next commit), and the same checkout brought to `35aa2e5` (records and documents only) passed every own check of `make signoff` on both releases and gave `SIGNOFF PASS` at `ecr_top_abort` with the record (`runs/abort_eco.rst`). `make handoff` in that checkout built the hand-off views of all three levels. Later commits change only records and documents. See *Release 1.1* below for the figures and what stands.
 
+Release 1.2 is the 1.2 GHz grade of release 1.1: the same function with `core_clk` at 0.8333 ns, laid out as two levels of its own (`ecr_partition_fast`, `ecr_top_fast`) beside the released ones, which `make` still rebuilds unchanged. Release 1.2 is not signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `b21ecca` rebuilt all five levels (each DEF identical to this build folder's) and gave `SIGNOFF PASS` at `ecr_partition`, `ecr_top`, `ecr_top_abort` and `ecr_partition_fast`, and `SIGNOFF OPEN` at `ecr_top_fast`, where only the locked bench's two abort runs and the checks that need them stand open (`signoff/pending`). Every own check of that run passed on releases 1.0 and 1.1; on the grade, flat timing missed hold by 6.0 ps at FF in shift and capture (`scan_out[11]`), which layout T10 of commit `7929d80` mends and which is being signed off. See *Release 1.2* below.
+
 ## Release 1.0 targets
 
 | Target | Specification | Measured | Run |
@@ -71,6 +73,67 @@ Nothing stands in `signoff/pending`. Weaknesses, listed and not mended:
 - The change is routed again in full, not incrementally as first planned (see `runs/abort_eco.rst`).
 - The flat check narrows the register list of the sign-off installation's clock-arrival constraints procedure by hooking it, and fails if that procedure changes.
 
+## Release 1.2: the 1.2 GHz grade
+
+Release 1.2 is release 1.1's function with `core_clk` at 1.2 GHz (0.8333 ns, 25 ps setup uncertainty) in the func and MBIST modes, laid out as two levels of its own beside the released ones: `ecr_partition_fast` from release 1.0's partition RTL, and `ecr_top_fast`, a full implementation of release 1.1's top with the timing patch `eco/fast/rtl.patch` (`make gds-top-fast`, `runs/fast_grade.rst`, `doc/plan.rst` section *Speed grade at 1.2 GHz*). The grade is not signed off: `ecr_partition_fast` gives `SIGNOFF PASS`, and `ecr_top_fast` passes every check but the locked bench's two abort runs and the checks that need every bench run to pass, which stand in `signoff/pending` (see below).
+
+What the grade changed, and why:
+
+| Change | Where | Why (report line) |
+|---|---|---|
+| `code_k` read by the judge as a registered mask of the shards below k, loaded with `code_k` at the CODE write | `eco/fast/rtl.patch`, `ecr_regs.sv` | the judge from `u_regs.code_k` read +12.8 ps at 1 GHz, about -149 ps at 0.8333 ns (flat check of release 1.1) |
+| every ingress input into a port slot register first; four-entry buffer; `tready` from registers alone | `ecr_ingress.sv` | ingress inputs +92.0 to +125.5 ps at 1 GHz, about -37 to -70 ps at 0.8333 ns |
+| `ing_release_valid`/`_stripe` from copies of the egress release registers | `ecr_egress.sv` | ingress outputs +103.3 ps at 1 GHz, about -59 ps at 0.8333 ns |
+| egress slice of two entries; `egr_tready` reaches only pointers and valid bits; the drain counts the slice's second entry | `ecr_egress.sv`, `ecr_drain.sv` | `egr_tready` +46.6 ps at 1 GHz; a slice loading its output register under `egr_tready` read -14.9 and -5.6 ps after routing (T2, T3) |
+| partition synthesized under release 1.0's constraints | `Makefile` | mapped at 0.8333 ns the outline would have grown to 7,939.7 um2 against 7,902 |
+| partition M3 straps every 3.6 um | `flow/ecr_partition_fast.mk` | drop VDD 0.647% against the 0.52% share (P1) |
+| core side of the AHB-Lite slave in a box of the spine | `flow/ecr_top_fast.mk`, `flow/scripts/top_macros.tcl` | response words placed 170 um from the register block, -58.5 ps after routing (T1) |
+| repairs aim 15 ps past the clock | `flow/ecr_top_fast.mk` | routed -14.9 ps with no margin (T2) |
+| views timed with an early derate of 0.85 and 15 ps more hold uncertainty | `flow/sdc/ecr_top_fast.views.sdc` | views read hold up to 13.9 ps (FF) and 29.4 ps (SS) better than flat on the drain outputs |
+| the final stage routes again the nets that remaining router markers name | `flow/scripts/final.tcl` | 3 markers at a macro pin (P1) |
+| tree buffers whose loads all lie in one region join it | `flow/scripts/cts.tcl`, `flow/ecr_top_fast.mk` | fabric-clock leaves legalized 115 um from their registers, 82.5 ps of slew at TT against 60 ps (T5 sign-off) |
+
+The release 1.2 column is from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `b21ecca` (layout T9 of `runs/fast_grade.rst`), which rebuilt all five levels. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
+
+| Target | Specification at 1.2 GHz | Release 1.2 (grade) | Run |
+|---|---|---|---|
+| Clock, all four modes, SS and FF | 0.8333 ns, 25 ps setup uncertainty, 5% OCV, hold at FF | partition: setup +38.6 ps, hold +14.4 ps; top: setup passes in every mode (its figure reads 0 ps where the spine segments' lockup latches borrow), hold +11.9 ps at FF with the views' derate | clean rebuild, sign-off |
+| Flat timing across both levels | every mode at SS and FF, setup by path group | 6 of 8 sessions pass; shift and capture at FF miss hold by 6.0 ps (`u_ahb_bridge.held_wdata[17]` to `scan_out[11]`, the fabric clock 57 ps ahead of the core clock's mean; mended in T10). By group at SS: top registers +34.1 ps, partition +38.3 ps, partition to top +84.5 ps, ingress in +9.9 ps, ingress out +146.3 ps, egress in +10.2 ps, egress out +39.8 ps; hold in func and MBIST +12.1 ps at FF | clean rebuild, flat check |
+| Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench, at 0.8333 ns) | sign-off bench |
+| Ingress throughput, random order | reported | 61.8 B/cycle | sign-off bench |
+| Latency, acceptance to parity write | at most 8 cycles | 6, 7 and 8 cycles by partition distance | waveform of `test=workload` at 0.8333 ns (not a committed check) |
+| Size, as placed | cells within the ceilings | top 39,431 logic cells (ceiling 54,000 at 1.5 times the 36,000 of the limits), partition 14,147; 182,124 cells placed (59,760 at the top, 6 x 20,394) and 48 SRAMs | sign-off `size` |
+| Partition outline and starting utilization | 53%, at most 7,902 um2 | 7,901.6 um2; 53.0% at the floorplan, 62.3% routed | sign-off, placed-design check |
+| Top outline | at most 78,592 um2 | 78,577.2 um2 | sign-off |
+| Channels between partitions | 12 um or less | 8 um | placed-design check |
+| SLVT share, by flavour | at most 25% of cells | 0% at both levels (partition RVT and LVT only, top RVT and LVT only) | placed-design check |
+| Static IR drop, per rail | 3% at 1.25 x workload; shares 0.52% (partition) and 1.88% (top) at the workload | partition 0.351% / 0.252%, top 1.335% / 1.836% (VDD / VSS); sum 2.109% (VDD) and 2.609% (VSS) at 1.25 times; SRAMs at 3.6 mW | sign-off `ir`, drop sum |
+| Power (TT, workload) | reported | 305.0 mW at the top, 46.6 mW a partition | sign-off `power` |
+| Clock-pin slew | 60 ps at TT (sign-off); the constraints' 90 ps at every tree pin at SS | top 27.9 ps, partition 27.7 ps at TT; every pin of both trees 87.1 ps or less at SS | sign-off, clock-slew check |
+| Scan chains | 8 a partition, top balanced within 5% | 8 x 285 flops; top 12 chains of 2,080 to 2,082 (0.1%) | placed-design check |
+| Scan hops inside a partition | 40 um or less | 33.0 um | placed-design check |
+| Scan shift, MBIST at 1.2 GHz, four-state reset | every chain; clean, one defect, a pair, all 48 | scan shift on all 8 and 12 chains, MBIST through the TAP with the core clock at 1.2 GHz (clean, macro 29, macros 12 and 41, all 48), four-state reset of the grade's RTL: pass | netlist checks |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off |
+| Tests | the release 1.1 bench, locked | 15 of 17 runs pass at 0.8333 ns; the two abort runs fail as on release 1.1's RTL at that clock (pending, below); 17 of 17 at 1 ns, with 98.8% lines, 95.2% branches, mutants 90% and 85% (control) | sign-off bench; scratch run at 1 ns |
+| Views against flat timing | not optimistic at any pin | at most -3.2 ps at FF and -6.0 ps at SS (view minus flat) with `ecr_top_fast.views.sdc` | flat check's pin report |
+
+### Open items of release 1.2
+
+Standing in `signoff/pending`, with the reason on each row:
+
+- `ecr_top_fast` bench runs `test=abort` and `test=abort_race`, their four gate-level runs, and coverage and mutants, which need every run to pass. The locked bench plans an abort's cycle as `core_cycle + 2 * (fabric cycles waited) + its measured latency`: two core cycles a fabric cycle holds only with the core clock at 1 GHz. At 0.8333 ns a fabric cycle is 2.4 core cycles, and the plan misses by one or two cycles. Release 1.1's unchanged RTL fails the same runs alike at 0.8333 ns, and the grade's RTL passes all 17 runs, with coverage and mutants over their bars, at 1 ns. Since the bench is locked, this stays open until the bench is changed; the grade is not signed off.
+
+Weaknesses, listed and not mended:
+
+- The views' derate and hold uncertainty are read by sign-off and the hand-off constraints, not by the layout's repairs: put into the flow (T6, T7) they redrew the hold repair and the top missed setup on the ingress inputs. Every hold path across the partition pins keeps its margin under them.
+- The repair redraws with any change of constraints or scripts (T4, T6, T7 in `runs/fast_grade.rst`); the ingress port slots take pin inputs straight into registers, and their hold buffers are what a redraw moves.
+- The top's VSS drop has 0.044% left against its share (1.836% of 1.88%); the sum at 1.25 times the workload is within 3% with little to spare.
+- The partition is synthesized under release 1.0's constraints, so that its outline stays the released one; the layout's repairs meet the faster clock.
+- The latency figure comes from one waveform of `test=workload`, not from a committed check.
+- The MBIST netlist runs take a copy of the locked MBIST bench with its core clock at 1.2 GHz, made by `make` with `sed` and checked to have changed exactly that line.
+- The mechanism behind the views' optimism (the clock's slew at the block pin against the view's ideal edge, and where the derate applies) was measured on one path and not split further.
+
+
 ## Release 1.0 status
 
 Closed:
@@ -100,11 +163,14 @@ The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Ver
 |---|---|
 | `make ci` | the test command: bench checks at both levels and of release 1.1, the partition's flow through placement, equivalence of that netlist with the RTL, the placed-design check, and the early sign-off run at both levels |
 | `make` | every level from RTL to routed database and GDS, with the partition's views |
-| `make signoff` | both levels and the release 1.1 ECO level rebuilt and signed off, then the project's own checks on the final layouts of both releases: scan shift, four-state reset and MBIST on the netlists, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
+| `make signoff` | every level rebuilt and signed off (releases 1.0 and 1.1 in one chain, the 1.2 GHz grade in another, side by side), then the project's own checks on the final layouts of all three releases: scan shift, four-state reset and MBIST on the netlists, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
 | `make eco-src`, `make gds-abort` | release 1.1's sources (release 1.0's with `eco/*.patch` applied, in `build/eco/src`), and the ECO level from the released top's routed database |
 | `make bench-abort`, `make signoff-abort`, `make abort-checks` | release 1.1's bench, its sign-off, and the project's own checks on its layout |
+| `make fast-src`, `make gds-partition-fast`, `make gds-top-fast` | the 1.2 GHz grade's sources (release 1.1's with `eco/fast/rtl.patch`, in `build/fast/src`) and its two levels |
+| `make signoff-partition-fast`, `make signoff-top-fast`, `make fast-checks` | the grade's sign-off and the project's own checks on its layouts |
+| `make drop-map` | a picture of both rails' drop from a sign-off run (`DROP_MAP_RUN`) |
 | `make frozen-exceptions` | the frozen check's exceptions from both routed layouts (`signoff/ecr_top_abort.frozen.toml`) |
-| `make handoff` | the hand-off views of both levels and of the ECO level, in `build/handoff` |
+| `make handoff` | the hand-off views of every level of the three releases, in `build/handoff` |
 | `make model` | the protocol models (outside CI) |
 
 `.ci/run` installs what CI uses and runs `make ci`.
@@ -124,4 +190,4 @@ The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Ver
 | `doc/` | plan, interface, integration notes, test access, design review, models |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | inputs that the project's own checks must reject |
-| `eco/` | release 1.1's patches to the RTL and the testbench |
+| `eco/` | release 1.1's patches to the RTL and the testbench, and in `eco/fast/` the 1.2 GHz grade's timing patch |
