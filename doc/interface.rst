@@ -542,6 +542,6 @@ Each ingress port registers its inputs in a port slot before the beat joins the 
 
 The port's buffer holds four beats, the slot included. ``tready`` is a register computed from the beats held, the slot and its own last value, never from ``tvalid`` or from the judging of the head, so it falls once the beats that it may still let in could fill the buffer. The rule of release 1.1 on beats accepted no later than the edge at which ``ing_release_valid`` rises (see Discard and release) holds unchanged, for a beat in the slot as for one in the buffer.
 
-Egress leaves through a two-entry register slice. Beats leave in order, one a cycle while ``egr_tready`` is high, and ``egr_tdata``, ``egr_tkeep``, ``egr_tuser`` and ``egr_tlast`` hold the last beat sent while ``egr_tvalid`` is low. Reads are issued only against free entries of the 16-entry buffer, with the slice's second entry counted as one of them, so ``egr_tready`` still never stalls the partitions.
+Egress leaves through a two-entry register slice. Beats leave in order, one a cycle while ``egr_tready`` is high, and between core resets ``egr_tdata``, ``egr_tkeep``, ``egr_tuser`` and ``egr_tlast`` hold the last beat sent while ``egr_tvalid`` is low (after a core reset they may show an earlier beat, and ``egr_tlast`` is low). Reads are issued only against free entries of the 16-entry buffer, with the slice's second entry counted as one of them, so ``egr_tready`` still never stalls the partitions.
 
 The partition is release 1.0's RTL at the faster clock.

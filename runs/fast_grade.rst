@@ -168,26 +168,26 @@ The largest gap at FF is ``u_part3/drain_out_data[199]`` into ``u_egress.data[37
 
 The top therefore times the views with ``flow/sdc/ecr_top_fast.views.sdc``: an early derate of 0.85 on their arcs (the drain outputs needed 0.871 at FF and 0.864 at SS to agree) and 15 ps more hold uncertainty at their clock pins (the drain inputs read up to 13.0 ps better). The layout's repairs do not read the file. Tried in the layout too (runs T6 and T7, the derate with and without the uncertainty), it redrew the hold repair: 13,356 hold buffers against 10,768, eight of them on one ingress input, and the routed top missed setup by 14.0 and 12.9 ps on the ingress inputs. Without the file in the flow, every hold path across the partition pins keeps its margin under it (worst view-timed hold of a path from a partition 33.2 ps at FF before the derate, 70.9 ps at a partition input).
 
-On the grade's final layout (T9, from the clean rebuild's sign-off, which reads the file), the views are no longer optimistic at any compared pin: view minus flat is at most -3.2 ps at FF (3,508 pins) and -6.0 ps at SS (3,509 pins), the drain outputs being the nearest.
+On the grade's final layout (T10, from its sign-off, which reads the file), the views are no longer optimistic at any compared pin: view minus flat is at most -3.8 ps at FF (3,508 pins) and -6.3 ps at SS (3,507 pins), the drain outputs being the nearest. T9's clean rebuild read -3.2 ps and -6.0 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins, T9 with the views' constraints
+   * - Pins, T10 with the views' constraints
      - View minus flat, FF
      - View minus flat, SS
    * - ``drain_out``
-     - -17.5 to -3.2 ps
-     - -33.5 to -6.0 ps
+     - -19.5 to -3.8 ps
+     - -39.9 to -6.3 ps
    * - ``drain_in``
      - -39.3 to -25.8 ps
-     - -68.2 to -32.5 ps
+     - -68.2 to -32.4 ps
    * - ``lane_in``
      - -45.4 to -11.1 ps
-     - -83.3 to -9.0 ps
+     - -83.3 to -8.9 ps
    * - ``ctl_in``, ``status_in``, ``status_out``, ``scan_out``
-     - -36.4 to -13.1 ps
-     - -50.5 to -16.3 ps
+     - -36.4 to -13.0 ps
+     - -50.5 to -16.2 ps
 
 Hold at FF in release 1.1
 -------------------------

@@ -115,7 +115,7 @@ The release 1.2 column is from one `make signoff SIGNOFF_FLAGS=--record` on a cl
 | Scan shift, MBIST at 1.2 GHz, four-state reset | every chain; clean, one defect, a pair, all 48 | scan shift on all 8 and 12 chains, MBIST through the TAP with the core clock at 1.2 GHz (clean, macro 29, macros 12 and 41, all 48), four-state reset of the grade's RTL: pass | netlist checks |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off |
 | Tests | the release 1.1 bench, locked | 15 of 17 runs pass at 0.8333 ns; the two abort runs fail as on release 1.1's RTL at that clock (pending, below); 17 of 17 at 1 ns, with 98.8% lines, 95.2% branches, mutants 90% and 85% (control) | sign-off bench; scratch run at 1 ns |
-| Views against flat timing | not optimistic at any pin | at most -3.2 ps at FF and -6.0 ps at SS (view minus flat) with `ecr_top_fast.views.sdc` | flat check's pin report |
+| Views against flat timing | not optimistic at any pin | at most -3.8 ps at FF and -6.3 ps at SS (view minus flat) with `ecr_top_fast.views.sdc` | flat check's pin report |
 
 ### Open items of release 1.2
 
