@@ -8,7 +8,7 @@ Release 1.0 is signed off at both levels. One `make signoff` from a clean checko
 
 Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) as a functional ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and the ECO level `ecr_top_abort` is built from the released top's routed database (`make gds-abort`, `runs/abort_eco.rst`). Release 1.1 is signed off. Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` (30 checks, recorded in `runs/signoff.csv`), `signoff run --release` passes on it, and every one of the project's own checks passes on it. One `make signoff` from a clean checkout of `a686f7a` rebuilt all three levels bit for bit (the same DEF at each level as this build folder's) and gave `SIGNOFF PASS` at `ecr_partition` and `ecr_top`; at `ecr_top_abort` its 30 other checks passed and the record check failed only because that commit holds no record row yet (the row came in the next commit), and the same checkout brought to `35aa2e5` (records and documents only) passed every own check of `make signoff` on both releases and gave `SIGNOFF PASS` at `ecr_top_abort` with the record (`runs/abort_eco.rst`). `make handoff` in that checkout built the hand-off views of all three levels. Later commits change only records and documents. See *Release 1.1* below for the figures and what stands.
 
-Release 1.2 is the 1.2 GHz grade of release 1.1: the same function with `core_clk` at 0.8333 ns, laid out as two levels of its own (`ecr_partition_fast`, `ecr_top_fast`) beside the released ones, which `make` still rebuilds unchanged. Release 1.2 is not signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `b21ecca` rebuilt all five levels (each DEF identical to this build folder's) and gave `SIGNOFF PASS` at `ecr_partition`, `ecr_top`, `ecr_top_abort` and `ecr_partition_fast`, and `SIGNOFF OPEN` at `ecr_top_fast`, where only the locked bench's two abort runs and the checks that need them stand open (`signoff/pending`). Every own check of that run passed on releases 1.0 and 1.1; on the grade, flat timing missed hold by 6.0 ps at FF in shift and capture (`scan_out[11]`), which layout T10 of commit `7929d80` mends and which is being signed off. See *Release 1.2* below.
+Release 1.2 is the 1.2 GHz grade of release 1.1: the same function with `core_clk` at 0.8333 ns, laid out as two levels of its own (`ecr_partition_fast`, `ecr_top_fast`) beside the released ones, which `make` still rebuilds unchanged. Release 1.2 is not signed off. Its layout T10, built from commit `7929d80`, gives `SIGNOFF PASS` at `ecr_partition_fast` and `SIGNOFF OPEN` at `ecr_top_fast`, where only the locked bench's two abort runs and the checks that need them stand open (`signoff/pending`), and every own check of the project passes on it. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `b21ecca` (layout T9) had rebuilt all five levels, each DEF identical to this build folder's, and given `SIGNOFF PASS` at the other four levels; T10 differs from T9 only in the order of two steps of the fast top's clock tree, which mended a 6.0 ps miss of flat hold in the scan modes. A second clean rebuild, of `c524e80`, stopped when its shell ended, after both partitions had given `SIGNOFF PASS` with DEFs identical to this folder's; T10's top was not rebuilt from a clean checkout. See *Release 1.2* below.
 
 ## Release 1.0 targets
 
@@ -93,23 +93,23 @@ What the grade changed, and why:
 | the final stage routes again the nets that remaining router markers name | `flow/scripts/final.tcl` | 3 markers at a macro pin (P1) |
 | tree buffers whose loads all lie in one region join it | `flow/scripts/cts.tcl`, `flow/ecr_top_fast.mk` | fabric-clock leaves legalized 115 um from their registers, 82.5 ps of slew at TT against 60 ps (T5 sign-off) |
 
-The release 1.2 column is from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `b21ecca` (layout T9 of `runs/fast_grade.rst`), which rebuilt all five levels. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
+The release 1.2 column is from layout T10 (`runs/fast_grade.rst`), built from commit `7929d80` in this build folder and signed off with `--record` (`runs/signoff.csv`); the partition is the clean rebuild's, identical to this folder's. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
 
 | Target | Specification at 1.2 GHz | Release 1.2 (grade) | Run |
 |---|---|---|---|
-| Clock, all four modes, SS and FF | 0.8333 ns, 25 ps setup uncertainty, 5% OCV, hold at FF | partition: setup +38.6 ps, hold +14.4 ps; top: setup passes in every mode (its figure reads 0 ps where the spine segments' lockup latches borrow), hold +11.9 ps at FF with the views' derate | clean rebuild, sign-off |
-| Flat timing across both levels | every mode at SS and FF, setup by path group | 6 of 8 sessions pass; shift and capture at FF miss hold by 6.0 ps (`u_ahb_bridge.held_wdata[17]` to `scan_out[11]`, the fabric clock 57 ps ahead of the core clock's mean; mended in T10). By group at SS: top registers +34.1 ps, partition +38.3 ps, partition to top +84.5 ps, ingress in +9.9 ps, ingress out +146.3 ps, egress in +10.2 ps, egress out +39.8 ps; hold in func and MBIST +12.1 ps at FF | clean rebuild, flat check |
+| Clock, all four modes, SS and FF | 0.8333 ns, 25 ps setup uncertainty, 5% OCV, hold at FF | partition: setup +38.6 ps, hold +14.4 ps; top: setup passes in every mode (its figure reads 0 ps where the spine segments' lockup latches borrow), hold +12.3 ps at FF with the views' derate | T10 sign-off |
+| Flat timing across both levels | every mode at SS and FF, setup by path group | all eight sessions pass; hold at FF +13.5 ps in func and MBIST and +4.8 ps in shift and capture (`u_ahb_bridge.held_wdata[17]` to `scan_out[11]`). By group at SS: top registers +33.0 ps, partition +38.3 ps, top to partition +124.2 ps, partition to top +92.0 ps, ingress in +20.4 ps, ingress out +142.3 ps, egress in +14.6 ps, egress out +49.2 ps; the spine's lockup latches borrow up to 197.5 ps | T10, flat check |
 | Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench, at 0.8333 ns) | sign-off bench |
 | Ingress throughput, random order | reported | 61.8 B/cycle | sign-off bench |
 | Latency, acceptance to parity write | at most 8 cycles | 6, 7 and 8 cycles by partition distance | waveform of `test=workload` at 0.8333 ns (not a committed check) |
-| Size, as placed | cells within the ceilings | top 39,431 logic cells (ceiling 54,000 at 1.5 times the 36,000 of the limits), partition 14,147; 182,124 cells placed (59,760 at the top, 6 x 20,394) and 48 SRAMs | sign-off `size` |
+| Size, as placed | cells within the ceilings | top 39,431 logic cells (ceiling 54,000 at 1.5 times the 36,000 of the limits), partition 14,147; 182,668 cells placed (60,304 at the top, 6 x 20,394) and 48 SRAMs | sign-off `size` |
 | Partition outline and starting utilization | 53%, at most 7,902 um2 | 7,901.6 um2; 53.0% at the floorplan, 62.3% routed | sign-off, placed-design check |
 | Top outline | at most 78,592 um2 | 78,577.2 um2 | sign-off |
 | Channels between partitions | 12 um or less | 8 um | placed-design check |
 | SLVT share, by flavour | at most 25% of cells | 0% at both levels (partition RVT and LVT only, top RVT and LVT only) | placed-design check |
-| Static IR drop, per rail | 3% at 1.25 x workload; shares 0.52% (partition) and 1.88% (top) at the workload | partition 0.351% / 0.252%, top 1.335% / 1.836% (VDD / VSS); sum 2.109% (VDD) and 2.609% (VSS) at 1.25 times; SRAMs at 3.6 mW | sign-off `ir`, drop sum |
-| Power (TT, workload) | reported | 305.0 mW at the top, 46.6 mW a partition | sign-off `power` |
-| Clock-pin slew | 60 ps at TT (sign-off); the constraints' 90 ps at every tree pin at SS | top 27.9 ps, partition 27.7 ps at TT; every pin of both trees 87.1 ps or less at SS | sign-off, clock-slew check |
+| Static IR drop, per rail | 3% at 1.25 x workload; shares 0.52% (partition) and 1.88% (top) at the workload | partition 0.351% / 0.252%, top 1.336% / 1.836% (VDD / VSS); sum 2.109% (VDD) and 2.609% (VSS) at 1.25 times; SRAMs at 3.6 mW | sign-off `ir`, drop sum |
+| Power (TT, workload) | reported | 305.2 mW at the top, 46.6 mW a partition | sign-off `power` |
+| Clock-pin slew | 60 ps at TT (sign-off); the constraints' 90 ps at every tree pin at SS | top 27.6 ps, partition 27.7 ps at TT; every pin of both trees 87.1 ps or less at SS | sign-off, clock-slew check |
 | Scan chains | 8 a partition, top balanced within 5% | 8 x 285 flops; top 12 chains of 2,080 to 2,082 (0.1%) | placed-design check |
 | Scan hops inside a partition | 40 um or less | 33.0 um | placed-design check |
 | Scan shift, MBIST at 1.2 GHz, four-state reset | every chain; clean, one defect, a pair, all 48 | scan shift on all 8 and 12 chains, MBIST through the TAP with the core clock at 1.2 GHz (clean, macro 29, macros 12 and 41, all 48), four-state reset of the grade's RTL: pass | netlist checks |
