@@ -465,6 +465,16 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - +13.2 (FF, layout tool)
      - none
      - 0 router
-     - sign-off figures in the README
+     - clean rebuild of ``b21ecca``: PASS at four levels, OPEN here; flat hold missed by 6.0 ps in scan modes
+   * - ``fast_grade`` T10
+     - ``7929d80``
+     - fast top, fabric clock balanced after its leaves moved
+     - sign-off OPEN (abort runs pending), recorded
+     - pass in every mode
+     - 0
+     - +12.3 (FF)
+     - none
+     - 0 router, DRC pass
+     - the grade's layout; flat 8 of 8 sessions pass
 
 Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

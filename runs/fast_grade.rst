@@ -79,12 +79,12 @@ Top
      - Fabric leaves in the column again; routed setup met at SS, hold +13.2 ps at FF (layout tool), 0 router markers. The clean rebuild of ``b21ecca`` reproduced it and gave SIGNOFF OPEN at ``ecr_top_fast`` (25 checks pass, clocks among them; only the pending abort runs open) and PASS at the other four levels, every DEF identical to this build folder's. The flat check then missed hold by 6.0 ps at FF in shift and capture, on ``u_ahb_bridge.held_wdata[17]`` into ``scan_out[11]``: the fabric clock had been balanced to the core clock before its leaves moved up to their registers, and it now reached them 57 ps ahead of the core clock's mean. Not kept.
    * - T10
      - T9, with the tree buffers joining their region before the fabric clock is balanced
-     - Fabric clock's mean arrival 383.4 ps against the core clock's 385.3 ps (11 delay buffers); routed setup met at SS, hold +13.8 ps at FF (layout tool), 0 router markers. Kept; the grade's layout.
+     - Fabric clock's mean arrival 383.4 ps against the core clock's 385.3 ps (11 delay buffers); routed setup met at SS, hold +13.8 ps at FF (layout tool), 0 router markers. Sign-off with ``--record``: SIGNOFF OPEN, 25 checks pass (clocks 44 of 44, slack, ir, drc, lvs among them), hold +12.3 ps at FF with the views' constraints; open only the pending abort runs and what needs them. Flat timing passes in all eight sessions (hold +4.8 ps at FF in shift and capture on ``scan_out[11]``). Kept; the grade's layout.
 
 Paths by group
 --------------
 
-Worst setup slack of each group of the flat check at SS in the func mode (the MBIST mode reads the same), before and after the grade's fixes. Release 1.1's figures are at 1 GHz, the grade's at 0.8333 ns.
+Worst setup slack of each group of the flat check at SS in the func mode (the MBIST mode reads the same), before and after the grade's fixes. Release 1.1's figures are at 1 GHz, the grade's at 0.8333 ns on T5; T10's are in the README.
 
 .. list-table::
    :header-rows: 1
