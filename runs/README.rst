@@ -477,4 +477,4 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 router, DRC pass
      - the grade's layout; flat 8 of 8 sessions pass
 
-Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast``, and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
+Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T10; the drop map of T10's sign-off by ``make drop-map``), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

@@ -3,6 +3,16 @@
 
 The grade runs ``core_clk`` at 0.8333 ns with 25 ps of setup uncertainty in the func and MBIST modes. It is built as two levels beside the released ones: ``ecr_partition_fast`` (``make gds-partition-fast``) from release 1.0's partition RTL, and ``ecr_top_fast`` (``make gds-top-fast``), a full implementation of release 1.1's top with the timing patch ``eco/fast/rtl.patch``. Both start from the released floorplan, pin, grid, clock and scan scripts. Every run below is at 8 threads. Slack is the layout tool's reading at SS unless a sign-off run is named.
 
+.. image:: ecr_top_fast_route.png
+   :alt: Routed fast top T10, six partitions around the spine
+
+The routed fast top, run T10, drawn from its final DEF (``make picture-top-fast``).
+
+.. image:: ecr_top_fast_drop.png
+   :alt: Static drop of T10's top, VDD above VSS
+
+The static drop of T10's top from its sign-off run (``make drop-map``): VDD above VSS, one pixel every 2 um, blue no drop, red 2% or more; worst 1.336% (VDD) and 1.836% (VSS). The partitions are timed and analysed as blocks, so they show as black.
+
 Partition
 ---------
 

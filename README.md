@@ -77,6 +77,10 @@ Nothing stands in `signoff/pending`. Weaknesses, listed and not mended:
 
 Release 1.2 is release 1.1's function with `core_clk` at 1.2 GHz (0.8333 ns, 25 ps setup uncertainty) in the func and MBIST modes, laid out as two levels of its own beside the released ones: `ecr_partition_fast` from release 1.0's partition RTL, and `ecr_top_fast`, a full implementation of release 1.1's top with the timing patch `eco/fast/rtl.patch` (`make gds-top-fast`, `runs/fast_grade.rst`, `doc/plan.rst` section *Speed grade at 1.2 GHz*). The grade is not signed off: `ecr_partition_fast` gives `SIGNOFF PASS`, and `ecr_top_fast` passes every check but the locked bench's two abort runs and the checks that need every bench run to pass, which stand in `signoff/pending` (see below).
 
+![Routed fast top, layout T10](runs/ecr_top_fast_route.png)
+
+The routed layout of the grade's top, T10; its drop map is in `runs/fast_grade.rst`.
+
 What the grade changed, and why:
 
 | Change | Where | Why (report line) |
