@@ -382,6 +382,11 @@ VIEW_CORNERS := SS TT FF
 abstract_inputs := $(R)/8_final.odb flow/scripts/abstract.tcl flow/scripts/open_pins.tcl $(layout_scripts) \
   $(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner)))
 abstract_settings := $(layout_settings) VIEW_CORNERS VIEW_PIN_OPENING
+# A level that sets VIEW_EXTRACTOR writes its views from sign-off's extractor.
+ifneq ($(VIEW_EXTRACTOR),)
+abstract_inputs += $(R)/8_final.def flow/scripts/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+abstract_settings += VIEW_EXTRACTOR
+endif
 
 # STAGES
 .PHONY: synth floorplan scan pdn place cts groute route eco gds abstract picture equiv check-placed early bench signoff clean
@@ -476,8 +481,13 @@ $(R)/8_final.gds: $(R)/gds.inputs
 
 # Physical view and one timing view a corner, each corner in a session of its own.
 $(R)/views/$(DESIGN).lef: $(R)/abstract.inputs
+	$(if $(VIEW_EXTRACTOR),@mkdir -p $(R)/views $(LOG_DIR); \
+	  EXTRACT_DEF=$(R)/8_final.def EXTRACT_SPEF=$(R)/views/$(DESIGN).spef \
+	  $(call extract,flow/scripts/extract.tcl) > $(LOG_DIR)/6_abstract_extract.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/6_abstract_extract.log; exit 1))
 	@$(foreach corner,$(VIEW_CORNERS),echo "$(DESIGN) view $(corner)"; \
-	  (export LEF_CORNER=SS VIEW_CORNER=$(corner) LIB_FILES="$(call corner_libs,$(corner)) $(or $(MACRO_LIBS_$(corner)),$(MACRO_LIBS))"; \
+	  (export LEF_CORNER=SS VIEW_CORNER=$(corner) VIEW_SPEF=$(if $(VIEW_EXTRACTOR),$(R)/views/$(DESIGN).spef) \
+	  LIB_FILES="$(call corner_libs,$(corner)) $(or $(MACRO_LIBS_$(corner)),$(MACRO_LIBS))"; \
 	  $(call run_layout,flow/scripts/abstract.tcl,6_abstract_$(corner))) || exit 1;)
 	tclsh flow/scripts/open_pins.tcl $@ $(VIEW_PIN_OPENING)
 

@@ -7,3 +7,9 @@ include flow/ecr_partition.mk
 # Straps every 3.6 um read 0.35% and 0.25%. Every 2.7 um left no room to
 # legalize the widest scan flops between the straps' vias.
 export M3_STRAP_PITCH := 3.6
+
+# TIMING VIEWS
+# The views are written from sign-off's extraction. From the layout tool's own,
+# which reads 8.6% more wire capacitance here, every arc was slower, and the
+# top read hold through the drain outputs up to 13.9 ps better than flat timing.
+export VIEW_EXTRACTOR := rules

@@ -6,13 +6,22 @@ set ::clock_tree_built 1
 set load_db $::env(RESULTS_DIR)/8_final.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The extraction is written out and read back, because the timer does not take
-# the extracted wires directly and the views would otherwise leave them out
-# (a partition's clock arrival read 98 to 120 ps instead of 139 to 165).
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 file mkdir $results/views
-write_spef $results/views/$::env(DESIGN)_$::env(VIEW_CORNER).spef
-read_spef $results/views/$::env(DESIGN)_$::env(VIEW_CORNER).spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  # Parasitics from the extractor that sign-off runs (flow/scripts/extract.tcl).
+  if {![file readable $::env(VIEW_SPEF)]} {
+    puts stderr "abstract: no parasitics $::env(VIEW_SPEF)"
+    exit 1
+  }
+  read_spef $::env(VIEW_SPEF)
+} else {
+  # The extraction is written out and read back, because the timer does not take
+  # the extracted wires directly and the views would otherwise leave them out
+  # (a partition's clock arrival read 98 to 120 ps instead of 139 to 165).
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/views/$::env(DESIGN)_$::env(VIEW_CORNER).spef
+  read_spef $results/views/$::env(DESIGN)_$::env(VIEW_CORNER).spef
+}
 
 # PHYSICAL VIEW
 # The top crosses a partition on M7 alone, so every layer that the partition
