@@ -4,9 +4,9 @@
 The grade runs ``core_clk`` at 0.8333 ns with 25 ps of setup uncertainty in the func and MBIST modes. It is built as two levels beside the released ones: ``ecr_partition_fast`` (``make gds-partition-fast``) from release 1.0's partition RTL, and ``ecr_top_fast`` (``make gds-top-fast``), a full implementation of release 1.1's top with the timing patch ``eco/fast/rtl.patch``. Both start from the released floorplan, pin, grid, clock and scan scripts. Every run below is at 8 threads. Slack is the layout tool's reading at SS unless a sign-off run is named.
 
 .. image:: ecr_top_fast_route.png
-   :alt: Routed fast top T10, six partitions around the spine
+   :alt: Routed fast top T11, six partitions around the spine
 
-The routed fast top, run T10, drawn from its final DEF (``make picture-top-fast``).
+The routed fast top, run T11, drawn from its final DEF (``make picture-top-fast``).
 
 .. image:: ecr_top_fast_drop.png
    :alt: Static drop of T10's top, VDD above VSS
@@ -89,7 +89,10 @@ Top
      - Fabric leaves in the column again; routed setup met at SS, hold +13.2 ps at FF (layout tool), 0 router markers. The clean rebuild of ``b21ecca`` reproduced it and gave SIGNOFF OPEN at ``ecr_top_fast`` (25 checks pass, clocks among them; only the pending abort runs open) and PASS at the other four levels, every DEF identical to this build folder's. The flat check then missed hold by 6.0 ps at FF in shift and capture, on ``u_ahb_bridge.held_wdata[17]`` into ``scan_out[11]``: the fabric clock had been balanced to the core clock before its leaves moved up to their registers, and it now reached them 57 ps ahead of the core clock's mean. Not kept.
    * - T10
      - T9, with the tree buffers joining their region before the fabric clock is balanced
-     - Fabric clock's mean arrival 383.4 ps against the core clock's 385.3 ps (11 delay buffers); routed setup met at SS, hold +13.8 ps at FF (layout tool), 0 router markers. Sign-off with ``--record``: SIGNOFF OPEN, 25 checks pass (clocks 44 of 44, slack, ir, drc, lvs among them), hold +12.3 ps at FF with the views' constraints; open only the pending abort runs and what needs them. Flat timing passes in all eight sessions (hold +4.8 ps at FF in shift and capture on ``scan_out[11]``). Kept; the grade's layout.
+     - Fabric clock's mean arrival 383.4 ps against the core clock's 385.3 ps (11 delay buffers); routed setup met at SS, hold +13.8 ps at FF (layout tool), 0 router markers. Sign-off with ``--record``: SIGNOFF OPEN, 25 checks pass (clocks 44 of 44, slack, ir, drc, lvs among them), hold +12.3 ps at FF with the views' constraints; open only the pending abort runs and what needs them. Flat timing passes in all eight sessions (hold +4.8 ps at FF in shift and capture on ``scan_out[11]``). Kept until T11.
+   * - T11
+     - T10, with the partition's views written from sign-off's extraction, and the views' margin in sign-off cut to an early derate of 0.92 and 3 ps of hold uncertainty (see *Partition views against flat timing*)
+     - Routed setup met at SS, hold +15.3 ps at FF (layout tool), 0 router markers. ``signoff run --only slack``: 84 of 84 items, hold +14.9 ps at FF with the views' constraints. Flat check, func: setup met at SS, hold +14.9 ps at FF. The grade's layout; its clean rebuild is below.
 
 Paths by group
 --------------
@@ -174,30 +177,49 @@ With ``FLAT_PIN_SLACK=1`` the flat check writes the worst hold slack through eve
      - -1.6 to +2.6 ps
      - -1.5 to +5.6 ps
 
-The largest gap at FF is ``u_part3/drain_out_data[199]`` into ``u_egress.data[3783]``: the view gives 56.7 ps, flat 43.6 ps. The clock reaches the partition's pin at the same time in both (94 ps). From there to the partition's output buffer the flat path takes 158.0 ps; the view's arc takes 167.3 ps after the top's early derate. Timed alone in the session that writes the view, with derates off, the same path reads 173.3 to 178.0 ps for clock slews of 0 to 40 ps, which the view's smaller arc matches; the view keeps both its minimum and its maximum arc. The flat copy reads the same cells about 6% faster (158.0 against 167.3 ps, both early-derated): its internal clock and data nets take their parasitics from sign-off's extraction of the partition and their first stage's slew from the top's tree, where the view's session uses the layout tool's extraction and an ideal clock edge. Writing release 1.0's views from sign-off's parasitics moved their arcs by under 3 ps, so the slew and the derate's place (on each stage flat, on the whole arc in the view) carry most of it; that split was not measured further.
+The largest gap at FF was ``u_part3/drain_out_data[199]`` into ``u_egress.data[3783]``: the view gave 56.7 ps, flat 43.6 ps. We first put it down to the clock's slew at the block pin and to where the derate applies, and gave the top an early derate of 0.85 on the views' arcs and 15 ps more hold uncertainty at their clock pins (``flow/sdc/ecr_top_fast.views.sdc``; the drain outputs needed 0.871 at FF and 0.864 at SS to agree, the drain inputs read up to 13.0 ps better). The layout's repairs do not read the file. Tried in the layout too (runs T6 and T7, the derate with and without the uncertainty), it redrew the hold repair: 13,356 hold buffers against 10,768, eight of them on one ingress input, and the routed top missed setup by 14.0 and 12.9 ps on the ingress inputs. On T10, with the file, sign-off's view-timed hold was at least 3.8 ps (FF) and 6.3 ps (SS) below the flat check's at every compared pin.
 
-The top therefore times the views with ``flow/sdc/ecr_top_fast.views.sdc``: an early derate of 0.85 on their arcs (the drain outputs needed 0.871 at FF and 0.864 at SS to agree) and 15 ps more hold uncertainty at their clock pins (the drain inputs read up to 13.0 ps better). The layout's repairs do not read the file. Tried in the layout too (runs T6 and T7, the derate with and without the uncertainty), it redrew the hold repair: 13,356 hold buffers against 10,768, eight of them on one ingress input, and the routed top missed setup by 14.0 and 12.9 ps on the ingress inputs. Without the file in the flow, every hold path across the partition pins keeps its margin under it (worst view-timed hold of a path from a partition 33.2 ps at FF before the derate, 70.9 ps at a partition input).
+That explanation was wrong. The table above mixes two causes, both found later on T10:
 
-On the grade's final layout (T10, from its sign-off, which reads the file), the views are no longer optimistic at any compared pin: view minus flat is at most -3.8 ps at FF (3,508 pins) and -6.3 ps at SS (3,507 pins), the drain outputs being the nearest. T9's clean rebuild read -3.2 ps and -6.0 ps.
+- **Extraction.** The session that writes the views extracted the partition with the layout tool, and sign-off and the flat check read sign-off's extraction of the same DEF. Net by net the layout tool's read 8.6% more wire capacitance (31.41 pF against 29.30 pF over all 21,710 nets; 6.845 fF against 6.473 fF on ``drain_out_data[199]``, whose output pin the view gives that capacitance). Every arc of the views, the clock tree inside them included, came out slower, which reads hold better. Sign-off's extraction of the partition's DEF (``flow/scripts/extract.tcl``, the same extractor and rules with the platform's cut resistances) matches sign-off's SPEF in every net's capacitance and resistance.
+- **Two timers.** The pin table compared sign-off's timer, which times the views at the top, with the flat check, which runs in the layout tool's timer. The layout tool's timer lowers a gate's early delay where several of its inputs switch together, and sign-off's does not. On the egress buffer's AO32x1 muxes that the drain outputs feed, the lowering is 9.6 to 11.0 ps at FF (``_64988_`` A2 to Y falling: 32.1 ps from the tables, 17.4 ps on the path; sign-off's timer 27.9 ps after the derate). So sign-off reads those paths up to 11 ps (FF) and 21 ps (SS) better than the flat check, views or no views.
+
+Timed by one timer (the layout tool's, as the flat check), with the same top netlist and parasitics, the views of T10 against flat read as follows (6,022 pins at each corner, every pin of every copy with a timed hold path):
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins, T10 with the views' constraints
+   * - T10, one timer
      - View minus flat, FF
      - View minus flat, SS
-   * - ``drain_out``
-     - -19.5 to -3.8 ps
-     - -39.9 to -6.3 ps
-   * - ``drain_in``
-     - -39.3 to -25.8 ps
-     - -68.2 to -32.4 ps
-   * - ``lane_in``
-     - -45.4 to -11.1 ps
-     - -83.3 to -8.9 ps
-   * - ``ctl_in``, ``status_in``, ``status_out``, ``scan_out``
-     - -36.4 to -13.0 ps
-     - -50.5 to -16.2 ps
+   * - views from the layout tool's extraction, no margin
+     - -13.2 to +5.9 ps
+     - -36.1 to +13.8 ps
+   * - views from sign-off's extraction, no margin
+     - -13.3 to +2.5 ps
+     - -37.3 to +2.8 ps
+   * - views from sign-off's extraction, with the new margin
+     - at most -0.2 ps
+     - at most -0.2 ps
+
+The grade's partition (``flow/ecr_partition_fast.mk``, ``VIEW_EXTRACTOR``) and top now write their views from sign-off's extraction; the released levels keep the layout tool's, so their views are unchanged. The views' margin in ``flow/sdc/ecr_top_fast.views.sdc`` is cut to what the one-timer comparison leaves: an early derate of 0.92 in place of the constraints' 0.95 on the views' arcs (5 ps on a 170 ps clock-to-output arc at FF; the worst output read +1.4 ps at FF and +2.5 ps at SS) and 3 ps more hold uncertainty at their clock pins (the worst input read +2.5 ps at FF and +2.8 ps at SS). The residual few picoseconds are the top's slew at the pins against the view's tables, which the views cannot carry.
+
+T11 is T10 rebuilt with the new views (the layout's repairs read them; the margin stays with sign-off). Timed by one timer on T11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T11, one timer
+     - View minus flat, FF
+     - View minus flat, SS
+   * - views, no margin
+     - -11.6 to +2.0 ps
+     - -37.4 to +2.5 ps
+   * - views with ``ecr_top_fast.views.sdc``
+     - -19.7 to -1.0 ps
+     - -50.0 to -1.0 ps
+
+Against sign-off's own view-timed reading of T11 (``signoff run --only slack``), the flat check reads at most 6.3 ps (FF) and 11.3 ps (SS) worse on the drain outputs into the egress buffer (``u_part2/drain_out_data[5]`` into ``u_egress.data[773]``: the AO32x1 stage at its end loses 9.6 ps to the inputs-switching-together lowering) and better at every other pin. The flat check, which runs in every ``make signoff``, is therefore the stricter reading of hold across the partition pins, and it passes.
 
 Hold at FF in release 1.1
 -------------------------

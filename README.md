@@ -93,7 +93,7 @@ What the grade changed, and why:
 | partition M3 straps every 3.6 um | `flow/ecr_partition_fast.mk` | drop VDD 0.647% against the 0.52% share (P1) |
 | core side of the AHB-Lite slave in a box of the spine | `flow/ecr_top_fast.mk`, `flow/scripts/top_macros.tcl` | response words placed 170 um from the register block, -58.5 ps after routing (T1) |
 | repairs aim 15 ps past the clock | `flow/ecr_top_fast.mk` | routed -14.9 ps with no margin (T2) |
-| views timed with an early derate of 0.85 and 15 ps more hold uncertainty | `flow/sdc/ecr_top_fast.views.sdc` | views read hold up to 13.9 ps (FF) and 29.4 ps (SS) better than flat on the drain outputs |
+| views written from sign-off's extraction; sign-off times them with an early derate of 0.92 and 3 ps more hold uncertainty | `flow/ecr_partition_fast.mk`, `flow/scripts/extract.tcl`, `flow/sdc/ecr_top_fast.views.sdc` | the layout tool's extraction read 8.6% more wire capacitance, and the views read hold up to 5.9 ps (FF) and 13.8 ps (SS) better than flat in one timer (T10); from sign-off's extraction, at most 2.5 and 2.8 ps (T11) |
 | the final stage routes again the nets that remaining router markers name | `flow/scripts/final.tcl` | 3 markers at a macro pin (P1) |
 | tree buffers whose loads all lie in one region join it | `flow/scripts/cts.tcl`, `flow/ecr_top_fast.mk` | fabric-clock leaves legalized 115 um from their registers, 82.5 ps of slew at TT against 60 ps (T5 sign-off) |
 
@@ -129,13 +129,15 @@ Standing in `signoff/pending`, with the reason on each row:
 
 Weaknesses, listed and not mended:
 
-- The views' derate and hold uncertainty are read by sign-off and the hand-off constraints, not by the layout's repairs: put into the flow (T6, T7) they redrew the hold repair and the top missed setup on the ingress inputs. Every hold path across the partition pins keeps its margin under them.
+- The views' margin (early derate 0.92, 3 ps of hold uncertainty) is read by sign-off and the hand-off constraints, not by the layout's repairs. An earlier, larger margin (0.85 and 15 ps) put into the flow (T6, T7) redrew the hold repair and the top missed setup on the ingress inputs; the smaller one was not tried there.
 - The repair redraws with any change of constraints or scripts (T4, T6, T7 in `runs/fast_grade.rst`); the ingress port slots take pin inputs straight into registers, and their hold buffers are what a redraw moves.
 - The top's VSS drop has 0.044% left against its share (1.836% of 1.88%); the sum at 1.25 times the workload is within 3% with little to spare.
 - The partition is synthesized under release 1.0's constraints, so that its outline stays the released one; the layout's repairs meet the faster clock.
 - The latency figure comes from one waveform of `test=workload`, not from a committed check.
 - The MBIST netlist runs take a copy of the locked MBIST bench with its core clock at 1.2 GHz, made by `make` with `sed` and checked to have changed exactly that line.
-- The mechanism behind the views' optimism (the clock's slew at the block pin against the view's ideal edge, and where the derate applies) was measured on one path and not split further.
+- The views read hold up to 2.0 ps (FF) and 2.5 ps (SS) better than flat in one timer even from sign-off's extraction; the margin covers it, and the rest of the split (the top's slew at the pins against the views' tables) was not measured.
+- The layout tool's timer, in which the flat check runs, lowers a gate's early delay where its inputs switch together, and sign-off's timer does not: on the egress buffer's AO32x1 muxes sign-off reads hold up to 6.3 ps (FF) and 11.3 ps (SS) better than the flat check. The flat check is the stricter of the two there, and passes.
+- The views of releases 1.0 and 1.1 stay written from the layout tool's extraction (7.4% more wire capacitance than sign-off's on the released partition), so they read hold at their pins better than it is; those releases' flat checks pass.
 
 
 ## Release 1.0 status
