@@ -27,9 +27,12 @@ SIM_DEFECT_EVERY ?= $(SIM_MACROS)
 SIM_DEFECT_EVERY_EXPECT ?= $(SIM_MACROS)
 SIM_RESET_PARTITION_FILES ?= $(shell scripts/design_files designs/ecr_partition.json)
 SIM_RESET_TOP_FILES ?= $(shell scripts/design_files designs/ecr_top.json)
+SIM_LATENCY_FILES ?= $(shell scripts/design_files designs/ecr_top_fast.json)
+SIM_LATENCY_PERIOD ?= 0.8333
+SIM_LATENCY_MOST ?= 8
 
 .PHONY: sim-checks sim-netlist sim-scan-partition sim-scan-top sim-reset sim-reset-partition sim-reset-top \
-  sim-mbist-top sim-cases
+  sim-mbist-top sim-latency-top sim-cases
 
 sim-checks: sim-netlist sim-reset
 sim-netlist: sim-scan-partition sim-scan-top sim-mbist-top
@@ -73,6 +76,16 @@ sim-reset-partition: $(SIM_CELLS)/done
 
 sim-reset-top: $(SIM_CELLS)/done
 	$(call reset_check,top,$(SIM_RESET_TOP_FILES))
+
+# INGRESS TO SRAM LATENCY
+# One single-beat shard per port and partition on an idle unit, timed in core
+# cycles from its acceptance to the macro write of its line.
+sim-latency-top: $(SIM_CELLS)/done
+	@mkdir -p $(SIM_BUILD)/latency
+	status=0; $(call simulate,latency_top_tb,$(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_SRAM_MODEL) \
+	  $(SIM_LATENCY_FILES) tests/sim/latency_top_tb.sv +period_ns=$(SIM_LATENCY_PERIOD) \
+	  +latency_most=$(SIM_LATENCY_MOST)) > $(SIM_BUILD)/latency/top.log 2>&1 || status=$$?; \
+	  scripts/sim_result.py latency $$status $(SIM_BUILD)/latency/top.log --count 24
 
 # MBIST THROUGH THE TAP
 # Clean; one defective macro, read back by number; two in different partitions; every
