@@ -204,8 +204,9 @@ chain-map: $(SIM_CELLS)/done
 .PHONY: signoff-releases signoff-fast
 signoff: $(SRAM_POWER_VIEW)
 	$(MAKE) -j 2 signoff-releases signoff-fast
-	$(MAKE) -k sim-checks flat-timing clock-slew drop-sum check-placed-partition check-placed-top abort-checks fast-checks \
-	  SIM_STAGE=8_final CHECK_STAGE=8_final
+	$(MAKE) -k sim-checks sim-latency-top flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
+	  abort-checks fast-checks SIM_STAGE=8_final CHECK_STAGE=8_final \
+	  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top.json)" SIM_LATENCY_PERIOD=1.0
 
 signoff-releases:
 	$(MAKE) -j 1 signoff-partition
@@ -221,13 +222,14 @@ ABORT_CHECKS = SIM_BUILD=build/simchk_abort SIM_CELLS=build/simchk/cells \
   SIM_TOP_NETLIST=$(BUILD)/ecr_top_abort/8_final.v \
   SIM_TOP_SCAN_REPORT=$(BUILD)/ecr_top_abort/reports/scan_chains_stitched.rpt \
   SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_abort.json)" \
+  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top_abort.json)" SIM_LATENCY_PERIOD=1.0 \
   FLAT_BUILD=build/flat_abort FLAT_TOP_NETLIST=$(BUILD)/ecr_top_abort/8_final.v \
   FLAT_TOP_SPEF='build/signoff/ecr_top_abort/parasitics/$$(corner).spef' \
   SLEW_BUILD=build/clock_slew_abort DROP_TOP=build/signoff/ecr_top_abort
 
 .PHONY: abort-checks
 abort-checks: eco-src
-	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top flat-timing clock-slew drop-sum check-placed-abort \
+	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum check-placed-abort \
 	  $(ABORT_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
 # The same checks on the 1.2 GHz grade. The MBIST runs take the netlist
@@ -238,6 +240,7 @@ FAST_CHECKS = SIM_BUILD=build/simchk_fast SIM_CELLS=build/simchk/cells \
   SIM_PARTITION_SCAN_REPORT=$(BUILD)/ecr_partition_fast/reports/scan_chains_stitched.rpt \
   SIM_TOP_SCAN_REPORT=$(BUILD)/ecr_top_fast/reports/scan_chains_stitched.rpt \
   SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_fast.json)" SIM_MBIST_BENCH=$(FAST_MBIST_BENCH) \
+  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top_fast.json)" SIM_LATENCY_PERIOD=0.8333 \
   FLAT_BUILD=build/flat_fast FLAT_TOP_NETLIST=$(BUILD)/ecr_top_fast/8_final.v FLAT_BLOCK_NETLIST=$(BUILD)/ecr_partition_fast/8_final.v \
   FLAT_TOP_SPEF='build/signoff/ecr_top_fast/parasitics/$$(corner).spef' \
   FLAT_BLOCK_SPEF='build/signoff/ecr_partition_fast/parasitics/$$(corner).spef' \
@@ -252,7 +255,7 @@ $(FAST_MBIST_BENCH): tb/mbist_netlist_tb.sv
 
 .PHONY: fast-checks
 fast-checks: fast-src $(FAST_MBIST_BENCH)
-	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top flat-timing clock-slew drop-sum \
+	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
 	  check-placed-partition-fast check-placed-top-fast $(FAST_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
 # The partition's and the top's static drop add up on each rail.
