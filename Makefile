@@ -61,7 +61,8 @@ handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstrac
 	  cp $$from/views/$$level.lef $$from/views/$${level}_SS.lib $$from/views/$${level}_TT.lib \
 	    $$from/views/$${level}_FF.lib $$out/ && \
 	  cp $$from/8_final.v $$out/$$level.v && \
-	  cp $$from/8_final.spef $$out/$$level.spef && \
+	  spef=$$from/8_final.spef; if test -f $$from/views/$$level.spef; then spef=$$from/views/$$level.spef; fi && \
+	  cp $$spef $$out/$$level.spef && \
 	  cp flow/sdc/$$constraints.func.sdc flow/sdc/$$constraints.shift.sdc flow/sdc/$$constraints.capture.sdc \
 	    flow/sdc/$$constraints.mbist.sdc flow/sdc/$$level.tcl $$out/sdc/ && \
 	  if test -f flow/sdc/$$constraints.views.sdc; then cp flow/sdc/$$constraints.views.sdc $$out/sdc/; fi && \
@@ -73,7 +74,8 @@ handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstrac
 	    "$$level.lef                 abstract view" \
 	    "$${level}_SS.lib, _TT.lib, _FF.lib  timing views, each written in a session with its corner alone" \
 	    "$$level.v                   final netlist" \
-	    "$$level.spef                parasitics of the routed layout, for every corner" \
+	    "$$level.spef                parasitics of the routed layout, for every corner; where the views" \
+	    "                            are written from sign-off's extraction (the 1.2 GHz grade), that one" \
 	    "sdc/$$constraints.MODE.sdc  constraints for the modes func, shift, capture and mbist" \
 	    "sdc/$$level.tcl             constraints that every mode's file sources" \
 	    "sdc/*.views.sdc             where present, read after each mode's file when the partitions are timed by their views" \
