@@ -475,6 +475,16 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - +12.3 (FF)
      - none
      - 0 router, DRC pass
-     - the grade's layout; flat 8 of 8 sessions pass
+     - flat 8 of 8 sessions pass; replaced by T11
+   * - ``fast_grade`` T11
+     - ``5fb0a9d``
+     - fast top, partition views from sign-off's extraction
+     - sign-off OPEN (abort runs pending), recorded from a clean rebuild
+     - pass in every mode
+     - 0
+     - +14.9 (FF)
+     - none
+     - 0 router, DRC pass
+     - the grade's layout; clean rebuild PASS at the other four levels, every own check passes, flat hold +14.9 ps in every mode
 
-Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T10; the drop map of T10's sign-off by ``make drop-map``), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
+Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T11; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

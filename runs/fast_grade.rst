@@ -9,9 +9,9 @@ The grade runs ``core_clk`` at 0.8333 ns with 25 ps of setup uncertainty in the 
 The routed fast top, run T11, drawn from its final DEF (``make picture-top-fast``).
 
 .. image:: ecr_top_fast_drop.png
-   :alt: Static drop of T10's top, VDD above VSS
+   :alt: Static drop of T11's top, VDD above VSS
 
-The static drop of T10's top from its sign-off run (``make drop-map``): VDD above VSS, one pixel every 2 um, blue no drop, red 2% or more; worst 1.336% (VDD) and 1.836% (VSS). The partitions are timed and analysed as blocks, so they show as black.
+The static drop of T11's top from the sign-off of its clean rebuild (``make drop-map``): VDD above VSS, one pixel every 2 um, blue no drop, red 2% or more; worst 1.335% (VDD) and 1.834% (VSS). The partitions are timed and analysed as blocks, so they show as black.
 
 Partition
 ---------
@@ -93,6 +93,9 @@ Top
    * - T11
      - T10, with the partition's views written from sign-off's extraction, and the views' margin in sign-off cut to an early derate of 0.92 and 3 ps of hold uncertainty (see *Partition views against flat timing*)
      - Routed setup met at SS, hold +15.3 ps at FF (layout tool), 0 router markers. ``signoff run --only slack``: 84 of 84 items, hold +14.9 ps at FF with the views' constraints. Flat check, func: setup met at SS, hold +14.9 ps at FF. The grade's layout; its clean rebuild is below.
+   * - T11 clean rebuild
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5fb0a9d``
+     - All five DEFs identical to this build folder's. SIGNOFF PASS at ``ecr_partition``, ``ecr_top``, ``ecr_top_abort`` and ``ecr_partition_fast``; SIGNOFF OPEN at ``ecr_top_fast`` (25 checks pass; open only the pending abort runs and what needs them), hold +14.9 ps at FF, drop 1.335% and 1.834%, 304.3 mW, recorded. Every own check passes on all three releases: flat timing 8 of 8 (hold +14.9 ps at FF in every mode, against +4.8 ps in the scan modes on T10), clock slew, drop sum 2.108% and 2.607%, scan shift, MBIST at 1.2 GHz, reset, placed-design checks. 6,320 s.
 
 Paths by group
 --------------

@@ -79,16 +79,16 @@ ecr_top_fast,bench_starve_drain_cycles,131
 ecr_top_fast,bench_starve_ingress_bytes_per_cycle,59.749
 ecr_top_fast,bench_steady_end_ns,2473.2
 ecr_top_fast,bench_steady_start_ns,76.7
-ecr_top_fast,cell_area_um2,9053.33
+ecr_top_fast,cell_area_um2,9028.84
 ecr_top_fast,core_area_um2,78577.2
 ecr_top_fast,die_area_um2,78577.2
 ecr_top_fast,excepted_endpoints,1556
 ecr_top_fast,exceptions,17
-ecr_top_fast,hold_slack_ns,0.012334
+ecr_top_fast,hold_slack_ns,0.014878
 ecr_top_fast,max_delays_ns,0.8333
 ecr_top_fast,period_ns,0.8333
-ecr_top_fast,power_mw,305.157
+ecr_top_fast,power_mw,304.349
 ecr_top_fast,setup_slack_ns,0
-ecr_top_fast,synth_cells,39736
+ecr_top_fast,synth_cells,39162
 ecr_top_fast,timed_endpoints,106852
-ecr_top_fast,wire_length_um,604761
+ecr_top_fast,wire_length_um,598167

@@ -8,7 +8,7 @@ Release 1.0 is signed off at both levels. One `make signoff` from a clean checko
 
 Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) as a functional ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and the ECO level `ecr_top_abort` is built from the released top's routed database (`make gds-abort`, `runs/abort_eco.rst`). Release 1.1 is signed off. Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` (30 checks, recorded in `runs/signoff.csv`), `signoff run --release` passes on it, and every one of the project's own checks passes on it. One `make signoff` from a clean checkout of `a686f7a` rebuilt all three levels bit for bit (the same DEF at each level as this build folder's) and gave `SIGNOFF PASS` at `ecr_partition` and `ecr_top`; at `ecr_top_abort` its 30 other checks passed and the record check failed only because that commit holds no record row yet (the row came in the next commit), and the same checkout brought to `35aa2e5` (records and documents only) passed every own check of `make signoff` on both releases and gave `SIGNOFF PASS` at `ecr_top_abort` with the record (`runs/abort_eco.rst`). `make handoff` in that checkout built the hand-off views of all three levels. Later commits change only records and documents. See *Release 1.1* below for the figures and what stands.
 
-Release 1.2 is the 1.2 GHz grade of release 1.1: the same function with `core_clk` at 0.8333 ns, laid out as two levels of its own (`ecr_partition_fast`, `ecr_top_fast`) beside the released ones, which `make` still rebuilds unchanged. Release 1.2 is not signed off. Its layout T10, built from commit `7929d80`, gives `SIGNOFF PASS` at `ecr_partition_fast` and `SIGNOFF OPEN` at `ecr_top_fast`, where only the locked bench's two abort runs and the checks that need them stand open (`signoff/pending`), and every own check of the project passes on it. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `b21ecca` (layout T9) had rebuilt all five levels, each DEF identical to this build folder's, and given `SIGNOFF PASS` at the other four levels; T10 differs from T9 only in the order of two steps of the fast top's clock tree, which mended a 6.0 ps miss of flat hold in the scan modes. A second clean rebuild, of `c524e80`, stopped when its shell ended, after both partitions had given `SIGNOFF PASS` with DEFs identical to this folder's; T10's top was not rebuilt from a clean checkout. See *Release 1.2* below.
+Release 1.2 is the 1.2 GHz grade of release 1.1: the same function with `core_clk` at 0.8333 ns, laid out as two levels of its own (`ecr_partition_fast`, `ecr_top_fast`) beside the released ones, which `make` still rebuilds unchanged. Release 1.2 is not signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `5fb0a9d` (layout T11) rebuilt all five levels, each DEF identical to this build folder's, and gave `SIGNOFF PASS` at `ecr_partition`, `ecr_top`, `ecr_top_abort` and `ecr_partition_fast`, and `SIGNOFF OPEN` at `ecr_top_fast`, where only the locked bench's two abort runs and the checks that need them stand open (`signoff/pending`); every own check of the project passed on all three releases in that run. See *Release 1.2* below.
 
 ## Release 1.0 targets
 
@@ -77,9 +77,9 @@ Nothing stands in `signoff/pending`. Weaknesses, listed and not mended:
 
 Release 1.2 is release 1.1's function with `core_clk` at 1.2 GHz (0.8333 ns, 25 ps setup uncertainty) in the func and MBIST modes, laid out as two levels of its own beside the released ones: `ecr_partition_fast` from release 1.0's partition RTL, and `ecr_top_fast`, a full implementation of release 1.1's top with the timing patch `eco/fast/rtl.patch` (`make gds-top-fast`, `runs/fast_grade.rst`, `doc/plan.rst` section *Speed grade at 1.2 GHz*). The grade is not signed off: `ecr_partition_fast` gives `SIGNOFF PASS`, and `ecr_top_fast` passes every check but the locked bench's two abort runs and the checks that need every bench run to pass, which stand in `signoff/pending` (see below).
 
-![Routed fast top, layout T10](runs/ecr_top_fast_route.png)
+![Routed fast top, layout T11](runs/ecr_top_fast_route.png)
 
-The routed layout of the grade's top, T10; its drop map is in `runs/fast_grade.rst`.
+The routed layout of the grade's top, T11; its drop map is in `runs/fast_grade.rst`.
 
 What the grade changed, and why:
 
@@ -97,29 +97,29 @@ What the grade changed, and why:
 | the final stage routes again the nets that remaining router markers name | `flow/scripts/final.tcl` | 3 markers at a macro pin (P1) |
 | tree buffers whose loads all lie in one region join it | `flow/scripts/cts.tcl`, `flow/ecr_top_fast.mk` | fabric-clock leaves legalized 115 um from their registers, 82.5 ps of slew at TT against 60 ps (T5 sign-off) |
 
-The release 1.2 column is from layout T10 (`runs/fast_grade.rst`), built from commit `7929d80` in this build folder and signed off with `--record` (`runs/signoff.csv`); the partition is the clean rebuild's, identical to this folder's. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
+The release 1.2 column is from the clean rebuild of commit `5fb0a9d` (layout T11, `runs/fast_grade.rst`), signed off with `--record` (`runs/signoff.csv`), unless a row names another run. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
 
 | Target | Specification at 1.2 GHz | Release 1.2 (grade) | Run |
 |---|---|---|---|
-| Clock, all four modes, SS and FF | 0.8333 ns, 25 ps setup uncertainty, 5% OCV, hold at FF | partition: setup +38.6 ps, hold +14.4 ps; top: setup passes in every mode (its figure reads 0 ps where the spine segments' lockup latches borrow), hold +12.3 ps at FF with the views' derate | T10 sign-off |
-| Flat timing across both levels | every mode at SS and FF, setup by path group | all eight sessions pass; hold at FF +13.5 ps in func and MBIST and +4.8 ps in shift and capture (`u_ahb_bridge.held_wdata[17]` to `scan_out[11]`). By group at SS: top registers +33.0 ps, partition +38.3 ps, top to partition +124.2 ps, partition to top +92.0 ps, ingress in +20.4 ps, ingress out +142.3 ps, egress in +14.6 ps, egress out +49.2 ps; the spine's lockup latches borrow up to 197.5 ps | T10, flat check |
+| Clock, all four modes, SS and FF | 0.8333 ns, 25 ps setup uncertainty, 5% OCV, hold at FF | partition: setup +38.6 ps, hold +14.4 ps; top: setup passes in every mode (its figure reads 0 ps where the spine segments' lockup latches borrow), hold +14.9 ps at FF with the views' margin | T11 clean rebuild, sign-off |
+| Flat timing across both levels | every mode at SS and FF, setup by path group | all eight sessions pass; hold at FF +14.9 ps in every mode. By group at SS: top registers +27.6 ps, partition +38.3 ps, top to partition +164.6 ps, partition to top +88.3 ps, partition to partition +178.1 ps, ingress in +52.8 ps, ingress out +134.5 ps, egress in +11.3 ps, egress out +50.1 ps; the spine's lockup latches borrow up to 208.7 ps in func and MBIST and keep +183.6 ps with it | T11 clean rebuild, flat check |
 | Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench, at 0.8333 ns) | sign-off bench |
 | Ingress throughput, random order | reported | 61.8 B/cycle | sign-off bench |
-| Latency, acceptance to parity write | at most 8 cycles | 6, 7 and 8 cycles by partition distance | waveform of `test=workload` at 0.8333 ns (not a committed check) |
-| Size, as placed | cells within the ceilings | top 39,431 logic cells (ceiling 54,000 at 1.5 times the 36,000 of the limits), partition 14,147; 182,668 cells placed (60,304 at the top, 6 x 20,394) and 48 SRAMs | sign-off `size` |
-| Partition outline and starting utilization | 53%, at most 7,902 um2 | 7,901.6 um2; 53.0% at the floorplan, 62.3% routed | sign-off, placed-design check |
+| Latency, acceptance to parity write | at most 8 cycles | 6, 7 and 8 cycles by partition distance (`u_part2`/`u_part3`, `u_part1`/`u_part4`, `u_part0`/`u_part5`), every port alike | latency check on the grade's RTL at 0.8333 ns, run in this build folder at `ab1ca03` |
+| Size, as placed | cells within the ceilings | top 38,864 logic cells (ceiling 54,000 at 1.5 times the 36,000 of the limits), partition 14,147; 182,817 cells placed (60,453 at the top, 6 x 20,394) and 48 SRAMs | sign-off `size` |
+| Partition outline and starting utilization | 53%, at most 7,902 um2 | 7,901.6 um2; 53.0% at the floorplan, 62.3% routed (sign-off's count; 61.5% in the placed-design check) | sign-off, placed-design check |
 | Top outline | at most 78,592 um2 | 78,577.2 um2 | sign-off |
 | Channels between partitions | 12 um or less | 8 um | placed-design check |
 | SLVT share, by flavour | at most 25% of cells | 0% at both levels (partition RVT and LVT only, top RVT and LVT only) | placed-design check |
-| Static IR drop, per rail | 3% at 1.25 x workload; shares 0.52% (partition) and 1.88% (top) at the workload | partition 0.351% / 0.252%, top 1.336% / 1.836% (VDD / VSS); sum 2.109% (VDD) and 2.609% (VSS) at 1.25 times; SRAMs at 3.6 mW | sign-off `ir`, drop sum |
-| Power (TT, workload) | reported | 305.2 mW at the top, 46.6 mW a partition | sign-off `power` |
-| Clock-pin slew | 60 ps at TT (sign-off); the constraints' 90 ps at every tree pin at SS | top 27.6 ps, partition 27.7 ps at TT; every pin of both trees 87.1 ps or less at SS | sign-off, clock-slew check |
+| Static IR drop, per rail | 3% at 1.25 x workload; shares 0.52% (partition) and 1.88% (top) at the workload | partition 0.351% / 0.252%, top 1.335% / 1.834% (VDD / VSS); sum 2.108% (VDD) and 2.607% (VSS) at 1.25 times; SRAMs at 3.6 mW | sign-off `ir`, drop sum |
+| Power (TT, workload) | reported | 304.3 mW at the top, 46.6 mW a partition | sign-off `power` |
+| Clock-pin slew | 60 ps at TT (sign-off); the constraints' 90 ps at every tree pin at SS | top 29.1 ps, partition 27.7 ps at TT; every pin of both trees 87.1 ps or less at SS | sign-off, clock-slew check |
 | Scan chains | 8 a partition, top balanced within 5% | 8 x 285 flops; top 12 chains of 2,080 to 2,082 (0.1%) | placed-design check |
 | Scan hops inside a partition | 40 um or less | 33.0 um | placed-design check |
 | Scan shift, MBIST at 1.2 GHz, four-state reset | every chain; clean, one defect, a pair, all 48 | scan shift on all 8 and 12 chains, MBIST through the TAP with the core clock at 1.2 GHz (clean, macro 29, macros 12 and 41, all 48), four-state reset of the grade's RTL: pass | netlist checks |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off |
 | Tests | the release 1.1 bench, locked | 15 of 17 runs pass at 0.8333 ns; the two abort runs fail as on release 1.1's RTL at that clock (pending, below); 17 of 17 at 1 ns, with 98.8% lines, 95.2% branches, mutants 90% and 85% (control) | sign-off bench; scratch run at 1 ns |
-| Views against flat timing | not optimistic at any pin | at most -3.8 ps at FF and -6.3 ps at SS (view minus flat) with `ecr_top_fast.views.sdc` | flat check's pin report |
+| Views against flat timing | not optimistic at any pin | views from sign-off's extraction; by one timer, view minus flat at most +2.0 ps (FF) and +2.5 ps (SS) without the views' margin, at most -1.0 ps at every pin with it | T11, flat check's pin report against the views timed by the same timer |
 
 ### Open items of release 1.2
 
@@ -127,13 +127,15 @@ Standing in `signoff/pending`, with the reason on each row:
 
 - `ecr_top_fast` bench runs `test=abort` and `test=abort_race`, their four gate-level runs, and coverage and mutants, which need every run to pass. The locked bench plans an abort's cycle as `core_cycle + 2 * (fabric cycles waited) + its measured latency`: two core cycles a fabric cycle holds only with the core clock at 1 GHz. At 0.8333 ns a fabric cycle is 2.4 core cycles, and the plan misses by one or two cycles. Release 1.1's unchanged RTL fails the same runs alike at 0.8333 ns, and the grade's RTL passes all 17 runs, with coverage and mutants over their bars, at 1 ns. Since the bench is locked, this stays open until the bench is changed; the grade is not signed off.
 
+The grade's done-when asks for `SIGNOFF PASS` at all five levels from one clean `make signoff`. The clean rebuild of `5fb0a9d` gave it at four levels and `SIGNOFF OPEN` at `ecr_top_fast` on the rows above alone, with every own check passing; the latency check came in the next commits and ran in this build folder, not in that clean run.
+
 Weaknesses, listed and not mended:
 
 - The views' margin (early derate 0.92, 3 ps of hold uncertainty) is read by sign-off and the hand-off constraints, not by the layout's repairs. An earlier, larger margin (0.85 and 15 ps) put into the flow (T6, T7) redrew the hold repair and the top missed setup on the ingress inputs; the smaller one was not tried there.
 - The repair redraws with any change of constraints or scripts (T4, T6, T7 in `runs/fast_grade.rst`); the ingress port slots take pin inputs straight into registers, and their hold buffers are what a redraw moves.
-- The top's VSS drop has 0.044% left against its share (1.836% of 1.88%); the sum at 1.25 times the workload is within 3% with little to spare.
+- The top's VSS drop has 0.046% left against its share (1.834% of 1.88%); the sum at 1.25 times the workload is within 3% with little to spare.
 - The partition is synthesized under release 1.0's constraints, so that its outline stays the released one; the layout's repairs meet the faster clock.
-- The latency figure comes from one waveform of `test=workload`, not from a committed check.
+- The latency check sends one single-beat shard at a time on an idle unit; latency under contention (a beat waiting behind others at its port or lane) is not measured.
 - The MBIST netlist runs take a copy of the locked MBIST bench with its core clock at 1.2 GHz, made by `make` with `sed` and checked to have changed exactly that line.
 - The views read hold up to 2.0 ps (FF) and 2.5 ps (SS) better than flat in one timer even from sign-off's extraction; the margin covers it, and the rest of the split (the top's slew at the pins against the views' tables) was not measured.
 - The layout tool's timer, in which the flat check runs, lowers a gate's early delay where its inputs switch together, and sign-off's timer does not: on the egress buffer's AO32x1 muxes sign-off reads hold up to 6.3 ps (FF) and 11.3 ps (SS) better than the flat check. The flat check is the stricter of the two there, and passes.
