@@ -100,7 +100,7 @@ Top
 Paths by group
 --------------
 
-Worst setup slack of each group of the flat check at SS in the func mode (the MBIST mode reads the same), before and after the grade's fixes. Release 1.1's figures are at 1 GHz, the grade's at 0.8333 ns on T5; T10's are in the README.
+Worst setup slack of each group of the flat check at SS in the func mode (the MBIST mode reads the same), before and after the grade's fixes. Release 1.1's figures are at 1 GHz, the grade's at 0.8333 ns on T5; T11's are in the README.
 
 .. list-table::
    :header-rows: 1
