@@ -165,13 +165,13 @@ The RTL is frozen at commit `009cbf0`. Later RTL changes carry the report line, 
 
 ## Building and testing
 
-The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator and the ASAP7 platform in `$FLOW_HOME`. The synthesis, layout, simulation and equivalence tools and the steps each one runs are listed in [tools/README.rst](tools/README.rst).
+The project needs the installed sign-off command `signoff`, OpenROAD (which also extracts the 1.2 GHz grade's views), Yosys, Verilator and the ASAP7 platform in `$FLOW_HOME`. The synthesis, layout, simulation and equivalence tools and the steps each one runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench checks at both levels and of release 1.1, the partition's flow through placement, equivalence of that netlist with the RTL, the placed-design check, and the early sign-off run at both levels |
 | `make` | every level from RTL to routed database and GDS, with the partition's views |
-| `make signoff` | every level rebuilt and signed off (releases 1.0 and 1.1 in one chain, the 1.2 GHz grade in another, side by side), then the project's own checks on the final layouts of all three releases: scan shift, four-state reset and MBIST on the netlists, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
+| `make signoff` | every level rebuilt and signed off (releases 1.0 and 1.1 in one chain, the 1.2 GHz grade in another, side by side), then the project's own checks on the final layouts of all three releases: scan shift, four-state reset and MBIST on the netlists, ingress-to-SRAM latency on the RTL, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
 | `make eco-src`, `make gds-abort` | release 1.1's sources (release 1.0's with `eco/*.patch` applied, in `build/eco/src`), and the ECO level from the released top's routed database |
 | `make bench-abort`, `make signoff-abort`, `make abort-checks` | release 1.1's bench, its sign-off, and the project's own checks on its layout |
 | `make fast-src`, `make gds-partition-fast`, `make gds-top-fast` | the 1.2 GHz grade's sources (release 1.1's with `eco/fast/rtl.patch`, in `build/fast/src`) and its two levels |
