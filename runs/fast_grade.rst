@@ -224,6 +224,33 @@ T11 is T10 rebuilt with the new views (the layout's repairs read them; the margi
 
 Against sign-off's own view-timed reading of T11 (``signoff run --only slack``), the flat check reads at most 6.3 ps (FF) and 11.3 ps (SS) worse on the drain outputs into the egress buffer (``u_part2/drain_out_data[5]`` into ``u_egress.data[773]``: the AO32x1 stage at its end loses 9.6 ps to the inputs-switching-together lowering) and better at every other pin. The flat check, which runs in every ``make signoff``, is therefore the stricter reading of hold across the partition pins, and it passes.
 
+Latency
+-------
+
+The latency check (``make sim-latency-top``, part of ``make signoff``) sends one single-beat shard at a time on an idle unit, from each port to a line of each partition, and counts core cycles from the edge that accepts the beat to the edge at which the partition's macros write its line. All 24 measurements pass at each release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Release 1.0, 1 GHz
+     - Release 1.1, 1 GHz
+     - Grade, 0.8333 ns
+   * - ``u_part2``, ``u_part3``
+     - 5
+     - 5
+     - 6
+   * - ``u_part1``, ``u_part4``
+     - 6
+     - 6
+     - 7
+   * - ``u_part0``, ``u_part5``
+     - 7
+     - 7
+     - 8
+
+Every port gives the same count. Latency with a beat waiting behind others at its port or lane is not measured.
+
 Hold at FF in release 1.1
 -------------------------
 
