@@ -485,6 +485,6 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - +14.9 (FF)
      - none
      - 0 router, DRC pass
-     - the grade's layout; clean rebuild PASS at the other four levels, every own check passes, flat hold +14.9 ps in every mode
+     - the grade's layout; clean rebuilds of ``5fb0a9d`` and ``aff9fb2``: PASS at the other four levels, every own check passes, flat hold +14.9 ps in every mode
 
 Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T11; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

@@ -96,6 +96,9 @@ Top
    * - T11 clean rebuild
      - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5fb0a9d``
      - All five DEFs identical to this build folder's. SIGNOFF PASS at ``ecr_partition``, ``ecr_top``, ``ecr_top_abort`` and ``ecr_partition_fast``; SIGNOFF OPEN at ``ecr_top_fast`` (25 checks pass; open only the pending abort runs and what needs them), hold +14.9 ps at FF, drop 1.335% and 1.834%, 304.3 mW, recorded. Every own check passes on all three releases: flat timing 8 of 8 (hold +14.9 ps at FF in every mode, against +4.8 ps in the scan modes on T10), clock slew, drop sum 2.108% and 2.607%, scan shift, MBIST at 1.2 GHz, reset, placed-design checks. 6,320 s.
+   * - clean rebuild of ``aff9fb2``
+     - the same, with the latency check in ``make signoff``
+     - The same five DEFs, verdicts and figures; the latency check passes on all three releases. 5,877 s.
 
 Paths by group
 --------------

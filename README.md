@@ -8,7 +8,7 @@ Release 1.0 is signed off at both levels. One `make signoff` from a clean checko
 
 Release 1.1 adds the stripe abort (`doc/interface.rst`, section *Stripe abort*) as a functional ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and the ECO level `ecr_top_abort` is built from the released top's routed database (`make gds-abort`, `runs/abort_eco.rst`). Release 1.1 is signed off. Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` (30 checks, recorded in `runs/signoff.csv`), `signoff run --release` passes on it, and every one of the project's own checks passes on it. One `make signoff` from a clean checkout of `a686f7a` rebuilt all three levels bit for bit (the same DEF at each level as this build folder's) and gave `SIGNOFF PASS` at `ecr_partition` and `ecr_top`; at `ecr_top_abort` its 30 other checks passed and the record check failed only because that commit holds no record row yet (the row came in the next commit), and the same checkout brought to `35aa2e5` (records and documents only) passed every own check of `make signoff` on both releases and gave `SIGNOFF PASS` at `ecr_top_abort` with the record (`runs/abort_eco.rst`). `make handoff` in that checkout built the hand-off views of all three levels. Later commits change only records and documents. See *Release 1.1* below for the figures and what stands.
 
-Release 1.2 is the 1.2 GHz grade of release 1.1: the same function with `core_clk` at 0.8333 ns, laid out as two levels of its own (`ecr_partition_fast`, `ecr_top_fast`) beside the released ones, which `make` still rebuilds unchanged. Release 1.2 is not signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `5fb0a9d` (layout T11) rebuilt all five levels, each DEF identical to this build folder's, and gave `SIGNOFF PASS` at `ecr_partition`, `ecr_top`, `ecr_top_abort` and `ecr_partition_fast`, and `SIGNOFF OPEN` at `ecr_top_fast`, where only the locked bench's two abort runs and the checks that need them stand open (`signoff/pending`); every own check of the project passed on all three releases in that run. See *Release 1.2* below.
+Release 1.2 is the 1.2 GHz grade of release 1.1: the same function with `core_clk` at 0.8333 ns, laid out as two levels of its own (`ecr_partition_fast`, `ecr_top_fast`) beside the released ones, which `make` still rebuilds unchanged. Release 1.2 is not signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `aff9fb2` (layout T11; later commits change records and documents only) rebuilt all five levels, each DEF identical to this build folder's, and gave `SIGNOFF PASS` at `ecr_partition`, `ecr_top`, `ecr_top_abort` and `ecr_partition_fast`, and `SIGNOFF OPEN` at `ecr_top_fast`, where only the locked bench's two abort runs and the checks that need them stand open (`signoff/pending`); every own check of the project, the latency check included, passed on all three releases in that run. An earlier clean rebuild of `5fb0a9d`, before the latency check, gave the same DEFs and figures. See *Release 1.2* below.
 
 ## Release 1.0 targets
 
@@ -97,7 +97,7 @@ What the grade changed, and why:
 | the final stage routes again the nets that remaining router markers name | `flow/scripts/final.tcl` | 3 markers at a macro pin (P1) |
 | tree buffers whose loads all lie in one region join it | `flow/scripts/cts.tcl`, `flow/ecr_top_fast.mk` | fabric-clock leaves legalized 115 um from their registers, 82.5 ps of slew at TT against 60 ps (T5 sign-off) |
 
-The release 1.2 column is from the clean rebuild of commit `5fb0a9d` (layout T11, `runs/fast_grade.rst`), signed off with `--record` (`runs/signoff.csv`), unless a row names another run. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
+The release 1.2 column is from the clean rebuilds of commits `5fb0a9d` and `aff9fb2` (layout T11, `runs/fast_grade.rst`; the same DEFs and figures), signed off with `--record` (`runs/signoff.csv`), unless a row names another run. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
 
 | Target | Specification at 1.2 GHz | Release 1.2 (grade) | Run |
 |---|---|---|---|
@@ -105,7 +105,7 @@ The release 1.2 column is from the clean rebuild of commit `5fb0a9d` (layout T11
 | Flat timing across both levels | every mode at SS and FF, setup by path group | all eight sessions pass; hold at FF +14.9 ps in every mode. By group at SS: top registers +27.6 ps, partition +38.3 ps, top to partition +164.6 ps, partition to top +88.3 ps, partition to partition +178.1 ps, ingress in +52.8 ps, ingress out +134.5 ps, egress in +11.3 ps, egress out +50.1 ps; the spine's lockup latches borrow up to 208.7 ps in func and MBIST and keep +183.6 ps with it | T11 clean rebuild, flat check |
 | Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench, at 0.8333 ns) | sign-off bench |
 | Ingress throughput, random order | reported | 61.8 B/cycle | sign-off bench |
-| Latency, acceptance to parity write | at most 8 cycles | 6, 7 and 8 cycles by partition distance (`u_part2`/`u_part3`, `u_part1`/`u_part4`, `u_part0`/`u_part5`), every port alike | latency check on the grade's RTL at 0.8333 ns, run in this build folder at `ab1ca03` |
+| Latency, acceptance to parity write | at most 8 cycles | 6, 7 and 8 cycles by partition distance (`u_part2`/`u_part3`, `u_part1`/`u_part4`, `u_part0`/`u_part5`), every port alike | latency check on the grade's RTL at 0.8333 ns, clean rebuild of `aff9fb2` |
 | Size, as placed | cells within the ceilings | top 38,864 logic cells (ceiling 54,000 at 1.5 times the 36,000 of the limits), partition 14,147; 182,817 cells placed (60,453 at the top, 6 x 20,394) and 48 SRAMs | sign-off `size` |
 | Partition outline and starting utilization | 53%, at most 7,902 um2 | 7,901.6 um2; 53.0% at the floorplan, 62.3% routed (sign-off's count; 61.5% in the placed-design check) | sign-off, placed-design check |
 | Top outline | at most 78,592 um2 | 78,577.2 um2 | sign-off |
@@ -127,7 +127,7 @@ Standing in `signoff/pending`, with the reason on each row:
 
 - `ecr_top_fast` bench runs `test=abort` and `test=abort_race`, their four gate-level runs, and coverage and mutants, which need every run to pass. The locked bench plans an abort's cycle as `core_cycle + 2 * (fabric cycles waited) + its measured latency`: two core cycles a fabric cycle holds only with the core clock at 1 GHz. At 0.8333 ns a fabric cycle is 2.4 core cycles, and the plan misses by one or two cycles. Release 1.1's unchanged RTL fails the same runs alike at 0.8333 ns, and the grade's RTL passes all 17 runs, with coverage and mutants over their bars, at 1 ns. Since the bench is locked, this stays open until the bench is changed; the grade is not signed off.
 
-The grade's done-when asks for `SIGNOFF PASS` at all five levels from one clean `make signoff`. The clean rebuild of `5fb0a9d` gave it at four levels and `SIGNOFF OPEN` at `ecr_top_fast` on the rows above alone, with every own check passing; the latency check came in the next commits and ran in this build folder, not in that clean run.
+The grade's done-when asks for `SIGNOFF PASS` at all five levels from one clean `make signoff`. The clean rebuild of `aff9fb2` gave it at four levels and `SIGNOFF OPEN` at `ecr_top_fast` on the rows above alone, with every own check passing.
 
 Weaknesses, listed and not mended:
 
