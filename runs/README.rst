@@ -476,6 +476,16 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - flat 8 of 8 sessions pass; replaced by T11
+   * - ``fast_grade`` views on T10
+     - ``5fb0a9d``
+     - fast top T10, partition views rewritten from sign-off's extraction
+     - ``signoff run --only slack`` without the views' margin; views against flat by one timer
+     - pass
+     - 0
+     - +13.5 (FF, no margin)
+     - none
+     - not run
+     - views read hold at most +2.5 ps (FF) and +2.8 ps (SS) better than flat, against +5.9 and +13.8 ps before; margin cut to 0.92 and 3 ps
    * - ``fast_grade`` T11
      - ``5fb0a9d``
      - fast top, partition views from sign-off's extraction
