@@ -17,6 +17,7 @@ SIM_KIT_MODELS ?= $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platfor
 SIM_CELLS ?= $(SIM_BUILD)/cells
 SIM_SRAM_MODEL ?= tb/model/fakeregfile_128x64.sv
 SIM_MBIST_BENCH ?= tb/mbist_netlist_tb.sv
+SIM_MBIST_PERIOD ?= 1.0
 SIM_CLEAN_ARGS ?=
 SIM_DEFECT ?= 29
 SIM_DEFECT_EXPECT ?= $(SIM_DEFECT)
@@ -92,7 +93,7 @@ sim-latency-top: $(SIM_CELLS)/done
 # macro defective, so that each one is seen to be tested. Every run is judged, and any
 # miss fails the target.
 define mbist_run
-status=0; $(call simulate,mbist_netlist_tb,-f $(SIM_BUILD)/mbist/files.f $(2)) \
+status=0; $(call simulate,mbist_netlist_tb,-f $(SIM_BUILD)/mbist/files.f +period_ns=$(SIM_MBIST_PERIOD) $(2)) \
 	  > $(SIM_BUILD)/mbist/$(1).log 2>&1 || status=$$?; \
 	  scripts/sim_result.py mbist $$status $(SIM_BUILD)/mbist/$(1).log || missed=1;
 endef
