@@ -234,14 +234,13 @@ abort-checks: eco-src
 	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum check-placed-abort \
 	  $(ABORT_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
-# The same checks on the 1.2 GHz grade. The MBIST runs take the netlist
-# bench with its core clock at 1.2 GHz.
-FAST_MBIST_BENCH := build/fast/mbist_netlist_tb.sv
+# The same checks on the 1.2 GHz grade, with the core clock at 1.2 GHz in the
+# MBIST runs.
 FAST_CHECKS = SIM_BUILD=build/simchk_fast SIM_CELLS=build/simchk/cells \
   SIM_PARTITION_NETLIST=$(BUILD)/ecr_partition_fast/8_final.v SIM_TOP_NETLIST=$(BUILD)/ecr_top_fast/8_final.v \
   SIM_PARTITION_SCAN_REPORT=$(BUILD)/ecr_partition_fast/reports/scan_chains_stitched.rpt \
   SIM_TOP_SCAN_REPORT=$(BUILD)/ecr_top_fast/reports/scan_chains_stitched.rpt \
-  SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_fast.json)" SIM_MBIST_BENCH=$(FAST_MBIST_BENCH) \
+  SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_fast.json)" SIM_MBIST_PERIOD=0.8333 \
   SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top_fast.json)" SIM_LATENCY_PERIOD=0.8333 \
   FLAT_BUILD=build/flat_fast FLAT_TOP_NETLIST=$(BUILD)/ecr_top_fast/8_final.v FLAT_BLOCK_NETLIST=$(BUILD)/ecr_partition_fast/8_final.v \
   FLAT_TOP_SPEF='build/signoff/ecr_top_fast/parasitics/$$(corner).spef' \
@@ -249,14 +248,8 @@ FAST_CHECKS = SIM_BUILD=build/simchk_fast SIM_CELLS=build/simchk/cells \
   FLAT_SDC='flow/sdc/ecr_top_fast.$$(mode).sdc' SLEW_BLOCK_SDC='flow/sdc/ecr_partition_fast.$$(mode).sdc' \
   SLEW_BUILD=build/clock_slew_fast DROP_PARTITION=build/signoff/ecr_partition_fast DROP_TOP=build/signoff/ecr_top_fast
 
-# The bench's core clock toggles every 0.5 ns; the copy toggles every 0.41665 ns.
-$(FAST_MBIST_BENCH): tb/mbist_netlist_tb.sv
-	@mkdir -p $(dir $@)
-	sed 's/^\(  always #\)0\.5\( core_clk = ~core_clk;\)$$/\10.41665\2/' $< > $@
-	grep -q '^  always #0.41665 core_clk = ~core_clk;$$' $@ || (rm -f $@; echo "the MBIST bench's core clock line was not found"; exit 1)
-
 .PHONY: fast-checks
-fast-checks: fast-src $(FAST_MBIST_BENCH)
+fast-checks: fast-src
 	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
 	  check-placed-partition-fast check-placed-top-fast $(FAST_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 

@@ -16,7 +16,16 @@ module mbist_netlist_tb;
   logic fabric_clk = 1'b0;
   logic jtag_tck = 1'b0;
 
-  always #0.5 core_clk = ~core_clk;
+  real core_period = 1.0;
+
+  initial begin
+    real requested;
+    if ($value$plusargs("period_ns=%f", requested)) core_period = requested;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
 
   initial begin
     #0.35;
