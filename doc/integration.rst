@@ -376,7 +376,7 @@ Release 1.1 adds the stripe abort (``interface.rst``, section *Stripe abort (rel
 Release 1.2: the 1.2 GHz grade
 ------------------------------
 
-Release 1.2 runs ``core_clk`` at up to 1.2 GHz (0.8333 ns) in the mission and MBIST modes, with release 1.1's function (``interface.rst``, section *Speed grade at 1.2 GHz*). It is a layout of its own, ``ecr_top_fast`` with six copies of ``ecr_partition_fast`` (``make gds-top-fast``); releases 1.0 and 1.1 are unchanged. Its figures are in ``runs/fast_grade.rst`` and the README. A design that takes the block at 1.2 GHz must know the following.
+Release 1.2 runs ``core_clk`` at up to 1.2 GHz (0.8333 ns) in the mission and MBIST modes, with release 1.1's function (``interface.rst``, section *Speed grade at 1.2 GHz*). It is a layout of its own, ``ecr_top_fast`` with six copies of ``ecr_partition_fast`` (``make gds-top-fast``); releases 1.0 and 1.1 are unchanged. Its figures are in ``runs/fast_grade.rst`` and the README. Both levels of the grade are signed off: the clean rebuild of commit ``6cca990`` gave ``SIGNOFF PASS`` at ``ecr_partition_fast`` (28 checks) and ``ecr_top_fast`` (29 checks), with ``signoff run --release`` passing at both, and every own check passing on their layouts. A design that takes the block at 1.2 GHz must know the following.
 
 - Ports, pin order, outline (614 x 128 um), supply bumps, grid and clock entry are release 1.0's. The partition's outline is release 1.0's; its M3 straps stand every 3.6 um instead of 5.4 um, inside the partition only.
 - Constraints by mode are ``flow/sdc/ecr_top_fast.MODE.sdc``, which set the period and uncertainty and then read ``ecr_top.tcl``. Port budgets keep their absolute values, so at 0.8333 ns the ingress inputs leave 408 ps to the first register and the egress outputs 358 ps from the last. The crossings' one-cycle bound follows the core period (833 ps).

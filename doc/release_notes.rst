@@ -38,7 +38,7 @@ Release 1.1 lets software abort one stripe a write (``STRIPE_ABORT`` at 0x020, `
 
 The abort is a functional ECO on release 1.0's routed top. The RTL and testbench changes are patches in ``eco/``, and the ECO level ``ecr_top_abort`` is built from the released top's routed database (``make gds-abort``, `runs/abort_eco.rst <../runs/abort_eco.rst>`__).
 
-Release 1.1 is signed off. Its layout E24, built from commit ``a686f7a``, gives ``SIGNOFF PASS`` at ``ecr_top_abort`` (30 checks, recorded in ``runs/signoff.csv``), ``signoff run --release`` passes on it, and every one of the project's own checks passes on it. One ``make signoff`` from a clean checkout of ``a686f7a`` rebuilt all three levels bit for bit (the same DEF at each level as this build folder's) and gave ``SIGNOFF PASS`` at ``ecr_partition`` and ``ecr_top``. At ``ecr_top_abort`` its 30 other checks passed, and the record check failed only because that commit holds no record row yet (the row came in the next commit). The same checkout brought to ``35aa2e5`` (records and documents only) passed every own check of ``make signoff`` on both releases and gave ``SIGNOFF PASS`` at ``ecr_top_abort`` with the record. ``make handoff`` in that checkout built the hand-off views of all three levels. Later commits change only records and documents.
+Release 1.1 is signed off. Its layout E24, built from commit ``a686f7a``, gives ``SIGNOFF PASS`` at ``ecr_top_abort`` (30 checks, recorded in ``runs/signoff.csv``), ``signoff run --release`` passes on it, and every one of the project's own checks passes on it. One ``make signoff`` from a clean checkout of ``a686f7a`` rebuilt all three levels bit for bit (the same DEF at each level as this build folder's) and gave ``SIGNOFF PASS`` at ``ecr_partition`` and ``ecr_top``. At ``ecr_top_abort`` its 30 other checks passed, and the record check failed only because that commit holds no record row yet (the row came in the next commit). The same checkout brought to ``35aa2e5`` (records and documents only) passed every own check of ``make signoff`` on both releases and gave ``SIGNOFF PASS`` at ``ecr_top_abort`` with the record. ``make handoff`` in that checkout built the hand-off views of all three levels. Later commits change only records and documents, except the testbench's abort timing, which was corrected for other core periods (`runs/abort_phase.rst <../runs/abort_phase.rst>`__). At 1.0 ns its runs are cycle for cycle the earlier ones, and the clean rebuild of ``6cca990`` gave ``SIGNOFF PASS`` at ``ecr_top_abort`` with the same figures (bench 17 of 17, gate-level 24 of 24, mutants 93.3% and 85.0%).
 
 The release 1.1 figures are from run E24 of the ECO level, built in this build folder from commit ``a686f7a`` on release 1.0's layout as ``make`` rebuilt it, and signed off with ``--record`` (``SIGNOFF PASS``, 30 checks) and with ``--release`` (``SIGNOFF PASS``, 31 checks). The clean rebuild of ``a686f7a`` reproduced the same layouts and the same sign-off figures.
 
@@ -123,9 +123,11 @@ Release 1.2: the 1.2 GHz grade
 
 Release 1.2 is release 1.1's function with ``core_clk`` at 1.2 GHz (0.8333 ns, 25 ps setup uncertainty) in the func and MBIST modes. It is laid out as two levels of its own beside the released ones, which ``make`` still rebuilds unchanged: ``ecr_partition_fast`` from release 1.0's partition RTL, and ``ecr_top_fast``, a full implementation of release 1.1's top with the timing patch ``eco/fast/rtl.patch`` (``make gds-top-fast``, `runs/fast_grade.rst <../runs/fast_grade.rst>`__, ``doc/plan.rst`` section *Speed grade at 1.2 GHz*).
 
-Release 1.2 is not signed off. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``aff9fb2`` (layout T11; later commits change records and documents only) rebuilt all five levels, each DEF identical to this build folder's. It gave ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_top``, ``ecr_top_abort`` and ``ecr_partition_fast``, and ``SIGNOFF OPEN`` at ``ecr_top_fast``, where only the locked bench's two abort runs and the checks that need them stand open (``signoff/pending``). Every own check of the project, the latency check included, passed on all three releases in that run. An earlier clean rebuild of ``5fb0a9d``, before the latency check, gave the same DEFs and figures.
+Release 1.2 is signed off, from commit ``6cca990``. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of that commit rebuilt all five levels, each DEF identical to the build folder's (layout T11), and gave ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_top``, ``ecr_top_abort``, ``ecr_partition_fast`` and ``ecr_top_fast``. Every own check of the project, the latency check included, passed on all three releases in that run. On that rebuild ``signoff run --release`` passes at ``ecr_partition_fast`` (29 checks) and ``ecr_top_fast`` (30 checks), and ``make handoff`` builds the grade's views. Later commits change records and documents only.
 
-The release 1.2 figures are from the clean rebuilds of commits ``5fb0a9d`` and ``aff9fb2`` (layout T11, the same DEFs and figures), signed off with ``--record`` (``runs/signoff.csv``), unless the README's row names another run. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
+Until then the grade stood open on two bench runs, ``test=abort`` and ``test=abort_race``, and the gate-level, coverage and mutant runs that need them. The release 1.1 testbench planned an abort's cycle with two core cycles a fabric cycle, true only at 1.0 ns, and failed at 0.8333 ns on release 1.1's RTL as on the grade's. The testbench now predicts every edge from the clocks as simulated and measures the abort's latency at every phase of the core clock against the fabric clock (`runs/abort_phase.rst <../runs/abort_phase.rst>`__, row G21 of ``doc/design_review.rst``). At 1.0 ns its runs are the earlier ones cycle for cycle, so release 1.1's sign-off is unchanged. The earlier clean rebuilds of ``5fb0a9d`` and ``aff9fb2`` gave the same DEFs and layout figures.
+
+The release 1.2 figures are from the clean rebuild of commit ``6cca990`` (layout T11; the rebuilds of ``5fb0a9d`` and ``aff9fb2`` gave the same DEFs and figures), signed off with ``--record`` (``runs/signoff.csv``), unless the README's row names another run. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
 
 .. image:: ../runs/ecr_top_fast_route.png
    :alt: Routed fast top, layout T11
@@ -178,11 +180,7 @@ What the grade changed, and why:
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Standing in ``signoff/pending``, with the reason on each row:
-
-- ``ecr_top_fast`` bench runs ``test=abort`` and ``test=abort_race``, their four gate-level runs, and coverage and mutants, which need every run to pass. The locked bench plans an abort's cycle as ``core_cycle + 2 * (fabric cycles waited) + its measured latency``: two core cycles a fabric cycle holds only with the core clock at 1 GHz. At 0.8333 ns a fabric cycle is 2.4 core cycles, and the plan misses by one or two cycles. Release 1.1's unchanged RTL fails the same runs alike at 0.8333 ns, and the grade's RTL passes all 17 runs, with coverage and mutants over their bars, at 1 ns. Since the bench is locked, this stays open until the bench is changed; the grade is not signed off.
-
-The grade is complete when one clean ``make signoff`` gives ``SIGNOFF PASS`` at all five levels. The clean rebuild of ``aff9fb2`` gave it at four levels and ``SIGNOFF OPEN`` at ``ecr_top_fast`` on the rows above alone, with every own check passing.
+Nothing stands in ``signoff/pending``. The rows that stood there until the testbench was corrected named ``ecr_top_fast``'s bench runs ``test=abort`` and ``test=abort_race``, their four gate-level runs, coverage and mutants. The clean rebuild of ``6cca990`` ran each of them and passed: bench 17 of 17, gate-level 24 of 24, 98.8% of lines and 95.2% of branches, mutants 90.0% and 85.0% (control) at 0.8333 ns.
 
 Weaknesses, listed and not mended:
 
@@ -191,7 +189,9 @@ Weaknesses, listed and not mended:
 - The top's VSS drop has 0.046% left against its share (1.834% of 1.88%); the sum at 1.25 times the workload is within 3% with little to spare.
 - The partition is synthesized under release 1.0's constraints, so that its outline stays the released one; the layout's repairs meet the faster clock.
 - The latency check sends one single-beat shard at a time on an idle unit; latency under contention (a beat waiting behind others at its port or lane) is not measured.
-- The MBIST netlist runs take a copy of the locked MBIST bench with its core clock at 1.2 GHz, made by ``make`` with ``sed`` and checked to have changed exactly that line.
+- The MBIST netlist runs took a copy of the MBIST bench with its core clock at 1.2 GHz, made by ``make`` with ``sed`` and checked to have changed exactly that line. Mended: the bench takes its core period from ``+period_ns``, and the copy is gone (``runs/abort_phase.rst``).
+- The testbench measures the abort's latency and the register write's, since ``interface.rst`` gives none. An abort that is late as a whole, its check, response and drops all one cycle later, would be measured and pass; only a part of the abort out of step with the rest fails (a seeded late drop at the ports failed ``test=abort_race``).
+- The testbench lists the phases between the clocks from the 4,096 fabric edges after its first measurement. At a core period whose phases recur more slowly a later abort could meet a phase that was not measured; the testbench then fails the run rather than guess.
 - The views read hold up to 2.0 ps (FF) and 2.5 ps (SS) better than flat in one timer even from sign-off's extraction; the margin covers it, and the rest of the split (the top's slew at the pins against the views' tables) was not measured.
 - The layout tool's timer, in which the flat check runs, lowers a gate's early delay where its inputs switch together, and sign-off's timer does not: on the egress buffer's AO32x1 muxes sign-off reads hold up to 6.3 ps (FF) and 11.3 ps (SS) better than the flat check. The flat check is the stricter of the two there, and passes.
 - The views of releases 1.0 and 1.1 stay written from the layout tool's extraction (7.4% more wire capacitance than sign-off's on the released partition), so they read hold at their pins better than it is; those releases' flat checks pass.

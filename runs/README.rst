@@ -496,5 +496,15 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - the grade's layout; clean rebuilds of ``5fb0a9d`` and ``aff9fb2``: PASS at the other four levels, every own check passes, flat hold +14.9 ps in every mode
+   * - ``abort_phase``
+     - ``6cca990``
+     - testbench of releases 1.1 and 1.2
+     - abort cycles from the simulated clocks; clean rebuild, sign-off PASS at all five levels, recorded
+     - pass in every mode
+     - 0
+     - +14.9 (FF, grade); +7.0 (FF, release 1.1)
+     - none
+     - 0 router, DRC pass
+     - the same DEFs as T11 and E24; grade bench 17 of 17 and gate level 24 of 24 at 0.8333 ns
 
 Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T11; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.

@@ -147,3 +147,47 @@ Scratch runs of the testbench in the simulator that sign-off uses, built as sign
      - ``test=abort`` passes; ``test=abort_race`` fails with 20 errors (stopped), the first ``register 01c reads 0000011c, expected 0000011b`` and ``abort of stripe 28 applied at cycle 3915: ERROR response, expected OKAY``
 
 The seeded fault was a scratch copy of ``ecr_spine.sv`` and is not committed. An abort that is late as a whole, with its check, its response and the ports' drops all one cycle later, is not a fault that the testbench can see, since ``interface.rst`` gives no latency for the write and the testbench measures it.
+
+Sign-off
+--------
+
+With the corrected testbench and the grade's rows taken out of ``signoff/pending``, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``6cca990`` rebuilt all five levels (each DEF identical to the build folder's) and gave ``SIGNOFF PASS`` at every level, and every own check passed on all three releases. The figures recorded in ``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS ecr_partition: 28 passed
+   SIGNOFF PASS ecr_partition_fast: 28 passed
+   SIGNOFF PASS ecr_top: 29 passed
+   SIGNOFF PASS ecr_top_fast: 29 passed
+   SIGNOFF PASS ecr_top_abort: 30 passed
+   make signoff exit 0 after 5997 s
+
+   signoff run --release, on the same rebuild:
+   SIGNOFF PASS ecr_partition_fast: 29 passed
+   SIGNOFF PASS ecr_top_fast: 30 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, core period
+     - Bench
+     - Gate level
+     - Lines, branches
+     - Mutants, control
+   * - ``ecr_top_abort`` (release 1.1), 1.0 ns
+     - 17 of 17
+     - 24 of 24
+     - 98.8%, 95.2%
+     - 93.3%, 85.0% (release 1.1: the same)
+   * - ``ecr_top_fast`` (grade), 0.8333 ns
+     - 17 of 17
+     - 24 of 24
+     - 98.8%, 95.2%
+     - 90.0%, 85.0% (bars 85% and 70%)
+
+Before that run, ``signoff run --only design,bench,coverage,mutants,gatesim`` on the build folder gave the same counts at both levels, the grade's with every pending row reported as no longer failing.
+
+MBIST netlist bench
+-------------------
+
+``tb/mbist_netlist_tb.sv`` takes its core period from ``+period_ns`` (1.0 ns by default), and the grade's MBIST runs pass 0.8333. The copy that ``make`` wrote with ``sed`` for the grade is gone. The four runs on each release's final netlists (clean, macro 29, macros 12 and 41, all 48) gave logs equal to those of the copy at 0.8333 ns and of the bench at 1.0 ns.

@@ -99,6 +99,9 @@ Top
    * - clean rebuild of ``aff9fb2``
      - the same, with the latency check in ``make signoff``
      - The same five DEFs, verdicts and figures; the latency check passes on all three releases. 5,877 s.
+   * - clean rebuild of ``6cca990``
+     - the same, with the testbench's abort timing corrected and the grade's pending rows removed (``abort_phase.rst``)
+     - The same five DEFs and layout figures. SIGNOFF PASS at all five levels, ``ecr_top_fast`` with 29 checks (bench 17 of 17, gate level 24 of 24, 98.8% lines, 95.2% branches, mutants 90.0% and 85.0%); every own check passes on all three releases. 5,997 s. ``signoff run --release`` on this rebuild: PASS at ``ecr_partition_fast`` (29 checks) and ``ecr_top_fast`` (30 checks).
 
 Paths by group
 --------------

@@ -12,7 +12,7 @@ Release 1.1 adds the stripe abort as an ECO on release 1.0's routed top, and rel
 
 - final: the clean rebuild of `883ead6` (`runs/top_closure.rst`)
 - E24: the ECO level's layout, built from `a686f7a` (`runs/abort_eco.rst`)
-- T11: the grade's layout, clean rebuild of `aff9fb2` (`runs/fast_grade.rst`)
+- T11: the grade's layout, clean rebuild of `6cca990` (`runs/fast_grade.rst`, `runs/abort_phase.rst`); the earlier clean rebuilds of `5fb0a9d` and `aff9fb2` gave the same DEFs and layout figures
 
 "As 1.0" marks release 1.0's partition, which release 1.1 keeps. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
 
@@ -36,7 +36,7 @@ Release 1.1 adds the stripe abort as an ECO on release 1.0's routed top, and rel
 | Lockup latch on every partition and domain hop | every hop | 49: 48 between partitions and spine, 1 core to fabric | not measured (the ECO keeps release 1.0's latches) | not measured | scan shift simulation |
 | Scan shift, MBIST, four-state reset on the final netlists | every chain; MBIST passes clean and flags a defect (1.2: clean, one defect, a pair, all 48, at 1.2 GHz) | pass on 8 and 12 chains; MBIST clean, macro 29 read back alone, macros 12 and 41 exact map, all 48 flagged; reset passes | pass on the top's 12 chains; MBIST clean, one defect, a pair, all 48; reset of the 1.1 RTL | pass on 8 and 12 chains; MBIST at 1.2 GHz clean, macro 29, macros 12 and 41, all 48; reset of the grade's RTL | netlist checks |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass | pass at both levels | sign-off |
-| Tests | coverage and mutants over the bars; for 1.2 the release 1.1 bench, locked | top: 98.7% lines, 94.8% branches, mutants 100% and 85% (control); partition: 100%, 98.0%, 96.7% and 100% | bench 17 of 17, gate-level 24 of 24; 98.8% lines, 95.2% branches; mutants 93.3% and 85.0% (control) | 15 of 17 runs at 0.8333 ns, the abort runs failing as on release 1.1's RTL (pending); at 1 ns 17 of 17, 98.8% lines, 95.2% branches, mutants 90% and 85% (control) | sign-off; sign-off; sign-off, scratch run at 1 ns |
+| Tests | coverage and mutants over the bars | top: 98.7% lines, 94.8% branches, mutants 100% and 85% (control); partition: 100%, 98.0%, 96.7% and 100% | bench 17 of 17, gate-level 24 of 24; 98.8% lines, 95.2% branches; mutants 93.3% and 85.0% (control); the same with the corrected abort timing of the bench | top at 0.8333 ns: bench 17 of 17, gate-level 24 of 24; 98.8% lines, 95.2% branches; mutants 90.0% and 85.0% (control); partition: 100%, 98.0%, 96.7% and 100% | sign-off; E24 and clean rebuild of `6cca990`; clean rebuild of `6cca990` |
 | Partition views against flat timing, hold at the pins | for 1.2, not optimistic at any pin | within 8 ps at FF | as 1.0 | view minus flat at most +2.0 ps (FF) and +2.5 ps (SS) without the views' margin, at most -1.0 ps with it | views and flat netlists in one timer |
 
 The top's sign-off reads 0 ps of setup in every release, because the spine segments' lockup latches borrow time. The flat check gives the real margins.
@@ -45,9 +45,11 @@ The top's sign-off reads 0 ps of setup in every release, because the spine segme
 
 Release 1.0 is signed off. One `make signoff` from a clean checkout of commit `883ead6` gave `SIGNOFF PASS` at `ecr_partition` and `ecr_top`, every one of the project's own checks passed, and `signoff run --release` passes at both levels.
 
-Release 1.1 is signed off. Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` with `--record` (30 checks) and `--release` (31 checks) and passes every one of the project's own checks. A clean rebuild of `a686f7a` reproduced all three levels bit for bit. Nothing of releases 1.0 and 1.1 stands in `signoff/pending`.
+Release 1.1 is signed off. Its layout E24, built from commit `a686f7a`, gives `SIGNOFF PASS` at `ecr_top_abort` with `--record` (30 checks) and `--release` (31 checks) and passes every one of the project's own checks. A clean rebuild of `a686f7a` reproduced all three levels bit for bit. Its testbench now takes an abort's cycle from the clocks as simulated (`runs/abort_phase.rst`); at 1.0 ns every run is the earlier one cycle for cycle, and the clean rebuild of `6cca990` gave `SIGNOFF PASS` at `ecr_top_abort` with the same figures.
 
-Release 1.2 is not signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `aff9fb2` (layout T11) gave `SIGNOFF PASS` at `ecr_partition`, `ecr_top`, `ecr_top_abort` and `ecr_partition_fast`, and `SIGNOFF OPEN` at `ecr_top_fast`. The rows of `ecr_top_fast` in `signoff/pending` are the locked bench's two abort runs (`test=abort`, `test=abort_race`) and the checks that need them: their four gate-level runs, coverage and mutants. Every one of the project's own checks passed on all three releases in that run.
+Release 1.2 is signed off, from commit `6cca990`. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit rebuilt all five levels, each DEF identical to the build folder's (layout T11), and gave `SIGNOFF PASS` at `ecr_partition`, `ecr_top`, `ecr_top_abort`, `ecr_partition_fast` and `ecr_top_fast`; every one of the project's own checks passed on all three releases in the same run. On that rebuild `signoff run --release` passes at `ecr_partition_fast` (29 checks) and `ecr_top_fast` (30 checks), and `make handoff` builds the grade's views. CI (`.ci/run`, with an empty HOME) passed on `6cca990` in 1,164 s. Later commits change records and documents only.
+
+Nothing stands in `signoff/pending`.
 
 What each release changed and why, and its known weaknesses, are in [doc/release_notes.rst](doc/release_notes.rst). The run table is [runs/README.rst](runs/README.rst), with the run records beside it.
 
