@@ -309,5 +309,5 @@ The 1.2 GHz grade's plan (the last section of ``plan.rst``) was read against the
    * - G21
      - Found by the grade's sign-off bench, not by the review. The release 1.1 testbench planned an abort's cycle as ``core_cycle + 2 * (fabric cycles waited) + latency``, with the latency measured once from the core cycle of the address phase. That counts two core cycles a fabric cycle, which holds only at 1.0 ns. At 0.8333 ns a fabric cycle is 2.4 core cycles and the phase between the clocks changes from one fabric cycle to the next, so ``test=abort`` and ``test=abort_race`` missed their planned cycles by one or two on release 1.1's RTL as on the grade's. The plain register write's latency (``race_clear``) and the MBIST start's reference (``race_mbist_start``, counted from a TCK edge before the TAP scan) had the same fault.
      - high
-     - The testbench predicts every rising edge from the periods it measures in simulation. An abort's cycle is counted from the first core edge after the fabric edge that ends its address phase, and its latency is measured at every phase of the two clocks that occurs (four or five at 0.8333 ns and five or six at 0.9 ns, with the span that the latency sets, and one at 1.0 ns), a phase being where the core edges fall between the fabric edges up to the abort's cycle. A plan takes the first fabric edge whose predicted cycle leaves the case the lead it needs. The register write's latency is measured the same way, and the MBIST start is counted from the TCK edge that leaves Update-DR. At 1.0 ns every run is cycle for cycle the earlier one.
+     - The testbench predicts every rising edge from the periods it measures in simulation. An abort's cycle is counted from the first core edge after the fabric edge that ends its address phase, and its latency is measured at every phase of the two clocks that occurs (four or five at 0.8333 ns and five or six at 0.9 ns, with the span that the latency sets, and one at 1.0 ns), a phase being where the core edges fall between the fabric edges up to the abort's cycle. A plan takes the first fabric edge whose predicted cycle leaves the case enough cycles to place its beats ahead of the abort. The register write's latency is measured the same way, and the MBIST start is counted from the TCK edge that leaves Update-DR. At 1.0 ns every run is cycle for cycle the earlier one.
      - top ``test=abort``, ``test=abort_race`` of ``designs/ecr_top_abort.json`` (1.0 ns) and ``designs/ecr_top_fast.json`` (0.8333 ns), at RTL and gate level; scratch runs at 0.9 ns and with a seeded late abort (``runs/abort_phase.rst``)

@@ -27,7 +27,7 @@ The testbench measures the period of each clock from its rising edges as simulat
 - An abort's cycle is counted from the first core edge after the rising fabric edge that ends its address phase, plus a latency measured from that same reference.
 - The latency depends on the phase between the clocks, so it is measured at every phase that occurs, and each abort takes the latency of its own phase. We did not place every abort at one measured phase, because ``race_mbist_start`` sweeps its abort in steps of one fabric cycle against the MBIST start, and random traffic sends aborts at any fabric edge.
 - A phase is the number of core edges between the reference edge and each of the next N rising fabric edges, where N fabric cycles reach one core cycle past the first measured latency. Address phases of one phase see every edge of both clocks in the same order up to the abort's cycle. The phases are listed from the next 4,096 fabric edges, and the measurement of ``measure_abort_latency`` runs once for each. The testbench then checks that every measured latency lies inside the span that the phase compares, and fails an abort whose phase was not measured.
-- A plan takes the first fabric edge whose predicted cycle leaves the case its lead, as the old plan did at 1.0 ns.
+- A plan takes the first fabric edge whose predicted cycle leaves the case enough cycles to place its beats ahead of the abort, as the old plan did at 1.0 ns.
 - A plain register write's latency is measured the same way, at each phase, for ``race_clear``.
 - The MBIST start is counted from the first core edge after the TCK edge that leaves Update-DR, where ``doc/test_access.rst`` places the request. The first trial finds that edge's distance from the reference TCK edge, and later trials check that it is the same.
 
@@ -89,7 +89,7 @@ Every hunk of the change is in ``tb/ecr_top_tb.sv`` as the patch leaves it, and 
    * - 1199
      - The TAP process records the rising TCK edge that leaves Update-DR.
    * - 2341
-     - ``abort_plan`` steps over rising fabric edges, from the next one, until the predicted abort cycle leaves the lead; ``abort_wait`` is the number of edges stepped over, as before.
+     - ``abort_plan`` steps over rising fabric edges, from the next one, until the predicted abort cycle leaves room for the beats that the case places ahead of it; ``abort_wait`` is the number of edges stepped over, as before.
    * - 2381, 2410, 2440
      - The latency measurement becomes ``measure_abort_at``, which can wait for a given phase. Its beats are placed from the same core cycle as before; the latency is counted from the reference edge.
    * - 2450
@@ -165,6 +165,11 @@ With the corrected testbench and the grade's rows taken out of ``signoff/pending
    signoff run --release, on the same rebuild:
    SIGNOFF PASS ecr_partition_fast: 29 passed
    SIGNOFF PASS ecr_top_fast: 30 passed
+
+The layout is T11's, unchanged by this run:
+
+.. image:: ecr_top_fast_route.png
+   :alt: Routed fast top T11, six partitions around the spine
 
 .. list-table::
    :header-rows: 1
