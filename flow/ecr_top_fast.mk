@@ -1,4 +1,4 @@
-PARTITION_VIEWS := $(BUILD)/ecr_partition_fast
+PARTITION_VIEWS ?= $(BUILD)/ecr_partition_fast
 include flow/ecr_top.mk
 
 # CLOCK TREE

@@ -31,15 +31,25 @@ proc judge {rule problems {detail ""}} {
 }
 
 # SETTINGS
-# Reads the level's make include: NAME := VALUE, with or without export.
+# Reads the level's make includes in order, so that a later file overrides an
+# earlier one as make does: NAME := VALUE, with or without export, continued
+# over lines that end in a backslash.
 set settings [dict create]
-set file [open $::env(CHECK_SETTINGS)]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach settings_file $::env(CHECK_SETTINGS) {
+    if {![file readable $settings_file]} {
+        puts "FAIL inputs: the settings file $settings_file cannot be read"
+        exit 1
+    }
+    set file [open $settings_file]
+    set text [regsub -all {\\\n} [read $file] " "]
+    close $file
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*([:?]?)=\s*(.*?)\s*$} $line -> name operator value]
+            && !($operator eq "?" && [dict exists $settings $name])} {
+            dict set settings $name $value
+        }
     }
 }
-close $file
 
 proc setting {name} {
     if {![dict exists $::settings $name]} {
@@ -100,6 +110,21 @@ foreach inst [$block getInsts] {
         lappend physical $inst
     } else {
         lappend cells $inst
+    }
+}
+
+# Spare cells are known by name. They take room but are no part of the
+# design's function, so the size figures count them apart.
+set spares {}
+set design_cells $cells
+if {[setting SPARE_AREAS] ne ""} {
+    set design_cells {}
+    foreach inst $cells {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lappend design_cells $inst
+        }
     }
 }
 
@@ -164,24 +189,32 @@ if {$level eq "partition"} {
     if {$used < $utilization_start - 1.0 || $used > $utilization_most} {
         lappend problems [format "cells and macros fill %.1f%% of the core (%g to %g)" $used [expr {$utilization_start - 1.0}] $utilization_most]
     }
-    judge utilization $problems [format "%.1f%% %s, from a start of %g%%" $used [expr {$routed ? "routed" : "placed"}] $utilization_start]
+    set detail [format "%.1f%% %s, from a start of %g%%" $used [expr {$routed ? "routed" : "placed"}] $utilization_start]
+    if {[llength $spares]} {
+        append detail [format ", with the %d spare cells' %.1f um2 counted in since they take room" [llength $spares] [area $spares]]
+    }
+    judge utilization $problems $detail
 }
 
 # SLVT SHARE
 set problems {}
 set slvt 0
-foreach inst $cells {
+foreach inst $design_cells {
     if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
         incr slvt
     }
 }
-set share [expr {[llength $cells] ? 100.0 * $slvt / [llength $cells] : 0.0}]
-if {![llength $cells]} {
+set share [expr {[llength $design_cells] ? 100.0 * $slvt / [llength $design_cells] : 0.0}]
+if {![llength $design_cells]} {
     lappend problems "no standard cells placed"
 } elseif {$share > $slvt_share_most} {
-    lappend problems [format "%d of %d cells are SLVT (%.1f%%, at most %g%%)" $slvt [llength $cells] $share $slvt_share_most]
+    lappend problems [format "%d of %d cells are SLVT (%.1f%%, at most %g%%)" $slvt [llength $design_cells] $share $slvt_share_most]
 }
-judge slvt_share $problems [format "%.1f%% of %d cells" $share [llength $cells]]
+set detail [format "%.1f%% of %d cells" $share [llength $design_cells]]
+if {[llength $spares]} {
+    append detail ", [llength $spares] spare cells apart"
+}
+judge slvt_share $problems $detail
 
 # PIN SIDES
 proc side_of {bterm} {
@@ -246,6 +279,7 @@ judge pin_sides $problems "[llength [$block getBTerms]] pins"
 
 # MACROS
 set problems {}
+set pin_channels {}
 set sram_master fakeregfile_128x64
 if {$level eq "partition"} {
     # Each macro's pins lie on its west edge before orientation. The two macros of a
@@ -294,6 +328,9 @@ if {$level eq "partition"} {
             }
             if {$gap > 0 && $gap <= $channel_most} {
                 set facing $other
+                if {[dict get $pin_side $orient] eq "east"} {
+                    lappend pin_channels [list [$box xMax] [$box yMin] [$other_box xMin] [$box yMax]]
+                }
             }
         }
         if {$facing eq ""} {
@@ -705,6 +742,300 @@ if {[llength $lengths]} {
     set detail [format "%d chains of %d to %d flops, longest hop %.1f um" [llength $lengths] $shortest $longest $longest_hop]
 }
 judge scan_chains $problems $detail
+
+# SPARE CELLS
+# Clusters are planned as the insertion step plans them: the centres of an
+# even grid of columns x rows over each logic area, named spare_<area><NN>.
+proc inside_any {x y boxes} {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {[setting SPARE_AREAS] ne ""} {
+    set problems {}
+    set mix [setting SPARE_MIX]
+    set tie_master [setting SPARE_TIE]
+    set clocks [setting SPARE_CLOCKS]
+    set reach [setting SPARE_REACH]
+    set drift_most [setting SPARE_DRIFT]
+    set areas [setting SPARE_AREAS]
+    foreach name {SPARE_MIX SPARE_TIE SPARE_CLOCKS SPARE_REACH SPARE_DRIFT} {
+        if {[setting $name] eq ""} {
+            lappend problems "$name is not set"
+        }
+    }
+    if {[llength $areas] % 7 != 0 || [llength $clocks] % 2 != 0} {
+        lappend problems "SPARE_AREAS needs seven words an area and SPARE_CLOCKS two"
+        set areas {}
+        set clocks {}
+    }
+    foreach {area x0 y0 x1 y1 columns rows} $areas {
+        foreach number [list $x0 $y0 $x1 $y1] {
+            if {![string is double -strict $number]} {
+                lappend problems "SPARE_AREAS gives '$number' for a corner of $area"
+                set areas {}
+            }
+        }
+        if {![string is integer -strict $columns] || ![string is integer -strict $rows] || $columns < 1 || $rows < 1} {
+            lappend problems "SPARE_AREAS gives $columns x $rows clusters for $area"
+            set areas {}
+        }
+    }
+    foreach name {SPARE_REACH SPARE_DRIFT} {
+        if {[setting $name] ne "" && ![string is double -strict [setting $name]]} {
+            lappend problems "$name is '[setting $name]', not a length in um"
+            set reach 0
+            set drift_most 0
+        }
+    }
+
+    # Planned sites
+    set sites {}
+    foreach {area x0 y0 x1 y1 columns rows} $areas {
+        if {![dict exists $clocks $area]} {
+            lappend problems "SPARE_CLOCKS names no clock for the area $area"
+        }
+        set index 0
+        for {set row 0} {$row < $rows} {incr row} {
+            for {set column 0} {$column < $columns} {incr column} {
+                set x [expr {round(($x0 + ($column + 0.5) * ($x1 - $x0) / $columns) * $dbu)}]
+                set y [expr {round(($y0 + ($row + 0.5) * ($y1 - $y0) / $rows) * $dbu)}]
+                lappend sites [list [format "spare_%s%02d" $area $index] $area $x $y]
+                incr index
+            }
+        }
+    }
+
+    # Keep-outs of the sites
+    set halo [expr {[string is double -strict [setting MACRO_ROW_HALO]] ? round([setting MACRO_ROW_HALO] * $dbu) : 0}]
+    set macro_boxes {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [$inst getName]]
+    }
+    set fences {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] eq "EXCLUSIVE"} {
+            foreach box [$region getBoundaries] {
+                lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    # The west margin at the top holds only the ties beside the west
+    # partition's pins, so it needs no spares.
+    set west_margin {}
+    if {$level eq "top" && [llength $partitions]} {
+        set first [[lindex $partitions 0] getBBox]
+        set west_margin [list [list [$die xMin] [$first yMin] [$first xMin] [$first yMax]]]
+    }
+
+    # Clusters
+    set members [dict create]
+    foreach site $sites {
+        dict set members [lindex $site 0] {}
+    }
+    foreach inst $spares {
+        set name [$inst getName]
+        set found ""
+        foreach site $sites {
+            if {[string first "[lindex $site 0]_" $name] == 0} {
+                set found [lindex $site 0]
+            }
+        }
+        if {$found eq ""} {
+            lappend problems "$name belongs to no planned cluster"
+        } else {
+            dict lappend members $found $inst
+        }
+    }
+
+    set clusters {}
+    set worst_drift 0.0
+    set worst_drift_cluster ""
+    set cluster_lines {}
+    foreach site $sites {
+        lassign $site cluster area site_x site_y
+        set insts [dict get $members $cluster]
+
+        foreach box $macro_boxes {
+            if {[inside_any $site_x $site_y [list $box]]} {
+                lappend problems "the site of $cluster lies in [lindex $box 4] or its halo"
+            }
+        }
+        if {[inside_any $site_x $site_y $fences]} {
+            lappend problems "the site of $cluster lies in a channel fence"
+        }
+        if {[inside_any $site_x $site_y $pin_channels]} {
+            lappend problems "the site of $cluster lies in a pin channel"
+        }
+        if {![llength $insts]} {
+            lappend problems "$cluster is missing"
+            continue
+        }
+
+        set masters [lsort [lmap inst $insts {[$inst getMaster] getName}]]
+        if {$masters ne [lsort $mix]} {
+            set extra $masters
+            set lacking {}
+            foreach master $mix {
+                set at [lsearch -exact $extra $master]
+                if {$at < 0} {
+                    lappend lacking $master
+                } else {
+                    set extra [lreplace $extra $at $at]
+                }
+            }
+            lappend problems "$cluster differs from SPARE_MIX ([expr {[llength $extra] ? "has [join $extra {, }]" : "has nothing extra"}],\
+                [expr {[llength $lacking] ? "lacks [join $lacking {, }]" : "lacks nothing"}])"
+        }
+
+        set sum_x 0.0
+        set sum_y 0.0
+        set tie_net NULL
+        foreach inst $insts {
+            set master_name [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_R $master_name]} {
+                lappend problems "[$inst getName] is a $master_name, not RVT"
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend problems "[$inst getName] is [$inst getPlacementStatus], not FIXED"
+            }
+            lassign [centre [$inst getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {$master_name eq $tie_master} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set tie_net [$iterm getNet]
+                    }
+                }
+            }
+        }
+        set centre_x [expr {$sum_x / [llength $insts]}]
+        set centre_y [expr {$sum_y / [llength $insts]}]
+        set drift [um [expr {hypot($centre_x - $site_x, $centre_y - $site_y)}]]
+        if {$drift > $drift_most} {
+            lappend problems [format "%s lies %.2f um from its site (at most %g)" $cluster $drift $drift_most]
+        }
+        if {$drift >= $worst_drift} {
+            set worst_drift $drift
+            set worst_drift_cluster $cluster
+        }
+        lappend clusters [list $cluster $centre_x $centre_y]
+        lappend cluster_lines [format "%s %.3f %.3f %.3f %.3f %.3f" $cluster [um $site_x] [um $site_y] [um $centre_x] [um $centre_y] $drift]
+
+        # A cluster planned in a region stays in its group.
+        set site_region NULL
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$site_x >= [$box xMin] && $site_x < [$box xMax] && $site_y >= [$box yMin] && $site_y < [$box yMax]} {
+                    set site_region $region
+                }
+            }
+        }
+        if {$site_region ne "NULL"} {
+            foreach inst $insts {
+                if {[$inst getRegion] ne $site_region} {
+                    lappend problems "[$inst getName] is outside the group of [$site_region getName], where its cluster is planned"
+                }
+            }
+        }
+
+        # The flop's data input is tied, and its clock comes from its area's port.
+        set clock_port [expr {[dict exists $clocks $area] ? [dict get $clocks $area] : ""}]
+        foreach inst $insts {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL"} {
+                continue
+            }
+            set data_pin [$inst findITerm D]
+            if {$tie_net eq "NULL" || $data_pin eq "NULL" || [$data_pin getNet] ne $tie_net} {
+                lappend problems "[$inst getName] has its D off the tie net of $cluster"
+            }
+            set root [clock_root $inst]
+            if {$root ne $clock_port} {
+                lappend problems "[$inst getName] is clocked from '$root', not $clock_port"
+            }
+        }
+    }
+
+    # Reach: every logic cell within SPARE_REACH of a cluster, but for those in
+    # channel fences, in pin channels and in the top's west margin.
+    set left_out [dict create fence 0 pin_channel 0 west_margin 0]
+    set left_lines {}
+    set reach_lines {}
+    set beyond 0
+    set worst_reach 0.0
+    set worst_cell ""
+    foreach inst $design_cells {
+        lassign [centre [$inst getBBox]] x y
+        set place ""
+        if {[inside_any $x $y $fences]} {
+            set place fence
+        } elseif {[inside_any $x $y $pin_channels]} {
+            set place pin_channel
+        } elseif {[inside_any $x $y $west_margin]} {
+            set place west_margin
+        }
+        if {$place ne ""} {
+            dict incr left_out $place
+            lappend left_lines [format "%s %.3f %.3f %s" [$inst getName] [um $x] [um $y] $place]
+            continue
+        }
+        set nearest ""
+        set least ""
+        foreach cluster $clusters {
+            lassign $cluster name cluster_x cluster_y
+            set gap [expr {hypot($x - $cluster_x, $y - $cluster_y)}]
+            if {$least eq "" || $gap < $least} {
+                set least $gap
+                set nearest $name
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        set least [um $least]
+        lappend reach_lines [list [$inst getName] [um $x] [um $y] $nearest $least]
+        if {$least > $reach} {
+            incr beyond
+        }
+        if {$least >= $worst_reach} {
+            set worst_reach $least
+            set worst_cell [$inst getName]
+        }
+    }
+    if {![llength $clusters]} {
+        lappend problems "no cluster is placed"
+    } elseif {$beyond} {
+        lappend problems [format "%d logic %s further than %g um from a cluster, up to %.1f um (%s)" \
+            $beyond [expr {$beyond == 1 ? "cell lies" : "cells lie"}] $reach $worst_reach $worst_cell]
+    }
+
+    if {[info exists ::env(CHECK_SPARE_REPORT)] && $::env(CHECK_SPARE_REPORT) ne ""} {
+        set report [open $::env(CHECK_SPARE_REPORT) w]
+        puts $report "# cluster planned_x_um planned_y_um centre_x_um centre_y_um drift_um"
+        puts $report [join $cluster_lines "\n"]
+        puts $report "# cell x_um y_um nearest_cluster distance_um"
+        foreach line [lsort -real -decreasing -index 4 $reach_lines] {
+            puts $report [format "%s %.3f %.3f %s %.3f" {*}$line]
+        }
+        puts $report "# left out: cell x_um y_um place"
+        puts $report [join $left_lines "\n"]
+        close $report
+    }
+
+    judge spares $problems [format "%d clusters of %d cells, worst drift %.2f um (%s), worst reach %.1f um at %s, %d logic cells measured,\
+        %d left out (%d in channel fences, %d in pin channels, %d in the west margin)" \
+        [llength $clusters] [llength $spares] $worst_drift $worst_drift_cluster $worst_reach $worst_cell [llength $reach_lines] \
+        [tcl::mathop::+ {*}[dict values $left_out]] [dict get $left_out fence] [dict get $left_out pin_channel] [dict get $left_out west_margin]]
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -10,16 +10,41 @@ mend_route
 detailed_route -check_only -output_drc $reports/route_check.rpt
 
 # A marker that stays beside a macro pin keeps the wire that caused it, so
-# the nets that it names are routed again from their global routes.
+# the nets that it names are routed again from their global routes, with the
+# nets of every pin within 2 um of it, whose wires took the way out.
 set check [open $reports/route_check.rpt]
+set text [read $check]
+close $check
 set marked {}
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $check]] {
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $marked} {
     lappend marked $name
   }
 }
-close $check
+set reach [expr {2 * $dbu}]
+foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+  set left [expr {round($x1 * $dbu) - $reach}]
+  set bottom [expr {round($y1 * $dbu) - $reach}]
+  set right [expr {round($x2 * $dbu) + $reach}]
+  set top [expr {round($y2 * $dbu) + $reach}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getName] in $marked} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin xMax] >= $left && [$pin xMin] <= $right && [$pin yMax] >= $bottom && [$pin yMin] <= $top} {
+        lappend marked [$net getName]
+      }
+    }
+  }
+}
 if {[llength $marked]} {
   puts "routing again: $marked"
   global_route -start_incremental

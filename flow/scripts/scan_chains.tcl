@@ -80,16 +80,17 @@ proc stitch {head_net insts tail_kind tail_name} {
   $tail disconnect
   $tail connect $previous
 
-  # A tie cell that drove the scan output in the RTL goes with its net.
+  # A tie cell that drove the scan output in the RTL goes with its net. When
+  # the chains are stitched again, the old tail's net stays with the flop that
+  # drove it, which now lies elsewhere on a chain.
   if {$old_net ne "NULL" && $old_net ne $previous && [llength [$old_net getBTerms]] == 0} {
     set iterms [$old_net getITerms]
-    if {[llength $iterms] <= 1} {
-      foreach iterm $iterms {
-        set driver [$iterm getInst]
-        if {[string match "TIE*" [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
+    set tied [expr {[llength $iterms] == 1
+      && [string match "TIE*" [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+    if {$tied} {
+      odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    }
+    if {$tied || [llength $iterms] == 0} {
       odb::dbNet_destroy $old_net
     }
   }

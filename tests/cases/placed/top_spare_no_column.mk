@@ -1,0 +1,1 @@
+export SPARE_AREAS := spine 272 8 322 128 2 1
