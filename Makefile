@@ -26,7 +26,7 @@ all: abstract-partition picture-partition gds-top picture-top
 ci-flow: place-partition
 
 # The top is not placed in CI, so its early check reads its netlist.
-ci: bench-partition bench-top bench-abort ci-flow equiv-partition check-placed-partition early-partition early-top
+ci: bench-partition bench-top bench-abort ci-flow equiv-partition check-placed-partition placed-cases early-partition early-top
 
 model:
 	$(MAKE) -C models
@@ -51,10 +51,12 @@ $(addsuffix -top,$(filter-out clean,$(TOP_ALONE))):
 # documents and a chain map of the same layouts.
 HANDOFF := build/handoff
 handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstract-abort \
-  gds-partition-fast abstract-partition-fast gds-top-fast abstract-top-fast $(SIM_CELLS)/done
+  gds-partition-fast abstract-partition-fast gds-top-fast abstract-top-fast \
+  gds-partition-spare abstract-partition-spare gds-top-metal abstract-top-metal $(SIM_CELLS)/done
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/doc
 	@for release in ecr_partition:ecr_partition:ecr_partition ecr_top:ecr_top:ecr_top ecr_top_abort:ecr_top:ecr_top \
-	  ecr_partition_fast:ecr_partition:ecr_partition_fast ecr_top_fast:ecr_top:ecr_top_fast; do \
+	  ecr_partition_fast:ecr_partition:ecr_partition_fast ecr_top_fast:ecr_top:ecr_top_fast \
+	  ecr_partition_spare:ecr_partition:ecr_partition_fast ecr_top_metal:ecr_top:ecr_top_fast; do \
 	  folder=$${release%%:*}; constraints=$${release##*:}; level=$${release#*:}; level=$${level%%:*}; \
 	  from=$(BUILD)/$$folder; out=$(HANDOFF)/$$folder; mkdir -p $$out/sdc; \
 	  cp $$from/8_final.gds $$out/$$level.gds && \
@@ -91,6 +93,7 @@ handoff: gds-partition abstract-partition gds-top abstract-top gds-abort abstrac
 	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out $(HANDOFF)/doc/chain_map.rst
 	scripts/chain_map.py $(CHAIN_MAP_ABORT_INPUTS) --out $(HANDOFF)/doc/chain_map_release_1_1.rst
 	scripts/chain_map.py $(CHAIN_MAP_FAST_INPUTS) --out $(HANDOFF)/doc/chain_map_release_1_2.rst
+	scripts/chain_map.py $(CHAIN_MAP_METAL_INPUTS) --out $(HANDOFF)/doc/chain_map_release_1_3.rst
 	cp doc/interface.rst doc/integration.rst doc/test_access.rst $(HANDOFF)/doc/
 
 # RELEASE 1.1 SOURCES
@@ -178,6 +181,63 @@ bench-top-fast: fast-src
 $(addsuffix -top-fast,$(FAST_STAGES)): fast-src abstract-partition-fast gds-partition-fast
 	$(MAKE) $(FAST_TOP_LEVEL) $(@:-top-fast=)
 
+# RELEASE 1.3 BASE LAYERS
+# The grade's partition and top laid out again with spare cells, from the
+# grade's sources, constraints, floorplan, grid, clock and chains.
+SPARE_PARTITION_LEVEL = DESIGN=ecr_partition FLOW_CONFIG=flow/ecr_partition_spare.mk RESULTS_DIR=$(BUILD)/ecr_partition_spare \
+  SDC_FILE=flow/sdc/ecr_partition_fast.func.sdc SIGNOFF_NAME=ecr_partition_spare SYNTH_SDC=flow/sdc/ecr_partition.func.sdc \
+  CHECK_SETTINGS="flow/ecr_partition.mk flow/ecr_partition_spare.mk"
+SPARE_TOP_LEVEL = DESIGN=ecr_top FLOW_CONFIG=flow/ecr_top_spare.mk RESULTS_DIR=$(BUILD)/ecr_top_spare \
+  RTL_FILES="$(shell scripts/design_files designs/ecr_top_spare.json)" RTL_INCLUDE_DIRS=$(FAST_SRC)/rtl \
+  SDC_FILE=flow/sdc/ecr_top_fast.func.sdc SIGNOFF_NAME=ecr_top_spare \
+  CHECK_SETTINGS="flow/ecr_top.mk flow/ecr_top_spare.mk"
+
+.PHONY: $(addsuffix -partition-spare,$(FAST_STAGES)) $(addsuffix -top-spare,$(FAST_STAGES)) bench-partition-spare bench-top-spare
+bench-partition-spare:
+	$(MAKE) $(SPARE_PARTITION_LEVEL) bench
+
+$(addsuffix -partition-spare,$(FAST_STAGES)):
+	$(MAKE) $(SPARE_PARTITION_LEVEL) $(@:-partition-spare=)
+
+bench-top-spare: fast-src
+	$(MAKE) $(SPARE_TOP_LEVEL) bench
+
+$(addsuffix -top-spare,$(FAST_STAGES)): fast-src abstract-partition-spare gds-partition-spare
+	$(MAKE) $(SPARE_TOP_LEVEL) $(@:-top-spare=)
+
+# RELEASE 1.3 SOURCES
+# Release 1.3 is the grade with ID and IDCODE corrected: the grade's sources
+# with the patches in eco/metal/ applied after the grade's own.
+METAL_SRC := build/metal/src
+METAL_PATCHES := $(FAST_PATCHES) eco/metal/rtl.patch eco/metal/tb.patch
+
+.PHONY: metal-src
+metal-src: $(METAL_SRC)/done
+
+$(METAL_SRC)/done: $(METAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/model/*.sv)
+	rm -rf $(METAL_SRC); mkdir -p $(METAL_SRC)
+	cp -r rtl tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+	  if test -s $$patch; then patch -d $(METAL_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; \
+	done
+	touch $@
+
+# RELEASE 1.3 LAYOUT
+# ID and IDCODE are corrected on the spare-cell base's routed database, from
+# its spare cells and with its base layers and held masks unchanged.
+METAL_LEVEL = DESIGN=ecr_top FLOW_CONFIG=flow/ecr_top_metal.mk RESULTS_DIR=$(BUILD)/ecr_top_metal METAL_BASE=$(BUILD)/ecr_top_spare \
+  RTL_FILES="$(shell scripts/design_files designs/ecr_top_metal.json)" RTL_INCLUDE_DIRS=$(METAL_SRC)/rtl \
+  SDC_FILE=flow/sdc/ecr_top_fast.func.sdc SIGNOFF_NAME=ecr_top_metal SYNTH_LIKE=$(BUILD)/ecr_top_spare/synth_choices.txt \
+  CHECK_SETTINGS="flow/ecr_top.mk flow/ecr_top_spare.mk"
+METAL_STAGES := synth metal gds abstract signoff check-placed
+
+.PHONY: $(addsuffix -top-metal,$(METAL_STAGES)) bench-top-metal
+bench-top-metal: metal-src
+	$(MAKE) $(METAL_LEVEL) bench
+
+$(addsuffix -top-metal,$(METAL_STAGES)): metal-src gds-top-spare
+	$(MAKE) $(METAL_LEVEL) $(@:-top-metal=)
+
 # CHAIN MAP
 # The test access description's chain map, from the current layouts of both levels.
 CHAIN_MAP_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_chains.rpt \
@@ -189,6 +249,11 @@ CHAIN_MAP_ABORT_INPUTS = --partition-report $(BUILD)/ecr_partition/reports/scan_
   --partition-netlist $(BUILD)/ecr_partition/8_final.v --partition-def $(BUILD)/ecr_partition/8_final.def \
   --top-report $(BUILD)/ecr_top_abort/reports/scan_chains_stitched.rpt --top-netlist $(BUILD)/ecr_top_abort/8_final.v \
   --top-def $(BUILD)/ecr_top_abort/8_final.def --cells $(SIM_CELLS)
+
+CHAIN_MAP_METAL_INPUTS = --partition-report $(BUILD)/ecr_partition_spare/reports/scan_chains.rpt \
+  --partition-netlist $(BUILD)/ecr_partition_spare/8_final.v --partition-def $(BUILD)/ecr_partition_spare/8_final.def \
+  --top-report $(BUILD)/ecr_top_spare/reports/scan_chains.rpt --top-netlist $(BUILD)/ecr_top_metal/8_final.v \
+  --top-def $(BUILD)/ecr_top_metal/8_final.def --cells $(SIM_CELLS)
 
 CHAIN_MAP_FAST_INPUTS = --partition-report $(BUILD)/ecr_partition_fast/reports/scan_chains.rpt \
   --partition-netlist $(BUILD)/ecr_partition_fast/8_final.v --partition-def $(BUILD)/ecr_partition_fast/8_final.def \
@@ -205,9 +270,9 @@ chain-map: $(SIM_CELLS)/done
 # one run lists every miss.
 .PHONY: signoff-releases signoff-fast
 signoff: $(SRAM_POWER_VIEW)
-	$(MAKE) -j 2 signoff-releases signoff-fast
+	$(MAKE) -j 3 signoff-releases signoff-fast signoff-spare
 	$(MAKE) -k sim-checks sim-latency-top flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
-	  abort-checks fast-checks SIM_STAGE=8_final CHECK_STAGE=8_final \
+	  abort-checks fast-checks spare-checks metal-checks SIM_STAGE=8_final CHECK_STAGE=8_final \
 	  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top.json)" SIM_LATENCY_PERIOD=1.0
 
 signoff-releases:
@@ -215,9 +280,16 @@ signoff-releases:
 	$(MAKE) -j 1 signoff-top
 	$(MAKE) -j 1 signoff-abort
 
+# The base layers of release 1.3 are signed off before its metal change,
+# whose top reads the partition's sign-off report.
 signoff-fast:
 	$(MAKE) -j 1 signoff-partition-fast
 	$(MAKE) -j 1 signoff-top-fast
+
+signoff-spare:
+	$(MAKE) -j 1 signoff-partition-spare
+	$(MAKE) -j 1 signoff-top-spare
+	$(MAKE) -j 1 signoff-top-metal
 
 # The same checks on release 1.1, whose partition is release 1.0's.
 ABORT_CHECKS = SIM_BUILD=build/simchk_abort SIM_CELLS=build/simchk/cells \
@@ -252,6 +324,43 @@ FAST_CHECKS = SIM_BUILD=build/simchk_fast SIM_CELLS=build/simchk/cells \
 fast-checks: fast-src
 	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
 	  check-placed-partition-fast check-placed-top-fast $(FAST_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
+
+# The same checks on the base layers of release 1.3 and on release 1.3, with
+# the core clock at 1.2 GHz in the MBIST runs. Release 1.3's MBIST bench reads
+# the new IDCODE, and its placed-design check holds the spares of the base.
+SPARE_CHECKS = SIM_BUILD=build/simchk_spare SIM_CELLS=build/simchk/cells \
+  SIM_PARTITION_NETLIST=$(BUILD)/ecr_partition_spare/8_final.v SIM_TOP_NETLIST=$(BUILD)/ecr_top_spare/8_final.v \
+  SIM_PARTITION_SCAN_REPORT=$(BUILD)/ecr_partition_spare/reports/scan_chains_stitched.rpt \
+  SIM_TOP_SCAN_REPORT=$(BUILD)/ecr_top_spare/reports/scan_chains_stitched.rpt \
+  SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_spare.json)" SIM_MBIST_PERIOD=0.8333 \
+  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top_spare.json)" SIM_LATENCY_PERIOD=0.8333 \
+  FLAT_BUILD=build/flat_spare FLAT_TOP_NETLIST=$(BUILD)/ecr_top_spare/8_final.v FLAT_BLOCK_NETLIST=$(BUILD)/ecr_partition_spare/8_final.v \
+  FLAT_TOP_SPEF='build/signoff/ecr_top_spare/parasitics/$$(corner).spef' \
+  FLAT_BLOCK_SPEF='build/signoff/ecr_partition_spare/parasitics/$$(corner).spef' \
+  FLAT_SDC='flow/sdc/ecr_top_fast.$$(mode).sdc' SLEW_BLOCK_SDC='flow/sdc/ecr_partition_fast.$$(mode).sdc' \
+  SLEW_BUILD=build/clock_slew_spare DROP_PARTITION=build/signoff/ecr_partition_spare DROP_TOP=build/signoff/ecr_top_spare
+
+METAL_CHECKS = SIM_BUILD=build/simchk_metal SIM_CELLS=build/simchk/cells \
+  SIM_PARTITION_NETLIST=$(BUILD)/ecr_partition_spare/8_final.v SIM_TOP_NETLIST=$(BUILD)/ecr_top_metal/8_final.v \
+  SIM_PARTITION_SCAN_REPORT=$(BUILD)/ecr_partition_spare/reports/scan_chains_stitched.rpt \
+  SIM_TOP_SCAN_REPORT=$(BUILD)/ecr_top_spare/reports/scan_chains_stitched.rpt \
+  SIM_RESET_TOP_FILES="$(shell scripts/design_files designs/ecr_top_metal.json)" SIM_MBIST_PERIOD=0.8333 \
+  SIM_MBIST_BENCH=$(METAL_SRC)/tb/mbist_netlist_tb.sv \
+  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top_metal.json)" SIM_LATENCY_PERIOD=0.8333 \
+  FLAT_BUILD=build/flat_metal FLAT_TOP_NETLIST=$(BUILD)/ecr_top_metal/8_final.v FLAT_BLOCK_NETLIST=$(BUILD)/ecr_partition_spare/8_final.v \
+  FLAT_TOP_SPEF='build/signoff/ecr_top_metal/parasitics/$$(corner).spef' \
+  FLAT_BLOCK_SPEF='build/signoff/ecr_partition_spare/parasitics/$$(corner).spef' \
+  FLAT_SDC='flow/sdc/ecr_top_fast.$$(mode).sdc' SLEW_BLOCK_SDC='flow/sdc/ecr_partition_fast.$$(mode).sdc' \
+  SLEW_BUILD=build/clock_slew_metal DROP_PARTITION=build/signoff/ecr_partition_spare DROP_TOP=build/signoff/ecr_top_metal
+
+.PHONY: spare-checks metal-checks
+spare-checks: fast-src
+	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
+	  check-placed-partition-spare check-placed-top-spare $(SPARE_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
+
+metal-checks: metal-src
+	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
+	  check-placed-top-metal $(METAL_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
 # The partition's and the top's static drop add up on each rail.
 DROP_PARTITION ?= build/signoff/ecr_partition
@@ -342,9 +451,9 @@ pdn_inputs := $(R)/3_scan.odb flow/scripts/pdn.tcl $(PDN_TCL) $(PDN_POST_TCL) $(
 pdn_settings := $(layout_settings) $(PDN_SETTINGS)
 
 place_inputs := $(R)/4_pdn.odb flow/scripts/place.tcl flow/scripts/fences.tcl flow/scripts/scan_chains.tcl \
-  $(SCAN_STITCH_TCL) $(SCAN_PARTITION_REPORT) $(FENCED_TIES_TCL) $(layout_scripts)
+  $(SCAN_STITCH_TCL) $(SCAN_PARTITION_REPORT) $(FENCED_TIES_TCL) $(layout_scripts) $(SPARE_STITCH_TCL)
 place_settings := $(layout_settings) MAX_WIRE_LENGTH UNCONSTRAINED_ENDPOINTS PLACE_DENSITY SETUP_MARGIN TIE_GAP FENCED_TIES_TCL PORT_BUFFER SCAN_CHAINS SCAN_COLUMN \
-  SCAN_STITCH_TCL SCAN_LOCKUP_CELL $(SCAN_STITCH_SETTINGS)
+  SCAN_STITCH_TCL SCAN_LOCKUP_CELL $(SCAN_STITCH_SETTINGS) $(SPARE_SETTINGS)
 
 repair_settings := SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_PORT MAX_WIRE_LENGTH
 cts_inputs := $(R)/5_place.odb flow/scripts/cts.tcl flow/scripts/fences.tcl $(CTS_POST_TCL) $(layout_scripts) $(FAST_LIB_FILES) \
@@ -367,6 +476,11 @@ route_inputs := $(ECO_BASE)/8_final.odb $(ECO_BASE)/reports/scan_chains_stitched
 route_settings := $(layout_settings) $(repair_settings) ECO_BASE SCAN_EXCLUDE ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_CLOCK_LEAVES ECO_CLOCK_GROUP ECO_SETUP_MARGIN ECO_AREA_PER_PERIOD ECO_MAX_SLEW ROUTING_ADJUSTMENT
 endif
 
+# A metal-only change takes the base level's routed layout and the cone list.
+metal_inputs := $(METAL_BASE)/8_final.def $(R)/1_synth.v $(METAL_CONES) scripts/metal_eco.py flow/scripts/metal_route.tcl \
+  flow/scripts/metal_final.tcl $(layout_scripts) $(FAST_LIB_FILES)
+metal_settings := METAL_ROUTE_LAYERS METAL_BOTTOM_LAYER METAL_TOP_LAYER
+
 eco_inputs := $(R)/8_route.odb flow/scripts/eco.tcl $(layout_scripts) $(FAST_LIB_FILES) $(ECO_SDC)
 eco_settings := $(layout_settings) SETUP_MARGIN ECO_SDC ECO_HOLD_MARGIN SCAN_HOLD_PORTS SCAN_ENABLE_PORT
 
@@ -387,8 +501,9 @@ abstract_settings += VIEW_EXTRACTOR
 endif
 
 # STAGES
-.PHONY: synth floorplan scan pdn place cts groute route eco gds abstract picture equiv check-placed early bench signoff clean
+.PHONY: synth floorplan scan pdn place cts groute route eco metal gds abstract picture equiv check-placed early bench signoff clean
 
+metal: $(R)/8_final.odb
 synth: $(R)/1_synth.v
 floorplan: $(R)/2_floorplan.odb
 scan: $(R)/3_scan.odb
@@ -467,9 +582,27 @@ $(R)/8_eco.odb: $(R)/eco.inputs
 	$(if $(ECO_SDC),export SDC_FILE=$(ECO_SDC);) $(call run_layout,flow/scripts/eco.tcl,8_eco)
 	@cat $(REPORTS_DIR)/eco_summary.rpt
 
+ifeq ($(METAL_BASE),)
 $(R)/8_final.odb: $(R)/final.inputs
 	$(call run_layout,flow/scripts/final.tcl,8_final)
 	@cat $(REPORTS_DIR)/route_summary.rpt
+else
+# The spare cells are rewired in the base's DEF, the touched nets are routed
+# alone among the base's wires, and their wires are put back into it.
+$(R)/metal.inputs: $(R)/1_synth.v
+
+$(R)/8_final.odb: $(R)/metal.inputs
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	python3 scripts/metal_eco.py patch --base $(METAL_BASE)/8_final.def --cones $(METAL_CONES) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --route-layers $(METAL_ROUTE_LAYERS) \
+	  --patched $(R)/metal_patched.def --router $(R)/metal_router.def --record $(REPORTS_DIR)/metal_change.rpt
+	(export METAL_ROUTER_DEF=$(R)/metal_router.def METAL_ROUTED_DEF=$(R)/metal_routed.def \
+	  METAL_ROUTER_DRC=$(REPORTS_DIR)/metal_router_drc.rpt; $(call run_layout,flow/scripts/metal_route.tcl,8_metal_route))
+	python3 scripts/metal_eco.py splice --patched $(R)/metal_patched.def --routed $(R)/metal_routed.def \
+	  --record $(REPORTS_DIR)/metal_change.rpt --out $(R)/8_final.def
+	(export METAL_FINAL_DEF=$(R)/8_final.def; $(call run_layout,flow/scripts/metal_final.tcl,8_metal_final))
+	@cat $(REPORTS_DIR)/metal_summary.rpt
+endif
 
 # KLayout merges the cells' layouts into the routed DEF.
 $(R)/8_final.gds: $(R)/gds.inputs
@@ -498,9 +631,14 @@ equiv: $(R)/5_place.odb
 # The placed-design check holds the layout and these settings to the floorplan
 # and scan targets. The early sign-off run judges constraints and taps.
 CHECK_STAGE ?= 5_place
+# A level whose configuration adds to another's names both files.
+CHECK_SETTINGS ?= flow/$(DESIGN).mk
+# A level with spare cells also gets each logic cell's distance to its
+# nearest cluster and each cluster's drift in its reports.
 check-placed: $(R)/$(CHECK_STAGE).odb
-	CHECK_LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(R)/$(CHECK_STAGE).def CHECK_SETTINGS=flow/$(DESIGN).mk CHECK_LEFS="$(MACRO_LEFS)" \
-	  CHECK_PARTITION_CHAIN=$(CHECK_PARTITION_CHAIN) timeout 600 openroad -exit -no_init -no_splash scripts/check_placed.tcl
+	CHECK_LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(R)/$(CHECK_STAGE).def CHECK_SETTINGS="$(CHECK_SETTINGS)" CHECK_LEFS="$(MACRO_LEFS)" \
+	  CHECK_PARTITION_CHAIN=$(CHECK_PARTITION_CHAIN) CHECK_SPARE_REPORT=$(REPORTS_DIR)/spare_reach_$(CHECK_STAGE).rpt \
+	  timeout 600 openroad -exit -no_init -no_splash scripts/check_placed.tcl
 
 early: $(EARLY_INPUT) $(SRAM_POWER_VIEW)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
