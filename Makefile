@@ -265,30 +265,42 @@ chain-map: $(SIM_CELLS)/done
 	scripts/chain_map.py $(CHAIN_MAP_INPUTS) --out doc/chain_map.rst
 
 # Every level signed off, then the project's own checks on the final layouts of
-# the three releases. The released levels and the 1.2 GHz grade's are built side
-# by side, each chain in order. A failed check does not stop the others, so that
-# one run lists every miss.
-.PHONY: signoff-releases signoff-fast
-signoff: $(SRAM_POWER_VIEW)
-	$(MAKE) -j 3 signoff-releases signoff-fast signoff-spare
+# the four releases and of release 1.3's base layers. The chains run side by
+# side, each in order. A failed check does not stop the others, so that one run
+# lists every miss.
+signoff: $(SRAM_POWER_VIEW) eco-src fast-src metal-src
+	$(MAKE) -j 5 chain-top chain-abort chain-fast chain-spare chain-metal
 	$(MAKE) -k sim-checks sim-latency-top flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
 	  abort-checks fast-checks spare-checks metal-checks SIM_STAGE=8_final CHECK_STAGE=8_final \
 	  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top.json)" SIM_LATENCY_PERIOD=1.0
 
-signoff-releases:
+# Each top reads its partition's sign-off report, so a partition is signed
+# off first, and the tops that share it are then built once and signed off
+# side by side: release 1.0's with release 1.1's, and the base layers of
+# release 1.3 with its metal change.
+.PHONY: chain-partition chain-top chain-abort chain-fast chain-spare-partition chain-spare chain-metal
+chain-partition:
 	$(MAKE) -j 1 signoff-partition
+	$(MAKE) -j 1 gds-top
+
+chain-top: chain-partition
 	$(MAKE) -j 1 signoff-top
+
+chain-abort: chain-partition
 	$(MAKE) -j 1 signoff-abort
 
-# The base layers of release 1.3 are signed off before its metal change,
-# whose top reads the partition's sign-off report.
-signoff-fast:
+chain-fast:
 	$(MAKE) -j 1 signoff-partition-fast
 	$(MAKE) -j 1 signoff-top-fast
 
-signoff-spare:
+chain-spare-partition:
 	$(MAKE) -j 1 signoff-partition-spare
+	$(MAKE) -j 1 gds-top-metal
+
+chain-spare: chain-spare-partition
 	$(MAKE) -j 1 signoff-top-spare
+
+chain-metal: chain-spare-partition
 	$(MAKE) -j 1 signoff-top-metal
 
 # The same checks on release 1.1, whose partition is release 1.0's.
@@ -654,9 +666,12 @@ $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
 
 # One whole sign-off run of the level, in its own folder. SIGNOFF_FLAGS=--record
 # renews the figures in runs/signoff.csv.
+# SIGNOFF_JOBS shares the cores where several levels are signed off side by
+# side; the layouts keep THREADS, on which they depend.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: $(R)/8_final.gds $(SRAM_POWER_VIEW)
-	timeout 5400 signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+	timeout 7200 signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RESULTS_DIR)

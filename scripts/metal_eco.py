@@ -187,7 +187,9 @@ def patch(args):
         x, y = centre(design, sizes, plain(beside))
         free = []
         for inst, (_, inst_master, *_) in design.components.items():
-            if inst.startswith("spare_") and inst_master == master and inst not in used:
+            # A spare that an earlier fix wired up drives a net, so it is not free.
+            if inst.startswith("spare_") and inst_master == master and inst not in used \
+                    and (inst, outputs[master][0]) not in pin_net:
                 sx, sy = centre(design, sizes, inst)
                 free.append((math.hypot(sx - x, sy - y), inst))
         if not free:
