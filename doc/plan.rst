@@ -292,3 +292,76 @@ The paths that bind come from the flat check of release 1.1 (run E24, every part
 Latency grows by the port slot's cycle: 6 cycles from acceptance to the SRAM write for ``u_part2`` and ``u_part3``, 7 for ``u_part1`` and ``u_part4``, 8 for ``u_part0`` and ``u_part5``. The register write and abort latencies that the testbench measures grow by the same cycle, and so does the cycle in which a beat is judged against a release.
 
 The drop is read at 3.6 mW a macro, the 3 mW at 1 GHz scaled with its access rate. Release 1.1's drop scaled with the clock gives about 0.50% in a partition and 1.83% at the top at the workload, against shares of 0.52% and 1.88% (2.91% of 3% at 1.25 times the workload). Current that the faster repair adds, in buffers, larger cells and lower Vt, must be bought back, and the drop is read at placement.
+
+Spare cells and metal fixes (release 1.3)
+-----------------------------------------
+
+Release 1.3 is the 1.2 GHz grade laid out again with spare cells (``ecr_partition_spare``, ``ecr_top_spare``), so that a fault found after the base layers are made can be mended in metal. Its sources, constraints, floorplan, grid, clock and chains are release 1.2's. Its identity is then corrected in metal on that layout (``ecr_top_metal``): ID ``0x0EC7_0130`` and IDCODE ``0x2EC7_0001``.
+
+We sized the provision from the grade's layouts before any fix was drawn. The partition places about 17,000 cells (16,983 in release 1.2) and the top about 48,000 (48,014), so 1% is about 170 and 480 cells. A fix that the past changes would have needed is a handful of gates on a new term, an address decode or a few registers, so each cluster carries one cell of every kind that such a fix takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one cluster
+     - Serves as
+   * - 2 ``INVx1``, 1 ``BUFx2``
+     - inversions, a second mux leg, a repeater
+   * - ``NAND2x1``, ``NOR2x1``
+     - two-input gates
+   * - ``NAND3x1``, ``NOR3x1``
+     - decodes of a few address or state bits
+   * - ``AOI21x1``, ``OAI21x1``
+     - and-or terms of next-state logic
+   * - ``AO22x1`` with one of the inverters
+     - a two-input mux (the kit has no two-input mux in RVT)
+   * - ``XOR2x1``
+     - a polarity or parity change
+   * - ``TIEHIx1``, ``TIELOx1``
+     - constants; the low tie holds every other spare input
+   * - ``SDFHx1``
+     - one register, on scan
+
+That is 14 cells and 1.65 um2 a cluster, all RVT. Every master is looked up in the libraries read, and the insertion stops on a missing one.
+
+A cell that a fix needs must be within reach of a cluster, or the new wire adds more delay than the gate. We put the clusters at the centres of an even grid over each logic area and bound the distance from any logic cell to the nearest cluster at 20 um. For a grid cell of width ``a`` and height ``b`` the farthest point is ``sqrt(a*a + b*b) / 2`` from the centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, area
+     - Size (um)
+     - Grid
+     - Farthest point (um)
+     - Clusters
+   * - partition, middle band between the macro rows' halos
+     - 67.1 x 48.4
+     - 4 x 3
+     - 11.6
+     - 12
+   * - partition, inner strips beside the inner macros, south and north
+     - 12.8 x 34.7
+     - 1 x 1 each
+     - 18.5
+     - 2
+   * - top, spine
+     - 150.2 x 117.8
+     - 6 x 4
+     - 19.3
+     - 24
+   * - top, corridor under the partitions
+     - 596.0 x 10.1
+     - 17 x 1
+     - 18.2
+     - 17
+   * - top, east column
+     - 18.0 x 128.0
+     - 1 x 4
+     - 18.4
+     - 4
+
+The partition takes 14 clusters (196 cells) and the top 45 (630 cells), about 1.1% and 1.3% of the placed cells. No cluster sits in a macro's halo, a pin channel between facing macros, a channel between partitions or the top's west margin, which hold only the lockup latches, their clock leaves and the ties beside partition pins. The spine's grid leaves the least room: 19.3 um to the corner of a grid cell, so cells in the spine's 2 um gaps beside ``u_part2`` and ``u_part3`` lie 19.7 to 19.8 um from a cluster.
+
+The clusters are placed after global placement, their inputs on the cluster's low tie and the combinational cells and ties under dont_touch. Each joins the placement group of the region it stands in, so the east column's clusters stay in the column. They are held while the incremental placement flows the logic round them, legalized where they stand and fixed. The flop's data input is on the low tie, its clock on its area's clock (``fabric_clk`` in the east column, ``core_clk`` elsewhere), where the tree builder hangs it on the nearest leaf, and it is stitched by location onto a chain of that clock like any other flop. The 14 flops lengthen the partition's chains from 285 flops to 286 and 287, and the top's from 2,080 to 2,082 to 2,092 to 2,094, within the 5% balance. The spares carry no activity, and size figures count them apart from the design's cells.
+
+A metal fix on this base keeps every cell in its place: it moves spare pins from their tie to the nets of the new logic and routes only the nets that this touches. Which masks it needs follows from where the cones and spares lie, since every touched net is routed again in full: the layers of the touched nets' old wires, and those on which the new ones may run. In release 1.3 the cones and spares lie in the east column, where the touched nets run on M1 to M4, so the fix is routed on M2 to M4 (pins on M1) and V4 and M5 to M9 are held.
