@@ -93,7 +93,7 @@ Testbench runs are named as in ``designs/ecr_top.json`` (top) and ``designs/ecr_
 Mutant survivors
 ----------------
 
-The sign-off mutant check leaves the mutants below alive, and its own proof did not show them equivalent. Each was traced through the RTL and changes nothing at its level's ports under the specification, for the reason given, so the testbenches have no check for them. The numbers are those of the check's draw.
+The sign-off mutant check leaves the mutants below alive, and its own proof did not show them equivalent. Each was traced through the RTL. Most change nothing at their level's ports under the specification, for the reason given, so the testbenches have no check for them. Six survivors of ``ecr_top_abort`` and ``ecr_top_fast``, four mutants in all, do show at the ports, in sequences that the locked testbench of those releases never makes. Release 1.3's testbench (``designs/ecr_top_metal.json``) makes them in ``test=abort_ports``, which runs after ``test=abort`` in the same run. Release 1.3's distributor and ingress are the grade's. Release 1.1's hold the same record and stale logic, and judge a beat one cycle sooner after its acceptance. The numbers are those of the check's draw.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ The sign-off mutant check leaves the mutants below alive, and its own proof did 
 
    * - Level, number
      - Mutant
-     - Why the ports do not see it
+     - Why the ports do not see it, or the test that shows it
    * - partition 24
      - ``ecr_mbist_engine.sv:85``, ``address[6]`` inverted where the address holds
      - The inverted bit acts only while ``run`` is high and the engine has stopped, which happens only after March C- has finished. The read and write enables are then 0, so only idle address pins of the macros change, and the next start and a reset both load address 0.
@@ -114,6 +114,39 @@ The sign-off mutant check leaves the mutants below alive, and its own proof did 
    * - top 108
      - ``ecr_tracker.sv:60``, ``opened`` stuck at 1 in ``open_hot[16]``
      - The distributor drives the open stripe number to 0 in every cycle without an open, so the registered number can be 16 with ``opened`` at 0 only in the cycle after a reset edge that met an open. The reset is still asserted then, because a core reset of the minimum length spans many core cycles, so the stripe states stay IDLE and no head beat reads ``stripe_idle``. The second reset edge finds the buffers empty and loads 0. A reset of a single core edge would open stripe 16 in the mutant.
+   * - ecr_top_abort 0
+     - ``ecr_distributor.sv:370``, ``abort_continue[3]`` inverted where a first beat sets ``carry_aborted``
+     - The inversion acts on port 3 only, for a first beat of the released stripe judged in the cycle of its release pulse. A new shard judged then starts a record of the aborted stripe instead of an ordinary dropped record, so the rest of the shard, offered after the pulse, opens the ID again (the case of A13). A record that continues in that cycle loses its mark instead, so it ends at its own ``tlast`` rather than at the release. ``test=abort_race`` sweeps the release on port 1 alone. Release 1.3's ``test=abort_ports``, case ``release``, sweeps it on port 3, and the mutant opens the ID with the shard's second beat.
+   * - ecr_top_abort 19
+     - ``ecr_distributor.sv:362``, ``release_head[1]`` stuck at 1
+     - On port 1 a first beat of an aborted stripe, judged in any cycle but a release pulse of its own stripe, starts an ordinary dropped record instead of a record of the aborted stripe. Drops and flags are the same, but when upstream cuts that late shard short, the next shard on port 1 is dropped under ``TAG_MISMATCH`` instead of being judged as a first beat. ``test=abort`` cuts only records that the abort itself marks, and its late shard on port 1 ends with ``tlast``. Release 1.3's ``test=abort_ports``, case ``cut``, cuts a late shard on every port and follows it with a shard of another stripe, which the mutant drops on port 1.
+   * - ecr_top_abort 97
+     - ``ecr_mbist_engine.sv:92``, ``u_part4.u_mbist.element[2]`` stuck at 0 as the engine stops
+     - The same mutant as top 96. The engine and the MBIST controller are release 1.0's, so the same reason holds.
+   * - ecr_top_abort 99
+     - ``ecr_mbist_engine.sv:74``, ``u_part0.u_mbist.run`` stuck at 1 in ``run && !run_last``
+     - The same mutant as top 98, with the same reason.
+   * - ecr_top_abort 108
+     - ``ecr_tracker.sv:70``, ``opened`` stuck at 1 in ``open_hot[16]``
+     - The same mutant as top 108, with the same reason. In release 1.1 the wrong ``open_hot[16]`` also marks stripe 16 abortable in that cycle, but the abort request register is held at 0 while the core is in reset, so no abort can meet it.
+   * - ecr_top_fast 0
+     - ``ecr_distributor.sv:369``, ``abort_continue[3]`` inverted where a first beat sets ``carry_aborted``
+     - The same mutant as ecr_top_abort 0. In the grade the first beat judged in the pulse cycle is the one accepted at the edge before the pulse's, since every beat waits a cycle in the port slot. ``test=abort_ports`` shows it as for ecr_top_abort 0.
+   * - ecr_top_fast 19
+     - ``ecr_distributor.sv:361``, ``release_head[1]`` stuck at 1
+     - The same mutant as ecr_top_abort 19, shown by ``test=abort_ports``, case ``cut``.
+   * - ecr_top_fast 31
+     - ``ecr_distributor.sv:361``, ``head_stripe[2] == release_stripe`` inverted in ``release_head[2]``
+     - Port 2 takes every release but its own stripe's as the release of its head. In the pulse cycle a first beat of the released, aborted stripe then starts a record of the aborted stripe, and the rest of its shard opens the ID again, as for ecr_top_abort 0. A late first beat of an aborted stripe judged while another stripe is released starts an ordinary dropped record, as for ecr_top_abort 19. ``test=abort_race`` sweeps the release on port 1 alone. ``test=abort_ports``, case ``release``, sweeps it on port 2, and the mutant opens the ID with the shard's second beat.
+   * - ecr_top_fast 99
+     - ``ecr_mbist_engine.sv:92``, ``u_part4.u_mbist.element[2]`` stuck at 0 as the engine stops
+     - The same mutant as top 96, with the same reason.
+   * - ecr_top_fast 101
+     - ``ecr_mbist_engine.sv:74``, ``u_part0.u_mbist.run`` stuck at 1 in ``run && !run_last``
+     - The same mutant as top 98, with the same reason.
+   * - ecr_top_fast 102
+     - ``ecr_ingress.sv:140``, ``g_stale[0].hit`` stuck at 0 where ``g_port[3].u_ingress`` loads ``slot_stale_aborted``
+     - The first entry of port 3's buffer still takes the stale mark of a release, but never records whether the released use was aborted. The register has no reset, so a stale first beat in that entry flags ``STRIPE_ABORTED`` or ``STRIPE_CLOSED`` by its power-up value instead of by the use. ``test=abort_race`` takes its stale beats on port 1. ``test=abort_ports``, case ``release``, places a first beat accepted at the pulse's edge in that entry of port 3, after an aborted use and after a drained one, so one of the two flags is wrong whatever the power-up value.
 
 Stripe abort (release 1.1)
 --------------------------
@@ -311,3 +344,43 @@ The 1.2 GHz grade's plan (the last section of ``plan.rst``) was read against the
      - high
      - The testbench predicts every rising edge from the periods it measures in simulation. An abort's cycle is counted from the first core edge after the fabric edge that ends its address phase, and its latency is measured at every phase of the two clocks that occurs (four or five at 0.8333 ns and five or six at 0.9 ns, with the span that the latency sets, and one at 1.0 ns), a phase being where the core edges fall between the fabric edges up to the abort's cycle. A plan takes the first fabric edge whose predicted cycle leaves the case enough cycles to place its beats ahead of the abort. The register write's latency is measured the same way, and the MBIST start is counted from the TCK edge that leaves Update-DR. At 1.0 ns every run is cycle for cycle the earlier one.
      - top ``test=abort``, ``test=abort_race`` of ``designs/ecr_top_abort.json`` (1.0 ns) and ``designs/ecr_top_fast.json`` (0.8333 ns), at RTL and gate level; scratch runs at 0.9 ns and with a seeded late abort (``runs/abort_phase.rst``)
+
+Spare cells and a metal fix (release 1.3)
+-----------------------------------------
+
+Release 1.3's plan (the section *Spare cells and metal fixes (release 1.3)* of ``plan.rst``) was reviewed once by a reviewer who had no part in it. The reviewer hunted every kind of failure in it and at its joints with the released design, by reading, arithmetic and the sign-off command's notes. Each fault was checked against the released records and the plan was changed. The reviewer also noted that the ``hrdata`` cone ends the crossing from the core side's held read data, bounded at 833 ps, so a spare gate there adds to a path that is not on a slow clock, and that the top's drop share must be read again on the new layouts. Both are read by sign-off's timing and ``ir`` at both new top levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - B1
+     - Sign-off cannot see a held mask that moved. With ``[frozen]`` keeping only the base layers, pins and outline, a plain detailed route of the four cones that rewires a ``fabric_clk`` leaf on M5 in the east column passes, because the router moves neighbours and clock trunks, and ``nets_rerouted`` has no goal. That only the touched nets changed and every other mask was held would rest on the run record alone.
+     - high
+     - The held masks are chosen from where the cones and spares lie before the route, and ``signoff/ecr_top_metal.toml`` lists them under ``[frozen]`` ``layers`` (V4 and M5 to V9). Its goals are 0 cells added, removed, resized and moved and 15 nets rerouted, the count of touched nets.
+     - Sign-off ``frozen`` and ``goals`` on ``ecr_top_metal``; the masks changed, in ``runs/metal_fix.rst``
+   * - B2
+     - Spares meant for the east column are legalized out of it. Inserted after global placement they join no group, and in the grade's run T5 the column's region pushed 48 leaf buffers 115 um south. The column's clusters would then lie in the corridor, and ``hrdata[4:5]`` and ``data_shift[28:29]`` would have no spare within 20 um.
+     - medium
+     - Each cluster joins the placement group of the region it stands in, and is legalized where it stands and fixed.
+     - Placed-design check, rule ``spares`` of ``scripts/check_placed.tcl`` (each logic cell's distance to its nearest cluster, each cluster's drift and group); its failing cases ``tests/cases/placed`` ``top_spare_*``
+   * - B3
+     - Leaving flops out of the clusters fails its own arithmetic. One flop in each of about 46 top clusters makes the chains 2,084 to 2,086 flops against a 5% balance window of about 104, and adds about 0.4% to the clock tree's sinks. Every change so far needed new registers (134 for the abort, about 1,500 for the grade), so spares without flops would send most fixes back to the base layers.
+     - medium
+     - Each cluster holds one scan flop with its data input tied, clocked from the nearest leaf of its area's clock and not under dont_touch, and stitched by location onto a chain of that clock within the balance.
+     - Placed-design chain check; scan shift on every chain; clock-pin slew (``make spare-checks``, ``make metal-checks``)
+   * - B4
+     - The fix proves only the easy case, a top-level change on slow clocks in the uncrowded east column. In the tracker's corner, routing round fixed metal left 170 to 640 router markers in four placements of release 1.1, and no metal fix inside a partition is tried.
+     - medium
+     - The claim is narrowed to what the fix proves. Two rehearsals, recorded and not shipped, route a pair of spare inverters into a net in the tracker's corner and into a net inside ``ecr_partition_spare`` with the masks held.
+     - ``runs/spare_rehearsals.rst`` (masks needed, router markers)
+   * - B5
+     - The spare mix named a two-input mux, which the kit's RVT libraries do not hold, so the insertion step would find no master.
+     - low
+     - An AO22 with an inverter serves as the mux. The insertion step looks up every master in the libraries read and stops on a missing one.
+     - The insertion step's lookup (``flow/scripts/spare_scan.tcl``)

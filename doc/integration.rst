@@ -387,3 +387,80 @@ Release 1.2 runs ``core_clk`` at up to 1.2 GHz (0.8333 ns) in the mission and MB
 - The grade adds 1,529 registers to the top (port slots, k mask, release copies, egress slice); the top's 12 scan chains hold 2,080 to 2,082 flops, and the partition's 8 chains 285 each, as before. Lockup latches and the test procedure are unchanged, and MBIST runs through the TAP at 1.2 GHz.
 - Power at the workload and 1.2 GHz is 46.6 mW a partition (SRAMs counted at 3.6 mW each, an estimate from their typical view).
 - The top's VSS drop is close to its share. At the workload the top reads 1.834% on VSS against its 1.88% share (VDD 1.335%), and the partition 0.351% (VDD) and 0.252% (VSS) against its 0.52%. The sum at 1.25 times the workload is 2.108% on VDD and 2.607% on VSS against the 3% limit. These figures are from the clean rebuild of ``aff9fb2`` (layout T11) and are estimates, since each SRAM is counted at 3.6 mW from its typical view. The top has 0.046% of its VSS share left.
+
+Release 1.3: spare cells and a metal fix
+----------------------------------------
+
+Release 1.3 is the 1.2 GHz grade laid out again with spare cells, with ``ID`` and ``IDCODE`` then corrected in metal on that layout (``interface.rst``, section *Release 1.3*). It is ``ecr_top_metal`` with six copies of ``ecr_partition_spare``. The base layers are those of ``ecr_top_spare``, the grade's top with spare cells, whose routed layout the fix starts from. Ports, pin order, outline, bumps, grid, clock entry, constraints by mode and port budgets are release 1.2's, and so is the margin file that a design reads when it times the partitions by their views (``flow/sdc/ecr_top_fast.views.sdc``). A design that takes release 1.2 takes release 1.3 in the same place, and must load release 1.3's scan patterns, which it can choose by ``IDCODE`` (``test_access.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds clusters of spare cells for later fixes in metal. A cluster holds 14 RVT cells: two inverters and a buffer, two- and three-input NAND and NOR, AOI21 and OAI21, an AO22 that serves with an inverter as a two-input mux, an XOR, a high and a low tie, and one scan flop. The clusters sit on an even grid over each logic area, so that every logic cell has one within about 20 um. The mix, the grids and that bound are derived in ``plan.rst``, section *Spare cells and metal fixes (release 1.3)*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Where
+     - Clusters
+     - Cells
+     - Spare flops
+   * - ``ecr_partition_spare``, each copy
+     - the middle band between the macro rows (12) and the inner strips beside the inner macros (2)
+     - 14
+     - 196
+     - 14, on ``core_clk``
+   * - ``ecr_top_metal``
+     - the spine (24), the corridor under the partitions (17) and the east column (4)
+     - 45
+     - 630
+     - 41 on ``core_clk``, 4 on ``fabric_clk`` in the east column
+
+No cluster sits in a channel between partitions, a macro halo, a pin channel between facing macros or the top's west margin. The clusters are placed after global placement. Each joins the placement group of the region it stands in, where there is one, and is legalized where it stands and fixed, so that the east column's clusters stay in the column.
+
+Every input of a combinational spare is on its cluster's low tie, and the combinational spares and ties are under dont_touch. The spare flop's data input is on the low tie, and its clock comes from the nearest leaf of its area's clock. It is stitched by location onto a chain of that clock, so it lengthens the chains (``test_access.rst``) and captures 0. The spares carry no activity in the mission modes apart from the flops' clock pins, and the size figures count them apart from the design's cells.
+
+The placed-design check (``make check-placed-partition-spare``, ``check-placed-top-spare``, ``check-placed-top-metal``) holds the spares to the plan. It finds each cluster's centre as the mean of its cells' centres. The drift is the distance of that centre from the cluster's planned site, at most 3 um. The reach of a logic cell is the distance from its centre to the nearest cluster centre, at most 20 um. Cells in channels, pin channels and the top's west margin are left out of the reach. The check also holds each cluster to the mix, to RVT, to its region's group and to a fixed placement, and the spare flop to a tied data input and its area's clock.
+
+.. list-table:: Placed-design check on the final layouts
+   :header-rows: 1
+
+   * - Level
+     - Clusters, cells
+     - Worst drift
+     - Worst reach
+   * - partition
+     - 14, 196
+     - 0.50 um
+     - 15.7 um
+   * - top
+     - 45, 630
+     - 0.70 um
+     - 19.7 um, in the spine's 2 um gaps beside ``u_part2`` and ``u_part3``
+
+Two limits of the provision matter to a later fix:
+
+- The spine's worst reach leaves 0.2 um against the bound.
+- The check leaves the west margin out, where 11 buffers of the top (5 of the clock tree and 6 of the repair) lie 24 to 84 um from the nearest cluster. A fix at those buffers has no spare within reach.
+
+Making a metal fix
+~~~~~~~~~~~~~~~~~~
+
+A metal fix keeps every cell where it is. It moves spare pins from their ties to the nets of the new logic and routes only the nets that this touches, among the base's wires. Release 1.3's own fix, ``ecr_top_metal``, is made this way, and a later fix on it is made in the same steps:
+
+- Write the change as a patch of the RTL in ``eco/``, as ``eco/metal/rtl.patch`` is. The level synthesizes the patched copy, and sign-off's equivalence check proves the fixed layout equal to it.
+- Write a cone list like ``eco/metal/cones.txt``. Each gate is named by its master and by the register or cell that it stands beside, and each source by a pin of the base layout or by another gate of the list. Inputs left out stay on the cluster's low tie. The base's nets are named as the base's synthesis names them.
+- Add a level like ``ecr_top_metal`` (``flow/ecr_top_metal.mk`` and the ``METAL_LEVEL`` settings of the Makefile), with ``METAL_BASE`` set to the routed layout that the fix starts from.
+- Choose the route layers before the route. Every touched net is routed again in full, so the layers are those of the touched nets' old wires and those that the new wires need to reach the spares. Release 1.3's fix lies in the east column, where the touched nets run on M1 to M4, so it is routed on M2 to M4 with pins on M1.
+- List every mask that the fix does not need under ``[frozen]`` ``layers`` in the level's sign-off configuration, with goals of 0 on cells added, removed, resized and moved and a goal on ``nets_rerouted`` at the count of touched nets. The count includes one low tie net for each cluster that the fix takes a spare from.
+- Run the level's ``gds`` target (``make gds-top-metal`` for release 1.3) and then its sign-off. The stage takes the nearest spare of each master whose output is still open, so a second fix on release 1.3 takes spares that the first left free.
+
+A spare tie whose output is open in the base counts as an added cell in sign-off's frozen figures. A fix should therefore take its constants from the low ties and from its own cones, as release 1.3's does, since a high tie would break the goal of no added cell.
+
+A fix inside a partition changes the one master of all six copies. The partition's views must then be written again and the top's timing read again with them. The rehearsals of ``runs/spare_rehearsals.rst`` route a pair of spare inverters in the tracker's corner of the spine and inside ``ecr_partition_spare``, and say what each needed.
+
+Hand-off set of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes release 1.3's views into ``build/handoff/ecr_partition_spare/`` and ``build/handoff/ecr_top_metal/``, in the same form as the other levels', and its chain map into ``build/handoff/doc/chain_map_release_1_3.rst``. The partition's constraints are those of ``ecr_partition_fast`` and the top's those of ``ecr_top_fast``, with the views' margin file. The views are written from sign-off's extraction, as the grade's are. The base layers' top, ``ecr_top_spare``, is not handed off.

@@ -1,7 +1,7 @@
 Thetford-ECR interface
 ======================
 
-This note gives what is seen at the ports and registers of ``ecr_top`` and of the hardened partition ``ecr_partition``. It describes release 1.0, and the section *Stripe abort (release 1.1)* adds what release 1.1 changes; where that section says nothing, release 1.1 behaves as release 1.0. It is the reference for the testbenches and the reference model (``tb/ecr_ref_pkg.sv``). Where two requests can meet on one address or resource, the outcome is stated, or it is stated that the order is free.
+This note gives what is seen at the ports and registers of ``ecr_top`` and of the hardened partition ``ecr_partition``. It describes release 1.0. The sections at its end add what each later release changes (*Stripe abort (release 1.1)*, *Speed grade at 1.2 GHz (release 1.2)* and *Release 1.3*), and where such a section says nothing, the release behaves as the one before it. It is the reference for the testbenches and the reference model (``tb/ecr_ref_pkg.sv``). Where two requests can meet on one address or resource, the outcome is stated, or it is stated that the order is free.
 
 Top-level ports
 ---------------
@@ -184,7 +184,7 @@ The AHB-Lite slave takes 32-bit accesses (``hsize = 2``) at word addresses. Any 
      - ``ID``
      - fabric
      - RO
-     - 0x0EC7_0100
+     - by release, see *Identity of each release*
      - design code and version
    * - 0x004
      - ``STATUS``
@@ -251,6 +251,42 @@ The coefficient of shard s for parity p resets to alpha^(s * p), with alpha = 0x
    * - 8 .. 11
      - 0x8F4C1D01, 0x0C2D3A01, 0x60B47401, 0x27EAE801
 
+Identity of each release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` and the TAP's ``IDCODE`` are constants of the layout. Releases 1.0 to 1.2 read the same values, since their masks were made with them, although their scan chains differ. Release 1.3 has values of its own, so a tester can tell it from the earlier releases by ``IDCODE`` and choose its scan patterns. The version field of ``IDCODE`` (bits 31:28) is 1 in releases 1.0 to 1.2 and 2 in release 1.3. The part number and manufacturer fields are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``IDCODE``
+     - Top chains, flops each
+     - Partition chains, flops each
+   * - 1.0
+     - 0x0EC7_0100
+     - 0x1EC7_0001
+     - 1,942 to 1,943
+     - 285
+   * - 1.1
+     - 0x0EC7_0100
+     - 0x1EC7_0001
+     - 1,942 to 1,987
+     - 285
+   * - 1.2
+     - 0x0EC7_0100
+     - 0x1EC7_0001
+     - 2,080 to 2,082
+     - 285
+   * - 1.3
+     - 0x0EC7_0130
+     - 0x2EC7_0001
+     - 2,092 to 2,094
+     - 286 to 287
+
+The top has 12 chains and each partition 8. A top chain's length counts every flop between its ``scan_in`` and ``scan_out``, so chains 0 to 7 include the partition chains that they pass.
+
 Test access
 -----------
 
@@ -264,7 +300,7 @@ The TAP is an IEEE 1149.1 state machine with a 4-bit instruction register, reset
      - Data register
    * - 0x1
      - ``IDCODE`` (selected after reset)
-     - 32 bits, 0x1EC7_0001
+     - 32 bits, by release, see *Identity of each release*
    * - 0x8
      - ``MBIST_CTRL``
      - 1 bit. Update-DR with 1 requests a start. Capture-DR loads 1 while MBIST runs
@@ -406,7 +442,7 @@ An abort is meant for a stripe that upstream has given up on. Before software wr
 Registers
 ~~~~~~~~~
 
-Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped and get the fabric side's ERROR response, so software tells the releases apart by a read of ``ABORT_COUNT``. ``ID`` and ``IDCODE`` keep their release 1.0 values.
+Release 1.1 adds two core registers. In release 1.0 both offsets are unmapped and get the fabric side's ERROR response, so software tells the releases apart by a read of ``ABORT_COUNT``. ``ID`` and ``IDCODE`` read the same in releases 1.0, 1.1 and 1.2, and release 1.3 is the first with values of its own (see *Identity of each release*).
 
 .. list-table::
    :header-rows: 1
@@ -545,3 +581,10 @@ The port's buffer holds four beats, the slot included. ``tready`` is a register 
 Egress leaves through a two-entry register slice. Beats leave in order, one a cycle while ``egr_tready`` is high, and between core resets ``egr_tdata``, ``egr_tkeep``, ``egr_tuser`` and ``egr_tlast`` hold the last beat sent while ``egr_tvalid`` is low (after a core reset they may show an earlier beat, and ``egr_tlast`` is low). Reads are issued only against free entries of the 16-entry buffer, with the slice's second entry counted as one of them, so ``egr_tready`` still never stalls the partitions.
 
 The partition is release 1.0's RTL at the faster clock.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again with spare cells, with ``ID`` and ``IDCODE`` then corrected in metal. It reads ``ID`` 0x0EC7_0130 and ``IDCODE`` 0x2EC7_0001. Every other port, register, response, latency and drop rule is release 1.2's, at the same clocks and port budgets.
+
+Five spare cells now make up the changed logic of ``ID`` bits 4 and 5 and of the ``IDCODE`` capture of bits 28 and 29, and the ports see them only in the new values. The other spare cells serve no function, and the combinational ones have every input tied low. Each cluster of spares also holds one scan flop, which is on a chain, so the chains are longer than in release 1.2 (see *Identity of each release*). A spare flop's data input is tied low, so it captures 0.

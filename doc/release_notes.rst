@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Thetford-ECR has three releases. Release 1.0 is the block at 1.0 GHz in two levels, the partition ``ecr_partition`` and the top ``ecr_top``. Release 1.1 adds the stripe abort as a functional ECO on release 1.0's routed top (level ``ecr_top_abort``). Release 1.2 is the 1.2 GHz grade of release 1.1, laid out as two levels of its own (``ecr_partition_fast``, ``ecr_top_fast``). The measured figures of all three against the targets are in the `README <../README.md>`__, and every run named here has its record in `runs/ <../runs/README.rst>`__.
+Thetford-ECR has four releases. Release 1.0 is the block at 1.0 GHz in two levels, the partition ``ecr_partition`` and the top ``ecr_top``. Release 1.1 adds the stripe abort as a functional ECO on release 1.0's routed top (level ``ecr_top_abort``). Release 1.2 is the 1.2 GHz grade of release 1.1, laid out as two levels of its own (``ecr_partition_fast``, ``ecr_top_fast``). Release 1.3 is the grade laid out again with spare cells, with ``ID`` and ``IDCODE`` corrected in metal (``ecr_partition_spare``, ``ecr_top_metal``). The measured figures against the targets are in the `README <../README.md>`__, and every run named here has its record in `runs/ <../runs/README.rst>`__.
 
 Release 1.0
 -----------
@@ -195,3 +195,203 @@ Weaknesses, listed and not mended:
 - The views read hold up to 2.0 ps (FF) and 2.5 ps (SS) better than flat in one timer even from sign-off's extraction; the margin covers it, and the rest of the split (the top's slew at the pins against the views' tables) was not measured.
 - The layout tool's timer, in which the flat check runs, lowers a gate's early delay where its inputs switch together, and sign-off's timer does not: on the egress buffer's AO32x1 muxes sign-off reads hold up to 6.3 ps (FF) and 11.3 ps (SS) better than the flat check. The flat check is the stricter of the two there, and passes.
 - The views of releases 1.0 and 1.1 stay written from the layout tool's extraction (7.4% more wire capacitance than sign-off's on the released partition), so they read hold at their pins better than it is; those releases' flat checks pass.
+
+Release 1.3: spare cells and a metal fix of ID and IDCODE
+---------------------------------------------------------
+
+Release 1.3 mends two faults of the made releases. No layout held a spare cell, so a fault found after the base layers were made could only be mended with a full new mask set. Releases 1.0, 1.1 and 1.2 also all read ``ID`` 0x0EC7_0100 and ``IDCODE`` 0x1EC7_0001 although their chains differ, so a tester could not choose a part's scan patterns from its ``IDCODE``. Release 1.3 lays the 1.2 GHz grade out again with spare cells, and then corrects ``ID`` to 0x0EC7_0130 and ``IDCODE`` to 0x2EC7_0001 (version 2) in metal on that layout, as a fault found after tapeout would be mended. Function, ports, clocks, budgets, outline, floorplan and chains are release 1.2's, apart from the spare flops on the chains. The earlier releases keep their values, since their masks are made (``doc/interface.rst``, *Identity of each release*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - What it is
+     - Built from
+     - Target
+   * - ``ecr_partition_spare``
+     - the grade's partition with spare cells
+     - release 1.2's partition RTL and constraints
+     - ``make gds-partition-spare``
+   * - ``ecr_top_spare``
+     - the grade's top with spare cells, the base layers of release 1.3
+     - release 1.2's top sources (release 1.1's RTL with the grade's timing patch)
+     - ``make gds-top-spare``
+   * - ``ecr_top_metal``
+     - ``ID`` and ``IDCODE`` corrected in metal on ``ecr_top_spare``'s routed layout
+     - ``ecr_top_spare``'s sources with ``eco/metal/rtl.patch``
+     - ``make gds-top-metal``
+
+Release 1.3 is ``ecr_top_metal`` with six copies of ``ecr_partition_spare``. ``make handoff`` writes their views into ``build/handoff/ecr_partition_spare/`` and ``build/handoff/ecr_top_metal/``, and the chain map into ``build/handoff/doc/chain_map_release_1_3.rst``. ``ecr_top_spare`` has a sign-off configuration of its own but is not handed off. Releases 1.0, 1.1 and 1.2 keep their levels, which ``make`` rebuilds unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The provision was sized from the grade's cell counts and logic areas before the fix was drawn (``doc/plan.rst``, section *Spare cells and metal fixes (release 1.3)*). Each cluster holds 14 RVT cells, one scan flop among them, and the clusters stand on an even grid over each logic area. They are placed after global placement, join the placement group of their region, and are legalized where they stand and fixed. The spare flops are stitched by location onto chains of their own clock. Their integration is described in ``doc/integration.rst``, section *Release 1.3*.
+
+.. list-table:: Placed-design check on the final layouts (8_final)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Spare flops
+     - Worst drift
+     - Worst reach
+     - Chains, flops each
+   * - partition
+     - 14
+     - 196
+     - 14
+     - 0.50 um
+     - 15.7 um
+     - 286 to 287 (285 in release 1.2)
+   * - top
+     - 45
+     - 630
+     - 45 (41 on ``core_clk``, 4 on ``fabric_clk``)
+     - 0.70 um
+     - 19.7 um, in the spine's 2 um gaps beside ``u_part2`` and ``u_part3``
+     - 2,092 to 2,094 (2,080 to 2,082)
+
+The check leaves out the channels, the pin channels and the top's west margin. Drift is bounded at 3 um and reach at 20 um.
+
+The metal fix
+~~~~~~~~~~~~~
+
+``eco/metal/rtl.patch`` sets the two constants in the RTL, and the level synthesizes the patched copy. On the layout, the read data registers ``ahb_hrdata[4]`` and ``[5]`` must load 1 on an ``ID`` read instead of 0, and the ``IDCODE`` capture must load 0 into ``data_shift[28]`` and 1 into ``data_shift[29]`` (the MBIST status shares those flops). ``eco/metal/cones.txt`` rebuilds these four cones from spare cells of the east column, and the metal stage (``scripts/metal_eco.py``) takes the nearest free spare of each master, moves its pins from the cluster's low tie onto the cone's nets and moves the four registers' data inputs onto the new gates. The AO22 of bits 4 and 5 has the old next state on both B inputs, so it acts as an OR of the old value with the ``ID`` read.
+
+.. list-table:: Spares taken (``build/flow/ecr_top_metal/reports/metal_change.rpt``)
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Distance from its register
+   * - ``ahb_hrdata[4]``, AO22
+     - ``spare_column03_ao22x1_0``
+     - 16.1 um
+   * - ``ahb_hrdata[5]``, AO22
+     - ``spare_column02_ao22x1_0``
+     - 17.1 um
+   * - ``data_shift[28]``, AO22
+     - ``spare_column00_ao22x1_0``
+     - 13.8 um
+   * - ``data_shift[29]``, inverter
+     - ``spare_column00_invx1_0``
+     - 14.8 um
+   * - ``data_shift[29]``, NAND2
+     - ``spare_column00_nand2x1_0``
+     - 14.9 um
+
+The change touches 15 nets: the 7 base nets that gain or lose a pin (``_22821_``, ``_23253_``, ``_23255_``, ``_23261_``, ``_39073_``, ``_39107_``, ``_39109_``), the low ties of clusters ``column00``, ``column02`` and ``column03``, and the outputs of the 5 spares (``metal_id4``, ``metal_id5``, ``metal_code28``, ``metal_code29_n``, ``metal_code29``). These nets are routed alone on M2 to M4, with pins on M1, among the base's wires, and the router's wires are put back into the base's DEF. The masks M1, V1, M2, V2, M3, V3 and M4 change. V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 and V9 are held, and ``signoff/ecr_top_metal.toml`` lists them under ``[frozen]`` ``layers``.
+
+A spare tie whose output is open in the base counts as an added cell in sign-off's frozen figures. The fix therefore takes its constants from the low ties and from the cones themselves, and uses no high tie.
+
+.. list-table:: Quick sign-off runs on ``ecr_top_metal``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``frozen``
+     - PASS: base layers, pins, outline and the 11 held layers unchanged
+   * - ``goals``
+     - cells added, removed, resized and moved 0; nets rerouted 15
+   * - ``equiv``
+     - PASS: the next states of 11,443 registers proved equal to the synthesized patched RTL
+
+Status of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+[[SIGNOFF 1.3]]
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Why
+   * - spare clusters placed on a grid after global placement, each in its region's group, legalized where it stands and fixed; every master looked up in the libraries read
+     - ``flow/scripts/spare_scan.tcl``, ``flow/ecr_partition_spare.mk``, ``flow/ecr_top_spare.mk``
+     - no layout held a spare cell; review rows B2 and B5
+   * - one scan flop a cluster, data tied, on its area's clock, stitched by location
+     - ``flow/scripts/spare_scan.tcl``
+     - every earlier change needed new registers; review row B3
+   * - chains stitched again after legalization keep the old tail's net
+     - ``flow/scripts/scan_chains.tcl``
+     - the spare levels stitch the chains twice, after global placement and after legalization
+   * - a router marker beside a macro pin is routed again with the nets of the pins within 2 um of it
+     - ``flow/scripts/final.tcl``
+     - the wires of neighbouring pins can take the marked pin's way out
+   * - reach of every logic cell, drift, mix, group and clock of each cluster, with cases that fail
+     - ``scripts/check_placed.tcl`` (rule ``spares``), ``tests/cases/placed/``
+     - review rows B2 and B3
+   * - ``ID`` 0x0EC7_0130 and ``IDCODE`` 0x2EC7_0001
+     - ``eco/metal/rtl.patch`` (``ecr_ahb_bridge.sv``, ``ecr_tap.sv``)
+     - releases 1.0 to 1.2 read the same values with different chains
+   * - the reference ``ID`` and ``IDCODE`` of the top bench's model and the MBIST netlist bench
+     - ``eco/metal/tb.patch`` (``ecr_ref_pkg.sv``, ``mbist_netlist_tb.sv``)
+     - the benches check the values that release 1.3 reads
+   * - the four changed cones, rebuilt from five spares
+     - ``eco/metal/cones.txt``
+     - the change in metal only
+   * - the metal stage: spares rewired in the base's DEF, touched nets routed alone among the base's wires, wires spliced back, router markers counted over the full design; only a spare whose output is still open is taken
+     - ``scripts/metal_eco.py``, ``flow/scripts/metal_route.tcl``, ``flow/scripts/metal_final.tcl``, ``Makefile``
+     - a metal-only change; a rehearsal took a spare that the fix already used (``runs/spare_rehearsals.rst``)
+   * - route layers M2 to M4, pins on M1
+     - ``flow/ecr_top_metal.mk``
+     - the touched nets run on M1 to M4 in the east column
+   * - held masks V4 to V9 under ``[frozen]`` ``layers``; goals on cells and on ``nets_rerouted``
+     - ``signoff/ecr_top_metal.toml``
+     - review row B1
+   * - the three levels, their sources, checks (``make spare-checks``, ``make metal-checks``), sign-off chains, hand-off views and chain map
+     - ``Makefile``, ``designs/ecr_partition_spare.json``, ``designs/ecr_top_spare.json``, ``designs/ecr_top_metal.json``, ``signoff/ecr_partition_spare.toml``, ``signoff/ecr_top_spare.toml``
+     - release 1.3 is built, checked and handed off as the other releases are
+
+What release 1.3 proves
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix proves the spares and the metal stage on a real change in the east column, on slow clocks where the column has room: five spares within 17.1 um of their registers, 15 nets routed again, no cell added, removed, resized or moved, 11 masks held, and the layout proved equal to the patched RTL.
+
+The bench sees the change. The release 1.2 bench, run on release 1.3's RTL, fails in the tests that read ``ID`` or ``IDCODE`` and in no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.2 bench on release 1.3's RTL
+   * - ``test=fabric_reset +then=config``
+     - fails, 2 errors: register 000 reads 0ec70130, expected 0ec70100
+   * - ``test=core_reset``
+     - fails: ``ID`` wrong during the core reset, and ``IDCODE`` reads 2ec70001, expected 1ec70001
+   * - ``test=resets_together``
+     - fails: 3 ``IDCODE`` and 2 ``ID`` errors
+   * - ``test=mbist``
+     - fails: 3 ``IDCODE`` errors
+   * - ``test=mbist_defect``
+     - fails: 1 ``IDCODE`` error
+   * - ``test=workload``, ``random``, ``drops``, ``backpressure``, ``opens``, ``abort``, ``abort_race``
+     - pass
+
+[[CONVERSE BENCH 1.3: release 1.3's bench on the RTL of ``ecr_top_spare``, not run yet]]
+
+What it does not prove
+~~~~~~~~~~~~~~~~~~~~~~
+
+The claim is narrowed to a fix in the uncrowded east column on slow clocks. Two harder places were rehearsed in scratch runs that ship nothing (``runs/spare_rehearsals.rst``): a pair of spare inverters put into a net in the tracker's corner of the spine, where release 1.1's routing round fixed metal left hundreds of markers, and the same inside ``ecr_partition_spare``. Both routed on M2 to M4 and changed the same seven masks as the fix, with no router marker over the full design. They were not timed, proved equal or signed off, and a change of many nets at once in the tracker's corner was not tried. A fix inside a partition changes all six copies, so the partition's views would have to be written again and the top's timing read again with them, which the rehearsal did not do.
+
+Release 1.3's fix uses no spare flop, so a fix that rewires one into a new register is not proved. The ``hrdata`` cone also ends the crossing from the core side's held read data, bounded at 833 ps, so its spare gates add to a path that is not on a slow clock. That path is read by sign-off's timing of ``ecr_top_metal``.
+
+Weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Eleven buffers in the top's west margin (5 of the clock tree, 6 of the repair) have no cluster within 20 um. They lie 24 to 84 um from the nearest one, and the placed-design check leaves the west margin out, so it does not fail on them.
+- The spine's worst reach is 19.7 um against the 20 um bound, a margin of 0.2 um.
+- A partition chain gets up to two spare flops where the plan allowed one. The chains stay within the 5% balance.
+- The metal stage writes the router's blockages as separate rectangles, a wire, via pad or patch each. The router then checks corner and line-end spacing against edges inside one merged shape, which gave 2 false markers in the router's window in the tracker rehearsal. The stage's own count over the full design read 0 there, and that is the figure that counts. Merged blockages were tried in a scratch run and are not in the stage.
+- Each spare taken pulls its cluster's whole low tie net into the change, so that net is routed again in full and counts among the rerouted nets (three in release 1.3).
+- A spare tie whose output is open in the base counts as an added cell in sign-off's frozen figures, so a fix cannot take a constant 1 from a cluster's high tie without breaking the goal of no added cell.
+- A second fix could take a spare that the first one uses. In a rehearsal on ``ecr_top_metal``'s layout the stage took ``spare_column00_invx1_0`` again and left ``metal_code29_n`` without a driver, which routing and the marker count do not see. Mended in the stage: only spares whose output is still open are taken.
+- The cone list names base nets as the spare-cell base's synthesis named them. A base rebuilt with another synthesis needs the list drawn again.
+- The cone list is written from the base's netlist, not derived by a tool from the patched RTL. Only sign-off's equivalence check against the patched RTL shows the metal stage's result right.

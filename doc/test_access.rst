@@ -23,7 +23,7 @@ The instruction register has 4 bits and captures ``0b0001``. Instruction and dat
    * - 0x1
      - ``IDCODE``
      - 32
-     - 0x1EC7_0001
+     - the release's IDCODE (table below)
      - nothing
    * - 0x8
      - ``MBIST_CTRL``
@@ -51,7 +51,7 @@ The IDCODE follows the standard layout. The manufacturer field is zero, so the v
      - Value
    * - 31:28
      - version
-     - 0x1
+     - 0x1 in releases 1.0 to 1.2, 0x2 in release 1.3
    * - 27:12
      - part number
      - 0xEC70
@@ -61,6 +61,39 @@ The IDCODE follows the standard layout. The manufacturer field is zero, so the v
    * - 0
      - fixed by the standard
      - 1
+
+Releases 1.0 to 1.2 read the same IDCODE, since their masks were made with it, although their chains differ. Release 1.3 is the first with an IDCODE of its own, so a tester that reads 0x2EC7_0001 loads release 1.3's patterns. The ``ID`` register of the AHB-Lite port changes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - ``ID`` (AHB-Lite, 0x000)
+     - Top chains 0 to 11, flops each
+     - Partition chains 0 to 7, flops each
+   * - 1.0
+     - 0x1EC7_0001
+     - 0x0EC7_0100
+     - 1,942 to 1,943
+     - 285
+   * - 1.1
+     - 0x1EC7_0001
+     - 0x0EC7_0100
+     - 1,942 to 1,987
+     - 285
+   * - 1.2
+     - 0x1EC7_0001
+     - 0x0EC7_0100
+     - 2,080 to 2,082
+     - 285
+   * - 1.3
+     - 0x2EC7_0001
+     - 0x0EC7_0130
+     - 2,092 to 2,094
+     - 286 to 287
+
+A top chain's length counts every flop from its ``scan_in`` to its ``scan_out``, the partition chains on chains 0 to 7 included.
 
 MBIST registers
 ---------------
@@ -209,7 +242,7 @@ Step 5 must begin at least 1,400 core cycles after the start. In a simulation of
 
 A clean run reads ``0x003`` (``done`` and ``pass``). With macro 29 defective it reads ``0x0000_0080_0000_01D1``: ``done`` set, ``pass`` clear, ``first_fail`` 29 and bit 39 (fail map bit 29) set. Macro 29 is bank 5 of ``u_part3``, that is ``u_part3/u_bank5.u_macro``, which holds bytes 8 to 15 of parity line 2. Note that ``first_fail`` reads 0 both when nothing failed and when macro 0 failed, so ``pass`` and the fail map must be read to tell the two apart.
 
-``make sim-mbist-top`` runs this sequence through the TAP on a netlist of the top with its six partitions, four times. Each run first reads IDCODE, then starts MBIST and reads the status until ``done`` is set, and checks that the start was not refused and no status bit is unknown. Any miss fails the target.
+``make sim-mbist-top`` runs this sequence through the TAP on a netlist of the top with its six partitions, four times. Each run first reads IDCODE and checks it against the release's value, then starts MBIST and reads the status until ``done`` is set, and checks that the start was not refused and no status bit is unknown. Any miss fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +269,8 @@ Scan
 ----
 
 Each partition has eight chains and the top has twelve. Top chains 0 to 7 each pass one chain of every partition and a segment of spine flops between the third and fourth partition of their path. Chains 8 to 11 hold only the top's own flops. A lockup latch sits at every hop between partitions, at each end of a spine segment and at the one hop from ``core_clk`` to ``fabric_clk`` flops, on the clock that launches into it. That hop is in chain 11, whose ``core_clk`` flops are followed by ``u_lockup_to_fabric_clk`` and then every ``fabric_clk`` flop (the AHB-Lite bridge's and the fabric reset synchronizer's), ending on the held write data (``u_ahb_bridge.held_wdata``). Chain lengths, pins and every latch are in the chain map below.
+
+Release 1.3 adds one spare scan flop to each cluster of spare cells: 14 in a partition and 45 at the top, of which 41 are on ``core_clk`` and 4 on ``fabric_clk`` in the east column. Each has its data input tied low, so it captures 0, and is stitched by location onto a chain of its own clock like any other flop. A partition chain gets up to two of them. The chain lengths of each release are in the table of releases above.
 
 The RTL joins the two latches around each spine segment directly. In the layout an AND-OR select (``u_scan_segment_select_<chain>``) in front of the second latch takes the segment's last flop while ``scan_en`` is high and keeps the direct join while it is low, so the mission modes see the RTL's connection.
 
@@ -275,5 +310,7 @@ In shift and capture every port except the JTAG pins is budgeted 40% of the 10 n
 
 Chain map
 ---------
+
+The map below is that of release 1.0. ``make handoff`` writes the maps of releases 1.1, 1.2 and 1.3 from their own layouts into ``build/handoff/doc/`` (``chain_map_release_1_1.rst`` and so on).
 
 .. include:: chain_map.rst
