@@ -506,5 +506,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - the same DEFs as T11 and E24; grade bench 17 of 17 and gate level 24 of 24 at 0.8333 ns
+   * - ``spare_rehearsals``, tracker corner
+     - see the record
+     - spare top, two spare inverters on M2 to M4
+     - metal route and splice; scratch, not shipped
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 router over the full design; 2 in the router's window, 0 with its blockages merged
+     - no cell added or moved
+   * - ``spare_rehearsals``, partition
+     - see the record
+     - spare partition, two spare inverters on M2 to M4
+     - metal route and splice; scratch, not shipped
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 router
+     - no cell added or moved
 
 Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T11; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
