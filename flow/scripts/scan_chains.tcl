@@ -69,6 +69,12 @@ proc stitch {head_net insts tail_kind tail_name} {
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
+    # Stitched again after legalization, a flop that ended a chain before
+    # may have lost its net with the old scan output.
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
   }
   if {$tail_kind eq "port"} {
     set tail [$block findBTerm $tail_name]
@@ -80,17 +86,16 @@ proc stitch {head_net insts tail_kind tail_name} {
   $tail disconnect
   $tail connect $previous
 
-  # A tie cell that drove the scan output in the RTL goes with its net. When
-  # the chains are stitched again, the old tail's net stays with the flop that
-  # drove it, which now lies elsewhere on a chain.
+  # A tie cell that drove the scan output in the RTL goes with its net.
   if {$old_net ne "NULL" && $old_net ne $previous && [llength [$old_net getBTerms]] == 0} {
     set iterms [$old_net getITerms]
-    set tied [expr {[llength $iterms] == 1
-      && [string match "TIE*" [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
-    if {$tied} {
-      odb::dbInst_destroy [[lindex $iterms 0] getInst]
-    }
-    if {$tied || [llength $iterms] == 0} {
+    if {[llength $iterms] <= 1} {
+      foreach iterm $iterms {
+        set driver [$iterm getInst]
+        if {[string match "TIE*" [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
       odb::dbNet_destroy $old_net
     }
   }
