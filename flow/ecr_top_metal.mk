@@ -2,10 +2,11 @@
 include flow/ecr_top_spare.mk
 
 # METAL-ONLY CHANGE
-# The cones and spares lie in the east column, where the touched nets of the
-# base run on M1 to M4. The change is routed there, and M5 to M9 with their
-# vias (V4 and up) stay as the base has them.
+# The cones and spares lie in the east column. The touched nets of the base
+# run on M1 to M6 there (the ID read's decode climbs to M6 on its way to a
+# repair buffer south of it), and each is routed again in full, so M1 to M6
+# and V1 to V5 change. M7 to M9 and V6 to V9 stay as the base has them.
 METAL_CONES := eco/metal/cones.txt
-export METAL_ROUTE_LAYERS := M1,V1,M2,V2,M3,V3,M4
+export METAL_ROUTE_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 export METAL_BOTTOM_LAYER := M2
-export METAL_TOP_LAYER := M4
+export METAL_TOP_LAYER := M6

@@ -8,9 +8,12 @@ patch   applies the cone list to the base DEF: picks the nearest free spare of
 splice  puts the router's wires of the touched nets into the patched DEF.
 """
 import argparse
+import hashlib
 import math
 import re
 import sys
+
+import klayout.db as kdb
 
 CLEAR_UM = 20.0
 NDR_GROWTH = 24
@@ -98,20 +101,24 @@ def centre(design, sizes, inst):
 
 
 def read_cones(path):
-    gates, drives = [], []
+    gates, drives, base = [], [], None
     for raw in open(path):
         line = raw.split("#")[0].strip()
         if not line:
             continue
         words = line.split()
-        if words[0] == "gate":
+        if words[0] == "base":
+            base = words[1]
+        elif words[0] == "gate":
             _, name, master, beside, *pins = words
             gates.append((name, master, beside, [pin.split("=", 1) for pin in pins]))
         elif words[0] == "drive":
             drives.append((words[1], words[2]))
         else:
             sys.exit(f"metal eco: cannot read '{line}'")
-    return gates, drives
+    if base is None:
+        sys.exit(f"metal eco: {path} names no base layout")
+    return gates, drives, base
 
 
 def wire_rects(routing, widths, vias, units, grow):
@@ -147,8 +154,11 @@ def wire_rects(routing, widths, vias, units, grow):
 
 def patch(args):
     widths, vias, sizes, outputs = read_lef(args.lef)
+    gates, drives, base = read_cones(args.cones)
+    digest = hashlib.sha256(open(args.base, "rb").read()).hexdigest()
+    if digest != base:
+        sys.exit(f"metal eco: {args.cones} was drawn for the base {base}, not for {args.base} ({digest})")
     design = Def(args.base)
-    gates, drives = read_cones(args.cones)
 
     pin_net = {}
     pins_of = {}
@@ -265,8 +275,10 @@ def patch(args):
                                   "\n".join(design.lines[:200])).groups()))
     left, bottom = max(left, die[0]), max(bottom, die[1])
     right, top = min(right, die[2]), min(top, die[3])
-    blockages = []
-    held = set(args.route_layers.split(","))
+    # Each layer's wires are merged into whole shapes, since the router takes
+    # the edges between abutting rectangles for line ends and corners.
+    shapes = {}
+    routed_layers = set(args.route_layers.split(","))
     for name in design.order:
         if name in touched:
             continue
@@ -275,8 +287,23 @@ def patch(args):
             continue
         grow = NDR_GROWTH if "NONDEFAULTRULE" in rest else 0
         for layer, x1, y1, x2, y2 in wire_rects(rest, widths, vias, units, grow):
-            if layer in held and x2 > left and x1 < right and y2 > bottom and y1 < top:
-                blockages.append(f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;")
+            if layer in routed_layers and x2 > left and x1 < right and y2 > bottom and y1 < top:
+                shapes.setdefault(layer, kdb.Region()).insert(kdb.Box(x1, y1, x2, y2))
+    blockages = []
+    for layer in sorted(shapes):
+        merged = shapes[layer].merged()
+        for polygon in merged.each():
+            pieces = [polygon.dup()]
+            if polygon.holes():
+                convex = kdb.Region(polygon).decompose_convex()
+                pieces = [piece.dup() for piece in convex.each()]
+            for piece in pieces:
+                if piece.is_box():
+                    box = piece.bbox()
+                    blockages.append(f"    - LAYER {layer} RECT ( {box.left} {box.bottom} ) ( {box.right} {box.top} ) ;")
+                else:
+                    points = " ".join(f"( {point.x} {point.y} )" for point in piece.each_point_hull())
+                    blockages.append(f"    - LAYER {layer} POLYGON {points} ;")
     for layer in args.route_layers.split(","):
         if not layer.startswith("M") or layer == "M1":
             continue

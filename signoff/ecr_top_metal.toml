@@ -25,16 +25,16 @@ sdc = ["flow/sdc/ecr_top_fast.mbist.sdc", "flow/sdc/ecr_top_fast.views.sdc"]
 
 # METAL-ONLY CHANGE
 # ID and IDCODE are corrected from the base's spare cells. The cones and the
-# spares lie in the east column, where the touched nets run on M1 to M4, so
+# spares lie in the east column, where the touched nets run on M1 to M6, so
 # the change is routed on those and every mask above them is held.
 [frozen]
 start = "build/flow/ecr_top_spare/8_final.def"
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.3 rewires five spare cells into the ID and IDCODE cones of the spare-cell base, and routes only the nets that this touches"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.3 rewires six spare cells into the ID and IDCODE cones of the spare-cell base, and routes only the nets that this touches"
 
-# The 15 touched nets are the 7 base nets that gain or lose a pin, the three
-# clusters' low ties, and the 5 spares' outputs (eco/metal/cones.txt,
-# reports/metal_change.rpt).
+# The 16 touched nets are the 7 base nets that gain or lose a pin, the low
+# ties of the three clusters whose spares are taken, and the 6 spares'
+# outputs (eco/metal/cones.txt, reports/metal_change.rpt).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -53,8 +53,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 15
-max = 15
+min = 16
+max = 16
 
 # MACROS
 [[macro]]

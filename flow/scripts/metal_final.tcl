@@ -31,8 +31,9 @@ report_checks -to $ends -path_delay max -group_path_count 4 -corner slow -format
 report_checks -to $ends -path_delay min -group_path_count 4 -corner fast -format full_clock_expanded > $reports/metal_hold.rpt
 
 set summary [open $reports/metal_summary.rpt w]
-puts $summary [format "%s metal: %d router markers; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $::env(DESIGN) $violations \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+puts $summary [format "%s metal: %d router markers; the design's worst setup slack %.1f ps at SS and hold slack %.1f ps at FF (layout tool)" \
+  $::env(DESIGN) $violations [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+puts $summary "$::env(DESIGN) metal: the changed registers' paths are in metal_setup.rpt and metal_hold.rpt"
 close $summary
 
 write_db $results/8_final.odb
