@@ -344,11 +344,11 @@ A cell that a fix needs must be within reach of a cluster, or the new wire adds 
      - 1 x 1 each
      - 18.5
      - 2
-   * - top, spine
-     - 150.2 x 117.8
-     - 6 x 4
-     - 19.3
-     - 24
+   * - top, spine with its gaps beside the inner partitions
+     - 154.2 x 117.8
+     - 6 x 5
+     - 17.4
+     - 30
    * - top, corridor under the partitions
      - 596.0 x 10.1
      - 17 x 1
@@ -360,7 +360,7 @@ A cell that a fix needs must be within reach of a cluster, or the new wire adds 
      - 18.4
      - 4
 
-The partition takes 14 clusters (196 cells) and the top 45 (630 cells), about 1.1% and 1.3% of the placed cells. No cluster sits in a macro's halo, a pin channel between facing macros, a channel between partitions or the top's west margin, which hold only the lockup latches, their clock leaves and the ties beside partition pins. The spine's grid leaves the least room: 19.3 um to the corner of a grid cell, so cells in the spine's 2 um gaps beside ``u_part2`` and ``u_part3`` lie 19.7 to 19.8 um from a cluster.
+The partition takes 14 clusters (196 cells) and the top 51 (714 cells), about 1.1% and 1.5% of the placed cells. No cluster sits in a macro's halo, a pin channel between facing macros, a channel between partitions or the top's west margin, which hold only the lockup latches, their clock leaves and the ties beside partition pins. A first layout put four rows of clusters in the spine without its gaps (19.3 um to a grid cell's corner), and repair buffers in the gap beside ``u_part3`` stood 20.0 um from a cluster, so the spine takes five rows over its full width.
 
 The clusters are placed after global placement, their inputs on the cluster's low tie and the combinational cells and ties under dont_touch. Each joins the placement group of the region it stands in, so the east column's clusters stay in the column. They are held while the incremental placement flows the logic round them, legalized where they stand and fixed. The flop's data input is on the low tie, its clock on its area's clock (``fabric_clk`` in the east column, ``core_clk`` elsewhere), where the tree builder hangs it on the nearest leaf, and it is stitched by location onto a chain of that clock like any other flop. The 14 flops lengthen the partition's chains from 285 flops to 286 and 287, and the top's from 2,080 to 2,082 to 2,092 to 2,094, within the 5% balance. The spares carry no activity, and size figures count them apart from the design's cells.
 
