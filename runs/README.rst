@@ -514,7 +514,7 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - not timed
      - not timed
      - none
-     - 0 router over the full design; 2 in the router's window, 0 with its blockages merged
+     - 0 router over the full design and in the router's window (two nets)
      - no cell added or moved
    * - ``spare_rehearsals``, partition
      - see the record
