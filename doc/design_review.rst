@@ -144,6 +144,12 @@ The sign-off mutant check leaves the mutants below alive, and its own proof did 
    * - ecr_top_fast 101
      - ``ecr_mbist_engine.sv:74``, ``u_part0.u_mbist.run`` stuck at 1 in ``run && !run_last``
      - The same mutant as top 98, with the same reason.
+   * - ecr_top_metal 99
+     - ``ecr_mbist_engine.sv:92``, ``u_part4.u_mbist.element[2]`` stuck at 0 as the engine stops
+     - The same mutant as top 96, with the same reason. Release 1.3's partition RTL is release 1.0's.
+   * - ecr_top_metal 101
+     - ``ecr_mbist_engine.sv:74``, ``u_part0.u_mbist.run`` stuck at 1 in ``run && !run_last``
+     - The same mutant as top 98, with the same reason. The other 30 mutants of this draw are caught, the four that ``test=abort_ports`` was written for among them.
    * - ecr_top_fast 102
      - ``ecr_ingress.sv:140``, ``g_stale[0].hit`` stuck at 0 where ``g_port[3].u_ingress`` loads ``slot_stale_aborted``
      - The first entry of port 3's buffer still takes the stale mark of a release, but never records whether the released use was aborted. The register has no reset, so a stale first beat in that entry flags ``STRIPE_ABORTED`` or ``STRIPE_CLOSED`` by its power-up value instead of by the use. ``test=abort_race`` takes its stale beats on port 1. ``test=abort_ports``, case ``release``, places a first beat accepted at the pulse's edge in that entry of port 3, after an aborted use and after a drained one, so one of the two flags is wrong whatever the power-up value.
@@ -362,7 +368,7 @@ Release 1.3's plan (the section *Spare cells and metal fixes (release 1.3)* of `
    * - B1
      - Sign-off cannot see a held mask that moved. With ``[frozen]`` keeping only the base layers, pins and outline, a plain detailed route of the four cones that rewires a ``fabric_clk`` leaf on M5 in the east column passes, because the router moves neighbours and clock trunks, and ``nets_rerouted`` has no goal. That only the touched nets changed and every other mask was held would rest on the run record alone.
      - high
-     - The held masks are chosen from where the cones and spares lie before the route, and ``signoff/ecr_top_metal.toml`` lists them under ``[frozen]`` ``layers`` (V4 and M5 to V9). Its goals are 0 cells added, removed, resized and moved and 15 nets rerouted, the count of touched nets.
+     - The held masks are chosen from where the cones and spares lie before the route, and ``signoff/ecr_top_metal.toml`` lists them under ``[frozen]`` ``layers`` (V6 to V9 and M7 to M9, since the touched nets' wires in this base reach M6). Its goals are 0 cells added, removed, resized and moved and 16 nets rerouted, the count of touched nets.
      - Sign-off ``frozen`` and ``goals`` on ``ecr_top_metal``; the masks changed, in ``runs/metal_fix.rst``
    * - B2
      - Spares meant for the east column are legalized out of it. Inserted after global placement they join no group, and in the grade's run T5 the column's region pushed 48 leaf buffers 115 um south. The column's clusters would then lie in the corridor, and ``hrdata[4:5]`` and ``data_shift[28:29]`` would have no spare within 20 um.

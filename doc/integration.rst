@@ -412,10 +412,10 @@ Each level holds clusters of spare cells for later fixes in metal. A cluster hol
      - 196
      - 14, on ``core_clk``
    * - ``ecr_top_metal``
-     - the spine (24), the corridor under the partitions (17) and the east column (4)
-     - 45
-     - 630
-     - 41 on ``core_clk``, 4 on ``fabric_clk`` in the east column
+     - the spine with its gaps beside the inner partitions (30), the corridor under the partitions (17) and the east column (4)
+     - 51
+     - 714
+     - 47 on ``core_clk``, 4 on ``fabric_clk`` in the east column
 
 No cluster sits in a channel between partitions, a macro halo, a pin channel between facing macros or the top's west margin. The clusters are placed after global placement. Each joins the placement group of the region it stands in, where there is one, and is legalized where it stands and fixed, so that the east column's clusters stay in the column.
 
@@ -435,14 +435,11 @@ The placed-design check (``make check-placed-partition-spare``, ``check-placed-t
      - 0.50 um
      - 15.7 um
    * - top
-     - 45, 630
-     - 0.70 um
-     - 19.7 um, in the spine's 2 um gaps beside ``u_part2`` and ``u_part3``
+     - 51, 714
+     - 0.65 um
+     - 18.5 um
 
-Two limits of the provision matter to a later fix:
-
-- The spine's worst reach leaves 0.2 um against the bound.
-- The check leaves the west margin out, where 11 buffers of the top (5 of the clock tree and 6 of the repair) lie 24 to 84 um from the nearest cluster. A fix at those buffers has no spare within reach.
+One limit of the provision matters to a later fix: the check leaves the west margin out, where 11 buffers of the top (5 of the clock tree and 6 of the repair) lie 24 to 84 um from the nearest cluster. A fix at those buffers has no spare within reach.
 
 Making a metal fix
 ~~~~~~~~~~~~~~~~~~
@@ -450,9 +447,9 @@ Making a metal fix
 A metal fix keeps every cell where it is. It moves spare pins from their ties to the nets of the new logic and routes only the nets that this touches, among the base's wires. Release 1.3's own fix, ``ecr_top_metal``, is made this way, and a later fix on it is made in the same steps:
 
 - Write the change as a patch of the RTL in ``eco/``, as ``eco/metal/rtl.patch`` is. The level synthesizes the patched copy, and sign-off's equivalence check proves the fixed layout equal to it.
-- Write a cone list like ``eco/metal/cones.txt``. Each gate is named by its master and by the register or cell that it stands beside, and each source by a pin of the base layout or by another gate of the list. Inputs left out stay on the cluster's low tie. The base's nets are named as the base's synthesis names them.
+- Write a cone list like ``eco/metal/cones.txt``. Each gate is named by its master and by the register or cell that it stands beside, and each source by a pin of the base layout or by another gate of the list. Inputs left out stay on the cluster's low tie. The base's nets are named as the base's synthesis names them, and the list carries the base DEF's SHA-256, so the stage stops on any other base. Release 1.3's list takes the ``ID`` read and the ``IDCODE`` capture from nets that the base already has, found by simulating the base netlist against the synthesized patched RTL with the changed registers' other inputs held where the change shows.
 - Add a level like ``ecr_top_metal`` (``flow/ecr_top_metal.mk`` and the ``METAL_LEVEL`` settings of the Makefile), with ``METAL_BASE`` set to the routed layout that the fix starts from.
-- Choose the route layers before the route. Every touched net is routed again in full, so the layers are those of the touched nets' old wires and those that the new wires need to reach the spares. Release 1.3's fix lies in the east column, where the touched nets run on M1 to M4, so it is routed on M2 to M4 with pins on M1.
+- Choose the route layers before the route. Every touched net is routed again in full, so the layers are those of the touched nets' old wires and those that the new wires need to reach the spares. Release 1.3's fix lies in the east column, where two of its touched nets run up to M5 and M6, so it is routed on M2 to M6 with pins on M1, and M7 to M9 with V6 to V9 are held.
 - List every mask that the fix does not need under ``[frozen]`` ``layers`` in the level's sign-off configuration, with goals of 0 on cells added, removed, resized and moved and a goal on ``nets_rerouted`` at the count of touched nets. The count includes one low tie net for each cluster that the fix takes a spare from.
 - Run the level's ``gds`` target (``make gds-top-metal`` for release 1.3) and then its sign-off. The stage takes the nearest spare of each master whose output is still open, so a second fix on release 1.3 takes spares that the first left free.
 

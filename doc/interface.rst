@@ -282,7 +282,7 @@ Identity of each release
    * - 1.3
      - 0x0EC7_0130
      - 0x2EC7_0001
-     - 2,092 to 2,094
+     - 2,092 to 2,097
      - 286 to 287
 
 The top has 12 chains and each partition 8. A top chain's length counts every flop between its ``scan_in`` and ``scan_out``, so chains 0 to 7 include the partition chains that they pass.

@@ -362,6 +362,6 @@ A cell that a fix needs must be within reach of a cluster, or the new wire adds 
 
 The partition takes 14 clusters (196 cells) and the top 51 (714 cells), about 1.1% and 1.5% of the placed cells. No cluster sits in a macro's halo, a pin channel between facing macros, a channel between partitions or the top's west margin, which hold only the lockup latches, their clock leaves and the ties beside partition pins. A first layout put four rows of clusters in the spine without its gaps (19.3 um to a grid cell's corner), and repair buffers in the gap beside ``u_part3`` stood 20.0 um from a cluster, so the spine takes five rows over its full width.
 
-The clusters are placed after global placement, their inputs on the cluster's low tie and the combinational cells and ties under dont_touch. Each joins the placement group of the region it stands in, so the east column's clusters stay in the column. They are held while the incremental placement flows the logic round them, legalized where they stand and fixed. The flop's data input is on the low tie, its clock on its area's clock (``fabric_clk`` in the east column, ``core_clk`` elsewhere), where the tree builder hangs it on the nearest leaf, and it is stitched by location onto a chain of that clock like any other flop. The 14 flops lengthen the partition's chains from 285 flops to 286 and 287, and the top's from 2,080 to 2,082 to 2,092 to 2,094, within the 5% balance. The spares carry no activity, and size figures count them apart from the design's cells.
+The clusters are placed after global placement, their inputs on the cluster's low tie and the combinational cells and ties under dont_touch. Each joins the placement group of the region it stands in, so the east column's clusters stay in the column. They are held while the incremental placement flows the logic round them, legalized where they stand and fixed. The flop's data input is on the low tie, its clock on its area's clock (``fabric_clk`` in the east column, ``core_clk`` elsewhere), where the tree builder hangs it on the nearest leaf, and it is stitched by location onto a chain of that clock like any other flop. The 14 flops of a partition lengthen its chains from 285 flops to 286 and 287, and with the top's 51 the top's chains go from 2,080 to 2,082 flops to 2,092 to 2,097, within the 5% balance. The spares carry no activity, and size figures count them apart from the design's cells.
 
-A metal fix on this base keeps every cell in its place: it moves spare pins from their tie to the nets of the new logic and routes only the nets that this touches. Which masks it needs follows from where the cones and spares lie, since every touched net is routed again in full: the layers of the touched nets' old wires, and those on which the new ones may run. In release 1.3 the cones and spares lie in the east column, where the touched nets run on M1 to M4, so the fix is routed on M2 to M4 (pins on M1) and V4 and M5 to M9 are held.
+A metal fix on this base keeps every cell in its place: it moves spare pins from their tie to the nets of the new logic and routes only the nets that this touches. Which masks it needs follows from where the cones and spares lie, since every touched net is routed again in full: the layers of the touched nets' old wires, and those on which the new ones may run. In release 1.3 the cones and spares lie in the east column. Two of the touched nets of this base run up to M5 and M6 there (the ``ID`` read's decode on its way to a repair buffer, and an old next state of the TAP), so the fix is routed on M2 to M6 (pins on M1), and M7 to M9 and V6 to V9 are held.

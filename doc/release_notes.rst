@@ -246,19 +246,19 @@ The provision was sized from the grade's cell counts and logic areas before the 
      - 15.7 um
      - 286 to 287 (285 in release 1.2)
    * - top
-     - 45
-     - 630
-     - 45 (41 on ``core_clk``, 4 on ``fabric_clk``)
-     - 0.70 um
-     - 19.7 um, in the spine's 2 um gaps beside ``u_part2`` and ``u_part3``
-     - 2,092 to 2,094 (2,080 to 2,082)
+     - 51
+     - 714
+     - 51 (47 on ``core_clk``, 4 on ``fabric_clk``)
+     - 0.65 um
+     - 18.5 um
+     - 2,092 to 2,097 (2,080 to 2,082)
 
-The check leaves out the channels, the pin channels and the top's west margin. Drift is bounded at 3 um and reach at 20 um.
+The check leaves out the channels, the pin channels and the top's west margin. Drift is bounded at 3 um and reach at 20 um. A first layout of the top put four rows of clusters in the spine without its 2 um gaps, and repair buffers in the gap beside ``u_part3`` stood 20.0 um from a cluster, so the check failed. The spine now takes five rows over its full width.
 
 The metal fix
 ~~~~~~~~~~~~~
 
-``eco/metal/rtl.patch`` sets the two constants in the RTL, and the level synthesizes the patched copy. On the layout, the read data registers ``ahb_hrdata[4]`` and ``[5]`` must load 1 on an ``ID`` read instead of 0, and the ``IDCODE`` capture must load 0 into ``data_shift[28]`` and 1 into ``data_shift[29]`` (the MBIST status shares those flops). ``eco/metal/cones.txt`` rebuilds these four cones from spare cells of the east column, and the metal stage (``scripts/metal_eco.py``) takes the nearest free spare of each master, moves its pins from the cluster's low tie onto the cone's nets and moves the four registers' data inputs onto the new gates. The AO22 of bits 4 and 5 has the old next state on both B inputs, so it acts as an OR of the old value with the ``ID`` read.
+``eco/metal/rtl.patch`` sets the two constants in the RTL, and the level synthesizes the patched copy. On the layout, the read data registers ``ahb_hrdata[4]`` and ``[5]`` must load 1 on an ``ID`` read instead of 0, and the ``IDCODE`` capture must load 0 into ``data_shift[28]`` and 1 into ``data_shift[29]`` (the MBIST status shares those flops). ``eco/metal/cones.txt`` rebuilds these four cones from spare cells of the east column, and the metal stage (``scripts/metal_eco.py``) takes the nearest free spare of each master, moves its pins from the cluster's low tie onto the cone's nets and moves the four registers' data inputs onto the new gates. The new next state of bits 4 and 5 is the old one OR the ``ID`` read: an AO22 with the old next state on both B inputs for bit 4, and an AOI21 with an inverter for bit 5, whose nearest free AO22 lay 35 um away. The ``ID`` read and the ``IDCODE`` capture are taken from nets that the base already has (the decode that loads bit 8 of the old ``ID``, and the capture select of the old ``IDCODE``'s one bits), found by simulating the base netlist against the synthesized patched RTL. The cone list names them as the base's synthesis does, and it carries the base DEF's SHA-256, so the stage stops on any other base.
 
 .. list-table:: Spares taken (``build/flow/ecr_top_metal/reports/metal_change.rpt``)
    :header-rows: 1
@@ -267,36 +267,27 @@ The metal fix
      - Spare
      - Distance from its register
    * - ``ahb_hrdata[4]``, AO22
-     - ``spare_column03_ao22x1_0``
-     - 16.1 um
-   * - ``ahb_hrdata[5]``, AO22
      - ``spare_column02_ao22x1_0``
-     - 17.1 um
+     - 11.9 um
+   * - ``ahb_hrdata[5]``, AOI21
+     - ``spare_column03_aoi21x1_0``
+     - 8.7 um
+   * - ``ahb_hrdata[5]``, inverter
+     - ``spare_column03_invx1_0``
+     - 6.6 um
    * - ``data_shift[28]``, AO22
      - ``spare_column00_ao22x1_0``
-     - 13.8 um
+     - 14.1 um
    * - ``data_shift[29]``, inverter
      - ``spare_column00_invx1_0``
-     - 14.8 um
+     - 14.2 um
    * - ``data_shift[29]``, NAND2
      - ``spare_column00_nand2x1_0``
-     - 14.9 um
+     - 14.3 um
 
-The change touches 15 nets: the 7 base nets that gain or lose a pin (``_22821_``, ``_23253_``, ``_23255_``, ``_23261_``, ``_39073_``, ``_39107_``, ``_39109_``), the low ties of clusters ``column00``, ``column02`` and ``column03``, and the outputs of the 5 spares (``metal_id4``, ``metal_id5``, ``metal_code28``, ``metal_code29_n``, ``metal_code29``). These nets are routed alone on M2 to M4, with pins on M1, among the base's wires, and the router's wires are put back into the base's DEF. The masks M1, V1, M2, V2, M3, V3 and M4 change. V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 and V9 are held, and ``signoff/ecr_top_metal.toml`` lists them under ``[frozen]`` ``layers``.
+The change touches 16 nets: the 7 base nets that gain or lose a pin (``_20174_``, ``_23372_``, ``_23374_``, ``_23380_``, ``_39102_``, ``_39136_``, ``_39138_``), the low ties of clusters ``column00``, ``column02`` and ``column03``, and the outputs of the 6 spares (``metal_id4``, ``metal_id5_n``, ``metal_id5``, ``metal_code28``, ``metal_code29_n``, ``metal_code29``). Each is routed again in full, alone, among the base's wires, and the router's wires are put back into the base's DEF. In this base the ``ID`` read's decode (``_23380_``) runs on M5 to a repair buffer 43 um south of it, and the old next state of ``data_shift[28]`` on M6, so the masks M1 to M6 and V1 to V5 change. V6, M7, V7, M8, V8, M9 and V9 are held, and ``signoff/ecr_top_metal.toml`` lists them under ``[frozen]`` ``layers``. A first cone list, drawn on an earlier build of the base, needed only M1 to M4; the base was rebuilt after the scan and spine corrections below, and its synthesis and repairs named and routed these nets otherwise.
 
 A spare tie whose output is open in the base counts as an added cell in sign-off's frozen figures. The fix therefore takes its constants from the low ties and from the cones themselves, and uses no high tie.
-
-.. list-table:: Quick sign-off runs on ``ecr_top_metal``
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``frozen``
-     - PASS: base layers, pins, outline and the 11 held layers unchanged
-   * - ``goals``
-     - cells added, removed, resized and moved 0; nets rerouted 15
-   * - ``equiv``
-     - PASS: the next states of 11,443 registers proved equal to the synthesized patched RTL
 
 Status of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -318,9 +309,9 @@ Changes
    * - one scan flop a cluster, data tied, on its area's clock, stitched by location
      - ``flow/scripts/spare_scan.tcl``
      - every earlier change needed new registers; review row B3
-   * - chains stitched again after legalization keep the old tail's net
+   * - a flop that ended a chain before the chains are stitched again gets a net for its output
      - ``flow/scripts/scan_chains.tcl``
-     - the spare levels stitch the chains twice, after global placement and after legalization
+     - the spare levels stitch the chains twice, and a flop that ended a chain moved inside another; a first correction kept every old tail net, which left the partition's tie buffers on nets named as the scan outputs, and sign-off's netlist made them fight (equivalence and gate-level simulation failed)
    * - a router marker beside a macro pin is routed again with the nets of the pins within 2 um of it
      - ``flow/scripts/final.tcl``
      - the wires of neighbouring pins can take the marked pin's way out
@@ -333,16 +324,16 @@ Changes
    * - the reference ``ID`` and ``IDCODE`` of the top bench's model and the MBIST netlist bench
      - ``eco/metal/tb.patch`` (``ecr_ref_pkg.sv``, ``mbist_netlist_tb.sv``)
      - the benches check the values that release 1.3 reads
-   * - the four changed cones, rebuilt from five spares
+   * - the four changed cones, rebuilt from six spares
      - ``eco/metal/cones.txt``
      - the change in metal only
    * - the metal stage: spares rewired in the base's DEF, touched nets routed alone among the base's wires, wires spliced back, router markers counted over the full design; only a spare whose output is still open is taken
      - ``scripts/metal_eco.py``, ``flow/scripts/metal_route.tcl``, ``flow/scripts/metal_final.tcl``, ``Makefile``
      - a metal-only change; a rehearsal took a spare that the fix already used (``runs/spare_rehearsals.rst``)
-   * - route layers M2 to M4, pins on M1
+   * - route layers M2 to M6, pins on M1
      - ``flow/ecr_top_metal.mk``
-     - the touched nets run on M1 to M4 in the east column
-   * - held masks V4 to V9 under ``[frozen]`` ``layers``; goals on cells and on ``nets_rerouted``
+     - the touched nets run on M1 to M6 in the east column
+   * - held masks V6 to V9 and M7 to M9 under ``[frozen]`` ``layers``; goals on cells and on ``nets_rerouted`` (16)
      - ``signoff/ecr_top_metal.toml``
      - review row B1
    * - the three levels, their sources, checks (``make spare-checks``, ``make metal-checks``), sign-off chains, hand-off views and chain map
@@ -352,7 +343,7 @@ Changes
 What release 1.3 proves
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The fix proves the spares and the metal stage on a real change in the east column, on slow clocks where the column has room: five spares within 17.1 um of their registers, 15 nets routed again, no cell added, removed, resized or moved, 11 masks held, and the layout proved equal to the patched RTL.
+The fix proves the spares and the metal stage on a real change in the east column, on slow clocks where the column has room: six spares within 14.3 um of their registers, 16 nets routed again, no cell added, removed, resized or moved, 7 masks held, and the layout proved equal to the patched RTL.
 
 The bench sees the change. The release 1.2 bench, run on release 1.3's RTL, fails in the tests that read ``ID`` or ``IDCODE`` and in no other:
 
@@ -374,12 +365,12 @@ The bench sees the change. The release 1.2 bench, run on release 1.3's RTL, fail
    * - ``test=workload``, ``random``, ``drops``, ``backpressure``, ``opens``, ``abort``, ``abort_race``
      - pass
 
-[[CONVERSE BENCH 1.3: release 1.3's bench on the RTL of ``ecr_top_spare``, not run yet]]
+The converse holds too: release 1.3's bench on ``ecr_top_spare``'s RTL fails in the same five tests with the same errors the other way round (``register 000 reads 0ec70100, expected 0ec70130``, ``IDCODE reads 1ec70001, expected 2ec70001``), and passes the others. The MBIST netlist bench sees the change on the final netlists: release 1.2's bench on ``ecr_top_metal``'s netlist and release 1.3's on ``ecr_top_spare``'s each fail exactly the two ``IDCODE`` checks in all four MBIST runs, and release 1.3's passes on ``ecr_top_metal``'s. These were scratch runs (sign-off's bench check with the other bench, and the MBIST check with the other bench file), recorded in ``runs/metal_fix.rst``.
 
 What it does not prove
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The claim is narrowed to a fix in the uncrowded east column on slow clocks. Two harder places were rehearsed in scratch runs that ship nothing (``runs/spare_rehearsals.rst``): a pair of spare inverters put into a net in the tracker's corner of the spine, where release 1.1's routing round fixed metal left hundreds of markers, and the same inside ``ecr_partition_spare``. Both routed on M2 to M4 and changed the same seven masks as the fix, with no router marker over the full design. They were not timed, proved equal or signed off, and a change of many nets at once in the tracker's corner was not tried. A fix inside a partition changes all six copies, so the partition's views would have to be written again and the top's timing read again with them, which the rehearsal did not do.
+The claim is narrowed to a fix in the uncrowded east column on slow clocks. Two harder places were rehearsed on the final base layouts in scratch runs that ship nothing (``runs/spare_rehearsals.rst``): a pair of spare inverters put into two nets in the tracker's corner of the spine, the most crowded part of the spine (in release 1.1 routing round fixed metal there left hundreds of markers), and the same inside ``ecr_partition_spare``. All three routed on M2 to M4 and changed M1 to M4 and V1 to V3, with no router marker in the router's window or over the full design and no other net changed. They were not timed, proved equal or signed off, and a change of many nets at once in the tracker's corner was not tried. A fix inside a partition changes all six copies, so the partition's views would have to be written again and the top's timing read again with them, which the rehearsal did not do.
 
 Release 1.3's fix uses no spare flop, so a fix that rewires one into a new register is not proved. The ``hrdata`` cone also ends the crossing from the core side's held read data, bounded at 833 ps, so its spare gates add to a path that is not on a slow clock. That path is read by sign-off's timing of ``ecr_top_metal``.
 
@@ -387,10 +378,11 @@ Weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Eleven buffers in the top's west margin (5 of the clock tree, 6 of the repair) have no cluster within 20 um. They lie 24 to 84 um from the nearest one, and the placed-design check leaves the west margin out, so it does not fail on them.
-- The spine's worst reach is 19.7 um against the 20 um bound, a margin of 0.2 um.
+- The top's worst reach is 18.5 um against the 20 um bound.
 - A partition chain gets up to two spare flops where the plan allowed one. The chains stay within the 5% balance.
-- The metal stage writes the router's blockages as separate rectangles, a wire, via pad or patch each. The router then checks corner and line-end spacing against edges inside one merged shape, which gave 2 false markers in the router's window in the tracker rehearsal. The stage's own count over the full design read 0 there, and that is the figure that counts. Merged blockages were tried in a scratch run and are not in the stage.
+- The router's window held the other nets' wires first as separate rectangles, a wire, via pad or patch each. The router then read corner and line-end spacing against edges inside one merged shape, which gave 2 false markers in an earlier tracker rehearsal, and on release 1.3's own fix it left 2 real markers at a pin that it could not reach cleanly. Mended in the stage: each layer's blockages are merged into whole shapes, and the fix then routed with no marker.
 - Each spare taken pulls its cluster's whole low tie net into the change, so that net is routed again in full and counts among the rerouted nets (three in release 1.3).
+- Every touched net is routed again in full, so a fix changes every mask that the touched nets' old wires use. In release 1.3 two old wires reach M5 and M6, so six metals change where the new wires alone would have needed four. Keeping an old wire and adding a branch would hold more masks; the stage does not do that.
 - A spare tie whose output is open in the base counts as an added cell in sign-off's frozen figures, so a fix cannot take a constant 1 from a cluster's high tie without breaking the goal of no added cell.
 - A second fix could take a spare that the first one uses. In a rehearsal on ``ecr_top_metal``'s layout the stage took ``spare_column00_invx1_0`` again and left ``metal_code29_n`` without a driver, which routing and the marker count do not see. Mended in the stage: only spares whose output is still open are taken.
 - The cone list names base nets as the spare-cell base's synthesis named them. A base rebuilt with another synthesis needs the list drawn again.

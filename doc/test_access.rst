@@ -90,7 +90,7 @@ Releases 1.0 to 1.2 read the same IDCODE, since their masks were made with it, a
    * - 1.3
      - 0x2EC7_0001
      - 0x0EC7_0130
-     - 2,092 to 2,094
+     - 2,092 to 2,097
      - 286 to 287
 
 A top chain's length counts every flop from its ``scan_in`` to its ``scan_out``, the partition chains on chains 0 to 7 included.
@@ -270,7 +270,7 @@ Scan
 
 Each partition has eight chains and the top has twelve. Top chains 0 to 7 each pass one chain of every partition and a segment of spine flops between the third and fourth partition of their path. Chains 8 to 11 hold only the top's own flops. A lockup latch sits at every hop between partitions, at each end of a spine segment and at the one hop from ``core_clk`` to ``fabric_clk`` flops, on the clock that launches into it. That hop is in chain 11, whose ``core_clk`` flops are followed by ``u_lockup_to_fabric_clk`` and then every ``fabric_clk`` flop (the AHB-Lite bridge's and the fabric reset synchronizer's), ending on the held write data (``u_ahb_bridge.held_wdata``). Chain lengths, pins and every latch are in the chain map below.
 
-Release 1.3 adds one spare scan flop to each cluster of spare cells: 14 in a partition and 45 at the top, of which 41 are on ``core_clk`` and 4 on ``fabric_clk`` in the east column. Each has its data input tied low, so it captures 0, and is stitched by location onto a chain of its own clock like any other flop. A partition chain gets up to two of them. The chain lengths of each release are in the table of releases above.
+Release 1.3 adds one spare scan flop to each cluster of spare cells: 14 in a partition and 51 at the top, of which 47 are on ``core_clk`` and 4 on ``fabric_clk`` in the east column. Each has its data input tied low, so it captures 0, and is stitched by location onto a chain of its own clock like any other flop. A partition chain gets up to two of them. The chain lengths of each release are in the table of releases above.
 
 The RTL joins the two latches around each spine segment directly. In the layout an AND-OR select (``u_scan_segment_select_<chain>``) in front of the second latch takes the segment's last flop while ``scan_en`` is high and keeps the direct join while it is low, so the mission modes see the RTL's connection.
 
