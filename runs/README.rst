@@ -506,6 +506,76 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - the same DEFs as T11 and E24; grade bench 17 of 17 and gate level 24 of 24 at 0.8333 ns
+   * - ``spare_base`` S1
+     - see the record
+     - spare partition and top, spine 6 x 4
+     - layout
+     - partition met
+     - 0
+     - n/a
+     - none
+     - partition 3 router markers at a macro pin
+     - top stopped in placement (scan output net lost on the second stitch); markers cleared by routing the pins' neighbours again
+   * - ``spare_base`` S2
+     - see the record
+     - both levels, first stitch correction
+     - partition sign-off
+     - pass
+     - 0
+     - +13.6 (FF)
+     - none
+     - 0 router
+     - partition fails ``structure``, ``equiv``, ``rtl``, ``gatesim``: tie buffers left on nets named as scan outputs
+   * - ``spare_base`` S3
+     - see the record
+     - both levels, second stitch correction
+     - partition sign-off, placed-design check
+     - pass
+     - 0
+     - +13.6 (FF)
+     - none
+     - 0 router
+     - top reach 20.0 um in the spine's gap: fails ``spares``
+   * - ``spare_base`` S4
+     - ``06e87d3``
+     - both levels, spine 6 x 5 over its full width
+     - sign-off of all checks but the record; own checks
+     - pass in every mode
+     - 0
+     - +3.8 (FF, shift)
+     - 17 edges (top)
+     - 0 router, DRC pass
+     - release 1.3's base layers; reach 18.5 um, drift 0.65 um, chains 2,092 to 2,097
+   * - ``metal_fix`` M1
+     - see the record
+     - metal stage on S2's top, high ties on B2
+     - ``signoff run --only frozen,goals,equiv,structure``
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 router
+     - ``goals``: 2 cells added (the open high ties)
+   * - ``metal_fix`` M3
+     - see the record
+     - metal stage on S4's top, separate blockage rectangles
+     - layout
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 2 router markers at ``_66938_``'s pin
+     - bit 5 taken as AOI21 and inverter (the next AO22 35 um away)
+   * - ``metal_fix`` M4
+     - ``06e87d3``
+     - metal stage on S4's top, merged blockages
+     - sign-off of all checks but the record; own checks
+     - pass in every mode
+     - 0
+     - +3.9 (FF, shift)
+     - none
+     - 0 router, DRC pass
+     - release 1.3; 16 nets rerouted, 0 cells changed, M7 to M9 and V6 to V9 held; the crossing into ``ahb_hrdata[4]`` +80.0 ps
    * - ``spare_rehearsals``, tracker corner
      - see the record
      - spare top, two spare inverters on M2 to M4
@@ -527,4 +597,4 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 router
      - no cell added or moved
 
-Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, and for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T11; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
+Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T11; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and for release 1.3's base ``make picture-partition-spare`` and ``make picture-top-spare`` (S4), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
