@@ -385,5 +385,6 @@ Weaknesses of release 1.3
 - Every touched net is routed again in full, so a fix changes every mask that the touched nets' old wires use. In release 1.3 two old wires reach M5 and M6, so six metals change where the new wires alone would have needed four. Keeping an old wire and adding a branch would hold more masks; the stage does not do that.
 - A spare tie whose output is open in the base counts as an added cell in sign-off's frozen figures, so a fix cannot take a constant 1 from a cluster's high tie without breaking the goal of no added cell.
 - A second fix could take a spare that the first one uses. In a rehearsal on ``ecr_top_metal``'s layout the stage took ``spare_column00_invx1_0`` again and left ``metal_code29_n`` without a driver, which routing and the marker count do not see. Mended in the stage: only spares whose output is still open are taken.
+- ``test=abort_ports`` makes a case that the locked reference model reads otherwise than the RTL and ``interface.rst``. In the grade a first beat accepted at the edge before the release pulse's is judged in the pulse cycle, and the RTL drops it with its shard, as row A13 of the design review settles; the model ends the record at the release and opens the ID again. The test therefore checks the unit there by its own expectations and resets the core before it goes on. The model sits in the locked testbench, so it is not corrected in this release.
 - The cone list names base nets as the spare-cell base's synthesis named them. A base rebuilt with another synthesis needs the list drawn again.
 - The cone list is written from the base's netlist, not derived by a tool from the patched RTL. Only sign-off's equivalence check against the patched RTL shows the metal stage's result right.
