@@ -587,4 +587,4 @@ Release 1.3
 
 Release 1.3 is release 1.2 laid out again with spare cells, with ``ID`` and ``IDCODE`` then corrected in metal. It reads ``ID`` 0x0EC7_0130 and ``IDCODE`` 0x2EC7_0001. Every other port, register, response, latency and drop rule is release 1.2's, at the same clocks and port budgets.
 
-Five spare cells now make up the changed logic of ``ID`` bits 4 and 5 and of the ``IDCODE`` capture of bits 28 and 29, and the ports see them only in the new values. The other spare cells serve no function, and the combinational ones have every input tied low. Each cluster of spares also holds one scan flop, which is on a chain, so the chains are longer than in release 1.2 (see *Identity of each release*). A spare flop's data input is tied low, so it captures 0.
+Six spare cells now make up the changed logic of ``ID`` bits 4 and 5 and of the ``IDCODE`` capture of bits 28 and 29, and the ports see them only in the new values. The other spare cells serve no function, and the combinational ones have every input tied low. Each cluster of spares also holds one scan flop, which is on a chain, so the chains are longer than in release 1.2 (see *Identity of each release*). A spare flop's data input is tied low, so it captures 0.
