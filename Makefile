@@ -269,24 +269,23 @@ chain-map: $(SIM_CELLS)/done
 # side, each in order. A failed check does not stop the others, so that one run
 # lists every miss.
 signoff: $(SRAM_POWER_VIEW) eco-src fast-src metal-src
-	$(MAKE) -j 5 chain-top chain-abort chain-fast chain-spare chain-metal
+	$(MAKE) -j 3 chain-abort chain-spare chain-metal
 	$(MAKE) -k sim-checks sim-latency-top flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
 	  abort-checks fast-checks spare-checks metal-checks SIM_STAGE=8_final CHECK_STAGE=8_final \
 	  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top.json)" SIM_LATENCY_PERIOD=1.0
 
-# Each top reads its partition's sign-off report, so a partition is signed
-# off first, and the tops that share it are then built once and signed off
-# side by side: release 1.0's with release 1.1's, and the base layers of
-# release 1.3 with its metal change.
-.PHONY: chain-partition chain-top chain-abort chain-fast chain-spare-partition chain-spare chain-metal
+# Each top reads its partition's sign-off report, so the three partitions are
+# signed off first, side by side. Then at most three tops are signed off at
+# a time, since five at once ran out of memory: release 1.0's and then 1.1's,
+# release 1.3's base layers, and the grade and then release 1.3's metal change.
+# The metal change waits for its base to be built by the base's chain.
+.PHONY: chain-partition chain-abort chain-fast chain-spare-partition chain-spare chain-metal
 chain-partition:
 	$(MAKE) -j 1 signoff-partition
 	$(MAKE) -j 1 gds-top
 
-chain-top: chain-partition
-	$(MAKE) -j 1 signoff-top
-
 chain-abort: chain-partition
+	$(MAKE) -j 1 signoff-top
 	$(MAKE) -j 1 signoff-abort
 
 chain-fast:
@@ -300,7 +299,7 @@ chain-spare-partition:
 chain-spare: chain-spare-partition
 	$(MAKE) -j 1 signoff-top-spare
 
-chain-metal: chain-spare-partition
+chain-metal: chain-fast chain-spare-partition
 	$(MAKE) -j 1 signoff-top-metal
 
 # The same checks on release 1.1, whose partition is release 1.0's.

@@ -67,7 +67,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD (which also
 |---|---|
 | `make ci` | the test command: bench checks at both levels and of release 1.1, the partition's flow through placement, equivalence of that netlist with the RTL, the placed-design check and its cases, and the early sign-off run at both levels |
 | `make` | every level from RTL to routed database and GDS, with the partition's views |
-| `make signoff` | every level rebuilt and signed off (each top after its partition, in five chains side by side; `SIGNOFF_JOBS` shares the cores), then the project's own checks on the final layouts of all four releases and of release 1.3's base layers: scan shift, four-state reset and MBIST on the netlists, ingress-to-SRAM latency on the RTL, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
+| `make signoff` | every level rebuilt and signed off (the partitions side by side, then each top after its partition, at most three at a time; `SIGNOFF_JOBS` shares the cores), then the project's own checks on the final layouts of all four releases and of release 1.3's base layers: scan shift, four-state reset and MBIST on the netlists, ingress-to-SRAM latency on the RTL, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
 | `make eco-src`, `make gds-abort` | release 1.1's sources (release 1.0's with `eco/*.patch` applied, in `build/eco/src`), and the ECO level from the released top's routed database |
 | `make bench-abort`, `make signoff-abort`, `make abort-checks` | release 1.1's bench, its sign-off, and the project's own checks on its layout |
 | `make fast-src`, `make gds-partition-fast`, `make gds-top-fast` | the 1.2 GHz grade's sources (release 1.1's with `eco/fast/rtl.patch`, in `build/fast/src`) and its two levels |
