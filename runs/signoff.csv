@@ -29,6 +29,21 @@ ecr_partition_fast,setup_slack_ns,0.038602
 ecr_partition_fast,synth_cells,14157
 ecr_partition_fast,timed_endpoints,23426
 ecr_partition_fast,wire_length_um,167550
+ecr_partition_spare,bench_cycles,2000
+ecr_partition_spare,bench_full_rate_end_ns,1683
+ecr_partition_spare,bench_full_rate_start_ns,15
+ecr_partition_spare,cell_area_um2,2603.33
+ecr_partition_spare,core_area_um2,7901.6
+ecr_partition_spare,die_area_um2,7901.6
+ecr_partition_spare,excepted_endpoints,0
+ecr_partition_spare,exceptions,2
+ecr_partition_spare,hold_slack_ns,0.013595
+ecr_partition_spare,period_ns,0.8333
+ecr_partition_spare,power_mw,46.428
+ecr_partition_spare,setup_slack_ns,0.024506
+ecr_partition_spare,synth_cells,14157
+ecr_partition_spare,timed_endpoints,23482
+ecr_partition_spare,wire_length_um,167429
 ecr_top,bench_cycles,3085
 ecr_top,bench_egress_bytes_per_cycle,20.966
 ecr_top,bench_ingress_bytes_per_cycle,64
@@ -92,3 +107,24 @@ ecr_top_fast,setup_slack_ns,0
 ecr_top_fast,synth_cells,39162
 ecr_top_fast,timed_endpoints,106852
 ecr_top_fast,wire_length_um,598167
+ecr_top_spare,bench_cycles,3123
+ecr_top_spare,bench_egress_bytes_per_cycle,20.955
+ecr_top_spare,bench_ingress_bytes_per_cycle,64
+ecr_top_spare,bench_random_ingress_bytes_per_cycle,61.772
+ecr_top_spare,bench_starve_drain_cycles,131
+ecr_top_spare,bench_starve_ingress_bytes_per_cycle,59.749
+ecr_top_spare,bench_steady_end_ns,2473.2
+ecr_top_spare,bench_steady_start_ns,76.7
+ecr_top_spare,cell_area_um2,9207.69
+ecr_top_spare,core_area_um2,78577.2
+ecr_top_spare,die_area_um2,78577.2
+ecr_top_spare,excepted_endpoints,1556
+ecr_top_spare,exceptions,17
+ecr_top_spare,hold_slack_ns,0.003838
+ecr_top_spare,max_delays_ns,0.8333
+ecr_top_spare,period_ns,0.8333
+ecr_top_spare,power_mw,303.948
+ecr_top_spare,setup_slack_ns,0
+ecr_top_spare,synth_cells,39318
+ecr_top_spare,timed_endpoints,107056
+ecr_top_spare,wire_length_um,602691
