@@ -292,7 +292,7 @@ A spare tie whose output is open in the base counts as an added cell in sign-off
 Status of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is built from ``06e87d3`` (layouts S4 and M4). In this build ``ecr_partition_spare`` passes its 28 checks and ``ecr_top_spare`` and ``ecr_top_metal`` their 29 each, all but the record, and every one of the project's own checks passes on both new top levels (``make spare-checks``, ``make metal-checks``). One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``61c54b3``, which changes only the order of the sign-off chains after ``06e87d3``, rebuilt all eight levels with every DEF identical to this build's. When these notes were written it had given ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_partition_fast``, ``ecr_partition_spare`` (28 checks each), ``ecr_top``, ``ecr_top_fast`` and ``ecr_top_spare`` (29 each), while ``ecr_top_abort`` and ``ecr_top_metal`` were still being signed off and the own checks of that run had not started. Its last two verdicts, its own checks and its wall time are therefore not recorded, and release 1.3 is not yet signed off from a clean run. The rows of ``runs/signoff.csv`` for ``ecr_partition_spare`` and ``ecr_top_spare`` come from that run; ``ecr_top_metal`` has no row yet. A first clean run with five tops signed off at once ran out of memory and was stopped. CI (``.ci/run``, empty HOME) passed on ``61c54b3`` in 1,454 s, beside the clean run.
+Release 1.3 is built from ``06e87d3`` (layouts S4 and M4). In this build ``ecr_partition_spare`` passes its 28 checks and ``ecr_top_spare`` and ``ecr_top_metal`` their 29 each, all but the record, and every one of the project's own checks passes on both new top levels (``make spare-checks``, ``make metal-checks``). One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``61c54b3``, which changes only the order of the sign-off chains after ``06e87d3``, rebuilt all eight levels with every DEF identical to this build's. When these notes were written it had given ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_partition_fast``, ``ecr_partition_spare`` (28 checks each), ``ecr_top``, ``ecr_top_fast`` and ``ecr_top_spare`` (29 each) and ``ecr_top_abort`` (30), while ``ecr_top_metal`` was still being signed off and the own checks of that run had not started. Its last verdict, its own checks and its wall time are therefore not recorded, and release 1.3 is not yet signed off from a clean run. The rows of ``runs/signoff.csv`` for ``ecr_partition_spare`` and ``ecr_top_spare`` come from that run; ``ecr_top_metal`` has no row yet. A first clean run with five tops signed off at once ran out of memory and was stopped. CI (``.ci/run``, empty HOME) passed on ``61c54b3`` in 1,454 s, beside the clean run.
 
 Changes
 ~~~~~~~
