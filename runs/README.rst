@@ -576,6 +576,16 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - release 1.3; 16 nets rerouted, 0 cells changed, M7 to M9 and V6 to V9 held; the crossing into ``ahb_hrdata[4]`` +80.0 ps
+   * - ``spare_base``, ``metal_fix``: clean rebuild
+     - ``61c54b3``
+     - all eight levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at seven levels when these records were written; ``ecr_top_metal`` and the own checks still running
+     - pass at the seven levels
+     - 0
+     - +3.8 (FF, spare top)
+     - as S4
+     - 0 router, DRC pass
+     - every DEF identical to S4's, M4's and the released layouts; a first run with five tops at once ran out of memory
    * - ``spare_rehearsals``, tracker corner
      - see the record
      - spare top, two spare inverters on M2 to M4

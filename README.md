@@ -55,6 +55,8 @@ Release 1.2 is signed off, from commit `6cca990`. One `make signoff SIGNOFF_FLAG
 
 Release 1.3 is built from `06e87d3` (layouts S4 and M4). In this build `ecr_partition_spare` passes its 28 checks and `ecr_top_spare` and `ecr_top_metal` their 29 each, all but the record, and every one of the project's own checks passes on both new top levels (`make spare-checks`, `make metal-checks`). One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `61c54b3`, which changes only the order of the sign-off chains after `06e87d3`, rebuilt all eight levels with every DEF identical to this build's. When these notes were written it had given `SIGNOFF PASS` at `ecr_partition`, `ecr_partition_fast`, `ecr_partition_spare` (28 checks each), `ecr_top`, `ecr_top_fast` and `ecr_top_spare` (29 each) and `ecr_top_abort` (30), while `ecr_top_metal` was still being signed off and the own checks of that run had not started. Its last verdict, its own checks and its wall time are therefore not recorded, and release 1.3 is not yet signed off from a clean run. The rows of `runs/signoff.csv` for `ecr_partition_spare` and `ecr_top_spare` come from that run; `ecr_top_metal` has no row yet. A first clean run with five tops signed off at once ran out of memory and was stopped. CI (`.ci/run`, empty HOME) passed on `61c54b3` in 1,454 s, beside the clean run.
 
+Closed: releases 1.0, 1.1 and 1.2, each signed off from a clean rebuild as above. Open: release 1.3's sign-off from a clean run. It needs one `make signoff SIGNOFF_FLAGS=--record` that passes at all eight levels and every own check, with its wall time recorded and the `ecr_top_metal` row of `runs/signoff.csv` committed. The release 1.3 column's figures come from this build's sign-off and own checks of `06e87d3`'s layouts (S4, M4), whose DEFs the clean rebuild of `61c54b3` reproduced bit for bit.
+
 Nothing stands in `signoff/pending`.
 
 What each release changed and why, and its known weaknesses, are in [doc/release_notes.rst](doc/release_notes.rst). The run table is [runs/README.rst](runs/README.rst), with the run records beside it.
