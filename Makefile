@@ -329,11 +329,12 @@ FAST_CHECKS = SIM_BUILD=build/simchk_fast SIM_CELLS=build/simchk/cells \
   FLAT_TOP_SPEF='build/signoff/ecr_top_fast/parasitics/$$(corner).spef' \
   FLAT_BLOCK_SPEF='build/signoff/ecr_partition_fast/parasitics/$$(corner).spef' \
   FLAT_SDC='flow/sdc/ecr_top_fast.$$(mode).sdc' SLEW_BLOCK_SDC='flow/sdc/ecr_partition_fast.$$(mode).sdc' \
-  SLEW_BUILD=build/clock_slew_fast DROP_PARTITION=build/signoff/ecr_partition_fast DROP_TOP=build/signoff/ecr_top_fast
+  SLEW_BUILD=build/clock_slew_fast DROP_PARTITION=build/signoff/ecr_partition_fast DROP_TOP=build/signoff/ecr_top_fast \
+  VIEW_LEVEL=ecr_top_fast
 
 .PHONY: fast-checks
 fast-checks: fast-src
-	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
+	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum view-uncertainty \
 	  check-placed-partition-fast check-placed-top-fast $(FAST_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
 # The same checks on the base layers of release 1.3 and on release 1.3, with
@@ -349,7 +350,8 @@ SPARE_CHECKS = SIM_BUILD=build/simchk_spare SIM_CELLS=build/simchk/cells \
   FLAT_TOP_SPEF='build/signoff/ecr_top_spare/parasitics/$$(corner).spef' \
   FLAT_BLOCK_SPEF='build/signoff/ecr_partition_spare/parasitics/$$(corner).spef' \
   FLAT_SDC='flow/sdc/ecr_top_fast.$$(mode).sdc' SLEW_BLOCK_SDC='flow/sdc/ecr_partition_fast.$$(mode).sdc' \
-  SLEW_BUILD=build/clock_slew_spare DROP_PARTITION=build/signoff/ecr_partition_spare DROP_TOP=build/signoff/ecr_top_spare
+  SLEW_BUILD=build/clock_slew_spare DROP_PARTITION=build/signoff/ecr_partition_spare DROP_TOP=build/signoff/ecr_top_spare \
+  VIEW_LEVEL=ecr_top_spare
 
 METAL_CHECKS = SIM_BUILD=build/simchk_metal SIM_CELLS=build/simchk/cells \
   SIM_PARTITION_NETLIST=$(BUILD)/ecr_partition_spare/8_final.v SIM_TOP_NETLIST=$(BUILD)/ecr_top_metal/8_final.v \
@@ -362,22 +364,23 @@ METAL_CHECKS = SIM_BUILD=build/simchk_metal SIM_CELLS=build/simchk/cells \
   FLAT_TOP_SPEF='build/signoff/ecr_top_metal/parasitics/$$(corner).spef' \
   FLAT_BLOCK_SPEF='build/signoff/ecr_partition_spare/parasitics/$$(corner).spef' \
   FLAT_SDC='flow/sdc/ecr_top_fast.$$(mode).sdc' SLEW_BLOCK_SDC='flow/sdc/ecr_partition_fast.$$(mode).sdc' \
-  SLEW_BUILD=build/clock_slew_metal DROP_PARTITION=build/signoff/ecr_partition_spare DROP_TOP=build/signoff/ecr_top_metal
+  SLEW_BUILD=build/clock_slew_metal DROP_PARTITION=build/signoff/ecr_partition_spare DROP_TOP=build/signoff/ecr_top_metal \
+  VIEW_LEVEL=ecr_top_metal
 
 .PHONY: spare-checks metal-checks
 spare-checks: fast-src
-	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
+	$(MAKE) -k sim-scan-partition sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum view-uncertainty \
 	  check-placed-partition-spare check-placed-top-spare $(SPARE_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
 metal-checks: metal-src
-	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum \
+	$(MAKE) -k sim-scan-top sim-mbist-top sim-reset-top sim-latency-top flat-timing clock-slew drop-sum view-uncertainty \
 	  check-placed-top-metal $(METAL_CHECKS) SIM_STAGE=8_final CHECK_STAGE=8_final
 
 # The partition's and the top's static drop add up on each rail.
 DROP_PARTITION ?= build/signoff/ecr_partition
 DROP_TOP ?= build/signoff/ecr_top
 
-.PHONY: drop-sum drop-sum-cases placed-cases drop-map
+.PHONY: drop-sum drop-sum-cases placed-cases drop-map view-uncertainty view-cases
 
 # The drop of both rails of a level's sign-off run, one pixel each 2 um, full
 # red at 2%; VDD above VSS.
@@ -392,6 +395,16 @@ drop-sum:
 
 drop-sum-cases:
 	tests/cases/drop/run.sh
+
+# The clock uncertainty at the partitions' clock pins, where the views' margin
+# file sets it, against the level's limits in every mode.
+VIEW_LEVEL ?= ecr_top_fast
+view-uncertainty:
+	python3 scripts/view_uncertainty.py --config signoff/$(VIEW_LEVEL).toml --libs "$(call flat_libs,SS)" \
+	  --netlist $(BUILD)/$(VIEW_LEVEL)/8_final.v --out build/view_uncertainty/$(VIEW_LEVEL)
+
+view-cases:
+	tests/cases/views/run.sh
 
 placed-cases:
 	tests/cases/placed/run.sh

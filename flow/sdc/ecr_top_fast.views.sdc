@@ -12,4 +12,10 @@ set_units -time ps -capacitance fF
 # pins 3 ps more hold uncertainty. The layout's repairs do not read this file.
 set partition_views [get_lib_cells */ecr_partition]
 set_timing_derate -early -cell_delay 0.92 $partition_views
+
+# An uncertainty set on a pin replaces the clock's for every check clocked
+# through it, setup included. The mode's setup uncertainty of core_clk, from the
+# settings of the mode's file read before this one, is therefore given again as
+# an inter-clock value, which the timer takes ahead of a pin's.
+set_clock_uncertainty -setup [expr {$scan_mode ? 300 : $core_func_uncertainty}] -from [all_clocks] -to [get_clocks core_clk]
 set_clock_uncertainty -hold 11 [get_pins u_part*/core_clk]
