@@ -19,13 +19,12 @@ diff -ruN a/rtl/ecr_ahb_bridge.sv b/rtl/ecr_ahb_bridge.sv
    // FABRIC SIDE
    ecr_sync #(
 diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
---- a/rtl/ecr_distributor.sv	2026-12-25 15:20:36.022423826 +0000
-+++ b/rtl/ecr_distributor.sv	2026-12-25 21:20:19.398015680 +0000
-@@ -7,19 +7,26 @@
-   input  logic [3:0][127:0]   head_data,
+--- a/rtl/ecr_distributor.sv	2026-12-27 07:48:14.886707824 +0000
++++ b/rtl/ecr_distributor.sv	2026-12-27 07:47:49.304726857 +0000
+@@ -8,19 +8,25 @@
    input  logic [3:0][13:0]    head_user,
    input  logic [3:0]          head_last,
-+  input  logic [3:0]          head_stale,
+   input  logic [3:0]          head_stale,
 +  input  logic [3:0]          head_stale_aborted,
    output logic [3:0]          head_pop,
    input  logic [3:0]          code_k,
@@ -49,7 +48,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
    output logic [5:0]          port_use,
    input  logic [5:0]          drain_grant,
    input  logic [5:0]          force_grant,
-@@ -30,17 +37,18 @@
+@@ -31,17 +37,18 @@
    output logic [5:0][6:0]     lane_addr,
    output logic [5:0][127:0]   lane_data,
    output logic [5:0][31:0]    lane_coef,
@@ -70,7 +69,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
    logic [3:0][5:0]     judged_owner;
    logic [3:0][6:0]     judged_addr;
    logic [3:0][127:0]   judged_data;
-@@ -79,7 +87,7 @@
+@@ -80,7 +87,7 @@
        head_stripe[q] = head_user[q][13:8];
        head_shard[q] = head_user[q][7:4];
        head_offset[q] = head_user[q][3:0];
@@ -79,7 +78,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
        for (int s = 0; s < 48; s++) begin
          stripe_hot[q][s] = head_stripe[q] == 6'(s);
        end
-@@ -109,6 +117,19 @@
+@@ -110,6 +117,19 @@
      end
    end
  
@@ -99,7 +98,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
    // LINE PLACEMENT
    // Line 16s+o is split as s = 3t+r, so 16s = 48t + 16r and both
    // quotient and remainder by 6 come from small constant tables.
-@@ -146,7 +167,7 @@
+@@ -147,7 +167,7 @@
        own_pending[q] = judged_valid[q] & judged_last[q] & (judged_tag[q] == head_tag[q]);
        for (int p = 0; p < 4; p++) begin
          if (p != q) begin
@@ -108,14 +107,7 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
              other_busy[q] = 1'b1;
            end
            if (judged_valid[p] & judged_last[p] & (judged_tag[p] == head_tag[q])) begin
-@@ -155,13 +176,13 @@
-         end
-       end
-       held[q] = other_busy[q] | own_pending[q];
--      claim[q] = head_valid[q] & first[q] & slot_free[q] & ~held[q];
-+      claim[q] = head_valid[q] & first[q] & slot_free[q] & ~held[q] & ~head_stale[q];
-     end
-   end
+@@ -162,7 +182,7 @@
  
    // DROP RULES
    logic [3:0]          drop;
@@ -124,18 +116,21 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
  
    always_comb begin
      for (int q = 0; q < 4; q++) begin
-@@ -201,6 +222,10 @@
-         end
+@@ -203,10 +223,9 @@
          drop[q] = |cause[q];
        end
-+
+ 
+-      // A stale first beat is dropped under rule 2 whatever the rules above
+-      // find, so it joins the drop at its last gate. Its flag is set in the
+-      // drop events.
+-      drop[q] = drop[q] | (first[q] & head_stale[q]);
 +      // Rule 2 and stale beats override the rules above, so they join the
 +      // drop at its last gate. Their flags are set in the drop events.
 +      drop[q] = drop[q] | (first[q] & (head_aborted[q] | head_stale[q]));
      end
    end
  
-@@ -271,10 +296,23 @@
+@@ -277,12 +296,22 @@
    assign head_pop = fire;
  
    // DROP EVENTS
@@ -151,23 +146,18 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
 +      flag_match[q] = carry_active[q] & carry_drop[q] & (head_tag[q] == carry_tag[q]);
        drop_valid[q] = fire[q] & drop[q];
        drop_cause[q] = cause[q];
-+      if (first[q] & head_stale[q]) begin
+       if (first[q] & head_stale[q]) begin
+-        drop_cause[q] = 6'b000010;
 +        drop_cause[q] = head_stale_aborted[q] ? 7'b1000000 : 7'b0000010;
 +      end else if (first[q] & head_aborted[q]) begin
 +        drop_cause[q] = flag_match[q] ? carry_cause[q] : 7'b1000000;
-+      end
+       end
      end
    end
- 
-@@ -296,7 +334,43 @@
-       if (fire[q] & first[q]) begin
-         carry_tag[q] <= head_tag[q];
-         carry_drop[q] <= drop[q];
--        carry_cause[q] <= cause[q];
-+        carry_cause[q] <= drop_cause[q];
-+      end
-+    end
-+  end
+@@ -309,6 +338,42 @@
+       end
+     end
+   end
 +
 +  // ABORT MARKS
 +  // An abort marks every record of its stripe, also one whose first beat is
@@ -201,9 +191,12 @@ diff -ruN a/rtl/ecr_distributor.sv b/rtl/ecr_distributor.sv
 +                            | abort_head[q];
 +      end else if (abort_record[q]) begin
 +        carry_aborted[q] <= 1'b1;
-       end
-     end
-   end
++      end
++    end
++  end
+ 
+   // ARBITRATION
+   logic [5:0][3:0]     request;
 diff -ruN a/rtl/ecr_drain.sv b/rtl/ecr_drain.sv
 --- a/rtl/ecr_drain.sv	2026-12-25 15:20:36.022490591 +0000
 +++ b/rtl/ecr_drain.sv	2026-12-25 17:14:26.929080883 +0000
@@ -376,57 +369,57 @@ diff -ruN a/rtl/ecr_egress.sv b/rtl/ecr_egress.sv
    end
  
 diff -ruN a/rtl/ecr_ingress.sv b/rtl/ecr_ingress.sv
---- a/rtl/ecr_ingress.sv	2026-12-25 15:20:36.022661071 +0000
-+++ b/rtl/ecr_ingress.sv	2026-12-25 17:44:41.432826619 +0000
-@@ -13,7 +13,12 @@
-   output logic [127:0] head_data,
-   output logic [13:0]  head_user,
-   output logic         head_last,
--  input  logic         head_pop
-+  input  logic         head_pop,
-+  input  logic         release_valid,
-+  input  logic [5:0]   release_stripe,
+--- a/rtl/ecr_ingress.sv	2026-12-27 08:52:52.406722812 +0000
++++ b/rtl/ecr_ingress.sv	2026-12-27 07:47:49.305028875 +0000
+@@ -16,7 +16,9 @@
+   input  logic         head_pop,
+   input  logic         release_valid,
+   input  logic [5:0]   release_stripe,
+-  output logic         head_stale
 +  input  logic         release_aborted,
 +  output logic         head_stale,
 +  output logic         head_stale_aborted
  );
  
    // STORAGE
-@@ -102,4 +107,35 @@
- 
+@@ -106,11 +108,13 @@
    assign head_data = slot_data[read_slot];
  
-+  // STALE BEATS
+   // STALE BEATS
+-  // A beat still held at the edge that samples its stripe's release pulse
+-  // belongs to the released use, so it is marked and judged as a beat of a
+-  // closed stripe. A beat taken at that edge may be the next use's and is not
+-  // marked. The marks stay with the data slot, so the pop does not reach them.
 +  // A beat held at an edge that releases its stripe belongs to the released
 +  // use; one taken at that edge may be the next use's, as in release 1.0. The
 +  // first release a held beat sees marks it, with whether that use was
 +  // aborted. The marks stay with the data slot, so the pop does not reach
 +  // them.
-+  logic [1:0]   slot_stale;
+   logic [1:0]   slot_stale;
 +  logic [1:0]   slot_stale_aborted;
-+
-+  for (genvar e = 0; e < 2; e++) begin : g_stale
-+    logic [5:0] held_stripe;
-+    logic       take;
-+    logic       hit;
-+
-+    assign held_stripe = (read_slot == 1'(e)) ? head_user[13:8] : spare_user[13:8];
-+    assign take = accept & (write_slot == 1'(e));
+ 
+   for (genvar e = 0; e < 2; e++) begin : g_stale
+     logic [5:0] held_stripe;
+@@ -119,17 +123,19 @@
+ 
+     assign held_stripe = (read_slot == 1'(e)) ? head_user[13:8] : spare_user[13:8];
+     assign take = accept & (write_slot == 1'(e));
+-    assign hit = release_valid & (held_stripe == release_stripe);
 +    assign hit = release_valid & ~slot_stale[e] & (held_stripe == release_stripe);
-+
-+    always_ff @(posedge clk) begin
-+      if (take) begin
-+        slot_stale[e] <= 1'b0;
-+      end else if (hit) begin
-+        slot_stale[e] <= 1'b1;
+ 
+     always_ff @(posedge clk) begin
+       if (take) begin
+         slot_stale[e] <= 1'b0;
+       end else if (hit) begin
+         slot_stale[e] <= 1'b1;
 +        slot_stale_aborted[e] <= release_aborted;
-+      end
-+    end
-+  end
-+
-+  assign head_stale = slot_stale[read_slot];
+       end
+     end
+   end
+ 
+   assign head_stale = slot_stale[read_slot];
 +  assign head_stale_aborted = slot_stale_aborted[read_slot];
-+
+ 
  endmodule
 diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
 --- a/rtl/ecr_regs.sv	2026-12-25 15:20:36.022996068 +0000
@@ -558,35 +551,31 @@ diff -ruN a/rtl/ecr_regs.sv b/rtl/ecr_regs.sv
          default:       read_data = '0;
        endcase
 diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
---- a/rtl/ecr_spine.sv	2026-12-25 15:20:36.023104601 +0000
-+++ b/rtl/ecr_spine.sv	2026-12-25 21:20:19.398435747 +0000
-@@ -95,6 +95,11 @@
-   logic [3:0][13:0]    head_user;
+--- a/rtl/ecr_spine.sv	2026-12-27 07:48:08.394671432 +0000
++++ b/rtl/ecr_spine.sv	2026-12-27 07:47:49.305373081 +0000
+@@ -96,8 +96,10 @@
    logic [3:0]          head_last;
    logic [3:0]          head_pop;
-+  logic [3:0]          head_stale;
+   logic [3:0]          head_stale;
 +  logic [3:0]          head_stale_aborted;
-+  logic                release_valid;
-+  logic [5:0]          release_stripe;
+   logic                release_valid;
+   logic [5:0]          release_stripe;
 +  logic                release_aborted;
  
    for (genvar n = 0; n < 4; n++) begin : g_port
      ecr_ingress u_ingress (
-@@ -111,7 +116,12 @@
-       .head_data  (head_data[n]),
-       .head_user  (head_user[n]),
-       .head_last  (head_last[n]),
--      .head_pop   (head_pop[n])
-+      .head_pop   (head_pop[n]),
-+      .release_valid (release_valid),
-+      .release_stripe (release_stripe),
+@@ -117,7 +119,9 @@
+       .head_pop   (head_pop[n]),
+       .release_valid (release_valid),
+       .release_stripe (release_stripe),
+-      .head_stale (head_stale[n])
 +      .release_aborted (release_aborted),
 +      .head_stale (head_stale[n]),
 +      .head_stale_aborted (head_stale_aborted[n])
      );
    end
  
-@@ -128,7 +138,7 @@
+@@ -134,7 +138,7 @@
    logic [3:0][5:0]     done_stripe;
    logic [3:0][3:0]     done_shard;
    logic [3:0]          drop_valid;
@@ -595,7 +584,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    logic [5:0]          port_use;
    logic [5:0]          drain_grant;
    logic [5:0]          force_grant;
-@@ -140,6 +150,10 @@
+@@ -146,6 +150,10 @@
    logic [5:0][127:0]   lane_data;
    logic [5:0][31:0]    lane_coef;
    logic                lanes_busy;
@@ -606,11 +595,10 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_distributor u_distributor (
      .clk           (core_clk),
-@@ -149,12 +163,19 @@
-     .head_data     (head_data),
+@@ -156,12 +164,18 @@
      .head_user     (head_user),
      .head_last     (head_last),
-+    .head_stale    (head_stale),
+     .head_stale    (head_stale),
 +    .head_stale_aborted (head_stale_aborted),
      .head_pop      (head_pop),
      .code_k        (code_k),
@@ -626,7 +614,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .open_valid    (open_valid),
      .open_stripe   (open_stripe),
      .done_valid    (done_valid),
-@@ -172,6 +193,7 @@
+@@ -179,6 +193,7 @@
      .lane_addr     (lane_addr),
      .lane_data     (lane_data),
      .lane_coef     (lane_coef),
@@ -634,12 +622,10 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .busy          (lanes_busy)
    );
  
-@@ -196,8 +218,10 @@
+@@ -203,6 +218,10 @@
    logic [5:0]          next_stripe;
    logic [5:0]          busy_count;
    logic [5:0]          head_stripe;
--  logic                release_valid;
--  logic [5:0]          release_stripe;
 +  logic [47:0]         abortable;
 +  logic                open_pending;
 +  logic [5:0]          open_pending_stripe;
@@ -647,7 +633,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_tracker u_tracker (
      .clk            (core_clk),
-@@ -211,6 +235,10 @@
+@@ -216,6 +235,10 @@
      .drain_start    (drain_start),
      .release_valid  (release_valid),
      .release_stripe (release_stripe),
@@ -658,7 +644,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .stripe_idle    (stripe_idle),
      .stripe_closed  (stripe_closed),
      .shard_done     (shard_done),
-@@ -218,7 +246,13 @@
+@@ -223,7 +246,13 @@
      .next_stripe    (next_stripe),
      .busy_count     (busy_count),
      .head_stripe    (head_stripe),
@@ -673,7 +659,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    );
  
    // DRAIN SCHEDULER
-@@ -231,6 +265,9 @@
+@@ -236,6 +265,9 @@
    logic [3:0]          issue_offset;
    logic                issue_last;
    logic [1:0]          issue_half;
@@ -683,7 +669,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
  
    ecr_drain u_drain (
      .clk          (core_clk),
-@@ -238,6 +275,9 @@
+@@ -243,6 +275,9 @@
      .code_m       (code_m),
      .next_ready   (next_ready),
      .next_stripe  (next_stripe),
@@ -693,7 +679,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .drain_start  (drain_start),
      .port_use     (port_use),
      .drain_grant  (drain_grant),
-@@ -252,7 +292,10 @@
+@@ -257,7 +292,10 @@
      .issue_stripe (issue_stripe),
      .issue_offset (issue_offset),
      .issue_last   (issue_last),
@@ -705,7 +691,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    );
  
    // EGRESS
-@@ -267,6 +310,7 @@
+@@ -272,6 +310,7 @@
      .issue_offset    (issue_offset),
      .issue_last      (issue_last),
      .issue_half      (issue_half),
@@ -713,7 +699,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .alloc_pointer   (egress_alloc),
      .read_step       (egress_step),
      .west_valid      (west_drain_valid),
-@@ -291,6 +335,15 @@
+@@ -296,6 +335,15 @@
    assign ing_release_stripe = release_stripe;
  
    // REGISTERS
@@ -729,7 +715,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
    ecr_regs u_regs (
      .clk           (core_clk),
      .reset         (core_reset),
-@@ -299,8 +352,8 @@
+@@ -304,8 +352,8 @@
      .reg_req_addr  (reg_req_addr),
      .reg_req_wdata (reg_req_wdata),
      .reg_rsp_valid (reg_rsp_valid),
@@ -740,7 +726,7 @@ diff -ruN a/rtl/ecr_spine.sv b/rtl/ecr_spine.sv
      .code_locked   ((busy_count != 6'd0) | (|head_valid)),
      .busy_count    (busy_count),
      .head_stripe   (head_stripe),
-@@ -308,10 +361,20 @@
+@@ -313,10 +361,20 @@
      .release_valid (release_valid),
      .drop_valid    (drop_valid),
      .drop_cause    (drop_cause),

@@ -7,6 +7,7 @@ module ecr_distributor (
   input  logic [3:0][127:0]   head_data,
   input  logic [3:0][13:0]    head_user,
   input  logic [3:0]          head_last,
+  input  logic [3:0]          head_stale,
   output logic [3:0]          head_pop,
   input  logic [3:0]          code_k,
   input  logic [11:0][31:0]   coef,
@@ -155,7 +156,7 @@ module ecr_distributor (
         end
       end
       held[q] = other_busy[q] | own_pending[q];
-      claim[q] = head_valid[q] & first[q] & slot_free[q] & ~held[q];
+      claim[q] = head_valid[q] & first[q] & slot_free[q] & ~held[q] & ~head_stale[q];
     end
   end
 
@@ -201,6 +202,11 @@ module ecr_distributor (
         end
         drop[q] = |cause[q];
       end
+
+      // A stale first beat is dropped under rule 2 whatever the rules above
+      // find, so it joins the drop at its last gate. Its flag is set in the
+      // drop events.
+      drop[q] = drop[q] | (first[q] & head_stale[q]);
     end
   end
 
@@ -275,6 +281,9 @@ module ecr_distributor (
     for (int q = 0; q < 4; q++) begin
       drop_valid[q] = fire[q] & drop[q];
       drop_cause[q] = cause[q];
+      if (first[q] & head_stale[q]) begin
+        drop_cause[q] = 6'b000010;
+      end
     end
   end
 
@@ -296,7 +305,7 @@ module ecr_distributor (
       if (fire[q] & first[q]) begin
         carry_tag[q] <= head_tag[q];
         carry_drop[q] <= drop[q];
-        carry_cause[q] <= cause[q];
+        carry_cause[q] <= drop_cause[q];
       end
     end
   end

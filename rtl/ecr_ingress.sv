@@ -13,7 +13,10 @@ module ecr_ingress (
   output logic [127:0] head_data,
   output logic [13:0]  head_user,
   output logic         head_last,
-  input  logic         head_pop
+  input  logic         head_pop,
+  input  logic         release_valid,
+  input  logic [5:0]   release_stripe,
+  output logic         head_stale
 );
 
   // STORAGE
@@ -101,5 +104,32 @@ module ecr_ingress (
   end
 
   assign head_data = slot_data[read_slot];
+
+  // STALE BEATS
+  // A beat still held at the edge that samples its stripe's release pulse
+  // belongs to the released use, so it is marked and judged as a beat of a
+  // closed stripe. A beat taken at that edge may be the next use's and is not
+  // marked. The marks stay with the data slot, so the pop does not reach them.
+  logic [1:0]   slot_stale;
+
+  for (genvar e = 0; e < 2; e++) begin : g_stale
+    logic [5:0] held_stripe;
+    logic       take;
+    logic       hit;
+
+    assign held_stripe = (read_slot == 1'(e)) ? head_user[13:8] : spare_user[13:8];
+    assign take = accept & (write_slot == 1'(e));
+    assign hit = release_valid & (held_stripe == release_stripe);
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        slot_stale[e] <= 1'b0;
+      end else if (hit) begin
+        slot_stale[e] <= 1'b1;
+      end
+    end
+  end
+
+  assign head_stale = slot_stale[read_slot];
 
 endmodule

@@ -95,6 +95,9 @@ module ecr_spine (
   logic [3:0][13:0]    head_user;
   logic [3:0]          head_last;
   logic [3:0]          head_pop;
+  logic [3:0]          head_stale;
+  logic                release_valid;
+  logic [5:0]          release_stripe;
 
   for (genvar n = 0; n < 4; n++) begin : g_port
     ecr_ingress u_ingress (
@@ -111,7 +114,10 @@ module ecr_spine (
       .head_data  (head_data[n]),
       .head_user  (head_user[n]),
       .head_last  (head_last[n]),
-      .head_pop   (head_pop[n])
+      .head_pop   (head_pop[n]),
+      .release_valid (release_valid),
+      .release_stripe (release_stripe),
+      .head_stale (head_stale[n])
     );
   end
 
@@ -149,6 +155,7 @@ module ecr_spine (
     .head_data     (head_data),
     .head_user     (head_user),
     .head_last     (head_last),
+    .head_stale    (head_stale),
     .head_pop      (head_pop),
     .code_k        (code_k),
     .coef          (coef),
@@ -196,8 +203,6 @@ module ecr_spine (
   logic [5:0]          next_stripe;
   logic [5:0]          busy_count;
   logic [5:0]          head_stripe;
-  logic                release_valid;
-  logic [5:0]          release_stripe;
 
   ecr_tracker u_tracker (
     .clk            (core_clk),
