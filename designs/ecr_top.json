@@ -52,7 +52,7 @@
       "+test=mbist",
       "+test=mbist_defect +sram_defect=29",
       "+test=starve",
-      "+test=opens"
+      "+test=opens +then=release_copy"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,7 +77,7 @@
       "+test=resets_together",
       "+test=mbist",
       "+test=mbist_defect +sram_defect=29",
-      "+test=opens",
+      "+test=opens +then=release_copy",
       "+test=abort +then=abort_ports",
       "+test=abort_race"
     ]

@@ -265,7 +265,9 @@ package ecr_ref_pkg;
       if (drops < 16'hFFFF) drops++;
     endfunction
 
-    // A beat accepted at the given core cycle; ports of one cycle come in port order
+    // A beat accepted at the given core cycle; ports of one cycle come in port order. First beats are judged
+    // at acceptance, and a release pulse is handed over before the beats taken at the edge that ends it, so a
+    // first beat taken up to the edge at which the pulse rises is judged against the released use.
     function int accept(int port, logic [13:0] tuser, bit last, logic [127:0] data, longint cycle);
       int id;
       int shard;

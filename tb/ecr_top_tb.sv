@@ -10,6 +10,7 @@ module ecr_top_tb;
     int gap;                                    // idle cycles before the beat is offered
     int wait_id;                                // held until this stripe has been released
     int wait_count;                             // that many times
+    longint not_before;                         // core cycle of the earliest offer
   } beat_t;
 
   // CLOCKS AND RESETS
@@ -147,6 +148,8 @@ module ecr_top_tb;
   longint tready_high [PORTS];
   int refused_for [PORTS];
   int refused_most [PORTS];                     // longest refusal since the bench last cleared it
+  bit log_accepts = 1'b0;
+  longint accept_log [PORTS][$];
   bit mbist_window = 1'b0;
   longint closed_streak = 0;
   longint closed_streak_most = 0;
@@ -331,7 +334,8 @@ module ecr_top_tb;
       end
       if (gap_left[p] > 0) begin
         gap_left[p]--;
-      end else if (port_queue[p][0].wait_id < 0 || model.release_of[port_queue[p][0].wait_id] >= port_queue[p][0].wait_count) begin
+      end else if ((port_queue[p][0].wait_id < 0 || model.release_of[port_queue[p][0].wait_id] >= port_queue[p][0].wait_count) &&
+                   core_cycle >= port_queue[p][0].not_before) begin
         offer = 1'b1;
       end
     end
@@ -405,6 +409,7 @@ module ecr_top_tb;
           $display("trace %0d: port %0d takes stripe %0d shard %0d offset %0d last %0d, judged %0d", core_cycle, p,
                    ing_tuser[p][13:8], ing_tuser[p][7:4], ing_tuser[p][3:0], ing_tlast[p], rule);
         accepted[p]++;
+        if (log_accepts) accept_log[p].push_back(core_cycle);
         if (accepted[p] == 1) first_accept[p] = core_cycle;
         last_accept[p] = core_cycle;
         if (accepted_in_cycle.exists(core_cycle)) accepted_in_cycle[core_cycle]++;
@@ -475,6 +480,7 @@ module ecr_top_tb;
     beat.gap = gap;
     beat.wait_id = -1;
     beat.wait_count = 0;
+    beat.not_before = 0;
     return beat;
   endfunction
 
@@ -1973,16 +1979,255 @@ module ecr_top_tb;
     expect_counters();
   endtask
 
+  // HOG TRAFFIC FOR ONE PARTITION
+  int hog_next = 24;
+
+  function automatic int first_offset_in(int id, int partition);
+    return ((partition - 4 * id) % 6 + 6) % 6;
+  endfunction
+
+  // Fresh stripes of two single-beat shards at the stripe's first offset in one partition, shard 0 on one
+  // port and shard 1 on another, so that either port's share can end at any beat (the code must have k = 2)
+  function automatic void push_split_hog(int port_a, int port_b, int partition, int stripes, longint start);
+    int id;
+    beat_t beat;
+    for (int i = 0; i < stripes; i++) begin
+      id = hog_next;
+      hog_next = (hog_next == STRIPES - 1) ? 24 : hog_next + 1;
+      for (int shard = 0; shard < 2; shard++) begin
+        beat = make_beat(id, shard, first_offset_in(id, partition), 1'b1, 0);
+        if (i == 0) beat.not_before = start;
+        push_beat(shard ? port_b : port_a, beat);
+      end
+    end
+  endfunction
+
+  // RELEASE TIMING
+  task automatic wait_release(int id, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.release_of[id] <= count && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    check(model.release_of[id] > count, $sformatf("stripe %0d not released within %0d cycles %s", id, limit, what));
+  endtask
+
+  // Port 0's four beats of the first use, its share up to the beat behind the copy, and the next use's first
+  // beats on ports 2 and 3
+  function automatic bit case_taken(int place, int late_stripes);
+    return accept_log[0].size() > 5 + place && accept_log[2].size() > late_stripes && accept_log[3].size() > late_stripes;
+  endfunction
+
+  // Edges are named from T, the edge at which a release pulse rises. The bench sees the pulse in the cycle
+  // after T, and hands a beat to the model in the cycle before the edge that takes it.
+  function automatic string edge_name(longint taken, longint pulse);
+    longint from_pulse;
+    from_pulse = taken + 1 - pulse;
+    if (from_pulse == 0) return "T";
+    if (from_pulse < 0) return $sformatf("T-%0d", -from_pulse);
+    return $sformatf("T+%0d", from_pulse);
+  endfunction
+
+  function automatic string edges_text(longint taken [$], longint pulse);
+    string text;
+    text = "";
+    foreach (taken[i]) text = {text, " ", edge_name(taken[i], pulse)};
+    return text;
+  endfunction
+
+  // A resent first beat of stripe 4 (shard 0, offset 8, with tlast) is taken on port 0 at the edge at which
+  // the release pulse of the stripe's first use rises, or one to three edges before it. All four ports keep
+  // partition 0 busy, so the copy waits in port 0's buffer behind beats for that partition and is judged
+  // as late as the buffer allows. Ports 2 and 3 offer the next use of the stripe in the cycle in which they
+  // see the pulse. The copy belongs to the released use whenever it is judged, so it is dropped under
+  // STRIPE_CLOSED, and the next use is opened by its own first beat and drains its own parity.
+  //
+  // A first trial without the copy finds the pulse and the cycles in which port 0 takes beats. The busy
+  // traffic starts once the first use has read its lines in partition 0, so it never moves the pulse, and
+  // each case shifts it by a few cycles so that the copy takes the place of a beat in the cycle it needs.
+  localparam int COPY_STRIPE = 4;
+  localparam int COPY_PARTITION = 0;
+  localparam int COPY_BUSY_START = 16;           // cycles after the first use's first beat
+  localparam int COPY_BUSY_STRIPES = 10;
+  localparam int COPY_SHIFT_MOST = 4;
+
+  task automatic test_release_copy();
+    longint port0_taken [$];                    // in the first trial, from the reference cycle
+    longint late_taken [$];
+    longint reference;
+    longint pulse;
+    longint pulse_offset;
+    longint plan;
+    longint copy_taken;
+    longint behind_taken;
+    int count;
+    int shift;
+    int place;
+    int late_stripes;                           // stripes on ports 2 and 3 ahead of the next use
+    int offsets [3];
+    beat_t beat;
+    foreach (offsets[i]) offsets[i] = first_offset_in(COPY_STRIPE, COPY_PARTITION) + 6 * i;
+    pulse_offset = 0;
+    startup();
+    enable_ingress();
+    ahb_write(ADDR_CODE, 32'h0000_0102);
+    core_cycles(4);
+
+    // ahead: edges between the copy's acceptance and the pulse's, or -1 for the first trial
+    for (int ahead = -1; ahead <= 3; ahead++) begin
+      count = model.release_of[COPY_STRIPE];
+      reference = core_cycle + 10;
+      shift = 0;
+      place = -1;
+      late_stripes = COPY_BUSY_STRIPES;
+
+      // Shift and place of the copy
+      if (ahead >= 0) begin
+        plan = pulse_offset - 1 - ahead;
+        foreach (port0_taken[i])
+          if (plan - port0_taken[i] >= 0 && plan - port0_taken[i] <= COPY_SHIFT_MOST) begin
+            place = i;
+            shift = plan - port0_taken[i];
+          end
+        if (place < 0) begin
+          fail($sformatf("bench: port 0 takes no beat within %0d cycles before the copy's cycle", COPY_SHIFT_MOST));
+          continue;
+        end
+        // Ports 2 and 3 take their last other beats just before the pulse and still hold some of them
+        late_stripes = 0;
+        foreach (late_taken[i]) if (late_taken[i] + shift < pulse_offset) late_stripes = i + 1;
+      end
+
+      // First use on port 0: shard 0 in three lines of the busy partition, shard 1 in one
+      foreach (offsets[i]) begin
+        beat = make_beat(COPY_STRIPE, 0, offsets[i], i == 2, 0);
+        if (i == 0) beat.not_before = reference;
+        push_beat(0, beat);
+      end
+      push_beat(0, make_beat(COPY_STRIPE, 1, offsets[0], 1'b1, 0));
+
+      // Busy partition, with the copy in port 0's share
+      if (place < 0) begin
+        push_split_hog(0, 1, COPY_PARTITION, COPY_BUSY_STRIPES, reference + COPY_BUSY_START);
+      end else begin
+        push_split_hog(0, 1, COPY_PARTITION, place, reference + COPY_BUSY_START + shift);
+        beat = make_beat(COPY_STRIPE, 0, offsets[1], 1'b1, 0);
+        if (place == 0) beat.not_before = reference + COPY_BUSY_START + shift;
+        push_beat(0, beat);
+        push_split_hog(0, 1, COPY_PARTITION, COPY_BUSY_STRIPES - place, 0);
+      end
+      push_split_hog(2, 3, COPY_PARTITION, late_stripes, reference + COPY_BUSY_START + shift);
+
+      // Next use, offered from the pulse on
+      for (int offset = 0; offset < LINES; offset++)
+        for (int shard = 0; shard < 2; shard++) begin
+          beat = make_beat(COPY_STRIPE, shard, offset, offset == LINES - 1, 0);
+          if (offset == 0) begin
+            beat.wait_id = COPY_STRIPE;
+            beat.wait_count = count + 1;
+          end
+          push_beat(2 + shard, beat);
+        end
+
+      foreach (accept_log[p]) accept_log[p].delete();
+      log_accepts = 1'b1;
+      wait_release(COPY_STRIPE, count, 1000, "for its first use");
+      pulse = release_cycle[COPY_STRIPE];
+
+      // The case as built, before the next use drains
+      if (ahead >= 0) begin
+        for (int waited = 0; waited < 100 && !case_taken(place, late_stripes); waited++) core_cycles(1);
+        if (!case_taken(place, late_stripes)) begin
+          fail("bench: the copy, the beat behind it or the next use's first beats were never taken");
+        end else begin
+          copy_taken = accept_log[0][4 + place];
+          behind_taken = accept_log[0][5 + place];
+          $display("release copy: copy taken at %s, the beat behind it at %s, the next use's first beats at %s and %s",
+                   edge_name(copy_taken, pulse), edge_name(behind_taken, pulse), edge_name(accept_log[2][late_stripes], pulse),
+                   edge_name(accept_log[3][late_stripes], pulse));
+          check(pulse == reference + pulse_offset,
+                $sformatf("bench: the release pulse moved by %0d cycles from the first trial's", pulse - reference - pulse_offset));
+          check(copy_taken == pulse - 1 - ahead, $sformatf("bench: the copy was taken at %s, planned %s", edge_name(copy_taken, pulse),
+                                                           edge_name(pulse - 1 - ahead, pulse)));
+          check(behind_taken >= pulse, "bench: port 0 took the beat behind the copy by the pulse's edge, so the copy did not wait");
+          check(late_stripes == 0 || (accept_log[2][late_stripes - 1] < pulse && accept_log[3][late_stripes - 1] < pulse),
+                "bench: ports 2 and 3 took other beats after the pulse, so the next use was not offered at once");
+        end
+      end
+
+      wait_release(COPY_STRIPE, count + 1, 3000, "for its next use");
+      log_accepts = 1'b0;
+      wait_quiet(3000);
+
+      if (ahead < 0) begin
+        pulse_offset = pulse - reference;
+        port0_taken.delete();
+        for (int i = 4; i < accept_log[0].size(); i++) port0_taken.push_back(accept_log[0][i] - reference);
+        late_taken.delete();
+        for (int i = 0; i < accept_log[2].size() && i < accept_log[3].size(); i++)
+          late_taken.push_back((accept_log[2][i] > accept_log[3][i] ? accept_log[2][i] : accept_log[3][i]) - reference);
+        $display("release copy: the pulse rises at edge T, %0d cycles after the first use's first beat", pulse_offset);
+        $display("release copy: port 0 takes beats at%s", edges_text(port0_taken, pulse_offset));
+        expect_drops(6'b000000, 0);
+        continue;
+      end
+
+      expect_drops(6'b000010, 1);
+      expect_counters();
+    end
+    ahb_write(ADDR_CODE, CODE_RESET);
+  endtask
+
   // MAIN
-  bit started = 1'b0;
+  int step = 0;
+  string next_test = "";
 
   task automatic conclude();
     check(model.quiet() || test_name == "mbist_defect", "the run ended with work in flight");
     $display("%s: %0d beats accepted, %0d written, %0d egress beats, %0d stripes released, %0d dropped",
              test_name, model.accepted_beats, model.written_beats, egress_accepted, model.releases, model.drops);
+    if (next_test != "") begin
+      restart();
+      return;
+    end
     $display("FIGURE cycles %0d", core_cycle);
     finish_run();
   endtask
+
+  // A second test in the same run starts from a core reset, with the bench's own state as at time zero.
+  // The fabric and TAP stay out of reset, so only tests that need neither reset may come second.
+  function automatic void restart();
+    core_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      accepted[p] = 0;
+      first_accept[p] = 0;
+      last_accept[p] = 0;
+      shard_start[p] = 0;
+      tready_high[p] = 0;
+      refused_for[p] = 0;
+      refused_most[p] = 0;
+      accept_log[p].delete();
+    end
+    foreach (release_cycle[i]) release_cycle[i] = 0;
+    accepted_in_cycle.delete();
+    egress_bytes_in_cycle.delete();
+    egress_accepted = 0;
+    egress_mode = 0;
+    egress_high_percent = 70;
+    stretch_left = 0;
+    stretch_high = 1'b1;
+    closed_streak = 0;
+    closed_streak_most = 0;
+    enable_off_cycle = 0;
+    generator_stop = 1'b0;
+    generator_last_assign = 0;
+    log_accepts = 1'b0;
+    $display("test %s follows after a core reset", next_test);
+    test_name = next_test;
+    next_test = "";
+    step = first_step(test_name);
+  endfunction
 
   initial begin
     string problem;
@@ -2007,32 +2252,52 @@ module ecr_top_tb;
     foreach (release_cycle[i]) release_cycle[i] = 0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("then=%s", next_test));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     problem = build_tables();
     if (problem != "") fail(problem);
     $display("test %s, core clock %0.3f ns", test_name, core_period);
-    case (test_name)
-      "workload", "random", "drops", "backpressure", "config", "core_reset", "fabric_reset", "resets_together", "mbist",
-      "mbist_defect", "starve", "opens": started = 1'b1;
-      default: begin
-        fail($sformatf("no test named %s", test_name));
-        finish_run();
-      end
-    endcase
+    if (first_step(test_name) == 0 || (next_test != "" && first_step(next_test) == 0)) begin
+      fail($sformatf("no test named %s", first_step(test_name) == 0 ? test_name : next_test));
+      finish_run();
+    end
+    step = first_step(test_name);
   end
 
-  initial begin wait (started); if (test_name == "workload") begin test_workload(); conclude(); end end
-  initial begin wait (started); if (test_name == "random") begin test_random(); conclude(); end end
-  initial begin wait (started); if (test_name == "drops") begin test_drops(); conclude(); end end
-  initial begin wait (started); if (test_name == "backpressure") begin test_backpressure(); conclude(); end end
-  initial begin wait (started); if (test_name == "config") begin test_config(); conclude(); end end
-  initial begin wait (started); if (test_name == "core_reset") begin test_core_reset(); conclude(); end end
-  initial begin wait (started); if (test_name == "fabric_reset") begin test_fabric_reset(); conclude(); end end
-  initial begin wait (started); if (test_name == "resets_together") begin test_resets_together(); conclude(); end end
-  initial begin wait (started); if (test_name == "mbist") begin test_mbist(); conclude(); end end
-  initial begin wait (started); if (test_name == "mbist_defect") begin test_mbist_defect(); conclude(); end end
-  initial begin wait (started); if (test_name == "starve") begin test_starve(); conclude(); end end
-  initial begin wait (started); if (test_name == "opens") begin test_opens(); conclude(); end end
+  function automatic int first_step(string name);
+    case (name)
+      "workload": return 1;
+      "random": return 2;
+      "drops": return 3;
+      "backpressure": return 4;
+      "config": return 5;
+      "core_reset": return 6;
+      "fabric_reset": return 7;
+      "resets_together": return 8;
+      "mbist": return 9;
+      "mbist_defect": return 10;
+      "starve": return 11;
+      "release_copy": return 13;
+      "opens": return 12;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Each test is a process of its own, which keeps the simulator's generated functions small enough to
+  // compile in reasonable time.
+  initial begin wait (step == 1); test_workload(); conclude(); end
+  initial begin wait (step == 2); test_random(); conclude(); end
+  initial begin wait (step == 3); test_drops(); conclude(); end
+  initial begin wait (step == 4); test_backpressure(); conclude(); end
+  initial begin wait (step == 5); test_config(); conclude(); end
+  initial begin wait (step == 6); test_core_reset(); conclude(); end
+  initial begin wait (step == 7); test_fabric_reset(); conclude(); end
+  initial begin wait (step == 8); test_resets_together(); conclude(); end
+  initial begin wait (step == 9); test_mbist(); conclude(); end
+  initial begin wait (step == 10); test_mbist_defect(); conclude(); end
+  initial begin wait (step == 11); test_starve(); conclude(); end
+  initial begin wait (step == 12); test_opens(); conclude(); end
+  initial begin wait (step == 13); test_release_copy(); conclude(); end
 
 endmodule
