@@ -18,7 +18,7 @@ All ports are active high unless the name ends in ``_n``. Ingress, egress and th
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
-     - Core clock (1.0 GHz) and its asynchronous active-low reset
+     - Core clock (1.0 GHz) and its active-low reset (see Resets)
    * - ``fabric_clk``, ``fabric_rst_n``
      - in
      - 1
@@ -164,12 +164,12 @@ Each line leaves as ``ceil(m / 2)`` beats:
 
 ``egr_tlast`` is set on the last beat of the stripe. Beats hold while ``egr_tready`` is low, with ``tdata``, ``tkeep``, ``tuser`` and ``tlast`` stable. Egress back-pressure never reaches the partitions.
 
-When the last beat of a stripe enters the egress buffer, the stripe becomes IDLE, ``ing_release_valid`` pulses for one cycle with its ID, and ``RELEASE_COUNT`` increments. At most one stripe is released a cycle. A first beat for that stripe accepted after the release pulse opens it again. A first beat judged before the pulse is dropped under rule 2.
+Once every beat of a stripe is in the egress buffer, the stripe becomes IDLE, ``ing_release_valid`` pulses for one cycle with its ID, and ``RELEASE_COUNT`` increments. At most one stripe is released a cycle. A beat accepted no later than the rising edge at which ``ing_release_valid`` rises for its stripe belongs to the released use, whenever it is judged. A first beat of that use is dropped with its shard under rule 2 (``STRIPE_CLOSED``). A first beat accepted at a later edge, from the edge that ends the pulse on, opens the stripe again.
 
 Registers
 ---------
 
-The AHB-Lite slave takes 32-bit accesses (``hsize = 2``) at word addresses. Any other size, an unmapped address, or a write to a read-only register gets an ERROR response. Every access has at least one wait state, since the address phase is registered and decoded in the first data-phase cycle. ``ID``, ``STATUS``, unmapped addresses, writes to read-only fabric registers and illegal sizes are answered by the fabric side alone, with exactly that one wait state (an OKAY read, or the first cycle of an ERROR response, in the second data-phase cycle). Registers marked *core* are in the core domain and are reached through a clock crossing, so such an access adds more wait states. While the core domain is in reset, or while the fabric side has not yet seen it leave reset, every access to a *core* register gets an ERROR response and changes nothing.
+The AHB-Lite slave takes 32-bit accesses (``hsize = 2``) at word addresses. Any other size, an unmapped address, or a write to a read-only register gets an ERROR response. Every access has at least one wait state, since the address phase is registered and decoded in the first data-phase cycle. ``ID``, ``STATUS``, unmapped addresses, writes to read-only fabric registers and illegal sizes are answered by the fabric side alone, with exactly that one wait state (an OKAY read, or the first cycle of an ERROR response, in the second data-phase cycle). Registers marked *core* are in the core domain and are reached through a clock crossing. With ``fabric_clk`` at 500 MHz, an access to one has at most 8 wait states before its OKAY or the first cycle of its ERROR response with ``core_clk`` at 1.0 GHz, and 7 at 1.2 GHz. The request rises at the second fabric edge of the data phase, and the acknowledge reaches the fabric side at most seven core periods later (one for each crossing wire at its constrained bound, two for the request synchronizer and three to serve the access). The fabric side answers at the third fabric edge after that. An access that directly follows another *core* access raises its request only once the fabric side has seen the previous acknowledge fall, so it can wait two fabric cycles more (10 wait states at 1.0 GHz, 9 at 1.2 GHz). While the core domain is in reset, or while the fabric side has not yet seen it leave reset, every access to a *core* register gets an ERROR response and changes nothing. Bits that a register does not list read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +208,14 @@ The AHB-Lite slave takes 32-bit accesses (``hsize = 2``) at word addresses. Any 
      - ``TRACKER``
      - core
      - RO
-     - 0
-     - bits 5:0 stripes not IDLE, bits 13:8 queue head stripe, bit 16 queue not empty, bit 17 ingress closed for MBIST
+     - 0, apart from bits 13:8
+     - bits 5:0 stripes not IDLE, bits 13:8 queue head stripe (undefined while bit 16 is 0), bit 16 queue not empty, bit 17 ingress closed for MBIST
    * - 0x014
      - ``RELEASE_COUNT``
      - core
      - RO
      - 0
-     - stripes released since reset, wraps
+     - bits 31:0 stripes released since reset, wraps
    * - 0x018
      - ``ERROR_FLAGS``
      - core
@@ -303,7 +303,7 @@ The TAP is an IEEE 1149.1 state machine with a 4-bit instruction register, reset
      - 32 bits, by release, see *Identity of each release*
    * - 0x8
      - ``MBIST_CTRL``
-     - 1 bit. Update-DR with 1 requests a start. Capture-DR loads 1 while MBIST runs
+     - 1 bit. Update-DR with 1 requests a start. Capture-DR loads ``busy``
    * - 0x9
      - ``MBIST_STATUS``
      - 58 bits, captured at Capture-DR, shifted out bit 0 first
@@ -315,7 +315,7 @@ The TAP is an IEEE 1149.1 state machine with a 4-bit instruction register, reset
 
 The core holds its copy of the MBIST status still from the moment the TAP enters Capture-DR, whatever the instruction, until the TAP leaves Update-DR. The hold reaches the core through a two-stage synchronizer, so Capture-DR of ``MBIST_CTRL`` or ``MBIST_STATUS`` loads the status as it stood within three core cycles after the TAP entered Capture-DR. A later change, including the clearing by a core reset, is seen only by a capture after the next Update-DR.
 
-A start request closes ingress and waits until every ingress buffer and lane is empty. If any stripe is then OPEN, the start is refused: ``refused`` and ``done`` are set, ``pass`` is 0 and ingress reopens. Otherwise it waits until every stripe is IDLE, then runs March C- on all 48 macros in parallel. When every engine has finished, ``done``, ``pass`` and the fail map are set and ingress reopens. The contents of the macros are lost, which is harmless because every line is unwritten after a drain. A start request while MBIST runs is ignored. A new start clears the previous result.
+A start request closes ingress and waits until every ingress buffer and lane is empty. If any stripe is then OPEN, the start is refused: ``refused`` and ``done`` are set, ``pass`` is 0 and ingress reopens. Otherwise it waits until every stripe is IDLE, then runs March C- on all 48 macros in parallel. When every engine has finished, ``done``, ``pass`` and the fail map are set and ingress reopens. The contents of the macros are lost, which is harmless because every line is unwritten after a drain. A start request while ``busy`` is set is ignored, and a start requested while the core domain is in reset is lost. A new start clears the previous result.
 
 Resets
 ------
@@ -341,6 +341,8 @@ Each reset port may change at any time relative to its clock. It passes a two-st
 The core minimum covers the two-stage synchronizer, the control chain to the outermost partition (4 registers) and the fabric side's two-stage view of the core reset (3 fabric cycles, 6 ns), with margin. The fabric minimum covers its synchronizer and the core side's two-stage view of it. ``jtag_trst_n`` clears the TAP asynchronously and its minimum is one TCK period.
 
 After ``core_rst_n`` rises, ingress stays closed for 8 cycles and then until software sets ``CONTROL.enable``. An AHB access that starts in the first fabric cycle after ``STATUS.core_in_reset`` reads 0 is served normally.
+
+The fabric starts no AHB transfer before the third rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises. An earlier transfer finds the slave still in reset, which ignores it and ends it at once with OKAY, so a write is lost.
 
 While ``test_mode`` is 1, ``core_rst_n`` and ``fabric_rst_n`` bypass their synchronizers. A domain is then in reset at every edge of its clock at which its reset port is low, and leaves reset at the first edge at which the port is high, so ``ingN_tready`` and ``egr_tvalid`` are low from the first core edge at which ``core_rst_n`` is low. The synchronizers keep sampling their ports in test mode. A reset port that has been high for two edges of its clock when ``test_mode`` falls therefore causes no further reset.
 
@@ -437,7 +439,7 @@ Stripe abort (release 1.1)
 
 This section is the behaviour of release 1.1 only. Release 1.0 has no abort: a stripe whose shards stop arriving stays OPEN until a core reset. Release 1.1 lets software abort one stripe with each write. The partition is the same in both releases; the change is in the spine and in the AHB-Lite slave's address decode.
 
-An abort is meant for a stripe that upstream has given up on. Before software writes ``STRIPE_ABORT``, upstream must have stopped sending beats of that stripe, and it reuses the ID only after the next release pulse for it, whether that use of the ID was drained or discarded. An abort names an ID, not a use of it, so these two rules are what keeps an abort off a later use. ``ABORT_COUNT`` tells software how many discards have ended.
+An abort is meant for a stripe that upstream has given up on. Upstream may go on sending beats of the aborted use until the release pulse. They are dropped under rule 2 (``STRIPE_ABORTED``, see Ingress), and no beat of that use may be accepted from the edge that ends the pulse on. Upstream reuses the ID only after the next release pulse for it, whether that use was drained or discarded. An abort names an ID, not a use of it, so these two rules keep an abort off a later use. ``ABORT_COUNT`` tells software how many discards have ended.
 
 Registers
 ~~~~~~~~~
@@ -513,7 +515,7 @@ A beat that was judged and written before the abort was applied, but is still wa
 Discard and release
 ~~~~~~~~~~~~~~~~~~~
 
-An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads take entries of the egress buffer and are discarded there in their order: they never appear on ``egr_tvalid`` and ``egr_tdata``. A discarded beat leaves the buffer once every beat ahead of it has left, one a cycle, without waiting for ``egr_tready``, so a discard waits for back-pressure on egress only through the stripes ahead of it. When the last beat of the stripe enters the egress buffer, the stripe is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. The stripe is IDLE from the cycle after the release pulse. A beat accepted no later than the edge at which ``ing_release_valid`` rises for its stripe belongs to the released use, whenever it is judged: if it is a first beat, it and its shard are dropped, under rule 2 when that use was aborted and under rule 3 (``STRIPE_CLOSED``) when it was drained. A first beat accepted at a later edge, from the edge that ends the pulse on, opens the stripe again, as in release 1.0. This holds for drained stripes too, and closes a gap of release 1.0, in which a resent shard accepted before the pulse and judged after it opens the stripe again with data of the released use.
+An aborted stripe keeps its place in the release queue; stripes opened after it still drain after it. When it is the next stripe to drain and no beat written for it is still waiting for its partition, its drain starts, whether or not it is COMPLETE, and it becomes DRAINING. Its lines are read and cleared in their partitions exactly as in a drain, with the same egress buffer room and drain bus rules, so every beat that was written for it is in its line before the line is read. The beats of these reads take entries of the egress buffer and are discarded there in their order: they never appear on ``egr_tvalid`` and ``egr_tdata``. A discarded beat leaves the buffer once every beat ahead of it has left, one a cycle, without waiting for ``egr_tready``, so a discard waits for back-pressure on egress only through the stripes ahead of it. Once every beat of the stripe is in the egress buffer, it is released as any other: it becomes IDLE and no longer aborted, ``ing_release_valid`` pulses for one cycle with its ID, ``RELEASE_COUNT`` increments and ``ABORT_COUNT`` increments. The stripe is IDLE from the cycle after the release pulse. A beat accepted no later than the edge at which the pulse rises belongs to the released use (see Drain and egress), and a first beat of an aborted use is dropped with its shard under rule 2 (``STRIPE_ABORTED``) instead of ``STRIPE_CLOSED``.
 
 An aborted stripe waits behind every stripe opened before it. If an older stripe is stuck OPEN as well, it must be aborted too before either leaves.
 
@@ -576,7 +578,7 @@ Each ingress port registers its inputs in a port slot before the beat joins the 
      - the next cycle
      - the second cycle
 
-The port's buffer holds four beats, the slot included. ``tready`` is a register computed from the beats held, the slot and its own last value, never from ``tvalid`` or from the judging of the head, so it falls once the beats that it may still let in could fill the buffer. The rule of release 1.1 on beats accepted no later than the edge at which ``ing_release_valid`` rises (see Discard and release) holds unchanged, for a beat in the slot as for one in the buffer.
+The port's buffer holds four beats, the slot included. ``tready`` is a register computed from the beats held, the slot and its own last value, never from ``tvalid`` or from the judging of the head, so it falls once the beats that it may still let in could fill the buffer. The rule on beats accepted no later than the edge at which ``ing_release_valid`` rises (see Drain and egress) holds unchanged, for a beat in the slot as for one in the buffer.
 
 Egress leaves through a two-entry register slice. Beats leave in order, one a cycle while ``egr_tready`` is high, and between core resets ``egr_tdata``, ``egr_tkeep``, ``egr_tuser`` and ``egr_tlast`` hold the last beat sent while ``egr_tvalid`` is low (after a core reset they may show an earlier beat, and ``egr_tlast`` is low). Reads are issued only against free entries of the 16-entry buffer, with the slice's second entry counted as one of them, so ``egr_tready`` still never stalls the partitions.
 

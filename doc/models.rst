@@ -42,7 +42,7 @@ Each port has three places for a beat:
 
 A first beat is accepted, then judged by the drop rules in their release 1.1 order, and a written one waits in the judged slot until it is steered. The steer stands for the write, since lanes keep order. The port can judge its next beat only once the slot is free, while a dropped beat never needs it. A last beat is judged as it is accepted and ends the port's record, and a written one also waits in the slot. Its shard is done when it is steered. The model takes the two rules proposed under Decisions: a ``tlast`` beat in the judged slot counts as carrying its shard, and a first beat that is still in the skid buffer when its stripe is released is dropped.
 
-The upstream sends any shard of the current use of any ID on either port at any time, so a shard can be sent twice, concurrently or later, until the release. It does not know about aborts and goes on sending the aborted use until the release pulse, which it sees at once and after which it may reuse the ID.
+The upstream sends any shard of the current use of any ID on either port at any time, so a shard can be sent twice, concurrently or later, until the release. It does not know about aborts and may go on sending the aborted use until the release pulse, which it sees at once. It sends no beat of that use after the pulse and may then reuse the ID.
 
 Software may abort either ID in any state. The abort is applied to an OPEN or COMPLETE stripe that is not already aborted, and any other abort changes nothing. An applied abort makes every port record that writes a shard of the stripe drop the rest of it, but leaves a beat in a judged slot to be written. The aborted stripe keeps its queue place. Its drain starts when it is the next to drain and no judged slot holds a beat of it, the reads clear its lines without a check, and its beats are discarded in their egress order without the host. It is released when its last read reaches the egress buffer, as a drained stripe is. MBIST is requested in any state. Its check waits until the buffers and slots are empty, and only a live OPEN stripe makes it refuse.
 
@@ -99,7 +99,7 @@ Every model passes. Run times are with two threads.
 Decisions
 ---------
 
-Writing the models forced these choices. They agree with the specification or add detail to it, except the last two. Those are faults in the interface note that the abort model found, and both also hold for release 1.0.
+Writing the models forced these choices. The last two are rules that the abort model found, since it splits a beat's way through ingress, and both hold for release 1.0 as well.
 
 - A port keeps the drop decision of a shard's first beat until ``tlast``. A resend judged while its stripe is COMPLETE or DRAINING must be dropped whole even when its later beats arrive after the release.
 - Each drain read takes the next arrival slot at egress. The scheduler moves to the next stripe once every read is issued, not once every read has arrived, so without the slots a read of the next stripe can overtake the last read of the previous one.
@@ -110,7 +110,7 @@ Writing the models forced these choices. They agree with the specification or ad
 - The MBIST check counts only live OPEN stripes. An abort applied in the cycle of the check can be seen or not, and both orders pass.
 - After a core reset the upstream must treat every ID as released, because no release pulse comes for the stripes that were in use.
 - A shard's port record ends when its ``tlast`` beat is judged, but the shard is done only when that beat is steered. A copy of the shard judged in between meets neither rule 5 (``SHARD_DONE``) nor rule 6 (``SHARD_BUSY``) as written (rules 4 and 5 of release 1.0), so it is written a second time. A ``tlast`` beat that waits for its partition must count as carrying its shard. A copy on the same port is then dropped under rule 5 and a copy on another port under rule 6.
-- A first beat that is accepted before the release pulse of its stripe and judged after it finds the stripe IDLE and opens it again with data of the released use. The interface note covers a beat judged before the pulse and one accepted after it, but not this one. Every beat that a skid buffer holds for the stripe when the pulse is sampled, including one accepted at that edge, must be judged as the stripe stood before the release. A first beat of the aborted use is then dropped under rule 2 and one of a drained use under rule 3. Holding the pulse until the buffers hold no beat of the stripe is not enough, because the upstream can present a beat in the pulse cycle before it has seen the pulse.
+- A first beat that is accepted before the release pulse of its stripe and judged after it would find the stripe IDLE and open it again with data of the released use. Every beat that a skid buffer holds for the stripe when the pulse is sampled, including one accepted at that edge, is therefore judged as the stripe stood before the release. A first beat of the aborted use is then dropped under rule 2 and one of a drained use under rule 3. Holding the pulse until the buffers hold no beat of the stripe is not enough, because the upstream can present a beat in the pulse cycle before it has seen the pulse.
 
 Broken variants
 ---------------
@@ -143,7 +143,7 @@ Each variant changes one constant of a model, and ``make -C models broken`` pass
    * - ``abort_stale_first_beat``
      - a first beat accepted before the release is judged as the stripe stands
      - Port 1 writes the first beat of shard 0 of stripe 1, and a first beat of the same use waits in the skid buffer of port 0. The stripe is aborted, discarded and released. The waiting beat is then judged, reopens the stripe and writes data of the released use (11 steps).
-     - top ``test=abort_race``, cases ``stale`` and ``release`` (the pulse-cycle case fails on the RTL, a listed miss)
+     - top ``test=abort_race``, cases ``stale`` and ``release``
    * - ``abort_discard_early``
      - the discard does not wait for judged beats
      - Port 1 writes the first beat of shard 0 of stripe 1, which waits for its partition. The stripe is aborted and its first discard read is issued, and the beat then reaches a stripe that is DRAINING (5 steps).

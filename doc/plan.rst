@@ -92,12 +92,12 @@ The array has ``COLUMNS`` byte columns, each one byte of the beat times four coe
 Throughput
 ~~~~~~~~~~
 
-Four ports of 16 bytes give 64 bytes a cycle when every port is steered every cycle. That needs their current lines on four different partitions. In the even-spread order (k = 12, m = 4, port N starting N beats after port 0) the four lines are consecutive, hence on four partitions, and the two partitions left over take drain reads. One stripe brings 192 beats, which take 48 cycles on four ports, and drains as 16 reads of two beats each. The egress port sends one beat a cycle, so a stripe needs at least 32 cycles of egress, and reads may go out in consecutive cycles. Drains therefore keep up with completions with a third to spare. A first drain design, with one read every second cycle and one arrival slot shared by the two drain buses, needed about 52 cycles a stripe and ran out of stripe IDs after about 300 stripes (``runs/drain_rate.rst``). With independent random shard order, ports collide on a partition and the rate is below 64. The testbench reports that figure beside the even-spread one.
+Four ports of 16 bytes give 64 bytes a cycle when every port is steered every cycle. That needs their current lines on four different partitions. In the even-spread order (k = 12, m = 4, port N starting N beats after port 0) the four lines are consecutive, hence on four partitions, and the two partitions left over take drain reads. One stripe brings 192 beats, which take 48 cycles on four ports, and drains as 16 reads of two beats each. The egress port sends at most one beat a cycle, so a stripe needs at least 32 cycles of egress. The drain stays below that rate, since its buses idle at each change of hop (see Drain and egress). Measured on releases 1.0 and 1.3 with 40 complete stripes waiting and ``egr_tready`` high, it sends 0.82 egress beats a cycle for m = 3 or 4 (39 cycles for a stripe's 32 beats) and 0.58 for m = 1 or 2 (about 28 cycles for 16 beats). The 39 cycles fit in the 48 cycles of a stripe's ingress, so drains keep up with completions with about a fifth to spare. A first drain design, with one read every second cycle and one arrival slot shared by the two drain buses, needed about 52 cycles a stripe and ran out of stripe IDs after about 300 stripes (``runs/drain_rate.rst``). With independent random shard order, ports collide on a partition and the rate is below 64. The testbench reports that figure beside the even-spread one.
 
 Drain and egress
 ~~~~~~~~~~~~~~~~
 
-The drain scheduler issues a read as a lane word into a partition that no port uses in that cycle. A read to a partition h hops out returns after about 2h cycles plus a fixed delay, so the scheduler books each read's two beats on its side's drain bus and never issues one whose beats would collide. Reads are issued only against free egress-buffer entries, counting reads in flight, so ``egr_tready`` never stalls the partitions. The egress buffer has one write port for each drain bus, so the two buses never compete for an arrival slot. The buffer holds 16 beats. A read to the farthest partitions holds its two entries for about 12 cycles, so the egress rate of one beat a cycle needs about 12 of them.
+The drain scheduler issues a read as a lane word into a partition that no port uses in that cycle. A read to a partition h hops out returns after about 2h cycles plus a fixed delay, so the scheduler books each read's two beats on its side's drain bus and never issues one whose beats would collide. Reads are issued only against free egress-buffer entries, counting reads in flight, so ``egr_tready`` never stalls the partitions. The egress buffer has one write port for each drain bus, so the two buses never compete for an arrival slot. The buffer holds 16 beats, and a read to the farthest partitions holds its two entries for about 12 cycles. The scheduler issues a stripe's lines from the outermost partitions inward, and a read one hop further in on the same drain bus waits until its arrival slots are free, so both buses idle at each change of hop.
 
 Clocks
 ------
@@ -122,9 +122,9 @@ Clocks
      - 20 ns
      - ``jtag_trst_n``
 
-Crossings are few and narrow. The AHB bridge carries a register request from the fabric to the core domain with a toggle handshake and held data, and the response back the same way. Each domain's reset state crosses through a two-stage synchronizer, so the other side can abort its handshake. The TAP requests an MBIST start by a toggle into the core domain, and reads a status that is stable while it is captured.
+Crossings are few and narrow. The AHB bridge carries a register request from the fabric to the core domain with a request level and held data, and the response back with an acknowledge level. Both levels return to zero before the next request. Each domain's reset state crosses through a two-stage synchronizer, so the other side can abort its handshake. The TAP requests an MBIST start by a pulse of one TCK cycle, which the core takes at its rising edge, and reads a status that is stable while it is captured.
 
-Every reset port asserts asynchronously and is synchronized once at the top in its own domain. ASAP7 scan flops have no reset pin, so all logic but the TAP is reset synchronously from the synchronized signal. The core reset reaches the partitions through the control chain, one register a hop, so a partition enters and leaves reset two to four cycles after the spine. Ingress stays closed for 8 cycles after core reset, so every partition is out of reset before a lane word arrives.
+``core_rst_n`` and ``fabric_rst_n`` are synchronized once at the top, each in its own domain, and act at the second edge of their own clock after the port falls, so each clock must run while its reset is low. ``jtag_trst_n`` acts at once. ASAP7 scan flops have no reset pin, so all logic but the TAP is reset synchronously from the synchronized signal. The core reset reaches the partitions through the control chain, one register a hop, so a partition enters and leaves reset two to four cycles after the spine. Ingress stays closed for 8 cycles after core reset, so every partition is out of reset before a lane word arrives.
 
 Reset lengths
 ~~~~~~~~~~~~~

@@ -98,7 +98,7 @@ A top chain's length counts every flop from its ``scan_in`` to its ``scan_out``,
 MBIST registers
 ---------------
 
-``MBIST_CTRL`` has one bit. Capture-DR loads 1 while MBIST runs. Update-DR with a 1 requests a start, and with a 0 does nothing. A request while MBIST runs is ignored.
+``MBIST_CTRL`` has one bit. Capture-DR loads ``busy``. Update-DR with a 1 requests a start, and with a 0 does nothing. A request while ``busy`` is set is ignored.
 
 ``MBIST_STATUS`` is a copy of the core's status. The core holds the copy still from the moment the TAP enters Capture-DR until it leaves Update-DR, and the capture takes place one TCK period after entry. The interface note gives the timing of the hold. The register is shifted out bit 0 first.
 
