@@ -25,8 +25,36 @@ all: abstract-partition picture-partition gds-top picture-top
 
 ci-flow: place-partition
 
-# The top is not placed in CI, so its early check reads its netlist.
-ci: bench-partition bench-top bench-abort ci-flow equiv-partition check-placed-partition placed-cases early-partition early-top
+# CI holds every level to its bench and early check. The sources of the later
+# releases are made first. Then three chains, one for each partition's
+# layouts, run beside the benches, since two calls that build the same
+# layout must not run at once. The tops are not placed in CI, so their early
+# checks read their netlists.
+CI_JOBS ?= 4
+ci:
+	$(MAKE) eco-src fast-src metal-src $(SRAM_POWER_VIEW)
+	$(MAKE) -j $(CI_JOBS) -k ci-release ci-fast ci-spare bench-top bench-abort bench-top-fast bench-top-metal \
+	  bench-partition placed-cases view-cases BENCH_JOBS=4
+
+.PHONY: ci-release ci-fast ci-spare
+ci-release:
+	$(MAKE) ci-flow
+	$(MAKE) equiv-partition
+	$(MAKE) check-placed-partition
+	$(MAKE) early-partition
+	$(MAKE) early-top
+	$(MAKE) early-abort
+
+ci-fast:
+	$(MAKE) place-partition-fast
+	$(MAKE) early-partition-fast
+	$(MAKE) early-top-fast
+
+ci-spare:
+	$(MAKE) place-partition-spare
+	$(MAKE) early-partition-spare
+	$(MAKE) early-top-spare
+	$(MAKE) early-top-metal
 
 model:
 	$(MAKE) -C models
@@ -134,6 +162,11 @@ frozen-exceptions: gds-abort
 	python3 scripts/eco_exceptions.py --base $(BUILD)/ecr_top/8_final.def --change $(BUILD)/ecr_top_abort/8_final.def \
 	  --out signoff/ecr_top_abort.frozen.toml
 
+# The early check reads the netlist, so it needs release 1.0's synthesis alone.
+.PHONY: early-abort
+early-abort: eco-src synth-top
+	$(MAKE) $(ABORT_LEVEL) early
+
 picture-abort: gds-abort
 	$(MAKE) $(ABORT_LEVEL) $(BUILD)/ecr_top_abort/8_final.png
 
@@ -237,6 +270,11 @@ bench-top-metal: metal-src
 
 $(addsuffix -top-metal,$(METAL_STAGES)): metal-src gds-top-spare
 	$(MAKE) $(METAL_LEVEL) $(@:-top-metal=)
+
+# The early check reads the netlist, so it needs the base's synthesis alone.
+.PHONY: early-top-metal
+early-top-metal: metal-src synth-top-spare
+	$(MAKE) $(METAL_LEVEL) early
 
 # CHAIN MAP
 # The test access description's chain map, from the current layouts of both levels.
@@ -665,10 +703,11 @@ check-placed: $(R)/$(CHECK_STAGE).odb
 	  timeout 600 openroad -exit -no_init -no_splash scripts/check_placed.tcl
 
 early: $(EARLY_INPUT) $(SRAM_POWER_VIEW)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(EARLY_INPUT) -j $(BENCH_JOBS)
 
+BENCH_JOBS ?= $(THREADS)
 bench:
-	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME).bench
+	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/$(SIGNOFF_NAME).bench
 
 # OpenROAD draws the pictures from the DEF, without a display.
 $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
