@@ -29,32 +29,35 @@ ci-flow: place-partition
 # releases are made first. Then three chains, one for each partition's
 # layouts, run beside the benches, since two calls that build the same
 # layout must not run at once. The tops are not placed in CI, so their early
-# checks read their netlists.
-CI_JOBS ?= 4
+# checks read their netlists. All of them start at once, two threads each,
+# because run one after another the five benches alone took about 40 minutes.
+# Each chain's steps run one make job at a time, since the abstract and the GDS
+# of one partition would otherwise build its layout twice at once.
+CI_JOBS ?= 10
 ci:
 	$(MAKE) eco-src fast-src metal-src $(SRAM_POWER_VIEW)
 	$(MAKE) -j $(CI_JOBS) -k ci-release ci-fast ci-spare bench-top bench-abort bench-top-fast bench-top-metal \
-	  bench-partition placed-cases view-cases BENCH_JOBS=4
+	  bench-partition placed-cases view-cases BENCH_JOBS=2
 
 .PHONY: ci-release ci-fast ci-spare
 ci-release:
-	$(MAKE) ci-flow
-	$(MAKE) equiv-partition
-	$(MAKE) check-placed-partition
-	$(MAKE) early-partition
-	$(MAKE) early-top
-	$(MAKE) early-abort
+	$(MAKE) -j 1 ci-flow
+	$(MAKE) -j 1 equiv-partition
+	$(MAKE) -j 1 check-placed-partition
+	$(MAKE) -j 1 early-partition
+	$(MAKE) -j 1 early-top
+	$(MAKE) -j 1 early-abort
 
 ci-fast:
-	$(MAKE) place-partition-fast
-	$(MAKE) early-partition-fast
-	$(MAKE) early-top-fast
+	$(MAKE) -j 1 place-partition-fast
+	$(MAKE) -j 1 early-partition-fast
+	$(MAKE) -j 1 early-top-fast
 
 ci-spare:
-	$(MAKE) place-partition-spare
-	$(MAKE) early-partition-spare
-	$(MAKE) early-top-spare
-	$(MAKE) early-top-metal
+	$(MAKE) -j 1 place-partition-spare
+	$(MAKE) -j 1 early-partition-spare
+	$(MAKE) -j 1 early-top-spare
+	$(MAKE) -j 1 early-top-metal
 
 model:
 	$(MAKE) -C models
