@@ -92,7 +92,7 @@ The array has ``COLUMNS`` byte columns, each one byte of the beat times four coe
 Throughput
 ~~~~~~~~~~
 
-Four ports of 16 bytes give 64 bytes a cycle when every port is steered every cycle. That needs their current lines on four different partitions. In the even-spread order (k = 12, m = 4, port N starting N beats after port 0) the four lines are consecutive, hence on four partitions, and the two partitions left over take drain reads. One stripe brings 192 beats, which take 48 cycles on four ports, and drains as 16 reads of two beats each. The egress port sends at most one beat a cycle, so a stripe needs at least 32 cycles of egress. The drain stays below that rate, since its buses idle at each change of hop (see Drain and egress). Measured on releases 1.0 and 1.3 with 40 complete stripes waiting and ``egr_tready`` high, it sends 0.82 egress beats a cycle for m = 3 or 4 (39 cycles for a stripe's 32 beats) and 0.58 for m = 1 or 2 (about 28 cycles for 16 beats). The 39 cycles fit in the 48 cycles of a stripe's ingress, so drains keep up with completions with about a fifth to spare. A first drain design, with one read every second cycle and one arrival slot shared by the two drain buses, needed about 52 cycles a stripe and ran out of stripe IDs after about 300 stripes (``runs/drain_rate.rst``). With independent random shard order, ports collide on a partition and the rate is below 64. The testbench reports that figure beside the even-spread one.
+Four ports of 16 bytes give 64 bytes a cycle when every port is steered every cycle. That needs their current lines on four different partitions. In the even-spread order (k = 12, m = 4, port N starting N beats after port 0) the four lines are consecutive, hence on four partitions, and the two partitions left over take drain reads. One stripe brings 192 beats, which take 48 cycles on four ports, and drains as 16 reads of two beats each. The egress port sends at most one beat a cycle, so a stripe needs at least 32 cycles of egress. The drain stays below that rate, since its buses idle at each change of hop (see Drain and egress). In a simulation of releases 1.0 and 1.3 with 40 complete stripes waiting and ``egr_tready`` high (a directed run outside the testbench, with no record in ``runs/``), it sends 0.82 egress beats a cycle for m = 3 or 4 (39 cycles for a stripe's 32 beats) and 0.58 for m = 1 or 2 (about 28 cycles for 16 beats). The 39 cycles fit in the 48 cycles of a stripe's ingress, so drains keep up with completions with about a fifth to spare. A first drain design, with one read every second cycle and one arrival slot shared by the two drain buses, needed about 52 cycles a stripe and ran out of stripe IDs after about 300 stripes (``runs/drain_rate.rst``). With independent random shard order, ports collide on a partition and the rate is below 64. The testbench reports that figure beside the even-spread one.
 
 Drain and egress
 ~~~~~~~~~~~~~~~~

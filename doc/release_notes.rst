@@ -6,7 +6,7 @@ Thetford-ECR has four releases. Release 1.0 is the block at 1.0 GHz in two level
 Release 1.0
 -----------
 
-Release 1.0 is signed off at both levels. One ``make signoff`` from a clean checkout of commit ``883ead6`` rebuilt both levels from the RTL and gave ``SIGNOFF PASS`` at ``ecr_partition`` and at ``ecr_top``, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst <../runs/top_closure.rst>`__, figures recorded in `runs/signoff.csv <../runs/signoff.csv>`__). On that clean rebuild ``signoff run --release`` passes at both levels, and ``make handoff`` builds every hand-off view. The release 1.0 figures of the README are from that run unless a row names another.
+Release 1.0 is signed off at both levels. One ``make signoff`` from a clean checkout of commit ``883ead6`` rebuilt both levels from the RTL and gave ``SIGNOFF PASS`` at ``ecr_partition`` and at ``ecr_top``, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst <../runs/top_closure.rst>`__, figures recorded in `runs/signoff.csv <../runs/signoff.csv>`__). On that clean rebuild ``signoff run --release`` passes at both levels, and ``make handoff`` builds every hand-off view. That sign-off is of the layout before the stale-beat correction (section *Corrections to releases 1.0 to 1.3*). Release 1.0's present top, R1, passes sign-off and misses the project's flat hold check by 2.4 ps, so the present release 1.0 is not signed off.
 
 Status of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -34,7 +34,7 @@ The RTL is frozen at commit ``009cbf0``. Later RTL changes carry the report line
 Release 1.1: stripe abort
 -------------------------
 
-Release 1.1 lets software abort one stripe a write (``STRIPE_ABORT`` at 0x020, ``ABORT_COUNT`` at 0x024). The stripe keeps its place in the release queue, its lines are read and cleared at the head like a drain, its beats are discarded, and it is released as usual. Without aborts every port behaves as in release 1.0, and release 1.0's twelve bench tests pass unchanged on it. The partition is release 1.0's, and the change is in the spine and the AHB-Lite decode (``doc/interface.rst``, section *Stripe abort*).
+Release 1.1 lets software abort one stripe a write (``STRIPE_ABORT`` at 0x020, ``ABORT_COUNT`` at 0x024). The stripe keeps its place in the release queue, its lines are read and cleared at the head like a drain, its beats are discarded, and it is released as usual. Without aborts every port behaves as in release 1.0, and release 1.0's bench tests pass unchanged on it. The partition is release 1.0's, and the change is in the spine and the AHB-Lite decode (``doc/interface.rst``, section *Stripe abort*).
 
 The abort is a functional ECO on release 1.0's routed top. The RTL and testbench changes are patches in ``eco/``, and the ECO level ``ecr_top_abort`` is built from the released top's routed database (``make gds-abort``, `runs/abort_eco.rst <../runs/abort_eco.rst>`__).
 
@@ -112,7 +112,7 @@ Open items of release 1.1
 Nothing stands in ``signoff/pending``. Weaknesses, listed and not mended:
 
 - The discard's wait for written beats cannot be seen at the ports, so a fault there is not caught by the bench (the mutant survivors of the control logic are argued in ``doc/design_review.rst``).
-- The bench's reference model ends a record of an aborted stripe by the acceptance edge of its first beat, where the RTL follows the interface note's judging cycle; the two differ only for a first beat held behind a waiting beat until the release pulse, which the bench does not generate.
+- The bench's reference model ends a record of an aborted stripe by the acceptance edge of its first beat, where the RTL follows the interface note's judging cycle; the two differ only for a first beat of an aborted stripe held behind a waiting beat until the release pulse, which the bench does not generate (``release_copy`` makes that case for a drained stripe, where the two agree).
 - Each change of the RTL or of the ECO stage's script draws its repair anew: the flow's worst setup after routing ranged from -97 ps to 0 ps over E14 to E24. The change touches more released cells than E13 did, within its goals.
 - Hold at FF has 7.0 ps in hand against release 1.0's 11.9 ps; the cause was not traced.
 - The change is routed again in full, not incrementally as first planned (see ``runs/abort_eco.rst``).
@@ -184,7 +184,7 @@ Nothing stands in ``signoff/pending``. The rows that stood there until the testb
 
 Weaknesses, listed and not mended:
 
-- The views' margin (early derate 0.92, 3 ps of hold uncertainty) is read by sign-off and the hand-off constraints, not by the layout's repairs. An earlier, larger margin (0.85 and 15 ps) put into the flow (T6, T7) redrew the hold repair and the top missed setup on the ingress inputs; the smaller one was not tried there.
+- The views' margin (early derate 0.92, 3 ps of hold uncertainty at the partitions' clock pins, with the mode's setup uncertainty given again for checks at those pins) is read by sign-off and the hand-off constraints, not by the layout's repairs. An earlier, larger margin (0.85 and 15 ps) put into the flow (T6, T7) redrew the hold repair and the top missed setup on the ingress inputs; the smaller one was not tried there.
 - The repair redraws with any change of constraints or scripts (T4, T6, T7 in ``runs/fast_grade.rst``); the ingress port slots take pin inputs straight into registers, and their hold buffers are what a redraw moves.
 - The top's VSS drop has 0.046% left against its share (1.834% of 1.88%); the sum at 1.25 times the workload is within 3% with little to spare.
 - The partition is synthesized under release 1.0's constraints, so that its outline stays the released one; the layout's repairs meet the faster clock.
@@ -388,3 +388,16 @@ Weaknesses of release 1.3
 - ``test=abort_ports`` makes a case that the locked reference model reads otherwise than the RTL and ``interface.rst``. In the grade a first beat accepted at the edge before the release pulse's is judged in the pulse cycle, and the RTL drops it with its shard, as row A13 of the design review settles; the model ends the record at the release and opens the ID again. The test therefore checks the unit there by its own expectations and resets the core before it goes on. The model sits in the locked testbench, so it is not corrected in this release.
 - The cone list names base nets as the spare-cell base's synthesis named them. A base rebuilt with another synthesis needs the list drawn again.
 - The cone list is written from the base's netlist, not derived by a tool from the patched RTL. Only sign-off's equivalence check against the patched RTL shows the metal stage's result right.
+
+Corrections to releases 1.0 to 1.3
+----------------------------------
+
+Three faults were found after release 1.3 and mended in one change of the layouts that need it (``runs/release_copy.rst``).
+
+- Release 1.0 opened a released stripe again with a resent beat of the old use. A first beat accepted before the stripe's release pulse and held in its port's skid buffer behind beats for a busy partition was judged after the pulse against the next use, opened it and completed its shard with old data, so the next use drained wrong parity. Release 1.0's RTL now marks every beat that its buffer holds at the edge that samples the pulse, and drops such a first beat with its shard under rule 2 (``STRIPE_CLOSED``), the rule that releases 1.1 to 1.3 already held. Release 1.0's top is laid out again, and release 1.1's ECO is run again on it, with its frozen exceptions generated again. Releases 1.1 to 1.3 keep their RTL byte for byte (release 1.1's patch is regenerated against the new base), so the layouts of releases 1.2 and 1.3 are unchanged. Every top bench runs ``release_copy`` after ``test=opens``. It fails on release 1.0's RTL before the change.
+- The views' margin file of the 1.2 GHz grade set hold uncertainty alone on the partitions' clock pins, which replaced the clock's setup uncertainty there, so every setup check at those pins in the sign-off of releases 1.2 and 1.3 and in their hand-off constraints was made without the 25 ps. The file now also gives the mode's setup uncertainty of ``core_clk`` from every clock, and ``make view-uncertainty`` holds the uncertainty at those pins to the limits in every mode. The layouts do not read the file, so only the sign-off of the three levels that read it is run again.
+- CI ran the benches and early checks of releases 1.0 and 1.1 only. It now runs the bench of every top release and the early check of all eight levels.
+
+No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on release 1.0's new top and on the unchanged spare-cell base.
+
+Sign-off after the corrections, level by level in the build folder of ``69e7ee3`` (the README's table gives each level's result): ``ecr_top`` (R1) gives ``SIGNOFF PASS``; the project's flat check on it misses hold at FF in shift and capture by 2.4 ps on ``scan_out[2]`` and ``scan_out[4]``, which stands in ``signoff/pending``. Its mend is a hold repair on those outputs in release 1.0's scan-mode ECO stage, which changes release 1.1's ECO base too. ``ecr_top_fast`` ran into the sign-off target's two-hour time-out with 21 checks passed, ``ecr_top_spare`` was not signed off again, and no clean ``make signoff`` ran, so releases 1.2 and 1.3 are not signed off under the corrected margin file.
