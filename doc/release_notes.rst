@@ -104,7 +104,7 @@ Status of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Closed: the specification (``doc/interface.rst``), its review (rows A1 to A13 of ``doc/design_review.rst``; A13, found by the bench, is fixed in the RTL patch), the protocol model of the abort (``models/abort.m``, ``doc/models.rst``), the RTL and testbench patches (``eco/``), the ECO level (``make gds-abort``), its sign-off (``SIGNOFF PASS``, recorded; ``--release`` passes), and on its layout every one of the project's own checks (``make abort-checks``): scan shift, MBIST, four-state reset, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check.
-- Open: nothing; see the weaknesses below.
+- Open: the flat hold miss on ``scan_out[2]`` of E25, the ECO rerun on release 1.0's new top (``signoff/pending``); see the weaknesses below. E25 gives ``SIGNOFF PASS`` (30 checks).
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,7 +114,7 @@ Nothing stands in ``signoff/pending``. Weaknesses, listed and not mended:
 - The discard's wait for written beats cannot be seen at the ports, so a fault there is not caught by the bench (the mutant survivors of the control logic are argued in ``doc/design_review.rst``).
 - The bench's reference model ends a record of an aborted stripe by the acceptance edge of its first beat, where the RTL follows the interface note's judging cycle; the two differ only for a first beat of an aborted stripe held behind a waiting beat until the release pulse, which the bench does not generate (``release_copy`` makes that case for a drained stripe, where the two agree).
 - Each change of the RTL or of the ECO stage's script draws its repair anew: the flow's worst setup after routing ranged from -97 ps to 0 ps over E14 to E24. The change touches more released cells than E13 did, within its goals.
-- Hold at FF has 7.0 ps in hand against release 1.0's 11.9 ps; the cause was not traced.
+- Hold at FF has 7.9 ps in hand at sign-off (E25) against release 1.0's 9.2 ps (R1); the cause was not traced. The flat check misses hold at FF in scan modes by 1.8 ps on ``scan_out[2]`` (section *Corrections to releases 1.0 to 1.3*).
 - The change is routed again in full, not incrementally as first planned (see ``runs/abort_eco.rst``).
 - The flat check narrows the register list of the sign-off installation's clock-arrival constraints procedure by hooking it, and fails if that procedure changes.
 
@@ -400,4 +400,4 @@ Three faults were found after release 1.3 and mended in one change of the layout
 
 No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on release 1.0's new top and on the unchanged spare-cell base.
 
-Sign-off after the corrections, level by level in the build folder of ``69e7ee3`` (the README's table gives each level's result): ``ecr_top`` (R1) gives ``SIGNOFF PASS``; the project's flat check on it misses hold at FF in shift and capture by 2.4 ps on ``scan_out[2]`` and ``scan_out[4]``, which stands in ``signoff/pending``. Its mend is a hold repair on those outputs in release 1.0's scan-mode ECO stage, which changes release 1.1's ECO base too. ``ecr_top_fast`` ran into the sign-off target's two-hour time-out with 21 checks passed, ``ecr_top_spare`` was not signed off again, and no clean ``make signoff`` ran, so releases 1.2 and 1.3 are not signed off under the corrected margin file.
+Sign-off after the corrections, level by level in the build folder of ``69e7ee3`` (the README's table gives each level's result): ``ecr_top`` (R1) gives ``SIGNOFF PASS``; the project's flat check on it misses hold at FF in shift and capture by 2.4 ps on ``scan_out[2]`` and ``scan_out[4]``, which stands in ``signoff/pending``. ``ecr_top_abort`` (E25) gives ``SIGNOFF PASS`` (30 checks) and misses the same check by 1.8 ps on ``scan_out[2]``. The mend of both is a hold repair on those outputs in release 1.0's scan-mode ECO stage, which changes release 1.1's ECO base too. ``ecr_top_fast`` ran into the sign-off target's two-hour time-out with 21 checks passed, ``ecr_top_spare`` was not signed off again, and no clean ``make signoff`` ran, so releases 1.2 and 1.3 are not signed off under the corrected margin file.

@@ -586,6 +586,26 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - as S4
      - 0 router, DRC pass
      - every DEF identical to S4's, M4's and the released layouts; a first run with five tops at once ran out of memory
+   * - ``release_copy``, R1
+     - ``69e7ee3``
+     - top, release 1.0 laid out again with the stale-beat change
+     - sign-off with ``--record``; own checks
+     - +4.3 (flat, ``egr_tready``); sign-off 0 with borrowing
+     - 0
+     - +9.2 (FF, sign-off); flat -2.4 (FF, shift and capture, ``scan_out``)
+     - none
+     - 0 router, DRC pass
+     - 7,917.5 um2 at the top; SIGNOFF PASS (29 checks); flat check misses hold by 2.4 ps, pending
+   * - ``abort_eco``, E25
+     - ``69e7ee3``
+     - ECO level on R1
+     - sign-off with ``--record``; own checks
+     - +20.6 (flat, top registers); sign-off 0 with borrowing
+     - 0
+     - +7.9 (FF, sign-off); flat -1.8 (FF, shift and capture, ``scan_out[2]``)
+     - none
+     - 0 router, DRC pass
+     - 8,136.6 um2 at the top; SIGNOFF PASS (30 checks); 3,685 cells added, 2,215 removed, 34,485 nets rerouted; flat check misses hold by 1.8 ps, pending
    * - ``spare_rehearsals``, tracker corner
      - see the record
      - spare top, two spare inverters on M2 to M4

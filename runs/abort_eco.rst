@@ -6,9 +6,9 @@ Release 1.1 adds the stripe abort (``doc/interface.rst``) as a functional change
 The tracker sits in the most crowded corner of the spine, around x = 330 to 350 um and y = 50 to 85 um, where the released global route already had its few overflowing edges. Most of the change's logic hangs on the tracker's 48 stripe states, so its new cells and nets land there. That corner decided the runs.
 
 .. image:: ecr_top_abort_route.png
-   :alt: Routed ECO level E24, six partitions around the spine
+   :alt: Routed ECO level E25, six partitions around the spine
 
-The routed ECO level, run E24 (drawn from its final DEF like release 1.0's pictures). The spine looks as in release 1.0's picture; the change's cells lie among the released ones in the spine.
+The routed ECO level, run E25 on release 1.0's new top (drawn from its final DEF like release 1.0's pictures). The spine looks as in release 1.0's picture; the change's cells lie among the released ones in the spine.
 
 Runs
 ----
@@ -116,7 +116,11 @@ Runs
    * - E24
      - as E21
      - as E21, and then one more round of the routed repair with every pin held to 288 ps of slew (``set_max_transition``, ``ECO_MAX_SLEW``: 90 % of the slow corner's 320 ps); everything before it runs as in E21
-     - setup -0.0 ps at SS (flow; E21's -3.3 ps taken to zero), hold +11.6 ps at FF, 0 router violations; the last round repaired 10 pins over 288 ps. 61,136 released cells kept (3,454 resized, 2,664 moved), 4,232 added, 2,351 removed. Placed-design check 7 of 7, scan shift passes. This is the ECO level's layout.
+     - setup -0.0 ps at SS (flow; E21's -3.3 ps taken to zero), hold +11.6 ps at FF, 0 router violations; the last round repaired 10 pins over 288 ps. 61,136 released cells kept (3,454 resized, 2,664 moved), 4,232 added, 2,351 removed. Placed-design check 7 of 7, scan shift passes. The ECO level's layout until release 1.0's top was laid out again.
+   * - E25
+     - E24's stage, unchanged, on release 1.0's new top (``runs/release_copy.rst``), whose RTL already holds the stale-beat mark
+     - as E24
+     - setup -0.0 ps at SS and FF (flow), hold +33.8 ps at SS and +6.1 ps at FF, 0 router violations, 569,389 um of signal wire. 60,076 released cells kept (3,520 resized, 2,433 moved), 3,685 added, 2,218 removed. The frozen exceptions are generated again (2,215 removed, 2,436 moved, 156 registers added). This is the ECO level's layout.
 
 Lines from the E11 reports (E13 and E24 read alike, with the figures above):
 
@@ -136,6 +140,11 @@ What stands
 - The repair of E24 takes 2,351 released cells out (most of them buffers of the released repair on the judge's paths), sizes 3,454 in place, and legalization moves 2,664; the frozen check lists these, with the 134 new registers and the 26 new leaf buffers, in ``signoff/ecr_top_abort.frozen.toml`` (``make frozen-exceptions``, ``scripts/eco_exceptions.py``). Everything else keeps its place, and the clock tree keeps its cells and places. The change's footprint stands under the goals of ``signoff/ecr_top_abort.toml``, each with its reason. E13, on the third patch, had touched fewer cells (468 removed, 2,830 resized, 655 moved).
 - The judge's paths are the reason for the repair: the abort's terms join them at the last gates, and in the RTL's synthesis estimate the patched top reads -88 to -134 ps against release 1.0's -66 ps, by draw. Each change of the RTL or of the stage's script draws the whole repair anew; from E14 to E24 the flow's worst setup after routing ranged from -97 ps to 0 ps, so a later change to the spine may need the stage's settings looked at again.
 - Sign-off reads slew at the far ends of long routes up to 8 % above the layout tool (336 ps against 312 ps); the last routed round of the ECO level holds every pin to 288 ps for that reason. Release 1.0's stages keep the kit's limit.
+
+Sign-off and checks on E25
+--------------------------
+
+``make signoff-abort`` with ``--record`` on E25 (build folder of ``69e7ee3``): ``SIGNOFF PASS ecr_top_abort: 30 passed; not applicable: antenna, rebuilt, faults, record``. ``frozen`` passes on the regenerated exceptions, and ``goals`` on 3,685 cells added, 2,215 removed, 3,523 resized, 2,436 moved and 34,485 nets rerouted. Hold at FF reads +7.9 ps (E24: +7.0 ps). The project's own checks pass but the flat check, which misses hold at FF in shift and capture by 1.8 ps on ``scan_out[2]``, as on release 1.0's new top (``runs/release_copy.rst``); it stands in ``signoff/pending``.
 
 Sign-off and checks on E24
 --------------------------

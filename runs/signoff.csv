@@ -73,19 +73,19 @@ ecr_top_abort,bench_starve_drain_cycles,130
 ecr_top_abort,bench_starve_ingress_bytes_per_cycle,59.749
 ecr_top_abort,bench_steady_end_ns,2956
 ecr_top_abort,bench_steady_start_ns,80
-ecr_top_abort,cell_area_um2,8274.54
+ecr_top_abort,cell_area_um2,8136.62
 ecr_top_abort,core_area_um2,78577.2
 ecr_top_abort,die_area_um2,78577.2
 ecr_top_abort,excepted_endpoints,1556
 ecr_top_abort,exceptions,17
-ecr_top_abort,hold_slack_ns,0.006958
+ecr_top_abort,hold_slack_ns,0.007934
 ecr_top_abort,max_delays_ns,1
 ecr_top_abort,period_ns,1
-ecr_top_abort,power_mw,253.048
+ecr_top_abort,power_mw,253.063
 ecr_top_abort,setup_slack_ns,0
-ecr_top_abort,synth_cells,36336
+ecr_top_abort,synth_cells,36339
 ecr_top_abort,timed_endpoints,94580
-ecr_top_abort,wire_length_um,574525
+ecr_top_abort,wire_length_um,568596
 ecr_top_fast,bench_cycles,3123
 ecr_top_fast,bench_egress_bytes_per_cycle,20.955
 ecr_top_fast,bench_ingress_bytes_per_cycle,64
