@@ -42,7 +42,7 @@ Release 1.0's top is laid out again from the new RTL with the unchanged flow (``
 Sign-off and checks
 -------------------
 
-Each level was signed off with ``--record`` in the build folder of ``69e7ee3``. Three top sign-offs at once ran out of memory twice (the sign-off process of a top grows to about 12 GB while it reads the design, and the killed ones were ``ecr_top_metal``'s and twice ``ecr_top_abort``'s), so the tops ran two at a time after that.
+Each level was signed off with ``--record`` in the build folder of ``69e7ee3``. Three top sign-offs at once ran out of memory three times (the sign-off process of a top grows to about 12 GB while it reads the design, and the killed ones were ``ecr_top_metal``'s and twice ``ecr_top_abort``'s), so the tops ran two at a time after that.
 
 ``ecr_top`` (R1), lines of its report:
 

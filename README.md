@@ -48,7 +48,7 @@ The top's sign-off reads 0 ps of setup in every release, because the spine segme
 
 After release 1.3, three faults were mended (`runs/release_copy.rst`, release notes section *Corrections to releases 1.0 to 1.3*). Release 1.0 could open a released stripe again with a resent beat of the old use: its RTL now drops such a beat under rule 2, its top was laid out again, and release 1.1's ECO was run again on that top. The views' margin file of the 1.2 GHz grade had removed the setup uncertainty at the partitions' clock pins: it now keeps it, which changes the sign-off and hand-off constraints of releases 1.2 and 1.3 but not their layouts. CI now runs every top bench and the early check of all eight levels. Releases 1.1 to 1.3 keep their RTL byte for byte, and the partitions and the layouts of releases 1.2 and 1.3 are unchanged.
 
-The figures of this section and of the release 1.0 and 1.1 columns come from the build folder of `69e7ee3` (layouts R1 and E25, the other levels rebuilt from unchanged inputs), signed off level by level with `--record`. No `make signoff` ran from a clean checkout after the change: five top sign-offs in a row did not fit in the time, three at once ran out of memory twice, and one ran into the sign-off target's two-hour time-out.
+The figures of this section and of the release 1.0 and 1.1 columns come from the build folder of `69e7ee3` (layouts R1 and E25, the other levels rebuilt from unchanged inputs), signed off level by level with `--record`. No `make signoff` ran from a clean checkout after the change: five top sign-offs in a row did not fit in the time, three at once ran out of memory three times, and one ran into the sign-off target's two-hour time-out.
 
 | Level | Sign-off of `69e7ee3` | Own checks |
 |---|---|---|
