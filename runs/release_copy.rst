@@ -92,6 +92,6 @@ Two chains end on a partition's flop and leave through ``scan_out[2]`` and ``sca
 
 ``ecr_top_abort`` (E25) gives ``SIGNOFF PASS`` (30 checks) with hold +7.9 ps at FF, and its flat check misses hold by 1.8 ps at FF in shift and capture on ``scan_out[2]`` for the same reason (``runs/abort_eco.rst``).
 
-``ecr_top_fast`` ran into the sign-off target's two-hour time-out, beside two other tops, with 21 checks passed and none failed, ``slack`` (84 of 84 items, with the corrected margin file), ``bench`` with ``release_copy``, ``coverage`` and ``gatesim`` among them. Its flat check passes with hold +14.9 ps at FF, T11's figure, so the rebuilt layout reads as T11 did. ``ecr_top_spare`` was not signed off again. ``ecr_top_metal``'s run had passed 22 checks and failed none when these records were written, ``slack`` (84 of 84 items) among them, with ``drc``, ``mutants`` and the SDC checks still running.
+``ecr_top_fast`` ran into the sign-off target's two-hour time-out, beside two other tops, with 21 checks passed and none failed, ``slack`` (84 of 84 items, with the corrected margin file), ``bench`` with ``release_copy``, ``coverage`` and ``gatesim`` among them. Its flat check passes with hold +14.9 ps at FF, T11's figure, so the rebuilt layout reads as T11 did. ``ecr_top_spare`` was not signed off again. ``ecr_top_metal``'s run had passed 24 checks and failed none when these records were written, ``slack`` (84 of 84 items), ``drc`` and ``mutants`` among them, with the SDC checks, ``goals`` and ``record`` still running.
 
 Early runs of ``ecr_top_fast``, ``ecr_top_spare`` and ``ecr_top_metal`` with the corrected file pass ``sdc``, ``constrained`` and ``exceptions``; with the file's value set on the pins instead, ``sdc`` failed on ``fabric_clk`` and ``jtag_tck`` as above.

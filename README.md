@@ -57,7 +57,7 @@ The figures of this section and of the release 1.0 and 1.1 columns come from the
 | `ecr_top_abort` (release 1.1, E25) | `SIGNOFF PASS`, 30 checks (`frozen` and `goals` among them: 3,685 cells added, 2,215 removed, 3,523 resized, 2,436 moved, 34,485 nets rerouted) | scan shift, MBIST, reset, latency, clock-pin slew, drop sum and placed-design check pass; flat timing misses hold by 1.8 ps at FF in shift and capture on `scan_out[2]` (pending), as release 1.0 |
 | `ecr_top_fast` (release 1.2) | not complete: stopped at the two-hour time-out with 21 checks passed and none failed, `slack` (84 of 84 items, with the corrected margin file), `bench`, `coverage` and `gatesim` among them; `drc`, `mutants`, `sdc`, `constrained`, `exceptions`, `clocks`, `goals` and `record` not reached. The early run, which holds `sdc`, `constrained` and `exceptions`, passes | scan shift, MBIST, reset, latency, view uncertainty, flat timing (hold +14.9 ps at FF, as T11), clock-pin slew and placed-design check pass; the drop sum could not run, since the stopped run wrote no report |
 | `ecr_top_spare` (release 1.3 base) | not run again with the corrected margin file and the new bench. An earlier run of the same layout with the corrected margin file and the earlier bench passed 17 checks, `slack` and `bench` among them, before it was stopped; its early run passes | scan shift, MBIST, reset, latency, view uncertainty and placed-design check pass |
-| `ecr_top_metal` (release 1.3) | not complete at landing: the run with the corrected margin file and the new bench had passed 22 checks and failed none, `frozen`, `equiv`, `bench`, `coverage`, `gatesim` and `slack` (84 of 84 items) among them; `drc`, `mutants`, `sdc`, `constrained`, `exceptions`, `clocks`, `goals` and `record` were still running. Its early run passes | scan shift, MBIST, reset, latency, view uncertainty and placed-design check pass; flat timing, clock-pin slew and the drop sum wait for the sign-off run |
+| `ecr_top_metal` (release 1.3) | not complete at landing: the run with the corrected margin file and the new bench had passed 24 checks and failed none, `frozen`, `equiv`, `bench`, `coverage`, `gatesim`, `drc`, `mutants` and `slack` (84 of 84 items) among them; `sdc`, `constrained`, `exceptions`, `clocks`, `goals` and `record` were still running. Its early run passes | scan shift, MBIST, reset, latency, view uncertainty and placed-design check pass; flat timing, clock-pin slew and the drop sum wait for the sign-off run |
 
 Closed: release 1.0's stale-beat fault in the RTL and the bench, the views' margin file and its check, and CI's coverage of every level. Open: the flat hold misses of releases 1.0 and 1.1 (`signoff/pending`), whose mend changes release 1.0's top and so release 1.1's ECO base; the complete sign-off of `ecr_top_fast`, `ecr_top_spare` and `ecr_top_metal` with the corrected margin file; and one `make signoff` from a clean checkout. Releases 1.0 to 1.3 are therefore not signed off in their present form. The earlier sign-off results of releases 1.2 and 1.3 (release notes) were made on the same layouts under the earlier margin file.
 
