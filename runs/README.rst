@@ -606,6 +606,16 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC pass
      - 8,136.6 um2 at the top; SIGNOFF PASS (30 checks); 3,685 cells added, 2,215 removed, 34,485 nets rerouted; flat check misses hold by 1.8 ps, pending
+   * - ``release_copy``, grade and release 1.3 with the corrected margin file
+     - ``69e7ee3``
+     - ``ecr_top_fast``, ``ecr_top_metal`` (layouts T11 and M4, rebuilt from the same inputs)
+     - sign-off with ``--record``, not complete: ``ecr_top_fast`` stopped at the two-hour time-out (21 checks passed), ``ecr_top_metal`` still running at landing (24 passed)
+     - slack 84 of 84 items at both; flat +14.9 hold at FF (grade)
+     - 0
+     - +14.9 (FF, grade flat)
+     - none
+     - DRC pass (``ecr_top_metal``)
+     - no check failed; ``ecr_top_spare`` not run again; three runs with three tops at once ran out of memory
    * - ``spare_rehearsals``, tracker corner
      - see the record
      - spare top, two spare inverters on M2 to M4
