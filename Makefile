@@ -723,9 +723,12 @@ $(R)/%.png: $(R)/%.odb flow/scripts/picture.tcl
 # SIGNOFF_JOBS shares the cores where several levels are signed off side by
 # side; the layouts keep THREADS, on which they depend.
 SIGNOFF_FLAGS ?=
+# A top's run took 80 to 110 minutes with one other beside it, and over two
+# hours with two; SIGNOFF_TIMEOUT (seconds) ends a run that hangs.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_TIMEOUT ?= 14400
 signoff: $(R)/8_final.gds $(SRAM_POWER_VIEW)
-	timeout 7200 signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RESULTS_DIR)

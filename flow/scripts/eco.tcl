@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The placement-stage session under the capture constraints judged estimates,
 # and the wire-length repeaters and setup repairs after it changed the reset
 # ports' paths: core_rst_n missed hold by 1.3 ps at sign-off. Those paths, the
-# scan inputs and the crossings are repaired again here on extracted wires,
+# scan ports and the crossings are repaired again here on extracted wires,
 # with scan enable free, by the routed repair, which routes what it changes.
 if {$::env(ECO_SDC) ne ""} {
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
@@ -17,8 +17,14 @@ if {$::env(ECO_SDC) ne ""} {
       lappend other_inputs $port
     }
   }
+  set other_outputs {}
+  foreach port [all_outputs] {
+    if {![string match "scan_out*" [get_name $port]]} {
+      lappend other_outputs $port
+    }
+  }
   set_false_path -hold -from $other_inputs
-  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to $other_outputs
   set before [llength [$block getInsts]]
   routed_repair $::env(SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
   puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added under $::env(ECO_SDC)"

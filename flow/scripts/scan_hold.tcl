@@ -9,8 +9,9 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # This session reads the capture constraints alone, because the mission modes'
 # hold exceptions on the reset ports and the clock crossings would outlive a
 # second read_sdc. Scan enable is left free, so that shift paths are repaired
-# too. Paths from the other inputs and to the outputs have the same budgets as
-# in the mission modes and were repaired there.
+# too. Paths from the other inputs and to the other outputs have the same
+# budgets as in the mission modes and were repaired there. The scan ports have
+# no check in the mission modes, so their paths are repaired here.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 set other_inputs {}
 foreach port [all_inputs] {
@@ -18,8 +19,14 @@ foreach port [all_inputs] {
     lappend other_inputs $port
   }
 }
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match "scan_out*" [get_name $port]]} {
+    lappend other_outputs $port
+  }
+}
 set_false_path -hold -from $other_inputs
-set_false_path -hold -to [all_outputs]
+set_false_path -hold -to $other_outputs
 estimate_parasitics -placement
 set before [dict create]
 foreach inst [$block getInsts] {
