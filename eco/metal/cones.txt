@@ -10,7 +10,7 @@
 # The list is drawn for one base layout, named by its DEF's SHA-256 below:
 # the base's net and cell names come from its own synthesis and change with
 # any rebuild, so the stage stops on another base.
-base c3230478c90acc98ca0b8bf130ee7729b1aa045c4e0d5d96ddc554380fa8a1a4
+base ee2a7843e2cef1ecdb3885b08e68fa339e8715d8b68390522a812a962dad0e3a
 
 # The result is proved against the patched RTL.
 
