@@ -88,9 +88,9 @@ The project's own checks on R1 pass but one: scan shift on 8 and 12 chains, MBIS
    u_spine.u_egress.data[977]$_DFF_P_/CLK 283.39    the port budget's reference
                                            -2.36    slack (VIOLATED)
 
-Two chains end on a partition's flop and leave through ``scan_out[2]`` and ``scan_out[4]`` with two buffers. The new clock tree brings ``u_part5``'s leaves about 79 ps ahead of the egress register that the port budget counts from. On the old layout the flat check read at least +11.9 ps of hold in these modes. Sign-off, which times the partitions by their views, reads +9.2 ps: release 1.0's views are written from the layout tool's extraction and give the partitions' outputs a slower clock-to-output than their netlist has (release notes, weaknesses of release 1.2). The scan-mode ECO stage repairs hold with ``set_false_path -hold -to [all_outputs]``, so it never sees these outputs. The mend is a hold repair on the scan outputs in that stage, with a margin for the views, which changes release 1.0's top and release 1.1's ECO base, so both need sign-off again. It stands in ``signoff/pending`` as ``ecr_top_flat_hold``.
+Two chains end on a partition's flop and leave through ``scan_out[2]`` and ``scan_out[4]`` with two buffers. The new clock tree brings ``u_part5``'s leaves about 79 ps ahead of the egress register that the port budget counts from. On the old layout the flat check read at least +11.9 ps of hold in these modes. Sign-off reads +9.2 ps as its worst hold and +26.5 ps on this path. The gap lies in how sign-off's timing applies the derates, not in the views, as first written here (``runs/scan_out_hold.rst``). Neither scan-mode repair session repaired hold on any output, so these paths were never repaired. The mend, and the layouts of every top made again with it, are in ``runs/scan_out_hold.rst``.
 
-``ecr_top_abort`` (E25) gives ``SIGNOFF PASS`` (30 checks) with hold +7.9 ps at FF, and its flat check misses hold by 1.8 ps at FF in shift and capture on ``scan_out[2]`` for the same reason (``runs/abort_eco.rst``).
+``ecr_top_abort`` (E25) gives ``SIGNOFF PASS`` (30 checks) with hold +7.9 ps at FF, and its flat check misses hold by 1.8 ps at FF in shift and capture on ``scan_out[2]`` for the same reason (``runs/abort_eco.rst``). R1 and E25 are replaced by R2 and E26 (``runs/scan_out_hold.rst``).
 
 ``ecr_top_fast`` ran into the sign-off target's two-hour time-out, beside two other tops, with 21 checks passed and none failed, ``slack`` (84 of 84 items, with the corrected margin file), ``bench`` with ``release_copy``, ``coverage`` and ``gatesim`` among them. Its flat check passes with hold +14.9 ps at FF, T11's figure, so the rebuilt layout reads as T11 did. ``ecr_top_spare`` was not signed off again. ``ecr_top_metal``'s run had passed 24 checks and failed none when these records were written, ``slack`` (84 of 84 items), ``drc`` and ``mutants`` among them, with the SDC checks, ``goals`` and ``record`` still running.
 

@@ -52,19 +52,19 @@ ecr_top,bench_starve_drain_cycles,130
 ecr_top,bench_starve_ingress_bytes_per_cycle,59.749
 ecr_top,bench_steady_end_ns,2956
 ecr_top,bench_steady_start_ns,80
-ecr_top,cell_area_um2,7917.51
+ecr_top,cell_area_um2,7911.28
 ecr_top,core_area_um2,78577.2
 ecr_top,die_area_um2,78577.2
 ecr_top,excepted_endpoints,1556
 ecr_top,exceptions,17
-ecr_top,hold_slack_ns,0.009208
+ecr_top,hold_slack_ns,0.01078
 ecr_top,max_delays_ns,1
 ecr_top,period_ns,1
-ecr_top,power_mw,252.767
+ecr_top,power_mw,252.762
 ecr_top,setup_slack_ns,0
 ecr_top,synth_cells,35633
 ecr_top,timed_endpoints,93572
-ecr_top,wire_length_um,555621
+ecr_top,wire_length_um,553978
 ecr_top_abort,bench_cycles,3103
 ecr_top_abort,bench_egress_bytes_per_cycle,20.966
 ecr_top_abort,bench_ingress_bytes_per_cycle,64
