@@ -543,14 +543,15 @@ endif
 
 # A metal-only change takes the base level's routed layout and the cone list.
 metal_inputs := $(METAL_BASE)/8_final.def $(R)/1_synth.v $(METAL_CONES) scripts/metal_eco.py flow/scripts/metal_route.tcl \
-  flow/scripts/metal_final.tcl $(layout_scripts) $(FAST_LIB_FILES)
-metal_settings := METAL_ROUTE_LAYERS METAL_BOTTOM_LAYER METAL_TOP_LAYER
+  flow/scripts/metal_final.tcl $(layout_scripts) $(FAST_LIB_FILES) scripts/opening_intruders.py $(OPENING_BLOCK_DEF) $(OPENING_BLOCK_LEF)
+metal_settings := METAL_ROUTE_LAYERS METAL_BOTTOM_LAYER METAL_TOP_LAYER OPENING_BLOCK
 
 eco_inputs := $(R)/8_route.odb flow/scripts/eco.tcl $(layout_scripts) $(FAST_LIB_FILES) $(ECO_SDC)
 eco_settings := $(layout_settings) SETUP_MARGIN ECO_SDC ECO_HOLD_MARGIN SCAN_HOLD_PORTS SCAN_ENABLE_PORT
 
-final_inputs := $(R)/8_eco.odb flow/scripts/final.tcl $(layout_scripts) $(FAST_LIB_FILES)
-final_settings := $(layout_settings) FILL_CELLS
+final_inputs := $(R)/8_eco.odb flow/scripts/final.tcl $(layout_scripts) $(FAST_LIB_FILES) \
+  $(if $(OPENING_BLOCK),scripts/opening_intruders.py scripts/metal_eco.py $(OPENING_BLOCK_DEF) $(OPENING_BLOCK_LEF))
+final_settings := $(layout_settings) FILL_CELLS OPENING_BLOCK
 
 gds_inputs := $(R)/8_final.def flow/scripts/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(BLOCK_GDS)
 gds_settings := GDS_ALLOW_EMPTY

@@ -6,6 +6,11 @@ export SYNTH_EFFORT := medium
 export SYNTH_BLACKBOXES := ecr_partition
 export RTL_INCLUDE_DIRS := rtl
 export MACRO_LEFS := $(PARTITION_VIEWS)/views/ecr_partition.lef
+# The routed partition whose wires in its pin openings top wires must keep
+# clear of (flow/scripts/final.tcl).
+export OPENING_BLOCK := ecr_partition
+export OPENING_BLOCK_DEF := $(PARTITION_VIEWS)/8_final.def
+export OPENING_BLOCK_LEF := $(PARTITION_VIEWS)/views/ecr_partition.lef
 export MACRO_LIBS := $(PARTITION_VIEWS)/views/ecr_partition_SS.lib
 export MACRO_LIBS_FAST := $(PARTITION_VIEWS)/views/ecr_partition_FF.lib
 # The top's own views take the partition's view of the same corner.

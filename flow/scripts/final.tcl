@@ -58,6 +58,70 @@ if {[llength $marked]} {
   detailed_route -output_drc $reports/route_again_drc.rpt -verbose 1
   detailed_route -check_only -output_drc $reports/route_check.rpt
 }
+
+# BLOCK PIN OPENINGS
+# A block's view opens M5 and M6 around each pin on its south edge, and the
+# block's own wires of other nets can run through those openings, which the
+# view does not show. A top wire laid there touches them in the merged layout
+# although the router sees no fault (release 1.3's base had one such short).
+# Those wires are found from both DEFs (scripts/opening_intruders.py), and
+# their nets are routed again with the block's wires in the openings as
+# obstructions, which are taken out again afterwards.
+proc opening_intruders {def_file expect_none} {
+  set command [list python3 scripts/opening_intruders.py --top $def_file --block $::env(OPENING_BLOCK) \
+    --block-def $::env(OPENING_BLOCK_DEF) --block-lef $::env(OPENING_BLOCK_LEF) \
+    --lef $::env(TECH_LEF) {*}$::env(SC_LEFS)]
+  if {$expect_none} {
+    lappend command --expect-none
+  }
+  if {[catch {exec {*}$command 2>@ stderr} found]} {
+    puts stderr "final: the opening check failed: $found"
+    exit 1
+  }
+  return $found
+}
+if {[info exists ::env(OPENING_BLOCK)] && $::env(OPENING_BLOCK) ne ""} {
+  write_def $results/8_openings.def
+  set found [opening_intruders $results/8_openings.def 0]
+  set intruders {}
+  set keepouts {}
+  foreach line [split $found \n] {
+    switch -- [lindex $line 0] {
+      intruder { lappend intruders [lindex $line 1] }
+      keepout { lappend keepouts [lrange $line 1 end] }
+    }
+  }
+  if {[llength $intruders]} {
+    puts "routing again out of the block pin openings: $intruders"
+    set tech [[ord::get_db] getTech]
+    set obstructions {}
+    foreach keepout $keepouts {
+      lassign $keepout layer x1 y1 x2 y2
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+    global_route -start_incremental
+    foreach name $intruders {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts stderr "final: no net $name"
+        exit 1
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_openings_drc.rpt -verbose 1
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    detailed_route -check_only -output_drc $reports/route_check.rpt
+    write_def $results/8_openings.def
+    opening_intruders $results/8_openings.def 1
+  }
+  file delete $results/8_openings.def
+}
+
 set check [open $reports/route_check.rpt]
 set violations [regexp -all -line {^violation type} [read $check]]
 close $check

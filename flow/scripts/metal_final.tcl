@@ -18,6 +18,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 detailed_route -check_only -output_drc $reports/route_check.rpt
+
+# BLOCK PIN OPENINGS
+# The change's wires must keep clear of the block's own wires in its pin
+# openings, which the view does not show (flow/scripts/final.tcl).
+if {[catch {exec python3 scripts/opening_intruders.py --top $::env(METAL_FINAL_DEF) --block $::env(OPENING_BLOCK) \
+    --block-def $::env(OPENING_BLOCK_DEF) --block-lef $::env(OPENING_BLOCK_LEF) \
+    --lef $::env(TECH_LEF) {*}$::env(SC_LEFS) --expect-none 2>@ stderr} found]} {
+  puts stderr "metal: a wire touches the block's wires in a pin opening: $found"
+  exit 1
+}
 set check [open $reports/route_check.rpt]
 set violations [regexp -all -line {^violation type} [read $check]]
 close $check
