@@ -37,7 +37,7 @@ CI_JOBS ?= 10
 ci:
 	$(MAKE) eco-src fast-src metal-src $(SRAM_POWER_VIEW)
 	$(MAKE) -j $(CI_JOBS) -k ci-release ci-fast ci-spare bench-top bench-abort bench-top-fast bench-top-metal \
-	  bench-partition placed-cases view-cases BENCH_JOBS=2
+	  bench-partition placed-cases view-cases opening-cases BENCH_JOBS=2
 
 .PHONY: ci-release ci-fast ci-spare
 ci-release:
@@ -421,7 +421,7 @@ metal-checks: metal-src
 DROP_PARTITION ?= build/signoff/ecr_partition
 DROP_TOP ?= build/signoff/ecr_top
 
-.PHONY: drop-sum drop-sum-cases placed-cases drop-map view-uncertainty view-cases
+.PHONY: drop-sum drop-sum-cases placed-cases drop-map view-uncertainty view-cases opening-cases
 
 # The drop of both rails of a level's sign-off run, one pixel each 2 um, full
 # red at 2%; VDD above VSS.
@@ -446,6 +446,10 @@ view-uncertainty:
 
 view-cases:
 	tests/cases/views/run.sh
+
+# The check of top wires in the partitions' pin openings, on its own cases.
+opening-cases:
+	tests/cases/openings/run.sh
 
 placed-cases:
 	tests/cases/placed/run.sh
