@@ -6,7 +6,7 @@ Thetford-ECR has four releases. Release 1.0 is the block at 1.0 GHz in two level
 Release 1.0
 -----------
 
-Release 1.0 is signed off at both levels. One ``make signoff`` from a clean checkout of commit ``883ead6`` rebuilt both levels from the RTL and gave ``SIGNOFF PASS`` at ``ecr_partition`` and at ``ecr_top``, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst <../runs/top_closure.rst>`__, figures recorded in `runs/signoff.csv <../runs/signoff.csv>`__). On that clean rebuild ``signoff run --release`` passes at both levels, and ``make handoff`` builds every hand-off view. That sign-off is of the layout before the stale-beat correction (section *Corrections to releases 1.0 to 1.3*). Release 1.0's present top, R1, passes sign-off and misses the project's flat hold check by 2.4 ps, so the present release 1.0 is not signed off.
+Release 1.0 is signed off at both levels. One ``make signoff`` from a clean checkout of commit ``883ead6`` rebuilt both levels from the RTL and gave ``SIGNOFF PASS`` at ``ecr_partition`` and at ``ecr_top``, and every one of the project's own checks passed on the final layouts (`runs/top_closure.rst <../runs/top_closure.rst>`__, figures recorded in `runs/signoff.csv <../runs/signoff.csv>`__). On that clean rebuild ``signoff run --release`` passes at both levels, and ``make handoff`` builds every hand-off view. That sign-off is of the layout before the stale-beat correction (section *Corrections to releases 1.0 to 1.3*). Release 1.0's present top, R2, gives ``SIGNOFF PASS`` (29 checks) and passes every one of the project's own checks, the flat check among them, in the build folder of ``1d6a490``; no ``make signoff`` from a clean checkout has run on it.
 
 Status of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -19,7 +19,7 @@ Closed:
 - The project's own checks on the final layouts: scan shift, four-state reset and MBIST on the netlists, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check. Each has bad-input cases that fail.
 - Test access description with a generated chain map (``doc/test_access.rst``), integration notes with the final figures (``doc/integration.rst``) and ``make handoff``.
 
-Open: nothing stands in ``signoff/pending``.
+Open: ``signoff/pending`` holds two rows that concern every release, ``ci_time`` (CI over its 20-minute aim) and ``timing_ocv`` (a ``tool:`` row: sign-off's hold timing without on-chip variation between branches of the tree, for which the flat check stands in).
 
 Notes on release 1.0
 ~~~~~~~~~~~~~~~~~~~~
@@ -104,17 +104,17 @@ Status of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Closed: the specification (``doc/interface.rst``), its review (rows A1 to A13 of ``doc/design_review.rst``; A13, found by the bench, is fixed in the RTL patch), the protocol model of the abort (``models/abort.m``, ``doc/models.rst``), the RTL and testbench patches (``eco/``), the ECO level (``make gds-abort``), its sign-off (``SIGNOFF PASS``, recorded; ``--release`` passes), and on its layout every one of the project's own checks (``make abort-checks``): scan shift, MBIST, four-state reset, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check.
-- Open: the flat hold miss on ``scan_out[2]`` of E25, the ECO rerun on release 1.0's new top (``signoff/pending``); see the weaknesses below. E25 gives ``SIGNOFF PASS`` (30 checks).
+- Present layout: E26, the ECO rerun on R2 (section *Corrections to releases 1.0 to 1.3*). It gives ``SIGNOFF PASS`` (30 checks, ``frozen`` and ``goals`` among them: 3,801 cells added, 2,061 removed, 4,094 resized, 2,432 moved, 34,072 nets rerouted), with hold +7.3 ps at FF, and every own check passes on it, the flat check with hold +7.7 ps at FF.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing stands in ``signoff/pending``. Weaknesses, listed and not mended:
+Only the two rows that concern every release stand in ``signoff/pending`` (``ci_time``, ``timing_ocv``). Weaknesses, listed and not mended:
 
 - The discard's wait for written beats cannot be seen at the ports, so a fault there is not caught by the bench (the mutant survivors of the control logic are argued in ``doc/design_review.rst``).
 - The bench's reference model ends a record of an aborted stripe by the acceptance edge of its first beat, where the RTL follows the interface note's judging cycle; the two differ only for a first beat of an aborted stripe held behind a waiting beat until the release pulse, which the bench does not generate (``release_copy`` makes that case for a drained stripe, where the two agree).
 - Each change of the RTL or of the ECO stage's script draws its repair anew: the flow's worst setup after routing ranged from -97 ps to 0 ps over E14 to E24. The change touches more released cells than E13 did, within its goals.
-- Hold at FF has 7.9 ps in hand at sign-off (E25) against release 1.0's 9.2 ps (R1); the cause was not traced. The flat check misses hold at FF in scan modes by 1.8 ps on ``scan_out[2]`` (section *Corrections to releases 1.0 to 1.3*).
+- Hold at FF has 7.3 ps in hand at sign-off (E26) against release 1.0's 10.8 ps (R2), and 7.7 ps in the flat check against 10.6 ps; the cause was not traced.
 - The change is routed again in full, not incrementally as first planned (see ``runs/abort_eco.rst``).
 - The flat check narrows the register list of the sign-off installation's clock-arrival constraints procedure by hooking it, and fails if that procedure changes.
 
@@ -123,7 +123,7 @@ Release 1.2: the 1.2 GHz grade
 
 Release 1.2 is release 1.1's function with ``core_clk`` at 1.2 GHz (0.8333 ns, 25 ps setup uncertainty) in the func and MBIST modes. It is laid out as two levels of its own beside the released ones, which ``make`` still rebuilds unchanged: ``ecr_partition_fast`` from release 1.0's partition RTL, and ``ecr_top_fast``, a full implementation of release 1.1's top with the timing patch ``eco/fast/rtl.patch`` (``make gds-top-fast``, `runs/fast_grade.rst <../runs/fast_grade.rst>`__, ``doc/plan.rst`` section *Speed grade at 1.2 GHz*).
 
-Release 1.2 is signed off, from commit ``6cca990``. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of that commit rebuilt all five levels, each DEF identical to the build folder's (layout T11), and gave ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_top``, ``ecr_top_abort``, ``ecr_partition_fast`` and ``ecr_top_fast``. Every own check of the project, the latency check included, passed on all three releases in that run. On that rebuild ``signoff run --release`` passes at ``ecr_partition_fast`` (29 checks) and ``ecr_top_fast`` (30 checks), and ``make handoff`` builds the grade's views. Later commits change records and documents only.
+Release 1.2's present top is T12, laid out again for the scan outputs' hold repair; it gives ``SIGNOFF PASS`` with the corrected margin file (section *Corrections to releases 1.0 to 1.3*). The rest of this paragraph is of T11. Release 1.2 was signed off from commit ``6cca990``. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of that commit rebuilt all five levels, each DEF identical to the build folder's (layout T11), and gave ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_top``, ``ecr_top_abort``, ``ecr_partition_fast`` and ``ecr_top_fast``. Every own check of the project, the latency check included, passed on all three releases in that run. On that rebuild ``signoff run --release`` passes at ``ecr_partition_fast`` (29 checks) and ``ecr_top_fast`` (30 checks), and ``make handoff`` builds the grade's views. Later commits change records and documents only.
 
 Until then the grade stood open on two bench runs, ``test=abort`` and ``test=abort_race``, and the gate-level, coverage and mutant runs that need them. The release 1.1 testbench planned an abort's cycle with two core cycles a fabric cycle, true only at 1.0 ns, and failed at 0.8333 ns on release 1.1's RTL as on the grade's. The testbench now predicts every edge from the clocks as simulated and measures the abort's latency at every phase of the core clock against the fabric clock (`runs/abort_phase.rst <../runs/abort_phase.rst>`__, row G21 of ``doc/design_review.rst``). At 1.0 ns its runs are the earlier ones cycle for cycle, so release 1.1's sign-off is unchanged. The earlier clean rebuilds of ``5fb0a9d`` and ``aff9fb2`` gave the same DEFs and layout figures.
 
@@ -180,7 +180,7 @@ What the grade changed, and why:
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing stands in ``signoff/pending``. The rows that stood there until the testbench was corrected named ``ecr_top_fast``'s bench runs ``test=abort`` and ``test=abort_race``, their four gate-level runs, coverage and mutants. The clean rebuild of ``6cca990`` ran each of them and passed: bench 17 of 17, gate-level 24 of 24, 98.8% of lines and 95.2% of branches, mutants 90.0% and 85.0% (control) at 0.8333 ns.
+Only the two rows that concern every release stand in ``signoff/pending`` (``ci_time``, ``timing_ocv``). The rows that stood there until the testbench was corrected named ``ecr_top_fast``'s bench runs ``test=abort`` and ``test=abort_race``, their four gate-level runs, coverage and mutants. The clean rebuild of ``6cca990`` ran each of them and passed: bench 17 of 17, gate-level 24 of 24, 98.8% of lines and 95.2% of branches, mutants 90.0% and 85.0% (control) at 0.8333 ns.
 
 Weaknesses, listed and not mended:
 
@@ -292,7 +292,7 @@ A spare tie whose output is open in the base counts as an added cell in sign-off
 Status of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is built from ``06e87d3`` (layouts S4 and M4). In this build ``ecr_partition_spare`` passes its 28 checks and ``ecr_top_spare`` and ``ecr_top_metal`` their 29 each, all but the record, and every one of the project's own checks passes on both new top levels (``make spare-checks``, ``make metal-checks``). One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``61c54b3``, which changes only the order of the sign-off chains after ``06e87d3``, rebuilt all eight levels with every DEF identical to this build's. When these notes were written it had given ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_partition_fast``, ``ecr_partition_spare`` (28 checks each), ``ecr_top``, ``ecr_top_fast`` and ``ecr_top_spare`` (29 each) and ``ecr_top_abort`` (30), while ``ecr_top_metal`` was still being signed off and the own checks of that run had not started. Its last verdict, its own checks and its wall time are therefore not recorded, and release 1.3 is not yet signed off from a clean run. The rows of ``runs/signoff.csv`` for ``ecr_partition_spare`` and ``ecr_top_spare`` come from that run; ``ecr_top_metal`` has no row yet. A first clean run with five tops signed off at once ran out of memory and was stopped. CI (``.ci/run``, empty HOME) passed on ``61c54b3`` in 1,454 s, beside the clean run.
+Release 1.3's present layouts are S5 and M5, laid out again for the scan outputs' hold repair (section *Corrections to releases 1.0 to 1.3*, where their sign-off is given). The rest of this paragraph is of S4 and M4. Release 1.3 was built from ``06e87d3`` (layouts S4 and M4). In this build ``ecr_partition_spare`` passes its 28 checks and ``ecr_top_spare`` and ``ecr_top_metal`` their 29 each, all but the record, and every one of the project's own checks passes on both new top levels (``make spare-checks``, ``make metal-checks``). One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``61c54b3``, which changes only the order of the sign-off chains after ``06e87d3``, rebuilt all eight levels with every DEF identical to this build's. When these notes were written it had given ``SIGNOFF PASS`` at ``ecr_partition``, ``ecr_partition_fast``, ``ecr_partition_spare`` (28 checks each), ``ecr_top``, ``ecr_top_fast`` and ``ecr_top_spare`` (29 each) and ``ecr_top_abort`` (30), while ``ecr_top_metal`` was still being signed off and the own checks of that run had not started. Its last verdict, its own checks and its wall time are therefore not recorded, and release 1.3 is not yet signed off from a clean run. The rows of ``runs/signoff.csv`` for ``ecr_partition_spare`` and ``ecr_top_spare`` come from that run; ``ecr_top_metal`` has no row yet. A first clean run with five tops signed off at once ran out of memory and was stopped. CI (``.ci/run``, empty HOME) passed on ``61c54b3`` in 1,454 s, beside the clean run.
 
 Changes
 ~~~~~~~
@@ -377,7 +377,7 @@ Release 1.3's fix uses no spare flop, so a fix that rewires one into a new regis
 Weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Eleven buffers in the top's west margin (5 of the clock tree, 6 of the repair) have no cluster within 20 um. They lie 24 to 84 um from the nearest one, and the placed-design check leaves the west margin out, so it does not fail on them.
+- On S4, eleven buffers in the top's west margin (5 of the clock tree, 6 of the repair) had no cluster within 20 um; on S5 they were not counted again. They lie 24 to 84 um from the nearest one, and the placed-design check leaves the west margin out, so it does not fail on them.
 - The top's worst reach is 18.5 um against the 20 um bound.
 - A partition chain gets up to two spare flops where the plan allowed one. The chains stay within the 5% balance.
 - The router's window held the other nets' wires first as separate rectangles, a wire, via pad or patch each. The router then read corner and line-end spacing against edges inside one merged shape, which gave 2 false markers in an earlier tracker rehearsal, and on release 1.3's own fix it left 2 real markers at a pin that it could not reach cleanly. Mended in the stage: each layer's blockages are merged into whole shapes, and the fix then routed with no marker.
@@ -392,12 +392,17 @@ Weaknesses of release 1.3
 Corrections to releases 1.0 to 1.3
 ----------------------------------
 
-Three faults were found after release 1.3 and mended in one change of the layouts that need it (``runs/release_copy.rst``).
+Four faults were found after release 1.3 and mended in one change of the layouts that need it (``runs/release_copy.rst``, ``runs/scan_out_hold.rst``).
 
-- Release 1.0 opened a released stripe again with a resent beat of the old use. A first beat accepted before the stripe's release pulse and held in its port's skid buffer behind beats for a busy partition was judged after the pulse against the next use, opened it and completed its shard with old data, so the next use drained wrong parity. Release 1.0's RTL now marks every beat that its buffer holds at the edge that samples the pulse, and drops such a first beat with its shard under rule 2 (``STRIPE_CLOSED``), the rule that releases 1.1 to 1.3 already held. Release 1.0's top is laid out again, and release 1.1's ECO is run again on it, with its frozen exceptions generated again. Releases 1.1 to 1.3 keep their RTL byte for byte (release 1.1's patch is regenerated against the new base), so the layouts of releases 1.2 and 1.3 are unchanged. Every top bench runs ``release_copy`` after ``test=opens``. It fails on release 1.0's RTL before the change.
-- The views' margin file of the 1.2 GHz grade set hold uncertainty alone on the partitions' clock pins, which replaced the clock's setup uncertainty there, so every setup check at those pins in the sign-off of releases 1.2 and 1.3 and in their hand-off constraints was made without the 25 ps. The file now also gives the mode's setup uncertainty of ``core_clk`` from every clock, and ``make view-uncertainty`` holds the uncertainty at those pins to the limits in every mode. The layouts do not read the file, so only the sign-off of the three levels that read it is run again.
-- CI ran the benches and early checks of releases 1.0 and 1.1 only. It now runs the bench of every top release and the early check of all eight levels.
+- Release 1.0 opened a released stripe again with a resent beat of the old use. A first beat accepted before the stripe's release pulse and held in its port's skid buffer behind beats for a busy partition was judged after the pulse against the next use, opened it and completed its shard with old data, so the next use drained wrong parity. Release 1.0's RTL now marks every beat that its buffer holds at the edge that samples the pulse, and drops such a first beat with its shard under rule 2 (``STRIPE_CLOSED``), the rule that releases 1.1 to 1.3 already held. Releases 1.1 to 1.3 keep their RTL byte for byte (release 1.1's patch is regenerated against the new base). Every top bench runs ``release_copy`` after ``test=opens``. It fails on release 1.0's RTL before the change.
+- The views' margin file of the 1.2 GHz grade set hold uncertainty alone on the partitions' clock pins, which replaced the clock's setup uncertainty there, so every setup check at those pins in the sign-off of releases 1.2 and 1.3 and in their hand-off constraints was made without the 25 ps. The file now also gives the mode's setup uncertainty of ``core_clk`` from every clock, and ``make view-uncertainty`` holds the uncertainty at those pins to the limits in every mode. The layouts do not read the file.
+- CI ran the benches and early checks of releases 1.0 and 1.1 only. It now runs the bench of every top release and the early check of all eight levels. It takes 49 minutes against its 20-minute aim (``signoff/pending``, ``ci_time``).
+- No scan-mode repair session repaired hold on the scan outputs: both left every output out, and the scan outputs are false paths in the mission modes. Release 1.0's new top missed hold at FF in the flat check by 2.4 ps on ``scan_out[2]`` and ``scan_out[4]``. Both sessions now repair the scan outputs, and every top level is laid out again with it: release 1.0's top (R2), release 1.1's ECO on it (E26, with its frozen exceptions generated again), the grade's top (T12), release 1.3's spare-cell base (S5) and its metal fix on that base (M5, the cone list naming the new base). The partitions are unchanged.
 
-No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on release 1.0's new top and on the unchanged spare-cell base.
+Release 1.0's top and release 1.1's ECO level were laid out again twice in this change, first for the stale-beat mark and then for the scan outputs. Releases 1.2 and 1.3 keep their sources and were laid out again for the scan outputs only. The figures in the sections above that name T11, S4 and M4 are of the layouts before this change; the README gives those of T12, S5 and M5.
 
-Sign-off after the corrections, level by level in the build folder of ``69e7ee3`` (the README's table gives each level's result): ``ecr_top`` (R1) gives ``SIGNOFF PASS``; the project's flat check on it misses hold at FF in shift and capture by 2.4 ps on ``scan_out[2]`` and ``scan_out[4]``, which stands in ``signoff/pending``. ``ecr_top_abort`` (E25) gives ``SIGNOFF PASS`` (30 checks) and misses the same check by 1.8 ps on ``scan_out[2]``. The mend of both is a hold repair on those outputs in release 1.0's scan-mode ECO stage, which changes release 1.1's ECO base too. ``ecr_top_fast`` ran into the sign-off target's two-hour time-out with 21 checks passed, ``ecr_top_spare`` was not signed off again, and no clean ``make signoff`` ran, so releases 1.2 and 1.3 are not signed off under the corrected margin file.
+No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on the new release 1.0 top and on the new spare-cell base.
+
+Sign-off's hold timing does not apply the constraints' derates as on-chip variation between branches of the tree: on R1 it read +26.5 ps on ``scan_out[2]``, where the flat check read -2.4 ps (``signoff/pending``, ``timing_ocv``, a ``tool:`` row). The project's flat check, which applies them, stands in for it and passes on every release.
+
+Sign-off after the corrections, level by level with ``--record`` in the build folder of ``1d6a490`` (the README's table gives each level's figures): ``ecr_top`` (R2, 29 checks), ``ecr_top_abort`` (E26, 30), ``ecr_top_fast`` (T12, 29), ``ecr_top_spare`` (S5, 29) and ``ecr_top_metal`` (M5, 30) give ``SIGNOFF PASS``, the last three with the corrected margin file, and every one of the project's own checks passes on all five. The partitions' layouts are those that passed in the build of ``69e7ee3``. S5's first sign-off failed ``lvs`` on a short between a top wire and a partition's own wire inside one of the partition's pin openings, which the view leaves open and does not show; the final stage now routes such top nets again with the partition's wires as obstructions (``scripts/opening_intruders.py``, ``runs/scan_out_hold.rst``), which moved that one net, and the metal stage fails on such a wire. No ``make signoff`` ran from a clean checkout of these commits.

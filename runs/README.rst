@@ -616,6 +616,66 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - DRC pass (``ecr_top_metal``)
      - no check failed; ``ecr_top_spare`` not run again; three runs with three tops at once ran out of memory
+   * - ``scan_out_hold``, R2
+     - ``b1b295d``
+     - top, release 1.0 laid out again with the scan outputs in the scan-mode hold repair
+     - sign-off with ``--record``; own checks
+     - +7.4 (flat, ``egr_tready``); sign-off 0 with borrowing
+     - 0
+     - +10.8 (FF, sign-off); flat +10.6 (FF, every mode)
+     - none
+     - 0 router, DRC pass
+     - 7,911.3 um2 at the top; SIGNOFF PASS (29 checks); flat check 8 of 8
+   * - ``scan_out_hold``, E26
+     - ``c0ca3f3``
+     - ECO level on R2
+     - sign-off with ``--record``; own checks
+     - +21.8 (flat, top registers); sign-off 0 with borrowing
+     - 0
+     - +7.3 (FF, sign-off); flat +7.7 (FF, every mode)
+     - none
+     - 0 router, DRC pass
+     - 8,149.5 um2 at the top; SIGNOFF PASS (30 checks); 3,801 cells added, 2,061 removed, 34,072 nets rerouted
+   * - ``scan_out_hold``, T12
+     - ``b1b295d``
+     - grade's top laid out again with the scan outputs in the repair
+     - sign-off with ``--record``; own checks
+     - +35.9 (flat, ingress in); sign-off 0 with borrowing
+     - 0
+     - +14.4 (FF, sign-off); flat +14.3 (FF, every mode)
+     - none
+     - 0 router, DRC pass
+     - 9,046.4 um2 at the top; SIGNOFF PASS (29 checks) with the corrected margin file
+   * - ``scan_out_hold``, S5 before the opening mend
+     - ``c0ca3f3``
+     - spare-cell top laid out again with the scan outputs in the repair
+     - sign-off with ``--record``, stopped after ``lvs`` failed
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - 0 router; ``lvs`` short ``net14064`` to ``net1497`` in ``u_part5``'s pin opening
+     - the same short in M5, built on it; both runs stopped
+   * - ``scan_out_hold``, S5
+     - ``1d6a490``
+     - S5 with the final stage routing top nets out of the partitions' pin openings
+     - sign-off with ``--record``; own checks
+     - +19.2 (flat, egress in); sign-off 0 with borrowing
+     - 0
+     - +8.0 (FF, sign-off); flat +7.9 (FF, shift and capture)
+     - none
+     - 0 router, DRC and LVS pass
+     - 9,257.5 um2 at the top; SIGNOFF PASS (29 checks); one net rerouted by the new step
+   * - ``scan_out_hold``, M5
+     - ``1d6a490``
+     - metal stage on S5
+     - sign-off with ``--record``; own checks
+     - +19.2 (flat, egress in); sign-off 0 with borrowing
+     - 0
+     - +8.0 (FF, sign-off); flat +7.9 (FF, shift and capture)
+     - none
+     - 0 router, DRC and LVS pass
+     - release 1.3; SIGNOFF PASS (30 checks); 0 cells changed, 16 nets rerouted, V6 to V9 and M7 to M9 held
    * - ``spare_rehearsals``, tracker corner
      - see the record
      - spare top, two spare inverters on M2 to M4

@@ -78,7 +78,82 @@ Release 1.1's ECO reran on R2 (3,798 cells added, 2,066 removed, 4,089 resized a
 
 A flat run on R2 with the parasitics of a sign-off ``--only timing`` run, in shift, capture and func at FF, passed with hold +10.6 ps in all three.
 
+A short in a partition's pin opening (S5 and M5)
+------------------------------------------------
+
+Sign-off's ``lvs`` of S5 and of M5 failed on one short, ``net14064`` to ``net1497`` (6 of its 7 items passed), and both runs were stopped. ``net1497`` drives ``u_part5``'s ``test_mode``. The router had taken ``net14064``, a repair net of the corridor under the partitions, up through the M5 and M6 opening that the partition's view leaves around the south-edge pin at 31.644 um (``flow/scripts/open_pins.tcl``, 0.25 um each side), with an M6 jog at 0.08 um from the partition's edge. Inside the partition, ``test_mode`` runs on M6 at that height from 23.196 to 35.484 um, through the openings of two other pins. The view shows no wire in an opening, so the router saw no fault; S4 had routed that corner otherwise.
+
+``scripts/opening_intruders.py`` reads the partition's routed DEF and view and the top's DEF. It lists the partition's wires of other nets inside each opening, on M5 and M6 (6 a copy on the grade's partitions, 4 on release 1.0's), and every top net whose wire on the same layer touches one of them or comes nearer than the layer's spacing. The final stage (``flow/scripts/final.tcl``) now routes those nets again with the partition's wires as obstructions, takes the obstructions out, and fails if the check still finds one; the metal stage fails on any such wire. On M5's DEF before the mend the check found ``net14064`` and exited 1. On S5 the final stage routed ``net14064`` again alone, with 0 router violations, and the check then found none. R2, E26 and T12 have no such wire, and their final stages gave the same DEFs as before. The cone list was pointed at S5's new DEF again, and the metal stage rewired 6 spares, touched 16 nets and left 0 router markers.
+
 Sign-off and checks
 -------------------
 
-(The results of each level's sign-off with ``--record`` and of the own checks follow.)
+Each level was signed off with ``--record``, two tops at a time. The partitions' layouts hash as in the build of ``69e7ee3``, where each gave ``SIGNOFF PASS``, and were not signed off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Hold at FF, sign-off (ps)
+     - Flat timing, hold at FF (ps)
+     - Cells placed at the top
+     - Wire (um)
+   * - ``ecr_top`` (R2)
+     - PASS, 29 checks
+     - +10.8 (R1 +9.2)
+     - +10.6 in every mode (R1 -2.4 in shift and capture)
+     - 54,229
+     - 553,978
+   * - ``ecr_top_abort`` (E26)
+     - PASS, 30 checks; 3,801 added, 2,061 removed, 4,094 resized, 2,432 moved, 34,072 nets rerouted
+     - +7.3 (E25 +7.9)
+     - +7.7 in every mode (E25 -1.8 in shift and capture)
+     - 55,969
+     - 570,102
+   * - ``ecr_top_fast`` (T12)
+     - PASS, 29 checks, corrected margin file
+     - +14.4
+     - +14.3 in every mode (T11 +14.9)
+     - 60,414
+     - 595,996
+   * - ``ecr_top_spare`` (S5)
+     - PASS, 29 checks, corrected margin file, after the opening mend (the run before it failed ``lvs`` on the short)
+     - +8.0
+     - +7.9 in shift and capture, +11.0 in func and MBIST (S4 +4.5 and +8.8)
+     - 62,381
+     - 605,237
+   * - ``ecr_top_metal`` (M5)
+     - PASS, 30 checks, corrected margin file; no cell changed, 16 nets rerouted, V6 to V9 and M7 to M9 unchanged
+     - +8.0 (M4 +3.9)
+     - as S5
+     - 62,381
+     - 605,510
+
+``ecr_top`` (R2), lines of its report:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed
+   PASS  bench        17 of 17 items passed
+   SIGNOFF PASS ecr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on R2:
+
+.. code-block:: text
+
+   flat shift FF: setup WNS 800.0 ps, TNS 0.0 ps, hold WNS 10.6 ps, TNS 0.0 ps: PASS
+   flat capture FF: setup WNS -0.0 ps, TNS 0.0 ps, hold WNS 10.6 ps, TNS 0.0 ps: PASS
+   flat timing: 8 runs passed: PASS
+
+``ecr_top_spare`` (S5) before the opening mend, and after it:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 555 s
+           fail shorts: 1 shorts: net14064 to net1497
+   SIGNOFF PASS ecr_top_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks pass on all five tops: scan shift, MBIST (at 1.2 GHz on the grade's levels, reading IDCODE 0x2EC7_0001 on M5), four-state reset, latency, flat timing in every mode at SS and FF, clock-pin slew (87.1 ps or less at SS), the drop sum, the view uncertainty on the three levels that read the margin file, and the placed-design check with the spare checks on S5 and M5. The latency check passes on the RTL of every release (24 checks each). The chain map (``make chain-map``) is unchanged.
+
+No ``make signoff`` ran from a clean checkout of this change.

@@ -73,19 +73,19 @@ ecr_top_abort,bench_starve_drain_cycles,130
 ecr_top_abort,bench_starve_ingress_bytes_per_cycle,59.749
 ecr_top_abort,bench_steady_end_ns,2956
 ecr_top_abort,bench_steady_start_ns,80
-ecr_top_abort,cell_area_um2,8136.62
+ecr_top_abort,cell_area_um2,8149.55
 ecr_top_abort,core_area_um2,78577.2
 ecr_top_abort,die_area_um2,78577.2
 ecr_top_abort,excepted_endpoints,1556
 ecr_top_abort,exceptions,17
-ecr_top_abort,hold_slack_ns,0.007934
+ecr_top_abort,hold_slack_ns,0.007336
 ecr_top_abort,max_delays_ns,1
 ecr_top_abort,period_ns,1
-ecr_top_abort,power_mw,253.063
+ecr_top_abort,power_mw,253.043
 ecr_top_abort,setup_slack_ns,0
 ecr_top_abort,synth_cells,36339
 ecr_top_abort,timed_endpoints,94580
-ecr_top_abort,wire_length_um,568596
+ecr_top_abort,wire_length_um,570102
 ecr_top_fast,bench_cycles,3123
 ecr_top_fast,bench_egress_bytes_per_cycle,20.955
 ecr_top_fast,bench_ingress_bytes_per_cycle,64
@@ -94,19 +94,40 @@ ecr_top_fast,bench_starve_drain_cycles,131
 ecr_top_fast,bench_starve_ingress_bytes_per_cycle,59.749
 ecr_top_fast,bench_steady_end_ns,2473.2
 ecr_top_fast,bench_steady_start_ns,76.7
-ecr_top_fast,cell_area_um2,9028.84
+ecr_top_fast,cell_area_um2,9046.42
 ecr_top_fast,core_area_um2,78577.2
 ecr_top_fast,die_area_um2,78577.2
 ecr_top_fast,excepted_endpoints,1556
 ecr_top_fast,exceptions,17
-ecr_top_fast,hold_slack_ns,0.014878
+ecr_top_fast,hold_slack_ns,0.014427
 ecr_top_fast,max_delays_ns,0.8333
 ecr_top_fast,period_ns,0.8333
-ecr_top_fast,power_mw,304.349
+ecr_top_fast,power_mw,304.287
 ecr_top_fast,setup_slack_ns,0
 ecr_top_fast,synth_cells,39162
 ecr_top_fast,timed_endpoints,106852
-ecr_top_fast,wire_length_um,598167
+ecr_top_fast,wire_length_um,595996
+ecr_top_metal,bench_cycles,3123
+ecr_top_metal,bench_egress_bytes_per_cycle,20.955
+ecr_top_metal,bench_ingress_bytes_per_cycle,64
+ecr_top_metal,bench_random_ingress_bytes_per_cycle,61.772
+ecr_top_metal,bench_starve_drain_cycles,131
+ecr_top_metal,bench_starve_ingress_bytes_per_cycle,59.749
+ecr_top_metal,bench_steady_end_ns,2473.2
+ecr_top_metal,bench_steady_start_ns,76.7
+ecr_top_metal,cell_area_um2,9257.47
+ecr_top_metal,core_area_um2,78577.2
+ecr_top_metal,die_area_um2,78577.2
+ecr_top_metal,excepted_endpoints,1556
+ecr_top_metal,exceptions,17
+ecr_top_metal,hold_slack_ns,0.008008
+ecr_top_metal,max_delays_ns,0.8333
+ecr_top_metal,period_ns,0.8333
+ecr_top_metal,power_mw,304.033
+ecr_top_metal,setup_slack_ns,0
+ecr_top_metal,synth_cells,39353
+ecr_top_metal,timed_endpoints,107056
+ecr_top_metal,wire_length_um,605510
 ecr_top_spare,bench_cycles,3123
 ecr_top_spare,bench_egress_bytes_per_cycle,20.955
 ecr_top_spare,bench_ingress_bytes_per_cycle,64
@@ -115,16 +136,16 @@ ecr_top_spare,bench_starve_drain_cycles,131
 ecr_top_spare,bench_starve_ingress_bytes_per_cycle,59.749
 ecr_top_spare,bench_steady_end_ns,2473.2
 ecr_top_spare,bench_steady_start_ns,76.7
-ecr_top_spare,cell_area_um2,9207.69
+ecr_top_spare,cell_area_um2,9257.47
 ecr_top_spare,core_area_um2,78577.2
 ecr_top_spare,die_area_um2,78577.2
 ecr_top_spare,excepted_endpoints,1556
 ecr_top_spare,exceptions,17
-ecr_top_spare,hold_slack_ns,0.003838
+ecr_top_spare,hold_slack_ns,0.008006
 ecr_top_spare,max_delays_ns,0.8333
 ecr_top_spare,period_ns,0.8333
-ecr_top_spare,power_mw,303.948
+ecr_top_spare,power_mw,304.033
 ecr_top_spare,setup_slack_ns,0
 ecr_top_spare,synth_cells,39318
 ecr_top_spare,timed_endpoints,107056
-ecr_top_spare,wire_length_um,602691
+ecr_top_spare,wire_length_um,605237
