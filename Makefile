@@ -310,15 +310,16 @@ chain-map: $(SIM_CELLS)/done
 # side, each in order. A failed check does not stop the others, so that one run
 # lists every miss.
 signoff: $(SRAM_POWER_VIEW) eco-src fast-src metal-src
-	$(MAKE) -j 3 chain-abort chain-spare chain-metal
+	$(MAKE) -j 2 chain-abort chain-spare chain-metal
 	$(MAKE) -k sim-checks sim-latency-top flat-timing clock-slew drop-sum check-placed-partition check-placed-top \
 	  abort-checks fast-checks spare-checks metal-checks SIM_STAGE=8_final CHECK_STAGE=8_final \
 	  SIM_LATENCY_FILES="$(shell scripts/design_files designs/ecr_top.json)" SIM_LATENCY_PERIOD=1.0
 
-# Each top reads its partition's sign-off report, so the three partitions are
-# signed off first, side by side. Then at most three tops are signed off at
-# a time, since five at once ran out of memory: release 1.0's and then 1.1's,
-# release 1.3's base layers, and the grade and then release 1.3's metal change.
+# Each top reads its partition's sign-off report, so each chain signs off its
+# partition first. At most two chains run at a time, since a top's sign-off
+# grows to about 12 GB and three at once ran out of memory: release 1.0's and
+# then 1.1's, release 1.3's base layers, and the grade and then release 1.3's
+# metal change.
 # The metal change waits for its base to be built by the base's chain.
 .PHONY: chain-partition chain-abort chain-fast chain-spare-partition chain-spare chain-metal
 chain-partition:

@@ -24,7 +24,7 @@ All of them come from the build folder of `1d6a490`, signed off level by level w
 | Flat timing across both levels | every mode at SS and FF, setup by path group | 8 of 8 sessions pass, hold +10.6 ps at FF in every mode; setup at SS worst +7.4 ps (`egr_tready`, mission modes), top registers +14.9 ps | 8 of 8 pass, hold +7.7 ps at FF in every mode; setup at SS worst +21.8 ps (top registers), egress in +44.5 ps | 8 of 8 pass, hold +14.3 ps at FF in every mode; setup at SS by group: top registers +40.0 ps, partition +38.3, top to partition +146.2, partition to top +96.8, partition to partition +254.2, ingress in +35.9, ingress out +125.9, egress in +37.1, egress out +55.5; the spine's lockup latches borrow up to 208.3 ps in func and MBIST and keep +177.9 ps | 8 of 8 pass, hold at FF +11.0 ps (func, MBIST) and +7.9 ps (shift, capture); setup at SS by group: top registers +24.8 ps, partition +24.2, top to partition +160.0, partition to top +78.6, partition to partition +215.4, ingress in +46.3, ingress out +151.7, egress in +19.2, egress out +72.5 | flat check; for 1.0 `flat_timing` (port budgets as sign-off places them) |
 | Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench); 64.000 over 640 stripes | 64.000 (bench) | 64.000 (bench, at 0.8333 ns) | 64.000 (bench, at 0.8333 ns) | bench, `drain_rate`; bench; bench |
 | Ingress throughput, random order | reported | 61.8 B/cycle | 61.8 B/cycle | 61.8 B/cycle | 61.8 B/cycle | `drain_guard`; bench; bench |
-| Latency, acceptance to parity write | at most 8 cycles | 5, 6 and 7 cycles by partition distance | 5, 6 and 7 cycles | 6, 7 and 8 cycles (`u_part2`/`u_part3`, `u_part1`/`u_part4`, `u_part0`/`u_part5`), every port alike | 6, 7 and 8 cycles, as 1.2 | `spine_stage`; latency check of the clean rebuild of `aff9fb2`, for 1.1 and 1.2 |
+| Latency, acceptance to parity write | at most 8 cycles | 5, 6 and 7 cycles by partition distance | 5, 6 and 7 cycles | 6, 7 and 8 cycles (`u_part2`/`u_part3`, `u_part1`/`u_part4`, `u_part0`/`u_part5`), every port alike | 6, 7 and 8 cycles, as 1.2 | `spine_stage`; latency check on each release's RTL (24 checks, build of `1d6a490`) |
 | Size, as placed | about 168,000 cells and 48 SRAMs (1.0); cells within the ceilings (1.2) | 174,235 cells (6 x 20,001 in the partitions, 54,229 at the top) and 48 SRAMs | top: 3,801 cells added, 2,061 removed, 55,969 placed; partitions as 1.0 | top 38,864 logic cells (ceiling 54,000 at 1.5 times the 36,000 of the limits), partition 14,147; 182,778 cells placed (60,414 at the top, 6 x 20,394) and 48 SRAMs | top 39,162 logic cells, partition 14,147; 62,381 cells placed at the top (714 of them spares) and 6 x 20,182 (196 spares), and 48 SRAMs | sign-off; `frozen`; `size` |
 | Partition outline and starting utilization | 53%, at most 7,902 um2 | 7,901.6 um2; 53.0% at the floorplan, 61.8% routed | as 1.0 | 7,901.6 um2; 53.0% at the floorplan, 62.3% routed (sign-off's count; 61.5% in the placed-design check) | 7,901.6 um2; 53.0% at the floorplan, 62.2% routed (61.4% in the placed-design check, spares counted) | sign-off |
 | Top outline | at most 78,592 um2 (614 x 128 um) | 78,577.2 um2 | 78,577.2 um2 | 78,577.2 um2 | 78,577.2 um2 | sign-off |
@@ -61,7 +61,7 @@ The figures of this section and of the table above come from the build folder of
 | `ecr_top_spare` (release 1.3 base, S5) | `SIGNOFF PASS`, 29 checks, with the corrected margin file, after the final stage had routed one net out of a partition's pin opening (the first run's `lvs` found the short) | scan shift, MBIST, reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check with its spare checks pass |
 | `ecr_top_metal` (release 1.3, M5) | `SIGNOFF PASS`, 30 checks, with the corrected margin file (`frozen`: no cell changed, V6 to V9 and M7 to M9 unchanged; `goals`: 16 nets rerouted; `equiv` against the patched RTL) | scan shift, MBIST (reading IDCODE 0x2EC7_0001), reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check pass |
 
-Closed: release 1.0's stale-beat fault in the RTL and the bench, the views' margin file and its check, CI's coverage of every level, the scan outputs' hold repair with the flat hold misses it caused, and the short in a partition's pin opening that the new spare-cell base showed (the final stage now routes top nets out of the partitions' own wires there, `runs/scan_out_hold.rst`). Open (`signoff/pending`): CI takes 49 minutes against its 20-minute aim (`ci_time`: every bench and early run is kept); sign-off's hold timing does not apply the derates as on-chip variation between branches of the tree (`timing_ocv`, a `tool:` row; the flat check stands in); and one `make signoff` from a clean checkout of this commit has not run, since five top sign-offs in a row take longer than a session here.
+Closed: release 1.0's stale-beat fault in the RTL and the bench, the views' margin file and its check, CI's coverage of every level, the scan outputs' hold repair with the flat hold misses it caused, and the short in a partition's pin opening that the new spare-cell base showed (the final stage now routes top nets out of the partitions' own wires there, `runs/scan_out_hold.rst`). Open (`signoff/pending`): CI takes 49 minutes against its 20-minute aim (`ci_time`: every bench and early run is kept); sign-off's hold timing does not apply the derates as on-chip variation between branches of the tree (`timing_ocv`, a `tool:` row; the flat check stands in); and one `make signoff` from a clean checkout of this commit has not run: the five tops' sign-offs take about three hours two at a time, and the layouts changed late in this work.
 
 No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on the new release 1.0 top and on the new spare-cell base.
 
@@ -75,7 +75,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD (which also
 |---|---|
 | `make ci` | the test command: the bench checks of `ecr_partition` and of every top release (`ecr_top`, `ecr_top_abort`, `ecr_top_fast`, `ecr_top_metal`), the early sign-off run of all eight levels on each partition's placed layout and each top's netlist, the partition's flow through placement, equivalence of that netlist with the RTL, the placed-design check and the check cases |
 | `make` | every level from RTL to routed database and GDS, with the partition's views |
-| `make signoff` | every level rebuilt and signed off (the partitions side by side, then each top after its partition, at most three at a time; `SIGNOFF_JOBS` shares the cores), then the project's own checks on the final layouts of all four releases and of release 1.3's base layers: scan shift, four-state reset and MBIST on the netlists, ingress-to-SRAM latency on the RTL, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
+| `make signoff` | every level rebuilt and signed off (each top after its partition, in three chains of which two run at a time; `SIGNOFF_JOBS` shares the cores), then the project's own checks on the final layouts of all four releases and of release 1.3's base layers: scan shift, four-state reset and MBIST on the netlists, ingress-to-SRAM latency on the RTL, flat timing in every mode at SS and FF, clock-pin slew, the drop sum and the placed-design check |
 | `make eco-src`, `make gds-abort` | release 1.1's sources (release 1.0's with `eco/*.patch` applied, in `build/eco/src`), and the ECO level from the released top's routed database |
 | `make bench-abort`, `make signoff-abort`, `make abort-checks` | release 1.1's bench, its sign-off, and the project's own checks on its layout |
 | `make fast-src`, `make gds-partition-fast`, `make gds-top-fast` | the 1.2 GHz grade's sources (release 1.1's with `eco/fast/rtl.patch`, in `build/fast/src`) and its two levels |
