@@ -399,10 +399,16 @@ Four faults were found after release 1.3 and mended in one change of the layouts
 - CI ran the benches and early checks of releases 1.0 and 1.1 only. It now runs the bench of every top release and the early check of all eight levels. It takes 49 minutes against its 20-minute aim (``signoff/pending``, ``ci_time``).
 - No scan-mode repair session repaired hold on the scan outputs: both left every output out, and the scan outputs are false paths in the mission modes. Release 1.0's new top missed hold at FF in the flat check by 2.4 ps on ``scan_out[2]`` and ``scan_out[4]``. Both sessions now repair the scan outputs, and every top level is laid out again with it: release 1.0's top (R2), release 1.1's ECO on it (E26, with its frozen exceptions generated again), the grade's top (T12), release 1.3's spare-cell base (S5) and its metal fix on that base (M5, the cone list naming the new base). The partitions are unchanged.
 
-Release 1.0's top and release 1.1's ECO level were laid out again twice in this change, first for the stale-beat mark and then for the scan outputs. Releases 1.2 and 1.3 keep their sources and were laid out again for the scan outputs only. The figures in the sections above that name T11, S4 and M4 are of the layouts before this change; the README gives those of T12, S5 and M5.
+Releases 1.2 and 1.3 keep their sources; their layouts changed for the scan outputs only. The figures in the sections above that name T11, S4 and M4 are of the layouts before this change; the README gives those of T12, S5 and M5.
 
 No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on the new release 1.0 top and on the new spare-cell base.
 
 Sign-off's hold timing does not apply the constraints' derates as on-chip variation between branches of the tree: on R1 it read +26.5 ps on ``scan_out[2]``, where the flat check read -2.4 ps (``signoff/pending``, ``timing_ocv``, a ``tool:`` row). The project's flat check, which applies them, stands in for it and passes on every release.
 
 Sign-off after the corrections, level by level with ``--record`` in the build folder of ``1d6a490`` (the README's table gives each level's figures): ``ecr_top`` (R2, 29 checks), ``ecr_top_abort`` (E26, 30), ``ecr_top_fast`` (T12, 29), ``ecr_top_spare`` (S5, 29) and ``ecr_top_metal`` (M5, 30) give ``SIGNOFF PASS``, the last three with the corrected margin file, and every one of the project's own checks passes on all five. The partitions' layouts are those that passed in the build of ``69e7ee3``. S5's first sign-off failed ``lvs`` on a short between a top wire and a partition's own wire inside one of the partition's pin openings, which the view leaves open and does not show; the final stage now routes such top nets again with the partition's wires as obstructions (``scripts/opening_intruders.py``, ``runs/scan_out_hold.rst``), which moved that one net, and the metal stage fails on such a wire. No ``make signoff`` ran from a clean checkout of these commits.
+
+Weaknesses of these corrections, listed and not mended:
+
+- The partitions' views still open M5 and M6 over the partition's own wires in the pin openings, so the top's router can still lay a wire there. The final stage finds such wires after routing and routes their nets again; the router does not see the partition's wires while it routes the top.
+- The pin-opening check reads regular and special wires of the partition's DEF on M5 and M6; a partition that used other layers at its south edge would need them named (``--layers``).
+- Sign-off's hold figures at the top's ports are read without on-chip variation between branches of the tree (``timing_ocv``). The flat check is the only measure of those paths with it.
