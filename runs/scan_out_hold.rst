@@ -37,12 +37,12 @@ The difference is the capture side:
      - +26.53 ps
      - -2.36 ps
 
-Both pick the register nearest the mean clock arrival of the top's own registers (265.6 ps in both). The flat timing applies the constraints' 5% derates as on-chip variation, early on the launch path and late on the capture path, with the common part's pessimism given back. Sign-off's path takes the same delay for the common buffers on both sides and no pessimism. In the same session, the result did not change with the analysis set to on-chip variation and the parasitics read again, and with derates of 0.5 and 1.5 both clock paths took 0.5. Sign-off's hold timing therefore does not apply the derates as on-chip variation between branches of the tree. That stands in ``signoff/pending`` as ``timing_ocv`` (a ``tool:`` row), and the project's flat timing, which does apply them, stands in for it. Setup paths were not examined.
+Both pick the register nearest the mean clock arrival of the top's own registers (265.6 ps in both). Sign-off's table gives 265.6 ps as its register's arrival and its path 247.25 ps on the capture side; that difference was not traced. The flat timing applies the constraints' 5% derates as on-chip variation, early on the launch path and late on the capture path, with the common part's pessimism given back. Sign-off's path takes the same delay for the common buffers on both sides and no pessimism. In the same session, the result did not change with the analysis set to on-chip variation and the parasitics read again, and with derates of 0.5 and 1.5 both clock paths took 0.5. Sign-off's hold timing therefore does not apply the derates as on-chip variation between branches of the tree. That stands in ``signoff/pending`` as ``timing_ocv`` (a ``tool:`` row), and the project's flat timing, which does apply them, stands in for it. Setup paths were not examined.
 
 Mend
 ----
 
-``b1b295d``: both sessions now leave out of their hold repair only the outputs other than ``scan_out*``, as they already kept ``scan_in*`` in. The layout tool's own timing of the routed top, which applies the derates as the flat timing does, read ``scan_out[2]`` at +67.0 ps at the fast corner after the routed stage, behind five hold buffers, two from the session after the tree and three from the routed stage. A second pass with a wider margin for the scan outputs alone was tried and dropped in the same commit: it found no scan output below 35 ps on ``ecr_top`` after the first pass.
+``b1b295d``: both sessions now leave out of their hold repair only the outputs other than ``scan_out*``, as they already kept ``scan_in*`` in. The layout tool's own timing of the routed top, which applies the derates as the flat timing does, read ``scan_out[2]`` at +67.0 ps at the fast corner after the routed stage, behind five hold buffers, two from the session after the tree and three from the routed stage. A second pass with a wider margin for the scan outputs alone was tried and dropped before that commit: it found no scan output below 35 ps on ``ecr_top`` after the first pass.
 
 Every top level has the two sessions, so every top was laid out again (``make gds-top``, ``gds-abort``, ``gds-top-fast``, ``gds-top-spare``, ``gds-top-metal``, 2 to 5 minutes each on 8 threads). The partitions' routed stage has no scan constraints, and their layouts hash as before.
 
