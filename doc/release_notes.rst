@@ -405,7 +405,7 @@ No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3'
 
 Sign-off's hold timing does not apply the constraints' derates as on-chip variation between branches of the tree: on R1 it read +26.5 ps on ``scan_out[2]``, where the flat check read -2.4 ps (``signoff/pending``, ``timing_ocv``, a ``tool:`` row). The project's flat check, which applies them, stands in for it and passes on every release.
 
-Sign-off after the corrections, level by level with ``--record`` in the build folder of ``1d6a490`` (the README's table gives each level's figures): ``ecr_top`` (R2, 29 checks), ``ecr_top_abort`` (E26, 30), ``ecr_top_fast`` (T12, 29), ``ecr_top_spare`` (S5, 29) and ``ecr_top_metal`` (M5, 30) give ``SIGNOFF PASS``, the last three with the corrected margin file, and every one of the project's own checks passes on all five. The partitions' layouts are those that passed in the build of ``69e7ee3``. S5's first sign-off failed ``lvs`` on a short between a top wire and a partition's own wire inside one of the partition's pin openings, which the view leaves open and does not show; the final stage now routes such top nets again with the partition's wires as obstructions (``scripts/opening_intruders.py``, ``runs/scan_out_hold.rst``), which moved that one net, and the metal stage fails on such a wire. No ``make signoff`` ran from a clean checkout of these commits.
+Sign-off after the corrections, level by level with ``--record`` in the build folder of ``1d6a490`` (the README's table gives each level's figures): ``ecr_top`` (R2, 29 checks), ``ecr_top_abort`` (E26, 30), ``ecr_top_fast`` (T12, 29), ``ecr_top_spare`` (S5, 29) and ``ecr_top_metal`` (M5, 30) give ``SIGNOFF PASS``, the last three with the corrected margin file, and every one of the project's own checks passes on all five. The partitions' layouts are those of the build of ``69e7ee3``; signed off again at ``86c1640``, each gives ``SIGNOFF PASS`` (28 checks). S5's first sign-off failed ``lvs`` on a short between a top wire and a partition's own wire inside one of the partition's pin openings, which the view leaves open and does not show; the final stage now routes such top nets again with the partition's wires as obstructions (``scripts/opening_intruders.py``, ``runs/scan_out_hold.rst``), which moved that one net, and the metal stage fails on such a wire. No ``make signoff`` ran from a clean checkout of these commits.
 
 Weaknesses of these corrections, listed and not mended:
 

@@ -88,7 +88,7 @@ Sign-off's ``lvs`` of S5 and of M5 failed on one short, ``net14064`` to ``net149
 Sign-off and checks
 -------------------
 
-Each level was signed off with ``--record``, two tops at a time. The partitions' layouts hash as in the build of ``69e7ee3``, where each gave ``SIGNOFF PASS``, and were not signed off again.
+Each level was signed off with ``--record``, two tops at a time. The partitions' layouts hash as in the build of ``69e7ee3``; signed off again at ``86c1640``, each gave ``SIGNOFF PASS`` (28 checks, the record check not applicable under ``--record``) with the figures recorded before.
 
 .. list-table::
    :header-rows: 1

@@ -54,7 +54,7 @@ The figures of this section and of the table above come from the build folder of
 
 | Level | Sign-off | Own checks |
 |---|---|---|
-| `ecr_partition`, `ecr_partition_fast`, `ecr_partition_spare` | `SIGNOFF PASS`, 29 checks each, on the same layouts in the build of `69e7ee3` (the partitions' DEFs and GDS hash as then) | scan shift, reset, placed-design check pass |
+| `ecr_partition`, `ecr_partition_fast`, `ecr_partition_spare` | `SIGNOFF PASS`, 28 checks each, signed off again at `86c1640` on the layouts of the build of `69e7ee3` (the partitions' DEFs and GDS hash as then; their recorded figures are unchanged) | scan shift, reset, placed-design check pass (build of `69e7ee3`; the netlists are unchanged) |
 | `ecr_top` (release 1.0, R2) | `SIGNOFF PASS`, 29 checks | scan shift, MBIST, reset, latency, flat timing (8 of 8, hold +10.6 ps at FF), clock-pin slew, drop sum and placed-design check pass |
 | `ecr_top_abort` (release 1.1, E26) | `SIGNOFF PASS`, 30 checks (`frozen` and `goals` among them: 3,801 cells added, 2,061 removed, 4,094 resized, 2,432 moved, 34,072 nets rerouted) | scan shift, MBIST, reset, latency, flat timing (8 of 8, hold +7.7 ps at FF), clock-pin slew, drop sum and placed-design check pass |
 | `ecr_top_fast` (release 1.2, T12) | `SIGNOFF PASS`, 29 checks, with the corrected margin file | scan shift, MBIST, reset, latency, view uncertainty, flat timing (8 of 8, hold +14.3 ps at FF), clock-pin slew, drop sum and placed-design check pass |
