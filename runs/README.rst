@@ -697,4 +697,4 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 router
      - no cell added or moved
 
-Pictures are drawn by ``make picture-partition``, ``make picture-top`` for the ECO level ``make picture-abort``, for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T11; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and for release 1.3's base ``make picture-partition-spare`` and ``make picture-top-spare`` (S4), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder.
+Pictures are drawn by ``make picture-partition``, ``make picture-top`` (R2), for the ECO level ``make picture-abort`` (E26), for the 1.2 GHz grade ``make picture-partition-fast`` and ``make picture-top-fast`` (T12; the drop map of T11's clean-rebuild sign-off by ``make drop-map``), and for release 1.3's base ``make picture-partition-spare`` and ``make picture-top-spare`` (S5 after the pin-opening mend; M5 differs from it only in 16 nets of the east column), and reduced with ImageMagick to 32 colours and a width of 600 pixels (top) or 300 (partition) for this folder. The partitions' pictures are of their unchanged layouts.
