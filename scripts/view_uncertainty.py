@@ -55,6 +55,46 @@ SESSION = """\
 foreach lib {{{libs}}} {{ read_liberty $lib }}
 read_verilog {netlist}
 link_design {top}
+# Each set_clock_uncertainty is noted with the sides it gives and the objects,
+# or the clock pair, that it names, and then run as written.
+rename set_clock_uncertainty view_check_set_clock_uncertainty
+proc view_check_name {{object}} {{
+  if {{[catch {{get_full_name $object}} name]}} {{ return $object }}
+  return $name
+}}
+proc set_clock_uncertainty {{args}} {{
+  set sides {{}}
+  set pair {{}}
+  set positional {{}}
+  for {{set i 0}} {{$i < [llength $args]}} {{incr i}} {{
+    set arg [lindex $args $i]
+    switch -- $arg {{
+      -setup - -hold {{ lappend sides [string range $arg 1 end] }}
+      -rise - -fall {{}}
+      -from - -to - -rise_from - -fall_from - -rise_to - -fall_to {{
+        incr i
+        set names {{}}
+        foreach object [lindex $args $i] {{ lappend names [view_check_name $object] }}
+        lappend pair "$arg [lsort $names]"
+      }}
+      default {{ lappend positional $arg }}
+    }}
+  }}
+  if {{![llength $sides]}} {{ set sides {{setup hold}} }}
+  if {{[llength $pair]}} {{
+    set keys [list "inter-clock [join [lsort $pair] {{ }}]"]
+  }} elseif {{[llength $positional] == 2}} {{
+    set keys {{}}
+    foreach object [lindex $positional 1] {{ lappend keys [view_check_name $object] }}
+  }} else {{
+    puts "VIEWCHECK unread set_clock_uncertainty $args"
+    set keys {{}}
+  }}
+  foreach key $keys {{
+    foreach side $sides {{ puts "VIEWCHECK uncertainty $side $key" }}
+  }}
+  uplevel 1 [list view_check_set_clock_uncertainty {{*}}$args]
+}}
 foreach sdc {{{sdcs}}} {{ read_sdc $sdc }}
 set inputs {{}}
 foreach pin [get_pins -quiet {instances}] {{
@@ -169,6 +209,23 @@ def main():
             print(f"view uncertainty: {name}: timer failed, see {log}")
             failures += 1
             continue
+        # Every object or clock pair that a set_clock_uncertainty names is
+        # given both a setup and a hold value.
+        for line in re.findall(r"^VIEWCHECK unread (.*)$", result.stdout, re.M):
+            print(f"view uncertainty: {name}: {line}: unread")
+            failures += 1
+        given = {}
+        for side, key in re.findall(r"^VIEWCHECK uncertainty (setup|hold) (.+)$", result.stdout, re.M):
+            given.setdefault(key, set()).add(side)
+        if not given:
+            print(f"view uncertainty: {name}: no set_clock_uncertainty read")
+            failures += 1
+        for key, sides in sorted(given.items()):
+            if sides != {"setup", "hold"}:
+                print(f"view uncertainty: {name}: {key}: set_clock_uncertainty gives -{min(sides)} alone: FAIL")
+                failures += 1
+        print(f"view uncertainty: {name}: {len(given)} objects or clock pairs given an uncertainty, "
+              f"{sum(1 for sides in given.values() if sides == {'setup', 'hold'})} with both -setup and -hold")
         endpoints = re.findall(r"^VIEWCHECK endpoint (max|min) (\S+) (\S+)$", result.stdout, re.M)
         hold_limit, setup_limit = limit
         for side, label, least in (("max", "setup", setup_limit), ("min", "hold", hold_limit)):
