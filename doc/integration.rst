@@ -380,7 +380,7 @@ Release 1.2 runs ``core_clk`` at up to 1.2 GHz (0.8333 ns) in the mission and MB
 
 - Ports, pin order, outline (614 x 128 um), supply bumps, grid and clock entry are release 1.0's. The partition's outline is release 1.0's; its M3 straps stand every 3.6 um instead of 5.4 um, inside the partition only.
 - Constraints by mode are ``flow/sdc/ecr_top_fast.MODE.sdc``, which set the period and uncertainty and then read ``ecr_top.tcl``. Port budgets keep their absolute values, so at 0.8333 ns the ingress inputs leave 408 ps to the first register and the egress outputs 358 ps from the last. The crossings' one-cycle bound follows the core period (833 ps).
-- The grade's views (``ecr_partition_fast``'s and ``ecr_top_fast``'s) are written from sign-off's extraction, one corner a session, from constraints without driving cells. Sign-off times the partitions by these views with a margin. It reads ``flow/sdc/ecr_top_fast.views.sdc`` after the mode's file, which sets an early derate of 0.92 on the views' arcs, in place of the constraints' 0.95. It sets 11 ps of hold uncertainty on the partitions' clock pins (``u_part*/core_clk``), the clock's 8 ps and 3 ps more. An uncertainty set on a pin replaces the clock's for every check clocked through that pin, setup included, so the file also sets the mode's setup uncertainty of ``core_clk`` (25 ps in func and MBIST, 300 ps in shift and capture) from every clock to ``core_clk``, which the timer takes ahead of the pin's. ``make view-uncertainty`` reads the uncertainty of the worst setup and hold path from each clock into the partitions' pins in every mode and holds it to the limits. Timed by one timer against the flat netlists of the final layout, the views without that file read hold at most 2.0 ps (FF) and 2.5 ps (SS) better than flat at any partition pin, and with it at least 1.0 ps worse at every pin (``runs/fast_grade.rst``, *Partition views against flat timing*). A design that times the block from its views must read the file too.
+- The grade's views (``ecr_partition_fast``'s and ``ecr_top_fast``'s) are written from sign-off's extraction, one corner a session, from constraints without driving cells. Sign-off times the partitions by these views with a margin. It reads ``flow/sdc/ecr_top_fast.views.sdc`` after the mode's file, which sets an early derate of 0.92 on the views' arcs, in place of the constraints' 0.95. It gives every check that ``core_clk`` captures, from every clock, the mode's setup uncertainty of ``core_clk`` (25 ps in func and MBIST, 300 ps in shift and capture) and 11 ps of hold uncertainty, the clock's 8 ps and 3 ps more, each by a ``set_clock_uncertainty`` of its own with ``-from`` and ``-to``. The checks at the partitions' pins take these, and so do the top's own checks that ``core_clk`` captures. The file sets no uncertainty on a pin: one there would serve the timer as well, but sign-off's constraint check holds a pin's value to the limits of every clock of the mode. ``make view-uncertainty`` reads the uncertainty of the worst setup and hold path from each clock into the partitions' pins in every mode and holds it to the limits, and fails on any object or clock pair that a ``set_clock_uncertainty`` of the mode's files gives only ``-setup`` or only ``-hold``. Timed by one timer against the flat netlists of the final layout, the views without that file read hold at most 2.0 ps (FF) and 2.5 ps (SS) better than flat at any partition pin, and with it at least 1.0 ps worse at every pin (``runs/fast_grade.rst``, *Partition views against flat timing*). A design that times the block from its views must read the file too.
 - Timers differ on gates whose inputs switch together: the layout tool's timer, in which the flat check runs, lowers their early delay (9.6 to 11.0 ps on the egress buffer's AO32x1 muxes at FF), and sign-off's does not. Hold into the egress buffer from the drain outputs therefore reads up to 6.3 ps (FF) and 11.3 ps (SS) better at sign-off than in the flat check, which passes.
 - The views of releases 1.0 and 1.1 are written from the layout tool's extraction, which reads 7.4% more wire capacitance than sign-off's on the released partition (31.06 pF against 28.92 pF); their arcs are slower than the layout's, which reads hold at their pins better than it is. The flat checks of those releases pass, and their views are left as released.
 - Latency from acceptance to the SRAM write is 6, 7 and 8 cycles by partition distance, one more than release 1.1. Each ingress port holds four beats, the port slot included, and egress leaves through a two-entry slice.

@@ -211,7 +211,7 @@ Timed by one timer (the layout tool's, as the flat check), with the same top net
      - at most -0.2 ps
      - at most -0.2 ps
 
-The grade's partition (``flow/ecr_partition_fast.mk``, ``VIEW_EXTRACTOR``) and top now write their views from sign-off's extraction; the released levels keep the layout tool's, so their views are unchanged. The views' margin in ``flow/sdc/ecr_top_fast.views.sdc`` is cut to what the one-timer comparison leaves: an early derate of 0.92 in place of the constraints' 0.95 on the views' arcs (5 ps on a 170 ps clock-to-output arc at FF; the worst output read +1.4 ps at FF and +2.5 ps at SS) and 3 ps more hold uncertainty at their clock pins (the worst input read +2.5 ps at FF and +2.8 ps at SS). The residual few picoseconds are the top's slew at the pins against the view's tables, which the views cannot carry.
+The grade's partition (``flow/ecr_partition_fast.mk``, ``VIEW_EXTRACTOR``) and top now write their views from sign-off's extraction; the released levels keep the layout tool's, so their views are unchanged. The views' margin in ``flow/sdc/ecr_top_fast.views.sdc`` is cut to what the one-timer comparison leaves: an early derate of 0.92 in place of the constraints' 0.95 on the views' arcs (5 ps on a 170 ps clock-to-output arc at FF; the worst output read +1.4 ps at FF and +2.5 ps at SS) and 3 ps more hold uncertainty for the checks at their pins (the worst input read +2.5 ps at FF and +2.8 ps at SS), now given to every check that ``core_clk`` captures. The residual few picoseconds are the top's slew at the pins against the view's tables, which the views cannot carry.
 
 T11 is T10 rebuilt with the new views (the layout's repairs read them; the margin stays with sign-off). Timed by one timer on T11:
 

@@ -8,7 +8,7 @@ Fix
 
 - RTL (``674ee28``): each data slot of a port's buffer keeps a stale mark, set when the release pulse names the stripe of the beat it holds and cleared when the slot takes a new beat. A stale first beat cannot claim an opening and is dropped with its shard under rule 2 (``STRIPE_CLOSED``). Release 1.1's patch is regenerated against the new base and gives release 1.1's RTL byte for byte, so releases 1.1 to 1.3 keep their sources and the layouts of 1.2 and 1.3 are unchanged. Synthesis of release 1.0's top went from 34,728 cells and 9,746 registers to 35,639 and 9,754 (two marks a port); most of the cell change is remapping.
 - Testbench (``85b5034``): ``release_copy`` runs after ``test=opens`` in every top bench. A resent first beat of stripe 4 is taken on port 0 at the edge where the pulse of the stripe's first use rises, or one to three edges before it, behind beats that all four ports send to partition 0, and ports 2 and 3 send the next use as soon as the bench sees the pulse. The test checks where each beat was taken, the drop under bit 1, the counters and the next use's parity. On release 1.0's RTL before the fix it fails (``BENCH FAIL: 20 errors in test release_copy``, the first at core cycle 21,992, where the egress data of stripe 4, line 14 differ from the model's); after the fix it passes, as it does on releases 1.1 and 1.3.
-- Constraints (``adad52b``): the views' margin file of the 1.2 GHz grade set ``set_clock_uncertainty -hold 11`` on ``u_part*/core_clk``. An uncertainty on a pin replaces the clock's for every check clocked through it, so every setup check at the partitions' pins was made with no uncertainty, 25 ps optimistic in func and MBIST. The file now gives the mode's setup uncertainty of ``core_clk`` from every clock as an inter-clock value, which the timer takes ahead of the pin's. A pin value with both numbers would also have served the timer, but sign-off's ``sdc`` check then applies it to every clock of the mode (``fabric_clk`` setup 25 ps against its 60 ps limit, ``jtag_tck`` 300 ps against 600 ps in an early run). ``make view-uncertainty`` reads the uncertainty of the worst setup and hold path from each clock into the partitions' pins, in every mode, against the limits; on the old file it reads setup 0.00 ps in both modes of its case (``make view-cases``), and on ``ecr_top_fast``'s final netlist 25.00 ps in func and MBIST, 300.00 ps in shift and capture, and 11.00 ps of hold.
+- Constraints (``adad52b``): the views' margin file of the 1.2 GHz grade set ``set_clock_uncertainty -hold 11`` on ``u_part*/core_clk``. An uncertainty on a pin replaces the clock's for every check clocked through it, so every setup check at the partitions' pins was made with no uncertainty, 25 ps optimistic in func and MBIST. That change gave the mode's setup uncertainty of ``core_clk`` from every clock as an inter-clock value, which the timer takes ahead of the pin's; the file now gives the hold value the same way and none on a pin (``flow/sdc/ecr_top_fast.views.sdc``). A pin value with both numbers would also have served the timer, but sign-off's ``sdc`` check then applies it to every clock of the mode (``fabric_clk`` setup 25 ps against its 60 ps limit, ``jtag_tck`` 300 ps against 600 ps in an early run). ``make view-uncertainty`` reads the uncertainty of the worst setup and hold path from each clock into the partitions' pins, in every mode, against the limits; on the old file it reads setup 0.00 ps in both modes of its case (``make view-cases``), and on ``ecr_top_fast``'s final netlist 25.00 ps in func and MBIST, 300.00 ps in shift and capture, and 11.00 ps of hold.
 
 Layouts
 -------

@@ -84,7 +84,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD (which also
 | `make metal-src`, `make gds-top-metal`, `make signoff-top-metal`, `make metal-checks` | release 1.3's sources (the grade's with `eco/metal/*.patch`, in `build/metal/src`), its metal fix on the base's routed layout (cones in `eco/metal/cones.txt`), its sign-off and own checks |
 | `make placed-cases` | the placed-design check on the cases that it must pass and those it must fail |
 | `make opening-cases` | the check of top wires in the partitions' pin openings (`scripts/opening_intruders.py`, which the final stage and the metal stage run) on a case it must pass and one it must fail |
-| `make view-uncertainty`, `make view-cases` | the clock uncertainty at the partitions' pins of a level timed by views (`VIEW_LEVEL`), and the check's own cases |
+| `make view-uncertainty`, `make view-cases` | the clock uncertainty at the partitions' pins of a level timed by views (`VIEW_LEVEL`), and that every object or clock pair given an uncertainty gets both a setup and a hold value; and the check's own cases |
 | `make drop-map` | a picture of both rails' drop from a sign-off run (`DROP_MAP_RUN`) |
 | `make frozen-exceptions` | the frozen check's exceptions from both routed layouts (`signoff/ecr_top_abort.frozen.toml`) |
 | `make handoff` | the hand-off views of every level of the four releases, in `build/handoff` |
