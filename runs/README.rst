@@ -676,6 +676,46 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - none
      - 0 router, DRC and LVS pass
      - release 1.3; SIGNOFF PASS (30 checks); 0 cells changed, 16 nets rerouted, V6 to V9 and M7 to M9 held
+   * - ``view_margin``, both values on the pins
+     - see the record
+     - ``ecr_top_fast``, synthesized netlist
+     - early sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - ``sdc`` 36 of 40: a pin's uncertainty held to every clock's limits (``fabric_clk`` and ``jtag_tck`` setup); not taken
+   * - ``view_margin``, T12
+     - ``662a488``
+     - grade's top, the views' margin given by clock pair
+     - sign-off with ``--record``; own checks
+     - +35.9 (flat, ingress in); sign-off 0 with borrowing
+     - 0
+     - +11.8 (FF, sign-off); flat +14.3 (FF, every mode)
+     - none
+     - 0 router, DRC pass
+     - 9,046.4 um2 at the top; SIGNOFF PASS (29 checks); early run ``sdc`` 40 of 40
+   * - ``view_margin``, S5
+     - ``662a488``
+     - release 1.3's base, the views' margin given by clock pair
+     - sign-off with ``--record``; own checks
+     - +19.2 (flat, egress in); sign-off 0 with borrowing
+     - 0
+     - +5.0 (FF, sign-off, shift and capture); flat +7.9 (FF, shift and capture)
+     - none
+     - 0 router, DRC and LVS pass
+     - 9,257.5 um2 at the top; SIGNOFF PASS (29 checks)
+   * - ``view_margin``, M5
+     - ``662a488``
+     - release 1.3, the views' margin given by clock pair
+     - sign-off with ``--record``; own checks
+     - +19.2 (flat, egress in); sign-off 0 with borrowing
+     - 0
+     - +5.0 (FF, sign-off, shift and capture); flat +7.9 (FF, shift and capture)
+     - none
+     - 0 router, DRC and LVS pass
+     - release 1.3; SIGNOFF PASS (30 checks); ``frozen``, ``goals`` and ``equiv`` pass
    * - ``spare_rehearsals``, tracker corner
      - see the record
      - spare top, two spare inverters on M2 to M4

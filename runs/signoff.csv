@@ -99,7 +99,7 @@ ecr_top_fast,core_area_um2,78577.2
 ecr_top_fast,die_area_um2,78577.2
 ecr_top_fast,excepted_endpoints,1556
 ecr_top_fast,exceptions,17
-ecr_top_fast,hold_slack_ns,0.014427
+ecr_top_fast,hold_slack_ns,0.01183
 ecr_top_fast,max_delays_ns,0.8333
 ecr_top_fast,period_ns,0.8333
 ecr_top_fast,power_mw,304.287
@@ -120,7 +120,7 @@ ecr_top_metal,core_area_um2,78577.2
 ecr_top_metal,die_area_um2,78577.2
 ecr_top_metal,excepted_endpoints,1556
 ecr_top_metal,exceptions,17
-ecr_top_metal,hold_slack_ns,0.008008
+ecr_top_metal,hold_slack_ns,0.005008
 ecr_top_metal,max_delays_ns,0.8333
 ecr_top_metal,period_ns,0.8333
 ecr_top_metal,power_mw,304.033
@@ -141,7 +141,7 @@ ecr_top_spare,core_area_um2,78577.2
 ecr_top_spare,die_area_um2,78577.2
 ecr_top_spare,excepted_endpoints,1556
 ecr_top_spare,exceptions,17
-ecr_top_spare,hold_slack_ns,0.008006
+ecr_top_spare,hold_slack_ns,0.005006
 ecr_top_spare,max_delays_ns,0.8333
 ecr_top_spare,period_ns,0.8333
 ecr_top_spare,power_mw,304.033

@@ -14,13 +14,13 @@ Release 1.1 adds the stripe abort as an ECO on release 1.0's routed top, release
 - T12: the grade's top laid out again with the scan outputs' hold repair (`runs/scan_out_hold.rst`; the flow and its earlier layout T11 in `runs/fast_grade.rst`); the grade's partition is T11's, rebuilt from the same inputs
 - S5 and M5: release 1.3's base layers laid out again with the scan outputs' hold repair and its metal fix on them (`runs/scan_out_hold.rst`; the flow in `runs/spare_base.rst` and `runs/metal_fix.rst`); the spare partition is S4's, rebuilt from the same inputs; release 1.3 is `ecr_top_metal` with six copies of `ecr_partition_spare`
 
-All of them come from the build folder of `1d6a490`, signed off level by level with `--record`.
+R2 and E26 come from the build folder of `1d6a490`, signed off level by level with `--record`. T12, S5 and M5 and the grade's and spare partitions were rebuilt from the same inputs (the DEFs hash as before) and signed off again with `--record` at `662a488`, with the views' margin given by clock pair (`runs/view_margin.rst`).
 
 "As 1.0" marks release 1.0's partition, which release 1.1 keeps. Figures that rest on the SRAM's typical-only view (power, drop, paths through the SRAMs) are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Check (1.0; 1.1; 1.2; 1.3) |
 |---|---|---|---|---|---|---|
-| Clock, all four modes, SS and FF | 1.0 GHz, 3% setup uncertainty (1.0, 1.1); 1.2 GHz, 25 ps (1.2); 5% OCV, hold at FF too | partition: setup +160.8 ps, hold +13.7 ps; top: every mode passes, hold +10.8 ps at FF; AHB port paths +315.7 ps (inputs) and +561.3 ps (outputs) at SS in the flat check | partition as 1.0; top: every mode passes (84 of 84 items), hold +7.3 ps at FF; AHB port paths +331.5 ps (inputs) and +578.3 ps (outputs) at SS in the flat check | partition: setup +38.6 ps, hold +14.4 ps; top: every mode passes (84 of 84 items, with the corrected margin file), hold +14.4 ps at FF; AHB port paths not measured | partition: setup +24.5 ps, hold +13.6 ps; top: every mode passes (84 of 84 items, with the corrected margin file), hold +8.0 ps at FF; AHB port paths not measured | sign-off |
+| Clock, all four modes, SS and FF | 1.0 GHz, 3% setup uncertainty (1.0, 1.1); 1.2 GHz, 25 ps (1.2); 5% OCV, hold at FF too | partition: setup +160.8 ps, hold +13.7 ps; top: every mode passes, hold +10.8 ps at FF; AHB port paths +315.7 ps (inputs) and +561.3 ps (outputs) at SS in the flat check | partition as 1.0; top: every mode passes (84 of 84 items), hold +7.3 ps at FF; AHB port paths +331.5 ps (inputs) and +578.3 ps (outputs) at SS in the flat check | partition: setup +38.6 ps, hold +14.4 ps; top: every mode passes (84 of 84 items, with the views' margin given by clock pair), hold +11.8 ps at FF; AHB port paths not measured | partition: setup +24.5 ps, hold +13.6 ps; top: every mode passes (84 of 84 items, with the views' margin given by clock pair), hold +5.0 ps at FF; AHB port paths not measured | sign-off |
 | Flat timing across both levels | every mode at SS and FF, setup by path group | 8 of 8 sessions pass, hold +10.6 ps at FF in every mode; setup at SS worst +7.4 ps (`egr_tready`, mission modes), top registers +14.9 ps | 8 of 8 pass, hold +7.7 ps at FF in every mode; setup at SS worst +21.8 ps (top registers), egress in +44.5 ps | 8 of 8 pass, hold +14.3 ps at FF in every mode; setup at SS by group: top registers +40.0 ps, partition +38.3, top to partition +146.2, partition to top +96.8, partition to partition +254.2, ingress in +35.9, ingress out +125.9, egress in +37.1, egress out +55.5; the spine's lockup latches borrow up to 208.3 ps in func and MBIST and keep +177.9 ps | 8 of 8 pass, hold at FF +11.0 ps (func, MBIST) and +7.9 ps (shift, capture); setup at SS by group: top registers +24.8 ps, partition +24.2, top to partition +160.0, partition to top +78.6, partition to partition +215.4, ingress in +46.3, ingress out +151.7, egress in +19.2, egress out +72.5 | flat check; for 1.0 `flat_timing` (port budgets as sign-off places them) |
 | Ingress throughput, even-spread order | at least 64 B/cycle | 64.000 (bench); 64.000 over 640 stripes | 64.000 (bench) | 64.000 (bench, at 0.8333 ns) | 64.000 (bench, at 0.8333 ns) | bench, `drain_rate`; bench; bench |
 | Ingress throughput, random order | reported | 61.8 B/cycle | 61.8 B/cycle | 61.8 B/cycle | 61.8 B/cycle | `drain_guard`; bench; bench |
@@ -48,20 +48,20 @@ The top's sign-off reads 0 ps of setup in every release, because the spine segme
 
 ## State of the releases
 
-After release 1.3, four faults were mended (`runs/release_copy.rst`, `runs/scan_out_hold.rst`, release notes section *Corrections to releases 1.0 to 1.3*). Release 1.0 could open a released stripe again with a resent beat of the old use: its RTL now drops such a beat under rule 2. The views' margin file of the 1.2 GHz grade had removed the setup uncertainty at the partitions' clock pins: it now keeps it, which changes the sign-off and hand-off constraints of releases 1.2 and 1.3. CI now runs every top bench and the early check of all eight levels. No scan-mode repair session repaired hold on the scan outputs, and release 1.0's new top missed hold on two of them in the flat check: both sessions now repair them. Every top level is laid out again with these changes (R2, E26, T12, S5, M5); the partitions are unchanged, and releases 1.1 to 1.3 keep their RTL byte for byte.
+After release 1.3, four faults were mended (`runs/release_copy.rst`, `runs/scan_out_hold.rst`, release notes section *Corrections to releases 1.0 to 1.3*). Release 1.0 could open a released stripe again with a resent beat of the old use: its RTL now drops such a beat under rule 2. The views' margin file of the 1.2 GHz grade had removed the setup uncertainty at the partitions' clock pins: it now gives both the setup and the hold value from every clock to `core_clk` and none on a pin, which changes the sign-off and hand-off constraints of releases 1.2 and 1.3 (`runs/view_margin.rst`). CI now runs every top bench and the early check of all eight levels. No scan-mode repair session repaired hold on the scan outputs, and release 1.0's new top missed hold on two of them in the flat check: both sessions now repair them. Every top level is laid out again with these changes (R2, E26, T12, S5, M5); the partitions are unchanged, and releases 1.1 to 1.3 keep their RTL byte for byte.
 
-The figures of this section and of the table above come from the build folder of `1d6a490`, signed off level by level with `--record`, the tops two at a time. R2 and T12 were signed off at `b1b295d` and E26 at `c0ca3f3`; the later commits keep those levels' sign-off inputs, and `1d6a490`'s flow rebuilt their DEFs unchanged. No `make signoff` ran from a clean checkout after the change.
+The figures of R2 and E26 come from the build folder of `1d6a490`, signed off level by level with `--record`, the tops two at a time: R2 at `b1b295d` and E26 at `c0ca3f3`; the later commits keep those levels' sign-off inputs, and `1d6a490`'s flow rebuilt their DEFs unchanged. Those of T12, S5 and M5 and of `ecr_partition_fast` and `ecr_partition_spare` come from a new build of the same inputs (their DEFs hash as before), signed off with `--record` at `662a488`, the tops two at a time, with the own checks run again on it. No `make signoff` ran from a clean checkout after the change.
 
 | Level | Sign-off | Own checks |
 |---|---|---|
-| `ecr_partition`, `ecr_partition_fast`, `ecr_partition_spare` | `SIGNOFF PASS`, 28 checks each, signed off again at `86c1640` on the layouts of the build of `69e7ee3` (the partitions' DEFs and GDS hash as then; their recorded figures are unchanged) | scan shift, reset, placed-design check pass (build of `69e7ee3`; the netlists are unchanged) |
+| `ecr_partition`, `ecr_partition_fast`, `ecr_partition_spare` | `SIGNOFF PASS`, 28 checks each: `ecr_partition` signed off again at `86c1640` on the layouts of the build of `69e7ee3`, the other two at `662a488` (the partitions' DEFs and GDS hash as then; their recorded figures are unchanged) | scan shift, reset, placed-design check pass (build of `69e7ee3`; the netlists are unchanged) |
 | `ecr_top` (release 1.0, R2) | `SIGNOFF PASS`, 29 checks | scan shift, MBIST, reset, latency, flat timing (8 of 8, hold +10.6 ps at FF), clock-pin slew, drop sum and placed-design check pass |
 | `ecr_top_abort` (release 1.1, E26) | `SIGNOFF PASS`, 30 checks (`frozen` and `goals` among them: 3,801 cells added, 2,061 removed, 4,094 resized, 2,432 moved, 34,072 nets rerouted) | scan shift, MBIST, reset, latency, flat timing (8 of 8, hold +7.7 ps at FF), clock-pin slew, drop sum and placed-design check pass |
-| `ecr_top_fast` (release 1.2, T12) | `SIGNOFF PASS`, 29 checks, with the corrected margin file | scan shift, MBIST, reset, latency, view uncertainty, flat timing (8 of 8, hold +14.3 ps at FF), clock-pin slew, drop sum and placed-design check pass |
-| `ecr_top_spare` (release 1.3 base, S5) | `SIGNOFF PASS`, 29 checks, with the corrected margin file, after the final stage had routed one net out of a partition's pin opening (the first run's `lvs` found the short) | scan shift, MBIST, reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check with its spare checks pass |
-| `ecr_top_metal` (release 1.3, M5) | `SIGNOFF PASS`, 30 checks, with the corrected margin file (`frozen`: no cell changed, V6 to V9 and M7 to M9 unchanged; `goals`: 16 nets rerouted; `equiv` against the patched RTL) | scan shift, MBIST (reading IDCODE 0x2EC7_0001), reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check pass |
+| `ecr_top_fast` (release 1.2, T12) | `SIGNOFF PASS`, 29 checks, with the views' margin given by clock pair (hold +11.8 ps at FF) | scan shift, MBIST, reset, latency, view uncertainty, flat timing (8 of 8, hold +14.3 ps at FF), clock-pin slew, drop sum and placed-design check pass |
+| `ecr_top_spare` (release 1.3 base, S5) | `SIGNOFF PASS`, 29 checks, with the views' margin given by clock pair (hold +5.0 ps at FF), after the final stage had routed one net out of a partition's pin opening (the first run's `lvs` found the short) | scan shift, MBIST, reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check with its spare checks pass |
+| `ecr_top_metal` (release 1.3, M5) | `SIGNOFF PASS`, 30 checks, with the views' margin given by clock pair (hold +5.0 ps at FF; `frozen`: no cell changed, V6 to V9 and M7 to M9 unchanged; `goals`: 16 nets rerouted; `equiv` against the patched RTL) | scan shift, MBIST (reading IDCODE 0x2EC7_0001), reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check pass |
 
-Closed: release 1.0's stale-beat fault in the RTL and the bench, the views' margin file and its check, CI's coverage of every level, the scan outputs' hold repair with the flat hold misses it caused, and the short in a partition's pin opening that the new spare-cell base showed (the final stage now routes top nets out of the partitions' own wires there, `runs/scan_out_hold.rst`). Open (`signoff/pending`): CI takes 49 minutes against its 20-minute aim (`ci_time`: every bench and early run is kept); sign-off's hold timing does not apply the derates as on-chip variation between branches of the tree (`timing_ocv`, a `tool:` row; the flat check stands in); and one `make signoff` from a clean checkout of this commit has not run: the five tops' sign-offs take about three hours two at a time, and the layouts changed late in this work.
+Closed: release 1.0's stale-beat fault in the RTL and the bench, the views' margin file and its check (each uncertainty now gives both a setup and a hold value, and the check fails on one that gives a side alone), CI's coverage of every level, the scan outputs' hold repair with the flat hold misses it caused, and the short in a partition's pin opening that the new spare-cell base showed (the final stage now routes top nets out of the partitions' own wires there, `runs/scan_out_hold.rst`). Open (`signoff/pending`): CI takes 49 minutes against its 20-minute aim (`ci_time`: every bench and early run is kept); sign-off's hold timing does not apply the derates as on-chip variation between branches of the tree (`timing_ocv`, a `tool:` row; the flat check stands in); and one `make signoff` from a clean checkout of this commit has not run: the five tops' sign-offs take about three hours two at a time, and the layouts changed late in this work.
 
 No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on the new release 1.0 top and on the new spare-cell base.
 
