@@ -396,7 +396,7 @@ Four faults were found after release 1.3 and mended in one change of the layouts
 
 - Release 1.0 opened a released stripe again with a resent beat of the old use. A first beat accepted before the stripe's release pulse and held in its port's skid buffer behind beats for a busy partition was judged after the pulse against the next use, opened it and completed its shard with old data, so the next use drained wrong parity. Release 1.0's RTL now marks every beat that its buffer holds at the edge that samples the pulse, and drops such a first beat with its shard under rule 2 (``STRIPE_CLOSED``), the rule that releases 1.1 to 1.3 already held. Releases 1.1 to 1.3 keep their RTL byte for byte (release 1.1's patch is regenerated against the new base). Every top bench runs ``release_copy`` after ``test=opens``. It fails on release 1.0's RTL before the change.
 - The views' margin file of the 1.2 GHz grade set hold uncertainty alone on the partitions' clock pins, which replaced the clock's setup uncertainty there, so every setup check at those pins in the sign-off of releases 1.2 and 1.3 and in their hand-off constraints was made without the 25 ps. The file now gives the mode's setup uncertainty of ``core_clk`` and 11 ps of hold uncertainty from every clock to ``core_clk``, and none on a pin, and ``make view-uncertainty`` holds the uncertainty at those pins to the limits in every mode and fails on an object or clock pair given only a setup or only a hold value. The 3 ps of added hold uncertainty now also fall on the top's own checks that ``core_clk`` captures. The layouts do not read the file.
-- CI ran the benches and early checks of releases 1.0 and 1.1 only. It now runs the bench of every top release and the early check of all eight levels. It takes 49 minutes against its 20-minute aim (``signoff/pending``, ``ci_time``).
+- CI ran the benches and early checks of releases 1.0 and 1.1 only. It now runs the bench of every top release and the early check of all eight levels. It took 31 minutes on the last landing against its 20-minute aim (``signoff/pending``, ``ci_time``).
 - No scan-mode repair session repaired hold on the scan outputs: both left every output out, and the scan outputs are false paths in the mission modes. Release 1.0's new top missed hold at FF in the flat check by 2.4 ps on ``scan_out[2]`` and ``scan_out[4]``. Both sessions now repair the scan outputs, and every top level is laid out again with it: release 1.0's top (R2), release 1.1's ECO on it (E26, with its frozen exceptions generated again), the grade's top (T12), release 1.3's spare-cell base (S5) and its metal fix on that base (M5, the cone list naming the new base). The partitions are unchanged.
 
 Releases 1.2 and 1.3 keep their sources; their layouts changed for the scan outputs only. The figures in the sections above that name T11, S4 and M4 are of the layouts before this change; the README gives those of T12, S5 and M5.

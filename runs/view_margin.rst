@@ -51,3 +51,5 @@ The layouts do not read the file; rebuilt on this machine they hash as before (`
      - the same as S5's
 
 Hold fell by the added 3 ps, or less where the worst path had been another: the top's own checks that ``core_clk`` captures now carry 11 ps. The flat check does not read the file, and its figures stand (``ecr_top_fast``: 8 of 8, hold +14.3 ps at FF, rerun on this build).
+
+The layouts are unchanged, so the pictures in this folder (T12, S5; M5 differs from S5 only in 16 nets) stand for them.

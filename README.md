@@ -61,7 +61,7 @@ The figures of R2 and E26 come from the build folder of `1d6a490`, signed off le
 | `ecr_top_spare` (release 1.3 base, S5) | `SIGNOFF PASS`, 29 checks, with the views' margin given by clock pair (hold +5.0 ps at FF), after the final stage had routed one net out of a partition's pin opening (the first run's `lvs` found the short) | scan shift, MBIST, reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check with its spare checks pass |
 | `ecr_top_metal` (release 1.3, M5) | `SIGNOFF PASS`, 30 checks, with the views' margin given by clock pair (hold +5.0 ps at FF; `frozen`: no cell changed, V6 to V9 and M7 to M9 unchanged; `goals`: 16 nets rerouted; `equiv` against the patched RTL) | scan shift, MBIST (reading IDCODE 0x2EC7_0001), reset, latency, view uncertainty, flat timing (8 of 8, hold +7.9 ps at FF), clock-pin slew, drop sum and placed-design check pass |
 
-Closed: release 1.0's stale-beat fault in the RTL and the bench, the views' margin file and its check (each uncertainty now gives both a setup and a hold value, and the check fails on one that gives a side alone), CI's coverage of every level, the scan outputs' hold repair with the flat hold misses it caused, and the short in a partition's pin opening that the new spare-cell base showed (the final stage now routes top nets out of the partitions' own wires there, `runs/scan_out_hold.rst`). Open (`signoff/pending`): CI takes 49 minutes against its 20-minute aim (`ci_time`: every bench and early run is kept); sign-off's hold timing does not apply the derates as on-chip variation between branches of the tree (`timing_ocv`, a `tool:` row; the flat check stands in); and one `make signoff` from a clean checkout of this commit has not run: the five tops' sign-offs take about three hours two at a time, and the layouts changed late in this work.
+Closed: release 1.0's stale-beat fault in the RTL and the bench, the views' margin file and its check (each uncertainty now gives both a setup and a hold value, and the check fails on one that gives a side alone), CI's coverage of every level, the scan outputs' hold repair with the flat hold misses it caused, and the short in a partition's pin opening that the new spare-cell base showed (the final stage now routes top nets out of the partitions' own wires there, `runs/scan_out_hold.rst`). Open (`signoff/pending`): CI took 31 minutes on the landing of `0a8cbb1` against its 20-minute aim (`ci_time`: every bench and early run is kept); sign-off's hold timing does not apply the derates as on-chip variation between branches of the tree (`timing_ocv`, a `tool:` row; the flat check stands in); and one `make signoff` from a clean checkout of this commit has not run: the five tops' sign-offs take about three hours two at a time, and the layouts changed late in this work.
 
 No ECO script or patch became unneeded: release 1.1's ECO stage and release 1.3's metal stage run as before, on the new release 1.0 top and on the new spare-cell base.
 
